@@ -442,7 +442,9 @@ three beats follow in the next three cycles. This is the figure
 
 With ``mrg_tready`` and ``sts_tready`` held high and both input streams of every tile offered
 without gaps, each lane accepts one sample beat every ``8 / LUMA_PER_CYCLE`` cycles, with no
-gap between CTUs, and decision beats at least as fast.
+gap between CTUs. The decision stream of a CTU is taken in no more time than its sample
+stream, but a lane can hold ``tready`` of the decision stream low for long stretches while it
+works up to one CTU ahead of the samples.
 
 Merge order
 -----------
@@ -665,6 +667,23 @@ remaining position of the picture, drops the beats of each stream up to the next
 follows a ``tlast`` and has ``pic_start`` set, and starts again from there. A malformed CTU
 therefore affects at most the rest of its picture, and every CTU position still gets one
 record and one packet.
+
+A header whose ``width8`` or ``height8`` is 0 or above 8 fails the position check, and the
+lane takes the value clamped to 1 to 8 for the beat counts.
+
+The header in an error record stands for the position that the record fills:
+
+* A CTU that passes the position check keeps its own header.
+* A malformed CTU at a picture start keeps its own header, with ``pic_start`` set and
+  ``tile_col`` and ``ctu_y`` 0. The picture's geometry is taken from it.
+* Any other malformed CTU gets the expected ``tile_col`` and ``ctu_y``, and ``ctu_x`` equal to
+  the first header's ``ctu_x`` plus ``tile_col``. ``pic_num``, ``tile_cols_m1`` and
+  ``pic_rows_m1`` come from the picture's first header, ``width8``, ``height8`` and ``qp`` from
+  its own header, and ``pic_start`` is 0.
+* A substitute is built in the same way, with ``width8``, ``height8`` and ``qp`` also taken
+  from the picture's first header.
+
+Reserved header bits are 0 in every record and packet.
 
 Tile lane ports
 ---------------
