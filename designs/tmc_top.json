@@ -1,0 +1,26 @@
+{
+  "top": "tmc_top",
+  "files": ["rtl/tmc_pkg.sv", "rtl/common/*.sv", "rtl/lane/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.73529, "target_ns": 0.73529},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "tmc_top_tb",
+    "files": ["tb/tmc_ref_pkg.sv", "tb/tmc_top_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/tmc_ref_pkg.sv",
+  "macros": ["tmc_lane", "fakeram_256x64", "fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tmc_top/setup.tcl", "sdc": ["constraints/tmc_top_func.sdc"]},
+  "goal": {"figure": "bench_record_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
