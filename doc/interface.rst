@@ -225,7 +225,8 @@ column ``ux`` from 0). The last unit beat carries ``tlast``.
 
 The picture identifiers are the tile core's own numbering of its decoded picture buffer:
 two references name the same picture exactly when their identifiers are equal, whatever list
-or index they came from. Bits ``[81:0]`` of a unit beat are its *mode fields*.
+or index they came from. All four tile cores of an encoder share one numbering, because the
+cross-tile strengths compare identifiers from two tiles. Bits ``[81:0]`` of a unit beat are its *mode fields*.
 
 Sample beat
 ~~~~~~~~~~~
@@ -433,8 +434,10 @@ and ``sumV``, ``sumH``, ``sumD0``, ``sumD1`` are their sums. Then:
 Record and statistics timing
 ----------------------------
 
-A lane pairs the n-th decision CTU with the n-th sample CTU. The record of a CTU is complete
-4 cycles after the later of the two streams' last beats of that CTU is transferred. Without
+A lane pairs the n-th decision CTU with the n-th sample CTU. At the top's ports, the record of
+a CTU is complete 4 cycles after the later of the two streams' last beats of that CTU is
+transferred at the top's ports (at the lane's ports it is the lane's own 4 cycles, see
+"Records"). Without
 contention (the merge idle, ``mrg_tready`` high and the record's cross-tile strengths final)
 the first merged beat leaves at most 12 cycles after the record is complete, and the other
 three beats follow in the next three cycles. This is the figure
@@ -442,7 +445,9 @@ three beats follow in the next three cycles. This is the figure
 
 With ``mrg_tready`` and ``sts_tready`` held high and both input streams of every tile offered
 without gaps, each lane accepts one sample beat every ``8 / LUMA_PER_CYCLE`` cycles, with no
-gap between CTUs. The decision stream of a CTU is taken in no more time than its sample
+gap between CTUs, as long as the four tiles keep pace with each other. A lane whose tile is
+narrower than the others runs ahead until its record queue is full and is then held back by
+the merge. The decision stream of a CTU is taken in no more time than its sample
 stream, but a lane can hold ``tready`` of the decision stream low for long stretches while it
 works up to one CTU ahead of the samples.
 
@@ -452,7 +457,10 @@ Merge order
 Records leave in frame order: CTU row by CTU row, and inside a row tile 0's CTUs of that row,
 then tile 1's, tile 2's and tile 3's. Exactly one record leaves for every CTU position, valid,
 malformed or substituted. The merge learns the tile widths from the record headers, so all
-four tiles must be sent with the same picture geometry.
+four tiles must be sent with the same picture geometry. It does not check the positions in
+the headers. It grants one lane at a time, and moves to the next lane when the last record of
+the current lane's tile row has landed. The row parity of its grant pulses for a lane is the
+parity of the number of that lane's tile rows since the core reset, counted across pictures.
 
 The cross-tile strengths of the boundary between tiles k and k+1 in a CTU row are placed in
 the record of tile k+1's first CTU of that row. That record waits until lane k has delivered
@@ -546,7 +554,10 @@ Addresses 0x0000 to 0x00FF are held in the ``ring_clk`` domain and are answered 
 crossing into ``core_clk``. All others are in the ``core_clk`` domain. While the core domain is
 in reset, and until the ring side has seen it leave reset, an access to a core register
 returns status 1 and has no effect. Reads of unlisted addresses return status 2 and data 0,
-and writes to them have no effect.
+and writes to them have no effect, also while the core domain is in reset. A write to a
+read-only register returns status 0 and has no effect. A read answered with status 1 returns
+data 0. In a response, command bits ``[19:16]`` are 0. Where a sticky status bit is set and
+cleared in the same cycle, the new event wins.
 
 .. list-table::
    :header-rows: 1
@@ -634,9 +645,11 @@ and writes to them have no effect.
 Resets
 ------
 
-Each reset clears its own domain. During ``core_rst_n`` every ``tready`` of the block is low and
-every ``tvalid`` is low, and ``tready`` stays low for at most 16 ``core_clk`` cycles after
-``core_rst_n`` rises. A core reset clears all lanes, the merge, the queues and every core
+Each reset clears its own domain. The core reset reaches the lanes and units through a short
+register pipeline. From the third rising edge of ``core_clk`` after ``core_rst_n`` falls, every
+``tready`` and every ``tvalid`` of the block is low, and ``tready`` stays low until at most 16
+``core_clk`` cycles after ``core_rst_n`` rises. A beat offered in the first two cycles of a
+reset can be taken and is then lost with the rest of the traffic. A core reset clears all lanes, the merge, the queues and every core
 register, and loses every CTU in flight. The tile cores are reset with the collector: after
 a core reset they start all four streams at the first CTU of one picture, with the same picture
 number in all four tiles. After a core reset a lane drops every beat of each stream until the
@@ -644,7 +657,9 @@ first CTU whose first beat has ``pic_start`` set, so a stream that was cut in mi
 cleanly. The ring domain is left
 intact (``RING_SCRATCH`` keeps its value).
 
-A ring reset clears ``RING_SCRATCH`` and the ring side of the crossing. The core domain, its
+A ring reset clears ``RING_SCRATCH`` and the ring side of the crossing. A message inside the
+node when ``ring_rst_n`` falls is dropped without a response; the ring master, which is reset
+with the ring, starts afresh after the reset. The core domain, its
 registers and the streams are left intact. ``ring_out_valid`` is low during ring reset.
 
 An access that is in flight when either reset is asserted is either executed once or not at
@@ -660,13 +675,26 @@ A lane checks each CTU: the header's position must follow the previous one (``ti
 more, or 0 with ``ctu_y`` one more after ``tile_cols - 1``, and ``tile_col = 0``,
 ``ctu_y = 0`` with ``pic_start`` at a picture start), ``pic_num`` must stay the same inside a
 picture, the decision CTU must have ``1 + (W/4)(H/4)`` beats, the sample CTU ``H * W / 8``
-beats, and the two streams' first beats must agree on ``pic_start`` and ``pic_num``. A CTU that
-fails any check closes with ``error`` and its ``cause`` bits, and its record and packet carry
-no data. The lane then emits substitute records, packets and edge columns for every
-remaining position of the picture, drops the beats of each stream up to the next beat that
-follows a ``tlast`` and has ``pic_start`` set, and starts again from there. A malformed CTU
-therefore affects at most the rest of its picture, and every CTU position still gets one
-record and one packet.
+beats, and the two streams' first beats must agree on ``pic_start`` and ``pic_num``. At a
+picture start ``pic_num`` must be the previous picture's number plus one (any number is taken
+at the first picture after a core reset). A CTU that fails any check closes with ``error`` and
+its ``cause`` bits, and its record and packet carry no data. The lane then emits substitute
+records, packets and edge columns for every remaining position of the picture, drops the beats
+of each stream up to the next beat that follows a ``tlast`` and has ``pic_start`` set, and
+starts again from there. A malformed CTU therefore affects at most the rest of its picture,
+and every CTU position still gets one record and one packet.
+
+Two cases at a picture boundary keep a stream from falling a whole picture behind. Each stream
+is judged on its own.
+
+* A CTU with ``pic_start`` set and a ``pic_num`` 1 to 127 ahead of the current picture's
+  (modulo 256) that arrives before the current picture is complete ends that picture. The
+  expected position closes with ``error`` and cause bit 0, the rest of the picture (and of any
+  picture skipped over) is substituted, and the new picture starts with that CTU. It is not
+  dropped.
+* A CTU without ``pic_start`` that arrives where a picture start is expected fits no position.
+  The lane drops it and every beat up to the next picture start, sets cause bit 0 in
+  ``LANE_STATUS``, and makes no record or packet for it.
 
 A header whose ``width8`` or ``height8`` is 0 or above 8 fails the position check, and the
 lane takes the value clamped to 1 to 8 for the beat counts.

@@ -1,0 +1,101 @@
+// North input buffer
+
+module top_skid (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [1:0]   entry_gclk,
+  output logic [1:0]   entry_load,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic         in_last,
+  input  logic [255:0] in_data,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic         out_last,
+  output logic [255:0] out_data
+);
+
+  logic         capture_valid;
+  logic         capture_last;
+  logic [255:0] capture_data;
+  logic         ready_seen;
+  logic         beat_present;
+  logic [1:0]   count;
+  logic [1:0]   count_next;
+  logic         write_index;
+  logic         read_index;
+  logic         held;
+  logic         read_index_next;
+  logic         use_entry0;
+  logic         use_entry1;
+  logic         push;
+  logic         pop;
+  logic [1:0]   entry_last;
+  logic [255:0] entry_data [2];
+
+  // Capture the port every cycle
+  always_ff @(posedge clk) begin
+    capture_valid <= in_valid;
+    capture_last <= in_last;
+    capture_data <= in_data;
+  end
+
+  // A beat was taken if tready was high when it was captured
+  assign beat_present = capture_valid & ready_seen;
+
+  // Serve parked beats before the captured one
+  // The mux selects are registers of their own, because each one fans out to 257 bits on the
+  // way to the lane pin.
+  assign held = (count != 2'd0);
+  assign out_valid = held | beat_present;
+  assign out_last = use_entry0 ? entry_last[0] : (use_entry1 ? entry_last[1] : capture_last);
+  assign out_data = use_entry0 ? entry_data[0] : (use_entry1 ? entry_data[1] : capture_data);
+
+  // Park the captured beat unless it passes straight on
+  assign push = beat_present & (held | ~out_ready);
+  assign pop = held & out_ready;
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign read_index_next = read_index ^ pop;
+  assign entry_load[0] = push & ~write_index;
+  assign entry_load[1] = push & write_index;
+
+  // Count parked beats and raise tready by credit
+  // tready is a register and the port lands in another, so beats still arrive for two cycles
+  // after tready falls. tready rises only while the parked entries can take all of them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
+      ready_seen <= 1'b0;
+      in_ready <= 1'b0;
+      use_entry0 <= 1'b0;
+      use_entry1 <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (push) begin
+        write_index <= ~write_index;
+      end
+      read_index <= read_index_next;
+      use_entry0 <= (count_next != 2'd0) & ~read_index_next;
+      use_entry1 <= (count_next != 2'd0) & read_index_next;
+      ready_seen <= in_ready;
+      in_ready <= (count_next == 2'd0) | ((count_next == 2'd1) & ~in_ready);
+    end
+  end
+
+  // Park entries on gated clocks
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic         last_q;
+    logic [255:0] data_q;
+
+    always_ff @(posedge entry_gclk[i]) begin
+      last_q <= capture_last;
+      data_q <= capture_data;
+    end
+
+    assign entry_last[i] = last_q;
+    assign entry_data[i] = data_q;
+  end
+
+endmodule
