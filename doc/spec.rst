@@ -1,0 +1,251 @@
+Specification
+=============
+
+FLOATSTONE-TMC is the tile merge and filter decision collector of one encoder of an HEVC/VVC
+transcoder. It sits between the four tile encoder cores of the encoder (north) and the
+loop-filter and entropy stage (south). Each tile core sends the decisions and the
+reconstructed and original samples of its tile column. The collector computes per-CTU SAO
+edge and band statistics and ALF block classes, assembles one record per CTU, adds the
+deblocking strengths across the three internal tile boundaries, and sends the records in frame
+order and the statistics as whole packets. The ports, formats, arithmetic and register map are
+given in the interface document. This document gives the structure, the sizes and the
+budgets behind it.
+
+The block is built in the ASAP7 kit and closed at 1.36 GHz at the slow corner (SS, 0.63 V,
+100 C) with 5% on-chip variation. A second revision raises the clock to 1.41 GHz by an ECO on
+the routed database.
+
+Structure
+---------
+
+The block has two levels. The tile lane ``tmc_lane`` is hardened once and placed four times
+(``u_lane0`` to ``u_lane3``, west to east), one under each tile core. The top ``tmc_top``
+holds the lanes, the units that join them, and the register ring.
+
+.. list-table:: Tile lane units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``lane_ingress``
+     - skid buffers on both input streams, framing by ``tlast``, pairing of the two streams,
+       header and position checks, malformed-CTU handling
+   * - ``lane_dec``
+     - decision parser, record body, tile-edge mode columns
+   * - ``lane_classify``
+     - the classification datapath: ``lane_window``, ``lane_sao_eo``, ``lane_sao_bo``,
+       ``lane_alf`` and ``lane_stats``
+   * - ``lane_window``
+     - classification neighbourhoods: row -1 from the line buffer, rows inside the CTU from
+       delay lines, the previous CTU's last columns from flops
+   * - ``lane_sao_eo``, ``lane_sao_bo``
+     - SAO edge statistics (4 classes, 4 categories, 3 components) and band statistics
+       (32 bands, 3 components)
+   * - ``lane_alf``
+     - ALF class and transpose of each luma 4x4 block
+   * - ``lane_stats``
+     - double-buffered accumulators and the statistics packet
+   * - ``lane_rec``
+     - record queue of 16 CTUs and the record port
+   * - ``lane_ctl``
+     - lane registers on the register chain, status, error counters, clock-gate enables
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``top_ring``
+     - ring node in ``ring_clk`` and the request and acknowledge crossing into ``core_clk``
+   * - ``top_regs``
+     - core registers and the head of the lanes' register chain
+   * - ``top_bse``
+     - cross-tile deblocking strengths of one boundary, three instances
+   * - ``top_merge``
+     - raster merge of the lanes' records with the cross-tile strengths added
+   * - ``top_srq``
+     - statistics reorder from four lane streams into one stream of whole packets
+   * - ``top_rst``, ``top_cg``
+     - reset pipelines, clock gates
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - level
+     - instances
+     - macro
+     - use
+   * - lane
+     - ``u_lb0``, ``u_lb1``
+     - ``fakeram_256x128``
+     - above-row sample line, ping-pong by CTU row
+   * - lane
+     - ``u_edl``, ``u_edr``
+     - ``fakeram_256x64``
+     - left and right tile-edge mode columns
+   * - lane
+     - ``u_rq0``, ``u_rq1``
+     - ``fakeram7_64x256``
+     - CTU record queue, banked
+   * - top
+     - ``u_bsb0``, ``u_bsb1``
+     - ``fakeram_256x64``
+     - boundary result buffer
+   * - top
+     - ``u_srq0``, ``u_srq1``
+     - ``fakeram7_256x256``
+     - statistics reorder queue
+
+With 6 SRAMs in each lane and 4 in the top, the block holds 28 SRAMs.
+
+Sizes
+-----
+
+Throughput
+~~~~~~~~~~
+
+A 64x64 CTU holds 4,096 luma and 2,048 chroma samples. A lane classifies ``LUMA_PER_CYCLE``
+luma samples and half as many chroma samples a cycle, so a CTU takes
+``4096 / LUMA_PER_CYCLE`` cycles: 512 at the planned value of 8. A sample beat carries 8 luma
+and 4 chroma samples, so at 8 the lane takes one beat a cycle and at 4 one beat every two
+cycles. The decision stream of a CTU is at most 257 beats (a header and 256 units), so it never
+limits the lane.
+
+Record path
+~~~~~~~~~~~
+
+A record is 8 words of 256 bits. The lane's record queue holds 16 records (128 words) in two
+banks of 64 words, so one word can be written and one read in each cycle. A record crosses the
+south strip in 8 cycles, so the merge can move one record every 8 cycles and 16 records in
+128 cycles, well inside the 512 cycles of a CTU. Four lanes produce four records every 512
+cycles, a load of 32 of 512 cycles on the record chain.
+
+The record latency budget (12 cycles from completion to the first merged beat, without
+contention) is spent as follows for the farthest lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - queue read
+     - 1
+   * - lane output register
+     - 1
+   * - record chain along the south strip, one stage about every 300 um
+     - 3
+   * - landing buffer
+     - 1
+   * - beat assembly and cross-tile strength insertion
+     - 2
+   * - output register
+     - 1
+   * - total
+     - 9
+
+Statistics path
+~~~~~~~~~~~~~~~
+
+A statistics packet is 35 words of 256 bits: one header word, 27 words of SAO sums and counts
+(144 entries of 48 bits) and 7 words of ALF classes (256 blocks of 7 bits). The lane sends it
+in 32-bit beats, 280 a packet, so the lane's statistics link is busy 280 of every 512 cycles.
+The top's queue holds 512 words; four packets that arrive together take 140 words. Frame order
+across tiles would need three tile rows of packets (48 packets, 1,680 words), more than three
+times the queue, so packets of different tiles leave in order of completion.
+
+Line buffer
+~~~~~~~~~~~
+
+Row -1 of a CTU needs the last luma row and the last chroma rows of the CTU row above, for a
+tile up to 1,024 luma samples wide: 1,024 luma and 2 x 512 chroma samples of 10 bits, that is
+20,480 bits. One ``fakeram_256x128`` holds 32,768 bits, so each of the two SRAMs holds one CTU
+row, and they alternate by CTU row.
+
+Edge columns
+~~~~~~~~~~~~
+
+A tile-edge entry is 82 bits of unit mode fields, stored as two 64-bit words. A column of 16
+entries takes 32 words, so each 256-word SRAM holds 8 CTU rows of columns for the cross-tile
+engine.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 0.73529 ns (1.36 GHz), 0.70922 ns (1.41 GHz) after the ECO
+     - lanes and the top's datapath
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - register ring node
+
+Setup uncertainty is 3% of the period (22.1 ps at 1.36 GHz) and hold uncertainty 8 ps. The only
+crossing between the two clocks is the ring node's request and acknowledge handshake, whose
+data are held stable while the synchronised control bit moves. The crossing paths are bounded
+by a maximum delay of 0.7 ns, less than one ``core_clk`` period.
+
+In scan shift both clocks run at 100 MHz and ``scan_en`` is timed as an input with half of the
+period.
+
+Clock gates are kit ICG cells behind one wrapper, with the test enable on ``scan_en``. They
+gate the lanes' classification datapath while no sample beat is in flight, the accumulator
+banks between packets, and the top's units while idle.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the centre of the south edge. Inside a lane the skew budget is 60 ps.
+Across the hierarchy it is 120 ps. The top's trunk drives each lane's clock pin earlier than
+the top's own registers by the lane's insertion delay, taken from the lane's timing model, so
+that lane and top registers are clocked together. Registers on port paths stay within 30 ps
+of their clock's mean arrival at every corner, at each level.
+
+Timing budgets
+--------------
+
+Port budgets are shares of the period spent outside the block, counted from the mean clock
+arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside at 1.36 GHz
+   * - ``tile<k>_*``
+     - 40% (294 ps)
+     - 441 ps
+   * - ``mrg_*``, ``sts_*``
+     - 45% (331 ps)
+     - 404 ps
+   * - ring ports
+     - 50% of 10 ns
+     - 5 ns
+   * - every other port
+     - 50%
+     - 368 ps
+
+Every input lands in a register and every output leaves from one, so the inside share holds
+one register's clock-to-output or setup and the wire to the port.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. ``core_rst_n`` reaches each lane
+through a registered copy made in the top, so that it meets timing along the whole outline.
+Each reset is also synchronised into the other domain to clear that domain's half of the ring
+handshake. The minimum lengths (64 ``core_clk`` cycles for ``core_rst_n``, 4 ``ring_clk``
+cycles for ``ring_rst_n``) cover the synchronisers and the reset pipelines.
+
+Test
+----
+
+Every flop is a scan flop. Each lane has 8 chains with their ports on the lane's north edge.
+The top has 3 chains for its ``core_clk`` registers and one for its ``ring_clk`` registers.
+Chains are balanced inside each domain and stitched by placement. SRAM enables are held off
+while ``scan_en`` is high.
