@@ -1,0 +1,159 @@
+# Implementation flow
+
+FLOW_ROOT ?= $(CURDIR)
+include $(FLOW_ROOT)/tools/tools.mk
+
+FLOW_BUILD_ROOT ?= build
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LIB_DIR = $(FLOW_PLATFORM)/lib/NLDM
+
+# Slow corner Liberty for synthesis, every Vt flavour
+FLOW_SYNTH_LIBS = $(foreach vt,RVT LVT SLVT,\
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# Lane inputs
+LANE_RTL ?= rtl/tmc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_SDC ?= constraints/tmc_lane_func.sdc
+LANE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+LANE_MACRO_LIBS = $(foreach macro,$(LANE_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)
+LANE_MACRO_LEFS = $(foreach macro,$(LANE_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
+LANE_MACRO_GDS =
+LANE_BLACKBOXES =
+LANE_BLOCK_VIEWS =
+LANE_VIEWS = $(FLOW_BUILD_ROOT)/tmc_lane/tmc_lane.lef \
+  $(foreach corner,slow typ fast,$(FLOW_BUILD_ROOT)/tmc_lane/tmc_lane_$(corner).lib)
+
+# Top inputs; the lanes stand in as their abstract
+TOP_RTL ?= $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC ?= constraints/tmc_top_func.sdc
+TOP_MACROS = fakeram_256x64 fakeram7_256x256
+TOP_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(FLOW_LIB_DIR)/$(macro).lib) \
+  $(FLOW_BUILD_ROOT)/tmc_lane/tmc_lane_slow.lib
+TOP_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef) \
+  $(FLOW_BUILD_ROOT)/tmc_lane/tmc_lane.lef
+TOP_MACRO_GDS = $(FLOW_BUILD_ROOT)/tmc_lane/6_final.gds
+TOP_BLACKBOXES = tmc_lane
+TOP_BLOCK_VIEWS = $(LANE_VIEWS)
+
+# Cell layouts for the GDS merge
+FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_CELL_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+FLOW_COMMON = flow/lib/load.tcl flow/lib/report.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+
+.PHONY: FORCE
+
+# Rewrite a stage's stamp only when the content of its inputs changed, so that a fresh
+# checkout with new file dates reruns nothing
+define flow_stamp
+@mkdir -p $(@D)
+@{ echo "$(PNR) $(SYNTH)"; md5sum $(filter-out FORCE,$^); } > $@.new
+@if cmp -s $@ $@.new; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run a place-and-route stage: 1 design, 2 stage, 3 script, 4 constraints
+define flow_run
+@mkdir -p $(FLOW_BUILD_ROOT)/$(1)/logs
+@echo "flow: $(1) $(2)"
+@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
+  FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/$(1)) FLOW_SDC=$(abspath $(4)) FLOW_HOOKS=$(FLOW_HOOKS) \
+  bash -c 'set -o pipefail; $(PNR) $(abspath $(3)) 2>&1 | tee $(FLOW_BUILD_ROOT)/$(1)/logs/$(2).log'
+endef
+
+# A stage: 1 design, 2 output, 3 input, 4 script, 5 other inputs, 6 constraints
+define flow_stage
+$(FLOW_BUILD_ROOT)/$(1)/$(2): $(FLOW_BUILD_ROOT)/$(1)/stamps/$(basename $(2)).md5
+	$$(call flow_run,$(1),$(basename $(2)),$(4),$(6))
+
+$(FLOW_BUILD_ROOT)/$(1)/stamps/$(basename $(2)).md5: $(FLOW_BUILD_ROOT)/$(1)/$(3) $(4) \
+  flow/$(1)/setup.tcl $(5) $(6) $(FLOW_COMMON) FORCE
+	$$(flow_stamp)
+endef
+
+# The stages of one level: 1 design, 2 prefix of its input variables
+define flow_level
+$(FLOW_BUILD_ROOT)/$(1)/1_synth.v: $(FLOW_BUILD_ROOT)/$(1)/stamps/1_synth.md5
+	@mkdir -p $(FLOW_BUILD_ROOT)/$(1)/logs
+	@echo "flow: $(1) 1_synth"
+	@SYNTH_TOP=$(1) SYNTH_RTL="$($(2)_RTL)" SYNTH_SDC=$($(2)_SDC) SYNTH_LIBS="$(FLOW_SYNTH_LIBS) $($(2)_MACRO_LIBS)" \
+	  SYNTH_BLACKBOXES="$($(2)_BLACKBOXES)" SYNTH_OUT_DIR=$(FLOW_BUILD_ROOT)/$(1)/synth SYNTH_NETLIST=$$@ \
+	  SYNTH_THREADS=$(SYNTH_THREADS) bash -c 'set -o pipefail; $(SYNTH) 2>&1 | tee $(FLOW_BUILD_ROOT)/$(1)/logs/1_synth.log'
+
+$(FLOW_BUILD_ROOT)/$(1)/stamps/1_synth.md5: $($(2)_RTL) $($(2)_SDC) $($(2)_MACRO_LIBS) tools/synth.tcl tools/tools.mk FORCE
+	$$(flow_stamp)
+
+$(call flow_stage,$(1),2_1_floorplan.odb,1_synth.v,flow/lib/floorplan.tcl,flow/$(1)/floorplan.tcl $($(2)_BLOCK_VIEWS),$($(2)_SDC))
+$(call flow_stage,$(1),2_2_pins.odb,2_1_floorplan.odb,flow/lib/pins.tcl,flow/$(1)/floorplan.tcl,$($(2)_SDC))
+$(call flow_stage,$(1),2_3_taps.odb,2_2_pins.odb,flow/lib/taps.tcl,flow/lib/scan.tcl,$($(2)_SDC))
+$(call flow_stage,$(1),2_floorplan.odb,2_3_taps.odb,flow/lib/grid.tcl,flow/$(1)/floorplan.tcl,$($(2)_SDC))
+$(call flow_stage,$(1),3_1_gplace.odb,2_floorplan.odb,flow/lib/gplace.tcl,,$($(2)_SDC))
+$(call flow_stage,$(1),3_2_scan.odb,3_1_gplace.odb,flow/lib/stitch.tcl,flow/lib/scan.tcl,$($(2)_SDC))
+$(call flow_stage,$(1),3_place.odb,3_2_scan.odb,flow/lib/place.tcl,,$($(2)_SDC))
+$(call flow_stage,$(1),4_cts.odb,3_place.odb,flow/lib/cts.tcl,flow/$(1)/clock.tcl,$($(2)_SDC))
+$(call flow_stage,$(1),5_1_grt.odb,4_cts.odb,flow/lib/grt.tcl,,$($(2)_SDC))
+$(call flow_stage,$(1),5_route.odb,5_1_grt.odb,flow/lib/route.tcl,,$($(2)_SDC))
+$(call flow_stage,$(1),6_fill.odb,5_route.odb,flow/lib/fill.tcl,,$($(2)_SDC))
+$(call flow_stage,$(1),6_final.odb,6_fill.odb,flow/lib/final.tcl,,$($(2)_SDC))
+$(call flow_stage,$(1),eco.odb,6_final.odb,flow/$(1)/eco.tcl,,$($(2)_SDC))
+
+$(FLOW_BUILD_ROOT)/$(1)/3_place.def: $(FLOW_BUILD_ROOT)/$(1)/3_place.odb
+	@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=3_place FLOW_DEF=$$@ \
+	  FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/$(1)) FLOW_SDC=$(abspath $($(2)_SDC)) \
+	  $(PNR) $(abspath flow/lib/def.tcl) > $(FLOW_BUILD_ROOT)/$(1)/logs/3_place_def.log 2>&1
+
+$(FLOW_BUILD_ROOT)/$(1)/6_final.gds: $(FLOW_BUILD_ROOT)/$(1)/6_final.odb flow/lib/gds.py $($(2)_MACRO_GDS)
+	@echo "flow: $(1) 6_final.gds"
+	@klayout -zz -rd def_file=$(FLOW_BUILD_ROOT)/$(1)/6_final.def -rd gds_file=$$@ \
+	  -rd lyt_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(FLOW_CELL_LEFS) $($(2)_MACRO_LEFS)" \
+	  -rd cell_gds="$(FLOW_CELL_GDS) $($(2)_MACRO_GDS)" -r flow/lib/gds.py
+
+$(FLOW_BUILD_ROOT)/$(1)/$(1)_%.lib: $(FLOW_BUILD_ROOT)/$(1)/6_final.odb flow/lib/abstract.tcl
+	@echo "flow: $(1) abstract, $$* corner"
+	@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=abstract FLOW_CORNER=$$* \
+	  FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/$(1)) FLOW_SDC=$(abspath $($(2)_SDC)) \
+	  $(PNR) $(abspath flow/lib/abstract.tcl) > $(FLOW_BUILD_ROOT)/$(1)/logs/abstract_$$*.log 2>&1
+
+$(FLOW_BUILD_ROOT)/$(1)/$(1).lef: $(FLOW_BUILD_ROOT)/$(1)/$(1)_slow.lib
+endef
+
+$(eval $(call flow_level,tmc_lane,LANE))
+$(eval $(call flow_level,tmc_top,TOP))
+
+# Targets by level and stage
+FLOW_TARGETS = synth:1_synth.v floorplan:2_floorplan.odb place:3_place.odb cts:4_cts.odb \
+  grt:5_1_grt.odb route:5_route.odb final:6_final.gds eco:eco.odb
+$(foreach target,$(FLOW_TARGETS),\
+  $(eval .PHONY: lane-$(word 1,$(subst :, ,$(target))) top-$(word 1,$(subst :, ,$(target))))\
+  $(eval lane-$(word 1,$(subst :, ,$(target))): $(FLOW_BUILD_ROOT)/tmc_lane/$(word 2,$(subst :, ,$(target))))\
+  $(eval top-$(word 1,$(subst :, ,$(target))): $(FLOW_BUILD_ROOT)/tmc_top/$(word 2,$(subst :, ,$(target)))))
+
+.PHONY: lane-abstract top-abstract lane-picture lane-check lane-check-bad
+lane-abstract: $(LANE_VIEWS)
+top-abstract: $(FLOW_BUILD_ROOT)/tmc_top/tmc_top.lef \
+  $(foreach corner,slow typ fast,$(FLOW_BUILD_ROOT)/tmc_top/tmc_top_$(corner).lib)
+
+# Picture of the placed lane, from its DEF
+lane-picture: $(FLOW_BUILD_ROOT)/tmc_lane/3_place.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(abspath doc/images/tmc_lane.png) \
+	  FLOW_LEFS="$(FLOW_CELL_LEFS) $(LANE_MACRO_LEFS)" \
+	  openroad -no_init -exit flow/lib/picture.tcl
+
+# Hold the placed lane and the flow settings to the floorplan and scan targets
+FLOW_CHECK = FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=tmc_lane FLOW_STAGE=check \
+  FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/tmc_lane) FLOW_SDC=$(abspath $(LANE_SDC)) \
+  $(PNR) $(abspath scripts/check_floorplan.tcl)
+lane-check: $(FLOW_BUILD_ROOT)/tmc_lane/3_place.def
+	FLOW_CHECK_DEF=$< $(FLOW_CHECK)
+
+# The same check on a bad floorplan, which must fail
+lane-check-bad:
+	@if FLOW_CHECK_DEF=tests/cases/lane_bad_floorplan.def $(FLOW_CHECK); then \
+	  echo "flow: the check passed a bad floorplan"; exit 1; \
+	else echo "flow: the check failed the bad floorplan, as it must"; fi

@@ -1,0 +1,68 @@
+# Tile lane settings
+
+# Design
+set design tmc_lane
+set kit_macros {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+set block_macros {}
+set clock_name core_clk
+set clock_port core_clk
+
+# Cells that repair may not use: the weak xp sizes crowd the pins, and flops and clock gates
+# keep the cells that synthesis and the scan swap gave them
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
+
+# Timing
+# Repair aims at the 1.41 GHz period (709.22 ps) so that the clock raise by ECO starts from a
+# layout that nearly meets it. Sign-off constraints and the written views stay at 1.36 GHz.
+# The difference of the periods (26.07 ps) goes on top of the 22.1 ps setup uncertainty, which
+# tightens every path alike and leaves the constraints' clock and port budgets as written.
+set repair_uncertainty 48.17
+set setup_margin 0
+# Flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone
+set hold_margin 6
+
+# Floorplan
+# The first synthesis with scan flops gave 25,838 um2 of cells and 7,326 um2 of SRAMs. At 62%
+# and 484 rows (130.68 um) that is a core 409.3 um wide, rounded up to 7,600 sites (410.40 um).
+# With 1.08 um margins the die is 412.56 x 132.84 um. Set core_sites to "" to size it afresh.
+set core_rows 484
+set core_margin 1.08
+set core_sites 7600
+set target_utilisation 0.62
+set macro_halo 1.08
+set macro_pin_channel 4.32
+set tap_distance 25
+
+# Scan
+set scan_enable scan_en
+set scan_chains 8
+set scan_band 0.54
+
+# Placement
+set place_density 0.70
+set max_fanout 24
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_skew_target 50
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set route_layer_adjustment {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
+
+# Fill, in every Vt flavour because the filler must match the implant of its neighbours
+set fill_cells {}
+foreach suffix {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$suffix
+  }
+}
+
+# Clock raise by ECO: at most a 5 um move and 3% of the standard cells touched over all rounds
+set eco_max_move 5
+set eco_max_touched_pct 3.0
