@@ -440,7 +440,9 @@ transferred at the top's ports (at the lane's ports it is the lane's own 4 cycle
 "Records"). Without
 contention (the merge idle, ``mrg_tready`` high and the record's cross-tile strengths final)
 the first merged beat leaves at most 12 cycles after the record is complete, and the other
-three beats follow in the next three cycles. This is the figure
+three beats follow in the next three cycles. The cross-tile strengths of a record of tile k+1
+count as final once the record of tile k's last CTU of that row is complete, so for such a
+record the 12 cycles run from the later of the two completions. This is the figure
 ``record_latency_cycles``.
 
 With ``mrg_tready`` and ``sts_tready`` held high and both input streams of every tile offered

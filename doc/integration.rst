@@ -1,0 +1,50 @@
+Integration notes
+=================
+
+This page is for the chip team that places FLOATSTONE-TMC between the four tile encoder cores
+and the loop-filter and entropy stage. The ports and protocols are in the interface document,
+and the structure and budgets in the specification.
+
+Placement in the chip
+---------------------
+
+The block is a 6:1 rectangle whose width is fixed by its neighbours. Its north edge faces the
+tile encoder cores: the decision and sample ports of tile k and the scan ports of lane k lie
+above lane k, in tile order from west to east. The merged-record and statistics ports are on
+the south edge of the west block. The ring ports, the ring clock and the top's own scan ports
+are on the west edge. ``core_clk`` and ``core_rst_n`` enter at the centre of the south edge.
+
+Signals route inside the block on M1 to M7. M8 and M9 carry only the supply straps, and the
+chip's bumps land on them at a 50 um pitch.
+
+Clocks and resets
+-----------------
+
+``core_clk`` is shared with the tile encoder cores. Their stream registers and the block's
+input registers are timed against 40% of the period outside the block, the south stage against
+45%, and every port counts from the mean clock arrival at the block's port registers. Give the
+block's ``core_clk`` pin a latency that matches the neighbours' registers.
+
+``ring_clk`` is asynchronous to ``core_clk``. The ring master must keep one access in flight on
+the whole ring and wait for each response.
+
+The tile encoder cores must be reset together with the block, because a core reset loses every
+CTU in flight and the four tiles must restart at the first CTU of one picture. Hold
+``core_rst_n`` low for at least 64 ``core_clk`` cycles and ``ring_rst_n`` for at least 4
+``ring_clk`` cycles.
+
+Test
+----
+
+In scan shift both clocks run at 100 MHz and ``scan_en`` is high. Lane k's chains are
+``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]``. Chains 32 to 34 hold the top's ``core_clk``
+registers and chain 35 its ``ring_clk`` registers. SRAMs are disabled while ``scan_en`` is high,
+so their contents survive a shift.
+
+Hand-off views
+--------------
+
+``make views`` builds the routed database, DEF, GDS, netlist and SPEF of both levels, the lane's
+abstract (LEF and one Liberty file per corner), and the constraints of each mode in
+``constraints/``. The lane's Liberty files are written one corner per session from constraints
+without a driving cell, so that the fast view carries the fast clock-to-output.

@@ -1,0 +1,135 @@
+// Merge order and cross_strengths-tile strengths
+
+package tmc_top_order_pkg;
+
+  import tmc_pkg::*;
+  import tmc_ref_pkg::*;
+
+  typedef struct {
+    record_t record;
+    int      tile;
+    int      lane_index;
+  } merged_t;
+
+  class merge_order;
+
+    lane_model    lanes[LANES];
+    int           tile;
+    int           remaining;
+    int           taken[LANES];
+    edge_column_t right_column[LANES];
+    bit           right_known[LANES];
+
+    // Cycles of the last decision and sample beats of each CTU, by lane and CTU number
+    int unsigned  decision_end[LANES][int];
+    int unsigned  sample_end[LANES][int];
+
+    function new();
+      reset();
+    endfunction
+
+    // Restart at tile 0, as after a core reset
+    function void reset();
+      tile = 0;
+      remaining = 0;
+      for (int k = 0; k < LANES; k++) begin
+        taken[k] = 0;
+        right_known[k] = 1'b0;
+        right_column[k] = '0;
+        decision_end[k].delete();
+        sample_end[k].delete();
+      end
+    endfunction
+
+    // Return 1 once both last input beats of a lane's CTU are known, with the later cycle
+    function bit inputs_done(int lane, int index, output int unsigned at_cycle);
+      if (!decision_end[lane].exists(index) || !sample_end[lane].exists(index)) begin
+        return 1'b0;
+      end
+      at_cycle = decision_end[lane][index];
+      if (sample_end[lane][index] > at_cycle) begin
+        at_cycle = sample_end[lane][index];
+      end
+      return 1'b1;
+    endfunction
+
+    // Count what the lanes have made and the merge has not taken
+    function int pending_records();
+      int total;
+      total = 0;
+      for (int k = 0; k < LANES; k++) begin
+        total += lanes[k].records.size();
+      end
+      return total;
+    endfunction
+
+    // Take the next record in frame order, if its lane has made it
+    // A tile's share of a row is counted from the tile_cols_m1 of its first record there, so a
+    // malformed record with a wrong tile_col still stands for exactly one position.
+    function bit next(output merged_t item, output string problem);
+      lane_model   lane;
+      record_t     record;
+      header_t     header;
+      edge_column_t left;
+      logic [63:0] cross_strengths;
+      bit          first;
+      bit          last;
+
+      problem = "";
+      lane = lanes[tile];
+      if (lane.records.size() == 0) begin
+        problem = $sformatf("tile %0d has no finished record", tile);
+        return 1'b0;
+      end
+      record = lane.records[0];
+      header = header_t'(record[63:0]);
+      first = (remaining == 0);
+      last = first ? (header.tile_cols_m1 == 0) : (remaining == 1);
+
+      // Check that the row's edge columns are there
+      if (first && lane.left_columns.size() == 0) begin
+        problem = $sformatf("tile %0d has no left column for row %0d", tile, header.ctu_y);
+        return 1'b0;
+      end
+      if (first && tile > 0 && !right_known[tile - 1]) begin
+        problem = $sformatf("tile %0d has no right column for row %0d", tile - 1, header.ctu_y);
+        return 1'b0;
+      end
+      if (last && lane.right_columns.size() == 0) begin
+        problem = $sformatf("tile %0d has no right column for row %0d", tile, header.ctu_y);
+        return 1'b0;
+      end
+
+      // Pair the edge columns of the row
+      cross_strengths = '0;
+      if (first) begin
+        left = lane.left_columns.pop_front();
+        if (tile > 0) begin
+          cross_strengths = cross_bs_field(right_column[tile - 1], left);
+          right_known[tile - 1] = 1'b0;
+        end
+      end
+      if (last) begin
+        right_column[tile] = lane.right_columns.pop_front();
+        right_known[tile] = (tile < LANES - 1);
+      end
+
+      // Take the record
+      void'(lane.records.pop_front());
+      item.record = merged_record(record, tile, cross_strengths);
+      item.tile = tile;
+      item.lane_index = taken[tile];
+      taken[tile]++;
+      if (first) begin
+        remaining = int'(header.tile_cols_m1) + 1;
+      end
+      remaining--;
+      if (last) begin
+        tile = (tile + 1) % LANES;
+      end
+      return 1'b1;
+    endfunction
+
+  endclass
+
+endpackage

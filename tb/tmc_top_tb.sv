@@ -1,0 +1,1383 @@
+// Collector top testbench
+
+module tmc_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tmc_pkg::*;
+  import tmc_ref_pkg::*;
+  import tmc_top_order_pkg::*;
+  import tmc_top_stream_pkg::*;
+
+  localparam int RESET_GRACE = 4;
+  localparam int READY_AFTER_RESET = 16;
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int HANG_CYCLES = 40000;
+
+  localparam logic [15:0] RING_ID = 16'h0000;
+  localparam logic [15:0] RING_SCRATCH = 16'h0001;
+  localparam logic [15:0] RING_STATUS = 16'h0002;
+  localparam logic [15:0] TOP_SCRATCH = 16'h0100;
+  localparam logic [15:0] TOP_RECORDS = 16'h0101;
+  localparam logic [15:0] TOP_PACKETS = 16'h0102;
+  localparam logic [15:0] TOP_ERRORS = 16'h0103;
+  localparam int LANE_STATUS = 0;
+  localparam int LANE_ERR_CTUS = 1;
+  localparam int LANE_CTUS = 2;
+  localparam int LANE_CFG = 3;
+  localparam int LANE_SCRATCH = 4;
+
+  // Run settings
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  real         ring_period_ns;
+  int unsigned cycle_limit;
+  int unsigned errors;
+
+  // Clocks and resets
+  logic        core_clk;
+  logic        ring_clk;
+  logic        core_rst_n;
+  logic        ring_rst_n;
+  logic        core_rst_request_n;
+  logic        ring_rst_request_n;
+  int unsigned cycle;
+
+  // Ports
+  logic         scan_en;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+  logic         dec_tvalid [LANES];
+  logic         dec_tready [LANES];
+  logic         dec_tlast [LANES];
+  logic [255:0] dec_tdata [LANES];
+  logic         smp_tvalid [LANES];
+  logic         smp_tready [LANES];
+  logic         smp_tlast [LANES];
+  logic [255:0] smp_tdata [LANES];
+  logic         mrg_tvalid;
+  logic         mrg_tready;
+  logic         mrg_tlast;
+  logic [511:0] mrg_tdata;
+  logic         sts_tvalid;
+  logic         sts_tready;
+  logic         sts_tlast;
+  logic [255:0] sts_tdata;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+
+  // Models
+  lane_model   models[LANES];
+  merge_order  order;
+
+  // Source state
+  tile_streams streams;
+  beat_t       dec_offered[LANES];
+  beat_t       smp_offered[LANES];
+  int unsigned dec_ctu_count[LANES];
+  int unsigned smp_ctu_count[LANES];
+  int unsigned dec_beat_in_ctu[LANES];
+  int unsigned smp_beat_in_ctu[LANES];
+  int unsigned smp_ctu_start[LANES][$];
+  int unsigned start_cycle[LANES];
+  int          pause_at_ctu[LANES];
+  int unsigned pause_cycles[LANES];
+  int unsigned dec_pause_end[LANES];
+  int unsigned smp_pause_end[LANES];
+  int unsigned source_gap_percent;
+  bit          pace_decisions;
+  int unsigned last_progress;
+
+  // Sink state
+  int unsigned mrg_mode;
+  int unsigned sts_mode;
+  int unsigned mrg_phase_left;
+  int unsigned sts_phase_left;
+
+  // Register view
+  logic [31:0] ring_scratch_value;
+  logic [31:0] top_scratch_value;
+  logic [31:0] lane_scratch_value[LANES];
+  logic        lane_cfg_value[LANES];
+  int unsigned pic_counter;
+  int unsigned reset_count;
+  bit          background_stop;
+  logic [31:0] background_top_data;
+
+  // Reset bookkeeping
+  int unsigned core_reset_age;
+  int unsigned core_release_age;
+  bit          tready_seen[2*LANES];
+
+  tmc_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .tile0_dec_tvalid (dec_tvalid[0]),
+    .tile0_dec_tready (dec_tready[0]),
+    .tile0_dec_tlast  (dec_tlast[0]),
+    .tile0_dec_tdata  (dec_tdata[0]),
+    .tile0_smp_tvalid (smp_tvalid[0]),
+    .tile0_smp_tready (smp_tready[0]),
+    .tile0_smp_tlast  (smp_tlast[0]),
+    .tile0_smp_tdata  (smp_tdata[0]),
+    .tile1_dec_tvalid (dec_tvalid[1]),
+    .tile1_dec_tready (dec_tready[1]),
+    .tile1_dec_tlast  (dec_tlast[1]),
+    .tile1_dec_tdata  (dec_tdata[1]),
+    .tile1_smp_tvalid (smp_tvalid[1]),
+    .tile1_smp_tready (smp_tready[1]),
+    .tile1_smp_tlast  (smp_tlast[1]),
+    .tile1_smp_tdata  (smp_tdata[1]),
+    .tile2_dec_tvalid (dec_tvalid[2]),
+    .tile2_dec_tready (dec_tready[2]),
+    .tile2_dec_tlast  (dec_tlast[2]),
+    .tile2_dec_tdata  (dec_tdata[2]),
+    .tile2_smp_tvalid (smp_tvalid[2]),
+    .tile2_smp_tready (smp_tready[2]),
+    .tile2_smp_tlast  (smp_tlast[2]),
+    .tile2_smp_tdata  (smp_tdata[2]),
+    .tile3_dec_tvalid (dec_tvalid[3]),
+    .tile3_dec_tready (dec_tready[3]),
+    .tile3_dec_tlast  (dec_tlast[3]),
+    .tile3_dec_tdata  (dec_tdata[3]),
+    .tile3_smp_tvalid (smp_tvalid[3]),
+    .tile3_smp_tready (smp_tready[3]),
+    .tile3_smp_tlast  (smp_tlast[3]),
+    .tile3_smp_tdata  (smp_tdata[3]),
+    .mrg_tvalid       (mrg_tvalid),
+    .mrg_tready       (mrg_tready),
+    .mrg_tlast        (mrg_tlast),
+    .mrg_tdata        (mrg_tdata),
+    .sts_tvalid       (sts_tvalid),
+    .sts_tready       (sts_tready),
+    .sts_tlast        (sts_tlast),
+    .sts_tdata        (sts_tdata),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data)
+  );
+
+  tmc_top_ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  tmc_top_merge_checker merge_check (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cycle      (cycle),
+    .mrg_tvalid (mrg_tvalid),
+    .mrg_tready (mrg_tready),
+    .mrg_tlast  (mrg_tlast),
+    .mrg_tdata  (mrg_tdata)
+  );
+
+  tmc_top_stats_checker stats_check (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cycle      (cycle),
+    .sts_tvalid (sts_tvalid),
+    .sts_tready (sts_tready),
+    .sts_tlast  (sts_tlast),
+    .sts_tdata  (sts_tdata)
+  );
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR bench: %s (cycle %0d)", text, cycle);
+    end
+  endfunction
+
+  // Read the run settings
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.73529;
+    end
+
+    // Detune the ring clock slightly so that its phase sweeps the core cycle
+    ring_period_ns = 10.0 * (1.0 + 0.001 * real'(seed % 7));
+    void'($urandom(seed));
+  end
+
+  // Drive the clocks
+  initial begin
+    core_clk = 1'b0;
+    #(0.1ns);
+    forever begin
+      #(period_ns * 0.5ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(0.1ns + real'(seed % 13) * 0.37ns);
+    forever begin
+      #(ring_period_ns * 0.5ns);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Count core cycles
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Register the resets
+  always @(posedge core_clk) begin
+    core_rst_n <= core_rst_request_n;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_rst_n <= ring_rst_request_n;
+  end
+
+  // Hold the scan inputs
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  // Stream sources, one pair per tile
+  for (genvar k = 0; k < LANES; k++) begin : g_source
+
+    // Decide whether the next decision beat may go
+    // Paced decisions keep step with the CTU's samples and send the last unit after them.
+    function automatic bit decision_allowed();
+      int unsigned ctu;
+      int unsigned total;
+      int unsigned samples;
+      if (cycle < start_cycle[k] || cycle < dec_pause_end[k]) begin
+        return 1'b0;
+      end
+      if (source_gap_percent != 0 && $urandom_range(99) < source_gap_percent) begin
+        return 1'b0;
+      end
+      if (!pace_decisions) begin
+        return 1'b1;
+      end
+      ctu = dec_ctu_count[k];
+      if (smp_ctu_count[k] > ctu) begin
+        return 1'b1;
+      end
+      if (smp_ctu_count[k] < ctu || ctu >= streams.decision_beats[k].size()) begin
+        return 1'b0;
+      end
+      total = streams.decision_beats[k][ctu];
+      samples = streams.sample_beats[k][ctu];
+      if (dec_beat_in_ctu[k] + 1 >= total) begin
+        return 1'b0;
+      end
+      return (dec_beat_in_ctu[k] + 1) * samples <= smp_beat_in_ctu[k] * total;
+    endfunction
+
+    function automatic bit sample_allowed();
+      if (cycle < start_cycle[k] || cycle < smp_pause_end[k]) begin
+        return 1'b0;
+      end
+      if (source_gap_percent != 0 && $urandom_range(99) < source_gap_percent) begin
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    always @(posedge core_clk) begin
+      // Take a decision beat
+      if (core_rst_n && dec_tvalid[k] === 1'b1 && dec_tready[k] === 1'b1) begin
+        models[k].push_decision(dec_offered[k].data, dec_offered[k].last);
+        last_progress = cycle;
+        if (dec_offered[k].last) begin
+          order.decision_end[k][dec_ctu_count[k]] = cycle;
+          dec_ctu_count[k]++;
+          dec_beat_in_ctu[k] = 0;
+        end else begin
+          dec_beat_in_ctu[k]++;
+        end
+      end
+
+      // Offer the next decision beat
+      if (!core_rst_request_n) begin
+        dec_tvalid[k] <= 1'b0;
+        dec_ctu_count[k] = 0;
+        dec_beat_in_ctu[k] = 0;
+      end else if (dec_tvalid[k] !== 1'b1 || dec_tready[k] === 1'b1) begin
+        if (streams.decision[k].size() != 0 && dec_beat_in_ctu[k] == 0 && pause_at_ctu[k] >= 0 &&
+            dec_ctu_count[k] == pause_at_ctu[k] && dec_pause_end[k] == 0) begin
+          dec_pause_end[k] = cycle + pause_cycles[k];
+        end
+        if (streams.decision[k].size() != 0 && decision_allowed()) begin
+          dec_offered[k] = streams.decision[k].pop_front();
+          dec_tvalid[k] <= 1'b1;
+          dec_tdata[k] <= dec_offered[k].data;
+          dec_tlast[k] <= dec_offered[k].last;
+        end else begin
+          dec_tvalid[k] <= 1'b0;
+          dec_tdata[k] <= {8{$urandom()}};
+          dec_tlast[k] <= 1'($urandom());
+        end
+      end
+    end
+
+    always @(posedge core_clk) begin
+      // Take a sample beat
+      if (core_rst_n && smp_tvalid[k] === 1'b1 && smp_tready[k] === 1'b1) begin
+        models[k].push_sample(smp_offered[k].data, smp_offered[k].last);
+        last_progress = cycle;
+        if (smp_beat_in_ctu[k] == 0) begin
+          smp_ctu_start[k].push_back(cycle);
+        end
+        if (smp_offered[k].last) begin
+          order.sample_end[k][smp_ctu_count[k]] = cycle;
+          smp_ctu_count[k]++;
+          smp_beat_in_ctu[k] = 0;
+        end else begin
+          smp_beat_in_ctu[k]++;
+        end
+      end
+
+      // Offer the next sample beat
+      if (!core_rst_request_n) begin
+        smp_tvalid[k] <= 1'b0;
+        smp_ctu_count[k] = 0;
+        smp_beat_in_ctu[k] = 0;
+      end else if (smp_tvalid[k] !== 1'b1 || smp_tready[k] === 1'b1) begin
+        if (streams.sample[k].size() != 0 && smp_beat_in_ctu[k] == 0 && pause_at_ctu[k] >= 0 &&
+            smp_ctu_count[k] == pause_at_ctu[k] && smp_pause_end[k] == 0) begin
+          smp_pause_end[k] = cycle + pause_cycles[k];
+        end
+        if (streams.sample[k].size() != 0 && sample_allowed()) begin
+          smp_offered[k] = streams.sample[k].pop_front();
+          smp_tvalid[k] <= 1'b1;
+          smp_tdata[k] <= smp_offered[k].data;
+          smp_tlast[k] <= smp_offered[k].last;
+        end else begin
+          smp_tvalid[k] <= 1'b0;
+          smp_tdata[k] <= {8{$urandom()}};
+          smp_tlast[k] <= 1'($urandom());
+        end
+      end
+    end
+
+  end
+
+  // Sinks with back-pressure
+  // Mode 0 is always ready, 1 random, 2 long stalls of hundreds to thousands of cycles, 3 blocked.
+  function automatic logic sink_ready(input int unsigned mode, input logic current,
+                                      inout int unsigned phase_left);
+    case (mode)
+      0: return 1'b1;
+      1: return $urandom_range(99) >= 35;
+      3: return 1'b0;
+      default: begin
+        if (phase_left != 0) begin
+          phase_left--;
+          return current;
+        end
+        phase_left = current ? $urandom_range(4000, 800) : $urandom_range(900, 100);
+        return ~current;
+      end
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    mrg_tready <= sink_ready(mrg_mode, mrg_tready, mrg_phase_left);
+    sts_tready <= sink_ready(sts_mode, sts_tready, sts_phase_left);
+  end
+
+  // Follow the core reset
+  // Models and checkers restart at the first edge that the reset reaches.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (core_reset_age == 0) begin
+        for (int k = 0; k < LANES; k++) begin
+          models[k].reset();
+          smp_ctu_start[k].delete();
+        end
+        order.reset();
+        merge_check.flush();
+        stats_check.flush();
+        top_scratch_value = '0;
+        for (int k = 0; k < LANES; k++) begin
+          lane_scratch_value[k] = '0;
+          lane_cfg_value[k] = 1'b1;
+        end
+      end
+      core_reset_age++;
+      core_release_age = 0;
+      if (core_reset_age > RESET_GRACE) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (dec_tready[k] !== 1'b0 || smp_tready[k] !== 1'b0) begin
+            fail($sformatf("tile %0d tready is not low during core reset", k));
+          end
+        end
+      end
+      for (int n = 0; n < 2 * LANES; n++) begin
+        tready_seen[n] = 1'b0;
+      end
+    end else begin
+      core_reset_age = 0;
+      if (core_release_age <= READY_AFTER_RESET) begin
+        for (int k = 0; k < LANES; k++) begin
+          tready_seen[2 * k] |= (dec_tready[k] === 1'b1);
+          tready_seen[2 * k + 1] |= (smp_tready[k] === 1'b1);
+        end
+        if (core_release_age == READY_AFTER_RESET) begin
+          for (int n = 0; n < 2 * LANES; n++) begin
+            if (!tready_seen[n]) begin
+              fail($sformatf("tile %0d %s tready still low %0d cycles after core reset", n / 2,
+                             (n % 2) ? "sample" : "decision", READY_AFTER_RESET));
+            end
+          end
+        end
+      end
+      core_release_age++;
+      for (int k = 0; k < LANES; k++) begin
+        if ((dec_tready[k] !== 1'b0 && dec_tready[k] !== 1'b1) ||
+            (smp_tready[k] !== 1'b0 && smp_tready[k] !== 1'b1)) begin
+          fail($sformatf("tile %0d tready is unknown", k));
+        end
+      end
+    end
+  end
+
+  // Queue a whole picture, optionally with one malformed CTU in one tile
+  function automatic void queue_picture(input picture_t picture, input fault_t fault = FAULT_NONE,
+                                        input int fault_tile = 0, input int fault_ctu = 0);
+    $display("bench: picture %0d, %0dx%0d, tiles %0d %0d %0d %0d CTUs wide, %0d rows%s", picture.pic_num,
+             picture.width, picture.height, picture.tile_cols[0], picture.tile_cols[1],
+             picture.tile_cols[2], picture.tile_cols[3], picture_ctu_rows(picture),
+             fault == FAULT_NONE ? "" : $sformatf(", fault %s in tile %0d CTU %0d", fault.name(),
+                                                  fault_tile, fault_ctu));
+    streams.add_picture(picture, fault, fault_tile, fault_ctu);
+  endfunction
+
+  // Make a picture of a given size and content
+  function automatic picture_t make_picture(input int width, input int height,
+                                            input logic [1:0] content = CONTENT_MIXED);
+    picture_t picture;
+    picture = new_picture(seed * 1000 + pic_counter, width, height, pic_counter);
+    picture.content = content;
+    pic_counter++;
+    return picture;
+  endfunction
+
+  // Tell whether every queued beat has gone and every expected output has come
+  function automatic bit drained();
+    for (int k = 0; k < LANES; k++) begin
+      if (streams.decision[k].size() != 0 || streams.sample[k].size() != 0 || dec_tvalid[k] || smp_tvalid[k]) begin
+        return 1'b0;
+      end
+      if (models[k].records.size() != 0 || models[k].packets.size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return !merge_check.busy() && !stats_check.busy();
+  endfunction
+
+  // Wait until the streams are drained
+  task automatic wait_drained(input string what);
+    int unsigned started;
+    started = cycle;
+    last_progress = cycle;
+    while (!drained()) begin
+      @(posedge core_clk);
+      if (mrg_tvalid === 1'b1 && mrg_tready === 1'b1 || sts_tvalid === 1'b1 && sts_tready === 1'b1) begin
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > HANG_CYCLES) begin
+        fail($sformatf("%s: no progress for %0d cycles, %0d records and %0d packets outstanding", what,
+                       HANG_CYCLES, order.pending_records(), pending_packets()));
+        finish_run();
+      end
+    end
+
+    // Let stray outputs show
+    repeat (200) @(posedge core_clk);
+    $display("bench: %s drained after %0d cycles, %0d records and %0d packets so far", what,
+             cycle - started, merge_check.records, stats_check.packets);
+  endtask
+
+  function automatic int pending_packets();
+    int total;
+    total = 0;
+    for (int k = 0; k < LANES; k++) begin
+      total += models[k].packets.size();
+    end
+    return total;
+  endfunction
+
+  // Ring accesses from the bench
+  task automatic ring_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                             output bit answered, output logic [1:0] status, output logic [31:0] read_data);
+    @(posedge ring_clk);
+    while (ring_rst_n !== 1'b1 || ring_rst_request_n !== 1'b1) begin
+      @(posedge ring_clk);
+    end
+    ring.access(write, address, data, answered, status, read_data);
+  endtask
+
+  // Read a register and compare it
+  task automatic check_read(input logic [15:0] address, input logic [31:0] expected,
+                            input string name, input logic [1:0] expected_status = 2'd0);
+    bit          answered;
+    logic [1:0]  status;
+    logic [31:0] value;
+    ring_access(1'b0, address, 32'h0, answered, status, value);
+    if (!answered) begin
+      fail($sformatf("read of %s (%04h) got no response", name, address));
+    end else if (status !== expected_status) begin
+      fail($sformatf("read of %s (%04h) gave status %0d, expected %0d", name, address, status,
+                     expected_status));
+    end else if (value !== expected) begin
+      fail($sformatf("read of %s (%04h) gave %08h, expected %08h", name, address, value, expected));
+    end
+  endtask
+
+  // Write a register and check the status
+  task automatic check_write(input logic [15:0] address, input logic [31:0] data, input string name,
+                             input logic [1:0] expected_status = 2'd0);
+    bit          answered;
+    logic [1:0]  status;
+    logic [31:0] value;
+    ring_access(1'b1, address, data, answered, status, value);
+    if (!answered) begin
+      fail($sformatf("write of %s (%04h) got no response", name, address));
+    end else if (status !== expected_status) begin
+      fail($sformatf("write of %s (%04h) gave status %0d, expected %0d", name, address, status,
+                     expected_status));
+    end
+  endtask
+
+  function automatic logic [15:0] lane_address(input int lane, input int register);
+    return 16'h0200 + 16'(lane * 16 + register);
+  endfunction
+
+  // Wait until the ring side sees the core ready
+  task automatic wait_core_ready();
+    bit          answered;
+    logic [1:0]  status;
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      ring_access(1'b0, RING_STATUS, 32'h0, answered, status, value);
+      if (answered && status === 2'd0 && value === 32'd1) begin
+        return;
+      end
+    end
+    fail("RING_STATUS never showed the core ready");
+  endtask
+
+  // Compare every register with the models
+  // Call only while the streams are idle, because the counters move with the traffic.
+  task automatic check_registers(input string when);
+    $display("bench: checking registers %s", when);
+    check_read(RING_ID, BLOCK_ID, "RING_ID");
+    check_read(RING_SCRATCH, ring_scratch_value, "RING_SCRATCH");
+    check_read(RING_STATUS, 32'd1, "RING_STATUS");
+    check_read(TOP_SCRATCH, top_scratch_value, "TOP_SCRATCH");
+    check_read(TOP_RECORDS, merge_check.records_since_reset, "TOP_RECORDS");
+    check_read(TOP_PACKETS, stats_check.packets_since_reset, "TOP_PACKETS");
+    check_read(TOP_ERRORS, {28'd0, merge_check.error_tiles}, "TOP_ERRORS");
+    for (int k = 0; k < LANES; k++) begin
+      check_read(lane_address(k, LANE_STATUS), {28'd0, models[k].status_bits},
+                 $sformatf("lane %0d LANE_STATUS", k));
+      check_read(lane_address(k, LANE_ERR_CTUS), {16'd0, models[k].error_ctus},
+                 $sformatf("lane %0d LANE_ERR_CTUS", k));
+      check_read(lane_address(k, LANE_CTUS), models[k].ctus, $sformatf("lane %0d LANE_CTUS", k));
+      check_read(lane_address(k, LANE_CFG), {31'd0, lane_cfg_value[k]}, $sformatf("lane %0d LANE_CFG", k));
+      check_read(lane_address(k, LANE_SCRATCH), lane_scratch_value[k], $sformatf("lane %0d LANE_SCRATCH", k));
+    end
+  endtask
+
+  // Pulse the ring reset for a number of ring cycles
+  // Requests change at the falling edge and reach the port at the next rising edge.
+  task automatic pulse_ring_reset(input int unsigned length);
+    @(negedge ring_clk);
+    ring_rst_request_n = 1'b0;
+    repeat (length) @(negedge ring_clk);
+    ring_rst_request_n = 1'b1;
+    ring_scratch_value = '0;
+  endtask
+
+  // Report the figures of the sustained workload
+  function automatic void report_throughput();
+    int unsigned worst;
+    int unsigned span;
+    int          count;
+    worst = 0;
+    for (int k = 0; k < LANES; k++) begin
+      count = smp_ctu_start[k].size();
+      if (count < 4) begin
+        fail($sformatf("tile %0d sent only %0d CTUs, too few to measure", k, count));
+        continue;
+      end
+      span = smp_ctu_start[k][count - 1] - smp_ctu_start[k][1];
+      span = (span + count - 3) / (count - 2);
+      $display("bench: tile %0d took %0d cycles a CTU over %0d CTUs", k, span, count - 2);
+      if (span > worst) begin
+        worst = span;
+      end
+    end
+    $display("FIGURE ctu_cycles %0d", worst);
+    $display("FIGURE luma_per_cycle %0d", LUMA_PER_CYCLE);
+    if (worst * LUMA_PER_CYCLE > 4096) begin
+      fail($sformatf("a full CTU took %0d cycles, expected %0d", worst, 4096 / LUMA_PER_CYCLE));
+    end
+  endfunction
+
+  // Print the verdict and stop
+  function automatic void finish_run();
+    int unsigned total;
+    total = errors + ring.errors + merge_check.errors + stats_check.errors;
+    $display("bench: %0d core cycles, %0d ring accesses, %0d records, %0d packets", cycle, ring.accesses,
+             merge_check.records, stats_check.packets);
+    $display("bench: errors bench %0d ring %0d merge %0d stats %0d", errors, ring.errors,
+             merge_check.errors, stats_check.errors);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Sustained workload
+  task automatic test_workload();
+    queue_picture(make_picture(768, 128, CONTENT_MIXED));
+    queue_picture(make_picture(768, 128, CONTENT_EXTREME));
+    wait_drained("workload");
+    report_throughput();
+    check_registers("after the workload");
+  endtask
+
+  // Latency with one lane finishing its rows last
+  task automatic test_latency();
+    int worst;
+
+    // Hold lane 3 back
+    start_cycle[3] = cycle + 700;
+    queue_picture(make_picture(512, 192));
+    wait_drained("lane 3 last");
+    $display("bench: lane 3 last, %0d records of tile 3 measured, worst latency %0d so far",
+             merge_check.measured_tile[3], merge_check.worst_latency);
+    if (merge_check.measured_tile[3] == 0) begin
+      fail("no record of tile 3 met the conditions for a latency measurement");
+    end
+
+    // Hold lane 0 back
+    start_cycle[0] = cycle + 700;
+    queue_picture(make_picture(512, 192));
+    wait_drained("lane 0 last");
+    $display("bench: lane 0 last, %0d records of tile 0 measured", merge_check.measured_tile[0]);
+    if (merge_check.measured_tile[0] == 0) begin
+      fail("no record of tile 0 met the conditions for a latency measurement");
+    end
+
+    worst = merge_check.worst_latency;
+    $display("bench: %0d records measured without contention, worst %0d, worst without cross-tile strengths %0d",
+             merge_check.measured, worst, merge_check.worst_plain_latency);
+    $display("FIGURE record_latency_cycles %0d", worst);
+    check_registers("after the latency run");
+  endtask
+
+  // Full tile rows with the longest decision streams
+  // Lanes start 240 cycles apart, so each tile's last CTU of a row finishes after the records
+  // queued behind its west neighbour have drained, at 8 cycles a record, and can be measured.
+  task automatic test_long_rows();
+    picture_t picture;
+    int       rows;
+    int       column;
+    int       key;
+
+    pace_decisions = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      start_cycle[k] = cycle + 240 * k;
+    end
+    picture = make_picture(4096, 128);
+    queue_picture(picture);
+    wait_drained("16-CTU rows");
+
+    // Check that every row end was measured
+    rows = picture_ctu_rows(picture);
+    for (int row = 0; row < rows; row++) begin
+      for (int k = 0; k < LANES; k++) begin
+        column = tile_first_column(picture, k) + int'(picture.tile_cols[k]) - 1;
+        key = merge_check.position_key(picture.pic_num, column, row);
+        if (!merge_check.latency_at.exists(key)) begin
+          fail($sformatf("last CTU of tile %0d in row %0d was not measured", k, row));
+        end else begin
+          $display("bench: row %0d tile %0d last CTU latency %0d", row, k, merge_check.latency_at[key]);
+        end
+      end
+    end
+    pace_decisions = 1'b0;
+    check_registers("after the 16-CTU rows");
+  endtask
+
+  // Picture sizes with cut CTUs, each reduced to the rows that show its cuts
+  task automatic test_pictures();
+    queue_picture(make_picture(1920, 120, CONTENT_MIXED));
+    queue_picture(make_picture(1280, 80, CONTENT_SMOOTH));
+    queue_picture(make_picture(1000, 104, CONTENT_EXTREME));
+    wait_drained("cut pictures");
+    check_registers("after the cut pictures");
+  endtask
+
+  // Long back-pressure on both outputs
+  task automatic test_backpressure();
+    // Fill the record and statistics queues
+    mrg_mode = 3;
+    sts_mode = 3;
+    queue_picture(make_picture(4096, 8));
+    queue_picture(make_picture(4096, 8));
+    repeat (5000) @(posedge core_clk);
+    $display("bench: outputs blocked for 5000 cycles, tile 0 has %0d beats waiting", streams.sample[0].size());
+    mrg_mode = 0;
+    sts_mode = 3;
+    repeat (1500) @(posedge core_clk);
+    sts_mode = 0;
+    wait_drained("blocked outputs");
+
+    // Long random stalls with gaps at the sources
+    mrg_mode = 2;
+    sts_mode = 2;
+    source_gap_percent = 10;
+    queue_picture(make_picture(2048, 72));
+    wait_drained("long stalls");
+
+    // Short random stalls
+    mrg_mode = 1;
+    sts_mode = 1;
+    source_gap_percent = 30;
+    queue_picture(make_picture(512, 72, CONTENT_EXTREME));
+    wait_drained("random stalls");
+    mrg_mode = 0;
+    sts_mode = 0;
+    source_gap_percent = 0;
+    check_registers("after the back-pressure");
+  endtask
+
+  // Malformed CTUs in one tile at a time
+  task automatic test_malformed();
+    mrg_mode = 1;
+    queue_picture(make_picture(512, 72));
+    queue_picture(make_picture(512, 72), FAULT_DUPLICATE_DECISION, 2, 1);
+    queue_picture(make_picture(512, 72), FAULT_SHORT_SAMPLES, 1, 1);
+    queue_picture(make_picture(512, 72), FAULT_LONG_SAMPLES, 3, 2);
+    queue_picture(make_picture(512, 72), FAULT_POSITION, 0, 1);
+    queue_picture(make_picture(512, 72), FAULT_DROP_DECISION, 2, 2);
+    queue_picture(make_picture(512, 72), FAULT_PAIRING, 1, 3);
+    queue_picture(make_picture(512, 72));
+    wait_drained("malformed CTUs");
+    mrg_mode = 0;
+    check_registers("after the malformed CTUs");
+
+    // Clear the sticky bits a few at a time
+    check_write(TOP_ERRORS, 32'h0, "TOP_ERRORS");
+    check_read(TOP_ERRORS, {28'd0, merge_check.error_tiles}, "TOP_ERRORS after writing 0");
+    check_write(TOP_ERRORS, 32'h5, "TOP_ERRORS");
+    merge_check.error_tiles &= 4'b1010;
+    check_read(TOP_ERRORS, {28'd0, merge_check.error_tiles}, "TOP_ERRORS after clearing bits 0 and 2");
+    check_write(TOP_ERRORS, 32'hF, "TOP_ERRORS");
+    merge_check.error_tiles = '0;
+    check_read(TOP_ERRORS, 32'h0, "TOP_ERRORS after clearing");
+    for (int k = 0; k < LANES; k++) begin
+      check_write(lane_address(k, LANE_STATUS), 32'h2, $sformatf("lane %0d LANE_STATUS", k));
+      models[k].status_bits &= 4'b1101;
+      check_read(lane_address(k, LANE_STATUS), {28'd0, models[k].status_bits},
+                 $sformatf("lane %0d LANE_STATUS after clearing bit 1", k));
+      check_write(lane_address(k, LANE_STATUS), 32'hF, $sformatf("lane %0d LANE_STATUS", k));
+      models[k].status_bits = '0;
+    end
+    check_registers("after clearing the sticky bits");
+  endtask
+
+  // Narrow tiles with one tile core stalling in row 0
+  task automatic test_late_tile();
+    pause_at_ctu[1] = 2;
+    pause_cycles[1] = 6000;
+    queue_picture(make_picture(1280, 200));
+    pause_at_ctu[3] = 21;
+    pause_cycles[3] = 2500;
+    queue_picture(make_picture(1280, 72));
+    wait_drained("late tile");
+    check_registers("after the late tile");
+  endtask
+
+  // Start a picture at the release of a core reset
+  task automatic core_reset_restart(input picture_t picture);
+    @(negedge core_clk);
+    core_rst_request_n = 1'b0;
+    streams.clear();
+    for (int k = 0; k < LANES; k++) begin
+      dec_pause_end[k] = 0;
+      smp_pause_end[k] = 0;
+      pause_at_ctu[k] = -1;
+      start_cycle[k] = 0;
+    end
+    repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+    queue_picture(picture);
+    core_rst_request_n = 1'b1;
+  endtask
+
+  // Poll a core register until the ring side sees the core ready
+  task automatic poll_core_register(input logic [15:0] address, output logic [31:0] value);
+    bit         answered;
+    logic [1:0] status;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ring_access(1'b0, address, 32'h0, answered, status, value);
+      if (!answered) begin
+        fail($sformatf("read of %04h got no response", address));
+        return;
+      end
+      if (status === 2'd0) begin
+        return;
+      end
+      if (status !== 2'd1) begin
+        fail($sformatf("read of %04h gave status %0d while polling", address, status));
+        return;
+      end
+    end
+    fail($sformatf("core register %04h still not ready after 40 reads", address));
+  endtask
+
+  // Check that a register keeps a newly written value
+  // A replayed older write would overwrite it before the read.
+  task automatic check_no_replay(input logic [15:0] address, input logic [31:0] value, input string name);
+    check_write(address, value, name);
+    check_read(address, value, name);
+  endtask
+
+  // Pick the core register of one sweep step
+  function automatic logic [15:0] sweep_target(input int step);
+    return (step % 5 == 4) ? TOP_SCRATCH : lane_address(step % 5, LANE_SCRATCH);
+  endfunction
+
+  // Core reset during a ring access, at one core-cycle offset
+  task automatic core_reset_during_access(input bit write, input int offset, input int step);
+    logic [15:0] target;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] after;
+    bit          answered;
+    logic [1:0]  status;
+
+    target = sweep_target(step);
+    old_value = {16'hB000 | 16'(step), 16'(offset)};
+    value = {16'hC000 | 16'(step), 16'(offset)};
+    if (!write) begin
+      check_write(target, old_value, "sweep target");
+    end
+
+    // Start the access and the reset together
+    fork
+      begin
+        ring_access(write, target, write ? value : 32'h0, answered, status, after);
+      end
+      begin
+        @(posedge ring_clk);
+        repeat (offset) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_request_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+        core_rst_request_n = 1'b1;
+      end
+    join
+
+    // Judge the access itself
+    if (!answered) begin
+      fail($sformatf("access to %04h at core offset %0d got no response", target, offset));
+    end else if (status === 2'd0) begin
+      if (!write && after !== old_value && after !== 32'h0) begin
+        fail($sformatf("read of %04h at core offset %0d returned %08h, expected %08h or 0", target,
+                       offset, after, old_value));
+      end
+    end else if (status !== 2'd1) begin
+      fail($sformatf("access to %04h at core offset %0d gave status %0d", target, offset, status));
+    end
+
+    // Read at once, then until the core is seen ready
+    @(posedge core_clk);
+    poll_core_register(target, after);
+    if (write && status === 2'd0 && after !== 32'h0 && after !== value) begin
+      fail($sformatf("write of %04h at core offset %0d left %08h, expected %08h or 0", target, offset,
+                     after, value));
+    end
+    if ((!write || status !== 2'd0) && after !== 32'h0) begin
+      fail($sformatf("%04h holds %08h after a core reset at offset %0d, expected 0", target, after,
+                     offset));
+    end
+    check_no_replay(target, ~value, "sweep target after the core reset");
+    if (target == TOP_SCRATCH) begin
+      top_scratch_value = ~value;
+    end else begin
+      lane_scratch_value[step % 5] = ~value;
+    end
+  endtask
+
+  // Core reset alone
+  task automatic test_core_reset();
+    int          span;
+    int          step;
+    int          phase;
+    int          stride;
+    bit          answered;
+    logic [1:0]  status;
+    logic [31:0] value;
+    int unsigned started;
+
+    // Keep a ring register across the core resets
+    ring_scratch_value = 32'h1357_9BDF;
+    check_write(RING_SCRATCH, ring_scratch_value, "RING_SCRATCH");
+
+    // Reset in mid-traffic and restart with a new picture
+    queue_picture(make_picture(768, 128));
+    repeat ($urandom_range(2600, 1200)) @(posedge core_clk);
+    $display("bench: core reset in mid-traffic at cycle %0d", cycle);
+    core_reset_restart(make_picture(512, 72));
+    wait_drained("restart after core reset");
+    check_registers("after the core reset in mid-traffic");
+
+    // Measure an undisturbed core register access
+    started = cycle;
+    ring_access(1'b1, TOP_SCRATCH, 32'h0, answered, status, value);
+    span = cycle - started;
+    $display("bench: a core register write took %0d core cycles", span);
+
+    // Sweep the reset over a write and a read
+    stride = 4;
+    void'($value$plusargs("offset_step=%d", stride));
+    phase = $urandom_range(stride - 1);
+    step = 0;
+    for (int offset = phase; offset < span + 24; offset += stride) begin
+      core_reset_during_access(step % 2 == 0, offset, step);
+      step++;
+    end
+    $display("bench: %0d core resets swept over ring accesses", step);
+
+    // Check the registers once more after traffic
+    queue_picture(make_picture(512, 72));
+    wait_drained("traffic after the sweep");
+    check_registers("after the core reset sweep");
+  endtask
+
+  // Ring reset during a ring access, at one ring-cycle offset
+  task automatic ring_reset_during_access(input int kind, input int offset, input int step);
+    logic [15:0] target;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] after;
+    bit          answered;
+    logic [1:0]  status;
+    bit          write;
+    bit          ring_register;
+    bit          follow_answered;
+    logic [1:0]  follow_status;
+    logic [31:0] follow_value;
+
+    write = kind[0];
+    ring_register = kind[1];
+    target = ring_register ? RING_SCRATCH : TOP_SCRATCH;
+    old_value = {16'hD000 | 16'(step), 16'(offset)};
+    value = {16'hE000 | 16'(step), 16'(offset)};
+    check_write(target, old_value, "sweep target");
+
+    // Start the access and the reset, and follow up in the first cycle after the reset
+    fork
+      begin
+        ring_access(write, target, write ? value : 32'h0, answered, status, after);
+      end
+      begin
+        @(posedge ring_clk);
+        repeat (offset) @(posedge ring_clk);
+        pulse_ring_reset(RING_RESET_CYCLES);
+        ring.access(1'b0, target, 32'h0, follow_answered, follow_status, follow_value);
+      end
+    join
+    ring_scratch_value = '0;
+
+    // Judge the access that met the reset
+    if (answered) begin
+      if (status === 2'd0 && !write && after !== old_value) begin
+        fail($sformatf("read of %04h at ring offset %0d returned %08h, expected %08h", target, offset,
+                       after, old_value));
+      end
+      if (status !== 2'd0 && !(status === 2'd1 && !ring_register)) begin
+        fail($sformatf("access to %04h at ring offset %0d gave status %0d", target, offset, status));
+      end
+    end
+
+    // Judge the access in the first cycle after the reset
+    if (!follow_answered) begin
+      fail($sformatf("access after the ring reset at offset %0d got no response", offset));
+    end else if (ring_register) begin
+      if (follow_status !== 2'd0 || follow_value !== 32'h0) begin
+        fail($sformatf("RING_SCRATCH read after the ring reset at offset %0d gave status %0d data %08h",
+                       offset, follow_status, follow_value));
+      end
+    end else if (follow_status === 2'd0) begin
+      if (follow_value !== old_value && !(write && follow_value === value)) begin
+        fail($sformatf("TOP_SCRATCH read after the ring reset at offset %0d gave %08h", offset,
+                       follow_value));
+      end
+    end else if (follow_status !== 2'd1) begin
+      fail($sformatf("TOP_SCRATCH read after the ring reset at offset %0d gave status %0d", offset,
+                     follow_status));
+    end
+
+    // Check the final value and that no write replays
+    if (!ring_register) begin
+      poll_core_register(target, after);
+      if (after !== old_value && !(write && after === value)) begin
+        fail($sformatf("TOP_SCRATCH holds %08h after the ring reset at offset %0d", after, offset));
+      end
+      if (!write && after !== old_value) begin
+        fail($sformatf("TOP_SCRATCH changed by a read at ring offset %0d", offset));
+      end
+    end
+    check_no_replay(target, ~value, "sweep target after the ring reset");
+    if (ring_register) begin
+      ring_scratch_value = ~value;
+    end else begin
+      top_scratch_value = ~value;
+    end
+  endtask
+
+  // Ring reset alone
+  task automatic test_ring_reset();
+    int          span;
+    int          step;
+    bit          answered;
+    logic [1:0]  status;
+    logic [31:0] value;
+    int unsigned started;
+
+    // Reset the ring in mid-traffic; the streams must not notice
+    top_scratch_value = 32'h2468_ACE0;
+    check_write(TOP_SCRATCH, top_scratch_value, "TOP_SCRATCH");
+    ring_scratch_value = 32'h0F0F_F0F0;
+    check_write(RING_SCRATCH, ring_scratch_value, "RING_SCRATCH");
+    queue_picture(make_picture(768, 128));
+    repeat ($urandom_range(2000, 800)) @(posedge core_clk);
+    $display("bench: ring reset in mid-traffic at cycle %0d", cycle);
+    pulse_ring_reset(RING_RESET_CYCLES);
+    check_read(RING_SCRATCH, 32'h0, "RING_SCRATCH after the ring reset");
+    wait_core_ready();
+    check_read(TOP_SCRATCH, top_scratch_value, "TOP_SCRATCH after the ring reset");
+    wait_drained("traffic across a ring reset");
+    check_registers("after the ring reset in mid-traffic");
+
+    // Measure an undisturbed core register access in ring cycles
+    started = ring.edge_count;
+    ring_access(1'b1, TOP_SCRATCH, top_scratch_value, answered, status, value);
+    span = ring.edge_count - started;
+    $display("bench: a core register write took %0d ring cycles", span);
+
+    // Sweep the reset over a core register write at every offset, and in turn over a core read,
+    // a ring write and a ring read
+    step = 0;
+    for (int offset = 0; offset < span + 3; offset++) begin
+      repeat ($urandom_range(13)) @(posedge core_clk);
+      ring_reset_during_access(1, offset, step);
+      step++;
+      repeat ($urandom_range(13)) @(posedge core_clk);
+      ring_reset_during_access((offset % 3 == 0) ? 0 : (offset % 3 == 1) ? 3 : 2, offset, step);
+      step++;
+    end
+    $display("bench: %0d ring resets swept over ring accesses", step);
+    wait_core_ready();
+    queue_picture(make_picture(512, 72));
+    wait_drained("traffic after the sweep");
+    check_registers("after the ring reset sweep");
+  endtask
+
+  // Random ring traffic until told to stop
+  // Values are judged only for accesses that no reset met.
+  task automatic background_ring();
+    bit          answered;
+    logic [1:0]  status;
+    logic [31:0] value;
+    logic [31:0] data;
+    int unsigned resets;
+    int          choice;
+    while (!background_stop) begin
+      resets = ring.reset_events + reset_count;
+      choice = $urandom_range(3);
+      data = $urandom();
+      case (choice)
+        0: begin
+          background_top_data = data;
+          ring_access(1'b1, TOP_SCRATCH, data, answered, status, value);
+        end
+        1: ring_access(1'b0, TOP_SCRATCH, 32'h0, answered, status, value);
+        2: ring_access(1'b1, RING_SCRATCH, data, answered, status, value);
+        default: ring_access(1'b0, RING_ID, 32'h0, answered, status, value);
+      endcase
+      if (resets == ring.reset_events + reset_count && answered) begin
+        if (choice == 3 && (status !== 2'd0 || value !== BLOCK_ID)) begin
+          fail($sformatf("RING_ID read in traffic gave status %0d data %08h", status, value));
+        end
+        if (choice == 1 && status === 2'd0 && value !== background_top_data) begin
+          fail($sformatf("TOP_SCRATCH read in traffic gave %08h, expected %08h", value,
+                         background_top_data));
+        end
+      end
+      repeat ($urandom_range(30)) @(posedge ring_clk);
+    end
+  endtask
+
+  // Both resets together from a random state
+  // The ring traffic stops old_value the resets, but its last access may still be in flight.
+  task automatic test_both_resets();
+    int          skew;
+    logic [31:0] value;
+
+    for (int round = 0; round < 3; round++) begin
+      mrg_mode = 1;
+      sts_mode = 1;
+      source_gap_percent = 20;
+      background_stop = 1'b0;
+      background_top_data = top_scratch_value;
+      queue_picture(make_picture(768, 128));
+      fork
+        background_ring();
+        begin
+          repeat ($urandom_range(3000, 500)) @(posedge core_clk);
+          $display("bench: both resets at cycle %0d, round %0d", cycle, round);
+          background_stop = 1'b1;
+          skew = $urandom_range(40);
+          fork
+            begin
+              if (round == 1) begin
+                repeat (skew) @(posedge core_clk);
+              end
+              reset_count++;
+              core_reset_restart(make_picture(512, 72));
+            end
+            begin
+              if (round != 1) begin
+                repeat (skew) @(posedge core_clk);
+              end
+              pulse_ring_reset(RING_RESET_CYCLES);
+            end
+          join
+        end
+      join
+      mrg_mode = 0;
+      sts_mode = 0;
+      source_gap_percent = 0;
+      wait_core_ready();
+
+      // Accept a scratch write that landed after the core reset
+      poll_core_register(TOP_SCRATCH, value);
+      if (value !== 32'h0 && value !== background_top_data) begin
+        fail($sformatf("TOP_SCRATCH holds %08h after both resets, expected 0 or %08h", value,
+                       background_top_data));
+      end
+      top_scratch_value = value;
+      wait_drained("restart after both resets");
+      check_registers($sformatf("after both resets, round %0d", round));
+    end
+  endtask
+
+  // Register map, pass-through and clock-gate settings
+  task automatic test_registers();
+    logic [15:0] unlisted[$];
+    logic [31:0] command;
+    logic [7:0]  node;
+
+    check_registers("after reset");
+
+    // Fill every RW register with its own value
+    ring_scratch_value = 32'hA5A5_0001;
+    top_scratch_value = 32'h5A5A_0100;
+    check_write(RING_SCRATCH, ring_scratch_value, "RING_SCRATCH");
+    check_write(TOP_SCRATCH, top_scratch_value, "TOP_SCRATCH");
+    for (int k = 0; k < LANES; k++) begin
+      lane_scratch_value[k] = 32'hC3C3_0204 + 32'(k * 16) + 32'(k << 24);
+      check_write(lane_address(k, LANE_SCRATCH), lane_scratch_value[k], $sformatf("lane %0d LANE_SCRATCH", k));
+      lane_cfg_value[k] = k[0] ? 1'b0 : 1'b1;
+      check_write(lane_address(k, LANE_CFG), {31'd0, lane_cfg_value[k]}, $sformatf("lane %0d LANE_CFG", k));
+    end
+    check_registers("after writing every RW register");
+
+    // Walk ones and zeros through the scratch registers
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (bit_index % 8 == seed % 8) begin
+        ring_scratch_value = 32'h1 << bit_index;
+        top_scratch_value = ~(32'h1 << bit_index);
+        check_write(RING_SCRATCH, ring_scratch_value, "RING_SCRATCH");
+        check_read(RING_SCRATCH, ring_scratch_value, "RING_SCRATCH");
+        check_write(TOP_SCRATCH, top_scratch_value, "TOP_SCRATCH");
+        check_read(TOP_SCRATCH, top_scratch_value, "TOP_SCRATCH");
+      end
+    end
+
+    // Write the read-only registers, which must not change
+    check_write(RING_ID, 32'hFFFF_FFFF, "RING_ID");
+    check_write(RING_STATUS, 32'h0, "RING_STATUS");
+    check_write(TOP_RECORDS, 32'h1234_5678, "TOP_RECORDS");
+    check_write(TOP_PACKETS, 32'h8765_4321, "TOP_PACKETS");
+    for (int k = 0; k < LANES; k++) begin
+      check_write(lane_address(k, LANE_ERR_CTUS), 32'h0000_FFFF, $sformatf("lane %0d LANE_ERR_CTUS", k));
+      check_write(lane_address(k, LANE_CTUS), 32'hFFFF_FFFF, $sformatf("lane %0d LANE_CTUS", k));
+    end
+    check_registers("after writing the read-only registers");
+
+    // Unlisted addresses in both domains
+    unlisted = '{16'h0003, 16'h0010, 16'h00FF, 16'h0104, 16'h01FF, 16'h0205, 16'h020F, 16'h0215,
+                 16'h0240, 16'h0280, 16'h0300, 16'h1100, 16'h8100, 16'hFFFF};
+    foreach (unlisted[n]) begin
+      check_read(unlisted[n], 32'h0, $sformatf("unlisted %04h", unlisted[n]), 2'd2);
+      check_write(unlisted[n], 32'hDEAD_0000 | 32'(n), $sformatf("unlisted %04h", unlisted[n]), 2'd2);
+    end
+    check_registers("after the unlisted addresses");
+
+    // Messages for other nodes and responses pass unchanged
+    for (int n = 0; n < 12; n++) begin
+      @(posedge ring_clk);
+      command = $urandom();
+      node = 8'($urandom());
+      if (n < 4) begin
+        node = (n == 0) ? 8'h00 : (n == 1) ? 8'h1F : (n == 2) ? 8'h21 : 8'hFF;
+      end
+      if (node == RING_NODE_ID) begin
+        node = 8'h21;
+      end
+      command[27:20] = node;
+      if (n >= 8) begin
+        command[27:20] = RING_NODE_ID;
+        command[30] = 1'b1;
+      end
+      ring.pass_through(command, $urandom());
+    end
+    check_read(RING_SCRATCH, ring_scratch_value, "RING_SCRATCH after the pass-through messages");
+
+    // Traffic with clock gating off in lanes 1 and 3, then on everywhere
+    source_gap_percent = 40;
+    queue_picture(make_picture(512, 72));
+    wait_drained("traffic with gating off in lanes 1 and 3");
+    for (int k = 0; k < LANES; k++) begin
+      lane_cfg_value[k] = 1'b1;
+      check_write(lane_address(k, LANE_CFG), 32'h1, $sformatf("lane %0d LANE_CFG", k));
+    end
+    queue_picture(make_picture(512, 72, CONTENT_EXTREME));
+    wait_drained("traffic with gating on");
+    source_gap_percent = 0;
+    check_registers("after traffic with gating on");
+  endtask
+
+
+  // Watchdog
+  initial begin
+    cycle_limit = 400000;
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    @(posedge core_clk);
+    wait (cycle >= cycle_limit);
+    fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+    finish_run();
+  end
+
+  // Run the selected test
+  initial begin
+    errors = 0;
+    cycle = 0;
+    pic_counter = 0;
+    reset_count = 0;
+    core_rst_request_n = 1'b0;
+    ring_rst_request_n = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_age = 0;
+    core_release_age = 0;
+    mrg_mode = 0;
+    sts_mode = 0;
+    mrg_phase_left = 0;
+    sts_phase_left = 0;
+    mrg_tready = 1'b0;
+    sts_tready = 1'b0;
+    source_gap_percent = 0;
+    pace_decisions = 1'b0;
+    last_progress = 0;
+    ring_scratch_value = '0;
+    top_scratch_value = '0;
+    order = new();
+    streams = new();
+    for (int k = 0; k < LANES; k++) begin
+      models[k] = new();
+      order.lanes[k] = models[k];
+      stats_check.lanes[k] = models[k];
+      dec_tvalid[k] = 1'b0;
+      smp_tvalid[k] = 1'b0;
+      dec_tdata[k] = '0;
+      smp_tdata[k] = '0;
+      dec_tlast[k] = 1'b0;
+      smp_tlast[k] = 1'b0;
+      dec_ctu_count[k] = 0;
+      smp_ctu_count[k] = 0;
+      dec_beat_in_ctu[k] = 0;
+      smp_beat_in_ctu[k] = 0;
+      start_cycle[k] = 0;
+      pause_at_ctu[k] = -1;
+      pause_cycles[k] = 0;
+      dec_pause_end[k] = 0;
+      smp_pause_end[k] = 0;
+      lane_scratch_value[k] = '0;
+      lane_cfg_value[k] = 1'b1;
+    end
+    merge_check.order = order;
+
+    // Start both domains from reset
+    #(1ns);
+    $display("bench: run %s, seed %0d, core period %0.5f ns, ring period %0.3f ns", test_name, seed,
+             period_ns, ring_period_ns);
+    repeat (100) @(posedge core_clk);
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_request_n = 1'b1;
+      end
+      begin
+        @(negedge ring_clk);
+        ring_rst_request_n = 1'b1;
+      end
+    join
+    wait_core_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "long_rows": test_long_rows();
+      "pictures": test_pictures();
+      "backpressure": test_backpressure();
+      "malformed": test_malformed();
+      "late_tile": test_late_tile();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
