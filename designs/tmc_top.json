@@ -64,7 +64,9 @@
   "model": "tb/tmc_ref_pkg.sv",
   "macros": [
     "tmc_lane",
+    "fakeram_256x128",
     "fakeram_256x64",
+    "fakeram7_64x256",
     "fakeram7_256x256"
   ],
   "platform": "asap7",

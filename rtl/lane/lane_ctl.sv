@@ -15,6 +15,7 @@ module lane_ctl (
   input  logic        closed_error,
   input  logic        closed_sub,
   input  logic [3:0]  closed_cause,
+  input  logic        stray,
 
   // configuration
   output logic        cg_enable
@@ -78,10 +79,13 @@ module lane_ctl (
   // Send reserved bits as 0
   assign reg_out_data = {4'd0, out_q};
 
-  // Update status and counters. A cause that arrives with a clear stays set.
+  // Update status and counters. A cause that arrives with a clear stays set, and a dropped CTU that fits no position counts as a position mismatch.
   logic [3:0] status_set;
 
-  assign status_set = (closed_valid && closed_error && !closed_sub) ? closed_cause : 4'd0;
+  always_comb begin
+    status_set = (closed_valid && closed_error && !closed_sub) ? closed_cause : 4'd0;
+    status_set[0] = status_set[0] | stray;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

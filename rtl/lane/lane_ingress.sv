@@ -35,6 +35,7 @@ module lane_ingress (
   output logic         job_right_col,
   output logic [2:0]   job_right_buf,
   output logic         drop_start,
+  output logic         stray,
 
   // CTU closes
   output logic         closed_valid,
@@ -281,6 +282,10 @@ module lane_ingress (
   logic        frame_left_avail;
   logic        frame_top_avail;
   logic [8:0]  frame_last_index;
+  logic        frame_start;
+  logic [7:0]  frame_pic_num;
+  logic        frame_check;
+  logic        smp_drop_start;
   logic        close_push;
   logic [71:0] close_word;
   logic        close_room;
@@ -319,7 +324,12 @@ module lane_ingress (
     .frame_left_avail  (frame_left_avail),
     .frame_top_avail   (frame_top_avail),
     .frame_last_index  (frame_last_index),
+    .frame_start       (frame_start),
+    .frame_pic_num     (frame_pic_num),
+    .frame_check       (frame_check),
     .drop_start        (drop_start),
+    .smp_drop_start    (smp_drop_start),
+    .stray             (stray),
     .closed_valid      (closed_valid),
     .closed_error      (closed_error),
     .closed_sub        (closed_sub),
@@ -351,7 +361,10 @@ module lane_ingress (
     .frame_left_avail (frame_left_avail),
     .frame_top_avail  (frame_top_avail),
     .frame_last_index (frame_last_index),
-    .drop_start       (drop_start),
+    .frame_start      (frame_start),
+    .frame_pic_num    (frame_pic_num),
+    .frame_check      (frame_check),
+    .drop_start       (smp_drop_start),
     .close_push       (close_push),
     .close_word       (close_word),
     .close_room       (close_room),

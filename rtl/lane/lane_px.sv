@@ -17,6 +17,9 @@ module lane_px (
   input  logic         frame_left_avail,
   input  logic         frame_top_avail,
   input  logic [8:0]   frame_last_index,
+  input  logic         frame_start,
+  input  logic [7:0]   frame_pic_num,
+  input  logic         frame_check,
   input  logic         drop_start,
 
   // closes from the sequencer
@@ -58,6 +61,9 @@ module lane_px (
 
   logic        beat_last;
   logic        beat_start;
+  logic [7:0]  beat_ahead;
+  logic        beat_drop;
+  logic        beat_future;
   logic        at_end;
   logic        px_fire;
   logic        px_done;
@@ -65,6 +71,11 @@ module lane_px (
   assign beat_last  = smp_beat_data[249];
   assign beat_start = smp_beat_data[240];
   assign at_end     = (index == last_index);
+
+  // Drop a CTU without a picture start while resynchronising or where a start is due, and leave a later picture's start for its own position
+  assign beat_ahead  = smp_beat_data[248:241] - frame_pic_num;
+  assign beat_drop   = ~beat_start & (resync | (frame_valid & frame_start));
+  assign beat_future = frame_check & beat_start & (beat_ahead != 8'd0) & ~beat_ahead[7];
 
   // Present the first beat with the geometry of the waiting verdict
   always_comb begin
@@ -77,8 +88,13 @@ module lane_px (
     case (state)
       S_IDLE: begin
         if (smp_beat_valid) begin
-          if (resync && !beat_start) begin
+          if (beat_drop) begin
             smp_beat_ready = 1'b1;
+          end else if (frame_valid && beat_future) begin
+            px_valid   = 1'b1;
+            px_first   = 1'b1;
+            px_data    = '0;
+            frame_take = px_ready;
           end else if (frame_valid) begin
             px_valid       = 1'b1;
             px_first       = 1'b1;
@@ -132,10 +148,14 @@ module lane_px (
       end
       case (state)
         S_IDLE: begin
-          if (smp_beat_valid && resync && !beat_start) begin
+          if (smp_beat_valid && beat_drop) begin
+            resync <= 1'b1;
             if (!beat_last) begin
               state <= S_DROP;
             end
+          end else if (px_fire && beat_future) begin
+            index <= 9'd1;
+            state <= S_PAD;
           end else if (px_fire) begin
             resync <= 1'b0;
             index  <= 9'd1;

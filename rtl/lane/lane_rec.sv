@@ -204,6 +204,7 @@ module lane_rec (
   // Stage the read data
   logic         data_valid;
   logic [2:0]   data_word;
+  logic         data_error;
   logic [3:0]   height8;
   logic [255:0] data_raw;
   logic         data_zero;
@@ -217,9 +218,11 @@ module lane_rec (
     end
   end
 
+  // Stage the error flag with the word, because the next record's start reloads it before this record's word 7 is staged
   always_ff @(posedge core_clk) begin
     if (rd_busy) begin
-      data_word <= rd_word;
+      data_word  <= rd_word;
+      data_error <= out_error;
     end
   end
 
@@ -234,7 +237,7 @@ module lane_rec (
       3'd7: data_zero = (height8 < 4'd5);
       default: data_zero = 1'b0;
     endcase
-    if (out_error) begin
+    if (data_error) begin
       data_zero = 1'b1;
     end
     if (data_word == 3'd0) begin

@@ -65,6 +65,7 @@ module tmc_lane (
   logic         job_right_col;
   logic [2:0]   job_right_buf;
   logic         drop_start;
+  logic         stray;
 
   // CTU closes
   logic         closed_valid;
@@ -132,6 +133,7 @@ module tmc_lane (
     .job_right_col    (job_right_col),
     .job_right_buf    (job_right_buf),
     .drop_start       (drop_start),
+    .stray            (stray),
     .closed_valid     (closed_valid),
     .closed_error     (closed_error),
     .closed_sub       (closed_sub),
@@ -236,6 +238,7 @@ module tmc_lane (
     .closed_error  (closed_error),
     .closed_sub    (closed_sub),
     .closed_cause  (closed_cause),
+    .stray         (stray),
     .cg_enable     (cg_enable)
   );
 
