@@ -51,7 +51,8 @@ done
 # Lane flow at full size through detailed routing, and the checks on the placed lane
 step "tmc_lane flow" make lane-route build/tmc_lane/3_place.def
 step "tmc_lane early sign-off" signoff run signoff/tmc_lane.toml --early build/tmc_lane/3_place.def --out build/ci/tmc_lane.early
-step "tmc_lane floorplan targets" make lane-check lane-check-bad
+open_step check_tmc_lane_floorplan "tmc_lane floorplan and scan targets" make lane-check
+step "tmc_lane floorplan check on a bad floorplan" make lane-check-bad
 open_step flow_tmc_lane_drc "tmc_lane router violations" bash -c '[ ! -s build/tmc_lane/reports/5_route.drc.rpt ]'
 
 # Top flow, as far as it goes until it first routes
