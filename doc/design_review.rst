@@ -47,7 +47,7 @@ are read with ``signoff validate``.
      - The ALF classes (1,792 bits a CTU) and the luma strengths (1,024 bits) did not fit
        the 2,048-bit record, and the statistics packet had no room for them either.
      - The ALF classes travel in a statistics packet of 35 words, and the record stays at
-       2,048 bits. The lane's statistics port is 32 bits wide and busy for 280 of every 512
+       2,048 bits. The lane's statistics port is 32 bits wide and busy for 280 of every 1,024
        cycles (*Interface*, "Statistics packet").
      - Planned: reference model comparison of every class and strength bit at the outputs,
        and a testbench assertion on the packet length.
@@ -68,7 +68,7 @@ are read with ``signoff validate``.
        columns. SAO leaves out a sample with an unavailable neighbour and ALF pads, in the
        RTL and the reference model alike (*Interface*, "Neighbourhood").
      - Planned: reference model comparison on tiles 960 and 1,024 samples wide at the first
-       and last rows and columns, and the sustained run reporting 512 cycles a CTU.
+       and last rows and columns, and the sustained run reporting 1,024 cycles a CTU.
    * - R6
      - high
      - A core reset alone during a ring write cleared the core half of the handshake while

@@ -21,9 +21,10 @@ Parameters
      - value
      - meaning
    * - ``LUMA_PER_CYCLE``
-     - 8 (4 to 8 allowed)
-     - luma samples classified per lane cycle. A sample beat is accepted every
-       ``8 / LUMA_PER_CYCLE`` cycles at most.
+     - 4
+     - luma samples classified per lane cycle. The plan allows 4 to 8, and the
+       datapath is built for 4. A sample beat is accepted every
+       ``8 / LUMA_PER_CYCLE`` cycles at most, so every second cycle.
    * - ``RING_NODE_ID``
      - 0x20
      - node identifier of the block on the register ring

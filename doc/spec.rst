@@ -106,9 +106,14 @@ Throughput
 
 A 64x64 CTU holds 4,096 luma and 2,048 chroma samples. A lane classifies ``LUMA_PER_CYCLE``
 luma samples and half as many chroma samples a cycle, so a CTU takes
-``4096 / LUMA_PER_CYCLE`` cycles: 512 at the planned value of 8. A sample beat carries 8 luma
-and 4 chroma samples, so at 8 the lane takes one beat a cycle and at 4 one beat every two
-cycles. The decision stream of a CTU is at most 257 beats (a header and 256 units), so it never
+``4096 / LUMA_PER_CYCLE`` cycles: 1,024 at the chosen value of 4. A sample beat carries 8 luma
+and 4 chroma samples, so the lane takes one beat every two cycles.
+
+The value was chosen from the first synthesis. At 8 the lane came to 116,589 cells with its
+clock gates, above the 65,000 planned and the roughly 110,000 that one sign-off level fits.
+At 4, with each statistics accumulator sized to its largest sum, the classification datapath
+fell from about 138,700 to about 92,300 cells in a scratch synthesis, and the CTU time is
+still the 4,096 cycles that the encoder allows (``runs/``). The decision stream of a CTU is at most 257 beats (a header and 256 units), so it never
 limits the lane.
 
 Record path
@@ -117,8 +122,8 @@ Record path
 A record is 8 words of 256 bits. The lane's record queue holds 16 records (128 words) in two
 banks of 64 words, so one word can be written and one read in each cycle. A record crosses the
 south strip in 8 cycles, so the merge can move one record every 8 cycles and 16 records in
-128 cycles, well inside the 512 cycles of a CTU. Four lanes produce four records every 512
-cycles, a load of 32 of 512 cycles on the record chain.
+128 cycles, well inside the 1,024 cycles of a CTU. Four lanes produce four records every 1,024
+cycles, a load of 32 of 1,024 cycles on the record chain.
 
 The record latency budget (12 cycles from completion to the first merged beat, without
 contention) is spent as follows for the farthest lane.
@@ -148,7 +153,7 @@ Statistics path
 
 A statistics packet is 35 words of 256 bits: one header word, 27 words of SAO sums and counts
 (144 entries of 48 bits) and 7 words of ALF classes (256 blocks of 7 bits). The lane sends it
-in 32-bit beats, 280 a packet, so the lane's statistics link is busy 280 of every 512 cycles.
+in 32-bit beats, 280 a packet, so the lane's statistics link is busy 280 of every 1,024 cycles.
 The top's queue holds 512 words; four packets that arrive together take 140 words. Frame order
 across tiles would need three tile rows of packets (48 packets, 1,680 words), more than three
 times the queue, so packets of different tiles leave in order of completion.

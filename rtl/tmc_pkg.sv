@@ -3,7 +3,7 @@
 package tmc_pkg;
 
   // Size parameter
-  localparam int LUMA_PER_CYCLE = 8;
+  localparam int LUMA_PER_CYCLE = 4;
   localparam int CHROMA_PER_CYCLE = LUMA_PER_CYCLE / 2;
 
   // Sample and stream widths

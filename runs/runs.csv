@@ -16,3 +16,4 @@ lane_scan_order_after,tmc_lane,cts,9111ba3,-0.260,,0.001,,,27915,190951,"chains 
 lane_route_first,tmc_lane,final,9111ba3,-0.164,-136.649,-0.014,0,0,28309,192465,"first full route; hold misses at u_lb0 write data"
 lane_route_second,tmc_lane,final,3f4786d,-0.101,-63.442,0.004,0,0,28476,192872,"repair on routed wires; datapath RTL from the working tree"
 lane_route_third,tmc_lane,final,7c5c061,-0.074,-11.477,0.007,0,0,27948,188440,"north pins spread; hold margin 6 ps; 6972 hold buffers; datapath RTL from the working tree"
+lane_luma_per_cycle,tmc_lane,synth-estimate,,,,,,,17174,92341,"classification datapath at LUMA_PER_CYCLE 4; 85442 cells with clock gating; meets 680 ps by 3 ps in the estimate"

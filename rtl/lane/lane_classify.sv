@@ -1,6 +1,8 @@
 // Lane classification datapath
 
-module lane_classify (
+module lane_classify
+  import tmc_pkg::*;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         scan_en,
@@ -27,11 +29,10 @@ module lane_classify (
 );
 
   // luma centre
-  logic         luma_slot;
   logic         luma_valid;
   logic         luma_parity;
   logic [5:0]   luma_y;
-  logic [2:0]   luma_b;
+  logic [3:0]   luma_column;
   logic [3:0]   luma_width8;
   logic [3:0]   luma_height8;
   logic         luma_first;
@@ -42,20 +43,10 @@ module lane_classify (
   logic         luma_at_bottom;
   logic         luma_left_avail;
   logic         luma_top_avail;
-  logic [139:0] luma_up;
-  logic [139:0] luma_mid;
-  logic [139:0] luma_down;
-  logic [79:0]  luma_orig;
-
-  // row above the luma centre
-  logic         above_valid;
-  logic         above_parity;
-  logic [5:0]   above_y;
-  logic [2:0]   above_b;
-  logic         above_last_b;
-  logic         above_last_row;
-  logic [3:0]   above_width8;
-  logic [3:0]   above_height8;
+  logic [10*LUMA_PER_CYCLE+59:0] luma_up;
+  logic [10*LUMA_PER_CYCLE+59:0] luma_mid;
+  logic [10*LUMA_PER_CYCLE+59:0] luma_down;
+  logic [10*LUMA_PER_CYCLE-1:0]  luma_orig;
 
   // chroma centre
   logic         chroma_valid;
@@ -68,34 +59,34 @@ module lane_classify (
   logic         chroma_at_bottom;
   logic         chroma_left_avail;
   logic         chroma_top_avail;
-  logic [79:0]  chroma_up;
-  logic [79:0]  chroma_mid;
-  logic [79:0]  chroma_down;
-  logic [39:0]  chroma_orig;
+  logic [5*LUMA_PER_CYCLE+39:0] chroma_up;
+  logic [5*LUMA_PER_CYCLE+39:0] chroma_mid;
+  logic [5*LUMA_PER_CYCLE+39:0] chroma_down;
+  logic [5*LUMA_PER_CYCLE-1:0]  chroma_orig;
 
   // edge offset sums
   logic         eo_luma_valid;
   logic         eo_luma_first;
   logic         eo_luma_last;
   logic         eo_luma_parity;
-  logic [415:0] eo_luma_sum;
-  logic [95:0]  eo_luma_count;
+  logic [52*LUMA_PER_CYCLE-1:0] eo_luma_sum;
+  logic [12*LUMA_PER_CYCLE-1:0] eo_luma_count;
   logic         eo_chroma_valid;
   logic         eo_chroma_first;
   logic         eo_chroma_last;
   logic         eo_chroma_parity;
-  logic [383:0] eo_chroma_sum;
-  logic [63:0]  eo_chroma_count;
+  logic [32*(LUMA_PER_CYCLE/4+10)-1:0] eo_chroma_sum;
+  logic [32*(LUMA_PER_CYCLE/4)-1:0] eo_chroma_count;
 
   // band offset sums
   logic         bo_luma_valid;
   logic         bo_luma_first;
-  logic [831:0] bo_luma_sum;
-  logic [191:0] bo_luma_count;
+  logic [104*LUMA_PER_CYCLE-1:0] bo_luma_sum;
+  logic [24*LUMA_PER_CYCLE-1:0] bo_luma_count;
   logic         bo_chroma_valid;
   logic         bo_chroma_first;
-  logic [767:0] bo_chroma_sum;
-  logic [127:0] bo_chroma_count;
+  logic [64*(LUMA_PER_CYCLE/4+10)-1:0] bo_chroma_sum;
+  logic [64*(LUMA_PER_CYCLE/4)-1:0] bo_chroma_count;
 
   // ALF results
   logic         alf_valid;
@@ -124,11 +115,10 @@ module lane_classify (
     .px_left_avail     (px_left_avail),
     .px_top_avail      (px_top_avail),
     .packet_done       (packet_done),
-    .luma_slot         (luma_slot),
     .luma_valid        (luma_valid),
     .luma_parity       (luma_parity),
     .luma_y            (luma_y),
-    .luma_b            (luma_b),
+    .luma_column       (luma_column),
     .luma_width8       (luma_width8),
     .luma_height8      (luma_height8),
     .luma_first        (luma_first),
@@ -143,14 +133,6 @@ module lane_classify (
     .luma_mid          (luma_mid),
     .luma_down         (luma_down),
     .luma_orig         (luma_orig),
-    .above_valid       (above_valid),
-    .above_parity      (above_parity),
-    .above_y           (above_y),
-    .above_b           (above_b),
-    .above_last_b      (above_last_b),
-    .above_last_row    (above_last_row),
-    .above_width8      (above_width8),
-    .above_height8     (above_height8),
     .chroma_valid      (chroma_valid),
     .chroma_parity     (chroma_parity),
     .chroma_first      (chroma_first),
@@ -242,26 +224,18 @@ module lane_classify (
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .cg_enable       (cg_enable),
-    .luma_slot       (luma_slot),
     .luma_valid      (luma_valid),
     .luma_parity     (luma_parity),
     .luma_y          (luma_y),
-    .luma_b          (luma_b),
+    .luma_column     (luma_column),
     .luma_width8     (luma_width8),
     .luma_height8    (luma_height8),
+    .luma_last       (luma_last),
     .luma_at_top     (luma_at_top),
     .luma_at_bottom  (luma_at_bottom),
     .luma_up         (luma_up),
     .luma_mid        (luma_mid),
     .luma_down       (luma_down),
-    .above_valid     (above_valid),
-    .above_parity    (above_parity),
-    .above_y         (above_y),
-    .above_b         (above_b),
-    .above_last_b    (above_last_b),
-    .above_last_row  (above_last_row),
-    .above_width8    (above_width8),
-    .above_height8   (above_height8),
     .alf_valid       (alf_valid),
     .alf_index       (alf_index),
     .alf_class       (alf_class),

@@ -1,55 +1,65 @@
 // SAO edge statistics
 
-module lane_sao_eo (
-  input  logic          core_clk,
-  input  logic          core_rst_n,
-  input  logic          scan_en,
-  input  logic          cg_enable,
+module lane_sao_eo
+  import tmc_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         scan_en,
+  input  logic         cg_enable,
 
-  input  logic          luma_valid,
-  input  logic          luma_first,
-  input  logic          luma_last,
-  input  logic          luma_parity,
-  input  logic          luma_at_left,
-  input  logic          luma_at_right,
-  input  logic          luma_at_top,
-  input  logic          luma_at_bottom,
-  input  logic          luma_left_avail,
-  input  logic          luma_top_avail,
-  input  logic [139:0]  luma_up,
-  input  logic [139:0]  luma_mid,
-  input  logic [139:0]  luma_down,
-  input  logic [79:0]   luma_orig,
+  input  logic         luma_valid,
+  input  logic         luma_first,
+  input  logic         luma_last,
+  input  logic         luma_parity,
+  input  logic         luma_at_left,
+  input  logic         luma_at_right,
+  input  logic         luma_at_top,
+  input  logic         luma_at_bottom,
+  input  logic         luma_left_avail,
+  input  logic         luma_top_avail,
+  input  logic [10*LUMA_PER_CYCLE+59:0] luma_up,
+  input  logic [10*LUMA_PER_CYCLE+59:0] luma_mid,
+  input  logic [10*LUMA_PER_CYCLE+59:0] luma_down,
+  input  logic [10*LUMA_PER_CYCLE-1:0]  luma_orig,
 
-  input  logic          chroma_valid,
-  input  logic          chroma_first,
-  input  logic          chroma_last,
-  input  logic          chroma_parity,
-  input  logic          chroma_at_left,
-  input  logic          chroma_at_right,
-  input  logic          chroma_at_top,
-  input  logic          chroma_at_bottom,
-  input  logic          chroma_left_avail,
-  input  logic          chroma_top_avail,
-  input  logic [79:0]   chroma_up,
-  input  logic [79:0]   chroma_mid,
-  input  logic [79:0]   chroma_down,
-  input  logic [39:0]   chroma_orig,
+  input  logic         chroma_valid,
+  input  logic         chroma_first,
+  input  logic         chroma_last,
+  input  logic         chroma_parity,
+  input  logic         chroma_at_left,
+  input  logic         chroma_at_right,
+  input  logic         chroma_at_top,
+  input  logic         chroma_at_bottom,
+  input  logic         chroma_left_avail,
+  input  logic         chroma_top_avail,
+  input  logic [5*LUMA_PER_CYCLE+39:0] chroma_up,
+  input  logic [5*LUMA_PER_CYCLE+39:0] chroma_mid,
+  input  logic [5*LUMA_PER_CYCLE+39:0] chroma_down,
+  input  logic [5*LUMA_PER_CYCLE-1:0]  chroma_orig,
 
-  output logic          eo_luma_valid,
-  output logic          eo_luma_first,
-  output logic          eo_luma_last,
-  output logic          eo_luma_parity,
-  output logic [415:0]  eo_luma_sum,
-  output logic [95:0]   eo_luma_count,
+  output logic         eo_luma_valid,
+  output logic         eo_luma_first,
+  output logic         eo_luma_last,
+  output logic         eo_luma_parity,
+  output logic [52*LUMA_PER_CYCLE-1:0] eo_luma_sum,
+  output logic [12*LUMA_PER_CYCLE-1:0] eo_luma_count,
 
-  output logic          eo_chroma_valid,
-  output logic          eo_chroma_first,
-  output logic          eo_chroma_last,
-  output logic          eo_chroma_parity,
-  output logic [383:0]  eo_chroma_sum,
-  output logic [63:0]   eo_chroma_count
+  output logic         eo_chroma_valid,
+  output logic         eo_chroma_first,
+  output logic         eo_chroma_last,
+  output logic         eo_chroma_parity,
+  output logic [32*(LUMA_PER_CYCLE/4+10)-1:0] eo_chroma_sum,
+  output logic [32*(LUMA_PER_CYCLE/4)-1:0]    eo_chroma_count
 );
+
+  // Size the sums, luma in groups of four samples and chroma over a plane's samples of a step
+  localparam int GROUPS = LUMA_PER_CYCLE / 4;
+  localparam int PLANE_SAMPLES = LUMA_PER_CYCLE / 4;
+  localparam int ROW_SAMPLES = LUMA_PER_CYCLE + 6;
+  localparam int PLANE_ROW_SAMPLES = PLANE_SAMPLES + 2;
+  localparam int CHROMA_PART_BITS = PLANE_SAMPLES + 10;
+  localparam int CHROMA_COUNT_BITS = PLANE_SAMPLES;
 
   // Decode categories 1 to 4 one hot from the order against both neighbours
   function automatic logic [3:0] category_of(
@@ -76,7 +86,7 @@ module lane_sao_eo (
     return category_of(centre < side_a, centre > side_a, centre < side_b, centre > side_b);
   endfunction
 
-  function automatic logic [9:0] sample(input logic [139:0] row, input int column);
+  function automatic logic [9:0] sample(input logic [10*ROW_SAMPLES-1:0] row, input int column);
     return row[10*column +: 10];
   endfunction
 
@@ -103,29 +113,29 @@ module lane_sao_eo (
   );
 
   // Classify luma samples
+  // A step that is not valid classifies nothing, so its sums below are zero.
   logic        left_ok;
   logic        right_ok;
   logic        vertical_ok;
-  logic [3:0]  luma_category [4][8];
-  logic [10:0] luma_diff [8];
+  logic [3:0]  luma_category [4][LUMA_PER_CYCLE];
+  logic [10:0] luma_diff [LUMA_PER_CYCLE];
+  logic        luma_horizontal_ok [LUMA_PER_CYCLE];
+  logic [9:0]  luma_centre [LUMA_PER_CYCLE];
+  logic        pair_less [LUMA_PER_CYCLE+1];
+  logic        pair_more [LUMA_PER_CYCLE+1];
 
   assign left_ok = !luma_at_left || luma_left_avail;
   assign right_ok = !luma_at_right;
-  assign vertical_ok = (!luma_at_top || luma_top_avail) && !luma_at_bottom;
-
-  logic        luma_horizontal_ok [8];
-  logic [9:0]  luma_centre [8];
-  logic        pair_less [9];
-  logic        pair_more [9];
+  assign vertical_ok = luma_valid && (!luma_at_top || luma_top_avail) && !luma_at_bottom;
 
   // Compare each horizontal pair once, for the sample on either side
   always_comb begin
-    for (int p = 0; p < 9; p++) begin
+    for (int p = 0; p <= LUMA_PER_CYCLE; p++) begin
       pair_less[p] = sample(luma_mid, p + 2) < sample(luma_mid, p + 3);
       pair_more[p] = sample(luma_mid, p + 2) > sample(luma_mid, p + 3);
     end
-    for (int i = 0; i < 8; i++) begin
-      luma_horizontal_ok[i] = (i > 0 || left_ok) && (i < 7 || right_ok);
+    for (int i = 0; i < LUMA_PER_CYCLE; i++) begin
+      luma_horizontal_ok[i] = luma_valid && (i > 0 || left_ok) && (i < LUMA_PER_CYCLE - 1 || right_ok);
       luma_centre[i] = sample(luma_mid, i + 3);
       luma_category[0][i] = luma_horizontal_ok[i]
         ? category_of(pair_more[i], pair_less[i], pair_less[i+1], pair_more[i+1]) : 4'd0;
@@ -143,31 +153,31 @@ module lane_sao_eo (
   logic        chroma_left_ok;
   logic        chroma_right_ok;
   logic        chroma_vertical_ok;
-  logic [3:0]  chroma_category [2][4][2];
-  logic [10:0] chroma_diff [2][2];
+  logic [3:0]  chroma_category [2][4][PLANE_SAMPLES];
+  logic [10:0] chroma_diff [2][PLANE_SAMPLES];
+  logic        chroma_horizontal_ok [PLANE_SAMPLES];
+  logic [9:0]  chroma_row_up [2][PLANE_ROW_SAMPLES];
+  logic [9:0]  chroma_row_mid [2][PLANE_ROW_SAMPLES];
+  logic [9:0]  chroma_row_down [2][PLANE_ROW_SAMPLES];
 
   assign chroma_left_ok = !chroma_at_left || chroma_left_avail;
   assign chroma_right_ok = !chroma_at_right;
-  assign chroma_vertical_ok = (!chroma_at_top || chroma_top_avail) && !chroma_at_bottom;
-
-  logic        chroma_horizontal_ok [2];
-  logic [9:0]  chroma_row_up [2][4];
-  logic [9:0]  chroma_row_mid [2][4];
-  logic [9:0]  chroma_row_down [2][4];
+  assign chroma_vertical_ok = chroma_valid && (!chroma_at_top || chroma_top_avail) && !chroma_at_bottom;
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      chroma_horizontal_ok[i] = (i > 0 || chroma_left_ok) && (i < 1 || chroma_right_ok);
+    for (int i = 0; i < PLANE_SAMPLES; i++) begin
+      chroma_horizontal_ok[i] = chroma_valid && (i > 0 || chroma_left_ok)
+        && (i < PLANE_SAMPLES - 1 || chroma_right_ok);
     end
     for (int c = 0; c < 2; c++) begin
-      for (int j = 0; j < 4; j++) begin
-        chroma_row_up[c][j] = chroma_up[40*c + 10*j +: 10];
-        chroma_row_mid[c][j] = chroma_mid[40*c + 10*j +: 10];
-        chroma_row_down[c][j] = chroma_down[40*c + 10*j +: 10];
+      for (int j = 0; j < PLANE_ROW_SAMPLES; j++) begin
+        chroma_row_up[c][j] = chroma_up[10*(PLANE_ROW_SAMPLES*c + j) +: 10];
+        chroma_row_mid[c][j] = chroma_mid[10*(PLANE_ROW_SAMPLES*c + j) +: 10];
+        chroma_row_down[c][j] = chroma_down[10*(PLANE_ROW_SAMPLES*c + j) +: 10];
       end
     end
     for (int c = 0; c < 2; c++) begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < PLANE_SAMPLES; i++) begin
         chroma_category[c][0][i] = chroma_horizontal_ok[i]
           ? category(chroma_row_mid[c][i+1], chroma_row_mid[c][i], chroma_row_mid[c][i+2]) : 4'd0;
         chroma_category[c][1][i] = chroma_vertical_ok
@@ -176,74 +186,54 @@ module lane_sao_eo (
           ? category(chroma_row_mid[c][i+1], chroma_row_up[c][i], chroma_row_down[c][i+2]) : 4'd0;
         chroma_category[c][3][i] = (chroma_vertical_ok && chroma_horizontal_ok[i])
           ? category(chroma_row_mid[c][i+1], chroma_row_up[c][i+2], chroma_row_down[c][i]) : 4'd0;
-        chroma_diff[c][i] = {1'b0, chroma_orig[20*c + 10*i +: 10]} - {1'b0, chroma_row_mid[c][i+1]};
+        chroma_diff[c][i] = {1'b0, chroma_orig[10*(PLANE_SAMPLES*c + i) +: 10]} - {1'b0, chroma_row_mid[c][i+1]};
       end
     end
   end
 
   // Register categories and differences
-  logic [3:0]  a_luma_category [4][8];
-  logic [10:0] a_luma_diff [8];
+  logic [3:0]  a_luma_category [4][LUMA_PER_CYCLE];
+  logic [10:0] a_luma_diff [LUMA_PER_CYCLE];
   logic        a_luma_first;
   logic        a_luma_last;
   logic        a_luma_parity;
-  logic [3:0]  a_chroma_category [2][4][2];
-  logic [10:0] a_chroma_diff [2][2];
+  logic [3:0]  a_chroma_category [2][4][PLANE_SAMPLES];
+  logic [10:0] a_chroma_diff [2][PLANE_SAMPLES];
   logic        a_chroma_first;
   logic        a_chroma_last;
   logic        a_chroma_parity;
 
   always_ff @(posedge gclk) begin
-    if (luma_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        for (int i = 0; i < 8; i++) begin
-          a_luma_category[k][i] <= luma_category[k][i];
-        end
-      end
-      for (int i = 0; i < 8; i++) begin
-        a_luma_diff[i] <= luma_diff[i];
-      end
-      a_luma_first <= luma_first;
-      a_luma_last <= luma_last;
-      a_luma_parity <= luma_parity;
-    end
-    if (chroma_valid) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int k = 0; k < 4; k++) begin
-          for (int i = 0; i < 2; i++) begin
-            a_chroma_category[c][k][i] <= chroma_category[c][k][i];
-          end
-        end
-        for (int i = 0; i < 2; i++) begin
-          a_chroma_diff[c][i] <= chroma_diff[c][i];
-        end
-      end
-      a_chroma_first <= chroma_first;
-      a_chroma_last <= chroma_last;
-      a_chroma_parity <= chroma_parity;
-    end
+    a_luma_category <= luma_category;
+    a_luma_diff <= luma_diff;
+    a_luma_first <= luma_valid && luma_first;
+    a_luma_last <= luma_valid && luma_last;
+    a_luma_parity <= luma_parity;
+    a_chroma_category <= chroma_category;
+    a_chroma_diff <= chroma_diff;
+    a_chroma_first <= chroma_valid && chroma_first;
+    a_chroma_last <= chroma_valid && chroma_last;
+    a_chroma_parity <= chroma_parity;
   end
 
-  // Sum each entry over the cycle's samples, luma in two halves of four samples
-  // The accumulator adds both halves, which keeps this stage to two adder levels.
-  logic [12:0] luma_sum [16][2];
-  logic [2:0]  luma_count [16][2];
-  logic [11:0] chroma_sum [32];
-  logic [1:0]  chroma_count [32];
-
-  logic [87:0] luma_diff_word;
-  logic [7:0]  luma_hit_word [16];
+  // Sum each entry over the step's samples, luma in groups of four
+  logic [12:0] luma_sum [16][GROUPS];
+  logic [2:0]  luma_count [16][GROUPS];
+  logic [CHROMA_PART_BITS-1:0]  chroma_sum [32];
+  logic [CHROMA_COUNT_BITS-1:0] chroma_count [32];
+  logic [11*LUMA_PER_CYCLE-1:0] luma_diff_word;
+  logic [LUMA_PER_CYCLE-1:0]    luma_hit_word [16];
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < LUMA_PER_CYCLE; i++) begin
       luma_diff_word[11*i +: 11] = a_luma_diff[i];
     end
     for (int k = 0; k < 4; k++) begin
       for (int cat = 0; cat < 4; cat++) begin
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < LUMA_PER_CYCLE; i++) begin
           luma_hit_word[4*k + cat][i] = a_luma_category[k][i][cat];
         end
-        for (int h = 0; h < 2; h++) begin
+        for (int h = 0; h < GROUPS; h++) begin
           luma_sum[4*k + cat][h] = masked_sum4(luma_diff_word[44*h +: 44], luma_hit_word[4*k + cat][4*h +: 4]);
           luma_count[4*k + cat][h] = 3'(luma_hit_word[4*k + cat][4*h]) + 3'(luma_hit_word[4*k + cat][4*h+1])
             + 3'(luma_hit_word[4*k + cat][4*h+2]) + 3'(luma_hit_word[4*k + cat][4*h+3]);
@@ -252,18 +242,17 @@ module lane_sao_eo (
     end
   end
 
-
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int k = 0; k < 4; k++) begin
         for (int cat = 0; cat < 4; cat++) begin
-          chroma_sum[16*c + 4*k + cat] = 12'd0;
-          chroma_count[16*c + 4*k + cat] = 2'd0;
-          for (int i = 0; i < 2; i++) begin
+          chroma_sum[16*c + 4*k + cat] = '0;
+          chroma_count[16*c + 4*k + cat] = '0;
+          for (int i = 0; i < PLANE_SAMPLES; i++) begin
             if (a_chroma_category[c][k][i][cat]) begin
               chroma_sum[16*c + 4*k + cat] = chroma_sum[16*c + 4*k + cat]
-                + {a_chroma_diff[c][i][10], a_chroma_diff[c][i]};
-              chroma_count[16*c + 4*k + cat] = chroma_count[16*c + 4*k + cat] + 2'd1;
+                + CHROMA_PART_BITS'(signed'(a_chroma_diff[c][i]));
+              chroma_count[16*c + 4*k + cat] = chroma_count[16*c + 4*k + cat] + 1'b1;
             end
           end
         end
@@ -273,26 +262,22 @@ module lane_sao_eo (
 
   // Register entry sums
   always_ff @(posedge gclk) begin
-    if (a_luma_valid) begin
-      for (int e = 0; e < 16; e++) begin
-        for (int h = 0; h < 2; h++) begin
-          eo_luma_sum[13*(2*e+h) +: 13] <= luma_sum[e][h];
-          eo_luma_count[3*(2*e+h) +: 3] <= luma_count[e][h];
-        end
+    for (int e = 0; e < 16; e++) begin
+      for (int h = 0; h < GROUPS; h++) begin
+        eo_luma_sum[13*(GROUPS*e+h) +: 13] <= luma_sum[e][h];
+        eo_luma_count[3*(GROUPS*e+h) +: 3] <= luma_count[e][h];
       end
-      eo_luma_first <= a_luma_first;
-      eo_luma_last <= a_luma_last;
-      eo_luma_parity <= a_luma_parity;
     end
-    if (a_chroma_valid) begin
-      for (int e = 0; e < 32; e++) begin
-        eo_chroma_sum[12*e +: 12] <= chroma_sum[e];
-        eo_chroma_count[2*e +: 2] <= chroma_count[e];
-      end
-      eo_chroma_first <= a_chroma_first;
-      eo_chroma_last <= a_chroma_last;
-      eo_chroma_parity <= a_chroma_parity;
+    eo_luma_first <= a_luma_first;
+    eo_luma_last <= a_luma_last;
+    eo_luma_parity <= a_luma_parity;
+    for (int e = 0; e < 32; e++) begin
+      eo_chroma_sum[CHROMA_PART_BITS*e +: CHROMA_PART_BITS] <= chroma_sum[e];
+      eo_chroma_count[CHROMA_COUNT_BITS*e +: CHROMA_COUNT_BITS] <= chroma_count[e];
     end
+    eo_chroma_first <= a_chroma_first;
+    eo_chroma_last <= a_chroma_last;
+    eo_chroma_parity <= a_chroma_parity;
   end
 
   always_ff @(posedge core_clk) begin

@@ -1,6 +1,8 @@
 // Classification window
 
-module lane_window (
+module lane_window
+  import tmc_pkg::*;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         scan_en,
@@ -18,11 +20,10 @@ module lane_window (
 
   input  logic         packet_done,
 
-  output logic         luma_slot,
   output logic         luma_valid,
   output logic         luma_parity,
   output logic [5:0]   luma_y,
-  output logic [2:0]   luma_b,
+  output logic [3:0]   luma_column,
   output logic [3:0]   luma_width8,
   output logic [3:0]   luma_height8,
   output logic         luma_first,
@@ -33,19 +34,10 @@ module lane_window (
   output logic         luma_at_bottom,
   output logic         luma_left_avail,
   output logic         luma_top_avail,
-  output logic [139:0] luma_up,
-  output logic [139:0] luma_mid,
-  output logic [139:0] luma_down,
-  output logic [79:0]  luma_orig,
-
-  output logic         above_valid,
-  output logic         above_parity,
-  output logic [5:0]   above_y,
-  output logic [2:0]   above_b,
-  output logic         above_last_b,
-  output logic         above_last_row,
-  output logic [3:0]   above_width8,
-  output logic [3:0]   above_height8,
+  output logic [10*LUMA_PER_CYCLE+59:0] luma_up,
+  output logic [10*LUMA_PER_CYCLE+59:0] luma_mid,
+  output logic [10*LUMA_PER_CYCLE+59:0] luma_down,
+  output logic [10*LUMA_PER_CYCLE-1:0]  luma_orig,
 
   output logic         chroma_valid,
   output logic         chroma_parity,
@@ -57,11 +49,16 @@ module lane_window (
   output logic         chroma_at_bottom,
   output logic         chroma_left_avail,
   output logic         chroma_top_avail,
-  output logic [79:0]  chroma_up,
-  output logic [79:0]  chroma_mid,
-  output logic [79:0]  chroma_down,
-  output logic [39:0]  chroma_orig
+  output logic [5*LUMA_PER_CYCLE+39:0] chroma_up,
+  output logic [5*LUMA_PER_CYCLE+39:0] chroma_mid,
+  output logic [5*LUMA_PER_CYCLE+39:0] chroma_down,
+  output logic [5*LUMA_PER_CYCLE-1:0]  chroma_orig
 );
+
+  // Size the steps that a beat is split into
+  localparam int STEPS = 8 / LUMA_PER_CYCLE;
+  localparam int LUMA_STEP_BITS = 10 * LUMA_PER_CYCLE;
+  localparam int PLANE_STEP_BITS = 10 * CHROMA_PER_CYCLE / 2;
 
   function automatic logic [2:0] last_index(input logic [3:0] count8);
     return 3'(count8 - 4'd1);
@@ -69,7 +66,6 @@ module lane_window (
 
   // Register the input beat
   logic         s0_valid;
-  logic         s0_waits_start;
   logic [239:0] s0_data;
   logic         s0_first;
   logic         s0_last;
@@ -83,6 +79,8 @@ module lane_window (
   logic         beat_issue;
   logic         bubble_issue;
   logic         issue;
+  logic         issue_open;
+  logic [1:0]   issue_wait;
   logic [4:0]   tail_count;
   logic [3:0]   tail_width8;
   logic [1:0]   in_flight;
@@ -95,19 +93,28 @@ module lane_window (
   // Admit a new CTU only while at most one earlier CTU still owns statistics, and let it
   // overlap the previous tail only when both have the same width, because the delay lines
   // are one row long. Bubbles finish a tail only between CTUs, since a bubble inside a CTU
-  // would break its raster.
-  assign beat_issue = s0_valid && (!s0_first || start_ok);
-  assign bubble_issue = !beat_issue && !ctu_open && (tail_count != 5'd0);
+  // would break its raster. A push feeds the columns for STEPS cycles, so the next one waits.
+  assign issue_open = (issue_wait == 2'd0);
+  assign beat_issue = s0_valid && issue_open && (!s0_first || start_ok);
+  assign bubble_issue = issue_open && !beat_issue && !ctu_open && (tail_count != 5'd0);
   assign issue = beat_issue || bubble_issue;
-  assign px_ready = !s0_waits_start || start_ok;
+  assign px_ready = !s0_valid || (issue_open && (!s0_first || start_ok));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       s0_valid <= 1'b0;
-      s0_waits_start <= 1'b0;
     end else if (px_ready) begin
       s0_valid <= px_valid;
-      s0_waits_start <= px_valid && px_first;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      issue_wait <= 2'd0;
+    end else if (issue) begin
+      issue_wait <= 2'(STEPS - 1);
+    end else if (!issue_open) begin
+      issue_wait <= issue_wait - 2'd1;
     end
   end
 
@@ -273,12 +280,14 @@ module lane_window (
 
   assign push = s1_valid;
 
+  logic [1:0]  step_next;
+
   // Gate the datapath clock
   logic gclk;
 
   tmc_cg u_cg (
     .clk     (core_clk),
-    .enable  (~cg_enable | s0_valid | s1_valid),
+    .enable  (~cg_enable | s0_valid | s1_valid | (step_next != 2'd0)),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -364,8 +373,6 @@ module lane_window (
   logic [79:0] d2_r [8];
   logic        d1_valid [8];
   logic [14:0] d1_tag [8];
-  logic        d2_valid [8];
-  logic [14:0] d2_tag [8];
 
   // Delay chroma by one and two chroma rows
   logic [39:0] cd1_r [16];
@@ -383,7 +390,6 @@ module lane_window (
       d1_o[write_slot] <= s1_luma_o;
       d1_tag[write_slot] <= s1_tag;
       d2_r[write_slot] <= d1_r[read_slot];
-      d2_tag[write_slot] <= d1_tag[read_slot];
       cd1_r[chroma_write_slot] <= s1_chroma_r;
       cd1_o[chroma_write_slot] <= s1_chroma_o;
       cd1_tag[chroma_write_slot] <= s1_tag;
@@ -397,7 +403,6 @@ module lane_window (
     if (!core_rst_n) begin
       for (int k = 0; k < 8; k++) begin
         d1_valid[k] <= 1'b0;
-        d2_valid[k] <= 1'b0;
       end
       for (int k = 0; k < 16; k++) begin
         cd1_valid[k] <= 1'b0;
@@ -406,10 +411,8 @@ module lane_window (
       for (int k = 0; k < 8; k++) begin
         if (3'(k) == write_slot) begin
           d1_valid[k] <= s1_beat;
-          d2_valid[k] <= d1_valid[read_slot] && !s1_fresh;
         end else if (s1_fresh) begin
           d1_valid[k] <= 1'b0;
-          d2_valid[k] <= 1'b0;
         end
       end
       for (int k = 0; k < 16; k++) begin
@@ -434,13 +437,11 @@ module lane_window (
   logic       m_top;
   logic       m_at_left;
   logic       m_at_top;
-  logic       up_valid;
 
   assign m_valid = d1_valid[read_slot] && !s1_fresh;
   assign {m_parity, m_y, m_b, m_last_b, m_last_row, m_last_pair, m_left, m_top} = d1_tag[read_slot];
   assign m_at_left = (m_b == 3'd0);
   assign m_at_top = (m_y == 6'd0);
-  assign up_valid = d2_valid[read_slot] && !s1_fresh;
 
   // Read the chroma centre row
   logic       cm_valid;
@@ -546,57 +547,211 @@ module lane_window (
     end
   end
 
-  // Shift the luma columns
-  // col2 is the newest, col1 the centre, col0 and right3 the three samples either side of it.
-  // Rows and columns outside the available region are padded here with the nearest
-  // available sample, which the edge statistics mask anyway.
+  // Step through the pushed beat
+  // Only 4 and 8 split a beat into equal steps.
+  logic       step;
+  logic [1:0] step_index;
+  logic       step_q;
+  logic       step_first_part;
+  logic       step_last_part;
+
+  assign step = push || (step_next != 2'd0);
+  assign step_index = push ? 2'd0 : step_next;
+  assign step_first_part = (step_index == 2'd0);
+  assign step_last_part = (step_index == 2'(STEPS - 1));
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      step_next <= 2'd0;
+      step_q <= 1'b0;
+    end else begin
+      step_q <= step;
+      if (step) begin
+        step_next <= step_last_part ? 2'd0 : step_index + 2'd1;
+      end
+    end
+  end
+
+  // Pick the rows of the push
+  // Rows outside the available region are padded here with the nearest available sample,
+  // which the edge statistics mask anyway.
   logic [79:0] new_n;
   logic [79:0] new_m;
+  logic [79:0] new_mo;
   logic [79:0] new_o;
-  logic [79:0] col2_n;
-  logic [79:0] col2_m;
-  logic [79:0] col2_mo;
-  logic [79:0] col2_o;
-  logic [79:0] col1_n;
-  logic [79:0] col1_m;
-  logic [79:0] col1_mo;
-  logic [79:0] col1_o;
-  logic [29:0] col0_n;
-  logic [29:0] col0_m;
-  logic [29:0] col0_o;
-  logic [29:0] right3_n;
-  logic [29:0] right3_m;
-  logic [29:0] right3_o;
+  logic [39:0] new_chroma_n;
+  logic [39:0] new_chroma_m;
+  logic [39:0] new_chroma_mo;
+  logic [39:0] new_chroma_o;
 
   assign new_m = d1_r[read_slot];
+  assign new_mo = d1_o[read_slot];
   assign new_n = m_last_row ? d1_r[read_slot] : s1_luma_r;
   assign new_o = (m_at_top && !m_top) ? d1_r[read_slot]
     : (s1_beat && s1_top && (s1_y == 6'd1)) ? lb_rdata[79:0] : d2_r[read_slot];
+  assign new_chroma_n = s1_chroma_r;
+  assign new_chroma_m = cd1_r[chroma_read_slot];
+  assign new_chroma_mo = cd1_o[chroma_read_slot];
+  assign new_chroma_o = cd2_r[chroma_read_slot];
 
-  logic        col2_valid;
-  logic        col1_valid;
-  logic        col2_up_valid;
-  logic        col1_up_valid;
-  logic [17:0] col2_tag;
-  logic [17:0] col1_tag;
-  logic [3:0]  col1_width8;
-  logic [3:0]  col1_height8;
-  logic [11:0] col2_up_tag;
-  logic [11:0] col1_up_tag;
-  logic [3:0]  col1_up_width8;
-  logic [3:0]  col1_up_height8;
-  logic [17:0] new_tag;
-  logic [29:0] left_pad_n;
-  logic [29:0] left_pad_m;
-  logic [29:0] left_pad_o;
+  // Hold the later steps of the beat
+  // Chroma steps carry Cb in the low half and Cr in the high half.
+  logic [LUMA_STEP_BITS-1:0]    step_n;
+  logic [LUMA_STEP_BITS-1:0]    step_m;
+  logic [LUMA_STEP_BITS-1:0]    step_mo;
+  logic [LUMA_STEP_BITS-1:0]    step_o;
+  logic [2*PLANE_STEP_BITS-1:0] step_chroma_n;
+  logic [2*PLANE_STEP_BITS-1:0] step_chroma_m;
+  logic [2*PLANE_STEP_BITS-1:0] step_chroma_mo;
+  logic [2*PLANE_STEP_BITS-1:0] step_chroma_o;
+  logic [14:0]                  step_raw_tag;
+  logic [14:0]                  step_raw_chroma_tag;
+  logic                         step_valid;
+  logic                         step_chroma_valid;
 
-  // Flag the centre: parity, y, b, first, last, at left, at right, at top, at bottom, left, top
-  assign new_tag = {
-    m_parity, m_y, m_b,
-    m_at_top && m_at_left, m_last_row && m_last_b,
-    m_at_left, m_last_b, m_at_top, m_last_row,
-    m_left, m_top
+  function automatic logic [2*PLANE_STEP_BITS-1:0] first_chroma(input logic [39:0] beat);
+    return {beat[20 +: PLANE_STEP_BITS], beat[0 +: PLANE_STEP_BITS]};
+  endfunction
+
+  function automatic logic [2*PLANE_STEP_BITS-1:0] second_chroma(input logic [39:0] beat);
+    return {beat[39 -: PLANE_STEP_BITS], beat[19 -: PLANE_STEP_BITS]};
+  endfunction
+
+  generate
+    if (STEPS == 1) begin : g_whole
+      assign step_n = new_n;
+      assign step_m = new_m;
+      assign step_mo = new_mo;
+      assign step_o = new_o;
+      assign step_chroma_n = first_chroma(new_chroma_n);
+      assign step_chroma_m = first_chroma(new_chroma_m);
+      assign step_chroma_mo = first_chroma(new_chroma_mo);
+      assign step_chroma_o = first_chroma(new_chroma_o);
+      assign step_raw_tag = d1_tag[read_slot];
+      assign step_raw_chroma_tag = cd1_tag[chroma_read_slot];
+      assign step_valid = m_valid;
+      assign step_chroma_valid = cm_valid;
+    end else begin : g_halves
+      logic [LUMA_STEP_BITS-1:0]    rest_n;
+      logic [LUMA_STEP_BITS-1:0]    rest_m;
+      logic [LUMA_STEP_BITS-1:0]    rest_mo;
+      logic [LUMA_STEP_BITS-1:0]    rest_o;
+      logic [2*PLANE_STEP_BITS-1:0] rest_chroma_n;
+      logic [2*PLANE_STEP_BITS-1:0] rest_chroma_m;
+      logic [2*PLANE_STEP_BITS-1:0] rest_chroma_mo;
+      logic [2*PLANE_STEP_BITS-1:0] rest_chroma_o;
+      logic [14:0]                  rest_tag;
+      logic [14:0]                  rest_chroma_tag;
+      logic                         rest_valid;
+      logic                         rest_chroma_valid;
+
+      always_ff @(posedge gclk) begin
+        if (push) begin
+          rest_n <= new_n[79 -: LUMA_STEP_BITS];
+          rest_m <= new_m[79 -: LUMA_STEP_BITS];
+          rest_mo <= new_mo[79 -: LUMA_STEP_BITS];
+          rest_o <= new_o[79 -: LUMA_STEP_BITS];
+          rest_chroma_n <= second_chroma(new_chroma_n);
+          rest_chroma_m <= second_chroma(new_chroma_m);
+          rest_chroma_mo <= second_chroma(new_chroma_mo);
+          rest_chroma_o <= second_chroma(new_chroma_o);
+          rest_tag <= d1_tag[read_slot];
+          rest_chroma_tag <= cd1_tag[chroma_read_slot];
+          rest_valid <= m_valid;
+          rest_chroma_valid <= cm_valid;
+        end
+      end
+
+      assign step_n = push ? new_n[LUMA_STEP_BITS-1:0] : rest_n;
+      assign step_m = push ? new_m[LUMA_STEP_BITS-1:0] : rest_m;
+      assign step_mo = push ? new_mo[LUMA_STEP_BITS-1:0] : rest_mo;
+      assign step_o = push ? new_o[LUMA_STEP_BITS-1:0] : rest_o;
+      assign step_chroma_n = push ? first_chroma(new_chroma_n) : rest_chroma_n;
+      assign step_chroma_m = push ? first_chroma(new_chroma_m) : rest_chroma_m;
+      assign step_chroma_mo = push ? first_chroma(new_chroma_mo) : rest_chroma_mo;
+      assign step_chroma_o = push ? first_chroma(new_chroma_o) : rest_chroma_o;
+      assign step_raw_tag = push ? d1_tag[read_slot] : rest_tag;
+      assign step_raw_chroma_tag = push ? cd1_tag[chroma_read_slot] : rest_chroma_tag;
+      assign step_valid = push ? m_valid : rest_valid;
+      assign step_chroma_valid = push ? cm_valid : rest_chroma_valid;
+    end
+  endgenerate
+
+  // Flag the luma step: parity, y, column, first, last, at left, at right, at top, at bottom,
+  // left, top
+  localparam int TAG_BITS = 19;
+
+  logic [TAG_BITS-1:0] step_tag;
+  logic                s_parity;
+  logic [5:0]          s_y;
+  logic [2:0]          s_b;
+  logic                s_last_b;
+  logic                s_last_row;
+  logic                s_last_pair;
+  logic                s_left;
+  logic                s_top;
+  logic [3:0]          s_column;
+  logic                s_at_left;
+  logic                s_at_right;
+
+  assign {s_parity, s_y, s_b, s_last_b, s_last_row, s_last_pair, s_left, s_top} = step_raw_tag;
+  assign s_column = (STEPS == 1) ? {1'b0, s_b} : {s_b, step_index[0]};
+  assign s_at_left = (s_b == 3'd0) && step_first_part;
+  assign s_at_right = s_last_b && step_last_part;
+  assign step_tag = {
+    s_parity, s_y, s_column,
+    (s_y == 6'd0) && s_at_left, s_last_row && s_at_right,
+    s_at_left, s_at_right, s_y == 6'd0, s_last_row,
+    s_left, s_top
   };
+
+  // Flag the chroma step: parity, first, last, at left, at right, at top, at bottom, left, top
+  logic [8:0] step_chroma_tag;
+  logic       sc_parity;
+  logic [5:0] sc_y;
+  logic [2:0] sc_b;
+  logic       sc_last_b;
+  logic       sc_last_row;
+  logic       sc_last_pair;
+  logic       sc_left;
+  logic       sc_top;
+
+  assign {sc_parity, sc_y, sc_b, sc_last_b, sc_last_row, sc_last_pair, sc_left, sc_top} = step_raw_chroma_tag;
+  assign step_chroma_tag = {
+    sc_parity,
+    (sc_y == 6'd0) && (sc_b == 3'd0) && step_first_part,
+    sc_last_row && sc_last_b && step_last_part,
+    !sc_y[0] && (sc_b == 3'd0) && step_first_part,
+    sc_y[0] && sc_last_b && step_last_part,
+    sc_y[5:1] == 5'd0, sc_last_pair,
+    sc_left, sc_top
+  };
+
+  // Shift the luma columns
+  // col2 is the newest step, col1 the centre, col0 and right3 the three samples either side.
+  logic [LUMA_STEP_BITS-1:0] col2_n;
+  logic [LUMA_STEP_BITS-1:0] col2_m;
+  logic [LUMA_STEP_BITS-1:0] col2_mo;
+  logic [LUMA_STEP_BITS-1:0] col2_o;
+  logic [LUMA_STEP_BITS-1:0] col1_n;
+  logic [LUMA_STEP_BITS-1:0] col1_m;
+  logic [LUMA_STEP_BITS-1:0] col1_mo;
+  logic [LUMA_STEP_BITS-1:0] col1_o;
+  logic [29:0]               col0_n;
+  logic [29:0]               col0_m;
+  logic [29:0]               col0_o;
+  logic [29:0]               right3_n;
+  logic [29:0]               right3_m;
+  logic [29:0]               right3_o;
+  logic                      col2_valid;
+  logic                      col1_valid;
+  logic [TAG_BITS-1:0]       col2_tag;
+  logic [TAG_BITS-1:0]       col1_tag;
+  logic [3:0]                col1_width8;
+  logic [3:0]                col1_height8;
+  logic [29:0]               left_pad_n;
+  logic [29:0]               left_pad_m;
+  logic [29:0]               left_pad_o;
 
   // Pad the left samples with the centre's first one without a left CTU
   always_comb begin
@@ -612,82 +767,71 @@ module lane_window (
   end
 
   always_ff @(posedge gclk) begin
-    if (push) begin
-      col2_n <= new_n;
-      col2_m <= new_m;
-      col2_mo <= d1_o[read_slot];
-      col2_o <= new_o;
-      col2_tag <= new_tag;
-      col2_up_tag <= {d2_tag[read_slot][14:5], d2_tag[read_slot][4:3]};
+    if (step) begin
+      col2_n <= step_n;
+      col2_m <= step_m;
+      col2_mo <= step_mo;
+      col2_o <= step_o;
+      col2_tag <= step_tag;
 
       col1_n <= col2_n;
       col1_m <= col2_m;
       col1_mo <= col2_mo;
       col1_o <= col2_o;
       col1_tag <= col2_tag;
-      col1_width8 <= param_width8[col2_tag[17]];
-      col1_height8 <= param_height8[col2_tag[17]];
-      col1_up_tag <= col2_up_tag;
-      col1_up_width8 <= param_width8[col2_up_tag[11]];
-      col1_up_height8 <= param_height8[col2_up_tag[11]];
+      col1_width8 <= param_width8[col2_tag[TAG_BITS-1]];
+      col1_height8 <= param_height8[col2_tag[TAG_BITS-1]];
 
       if (col2_valid && col2_tag[5]) begin
         col0_n <= left_pad_n;
         col0_m <= left_pad_m;
         col0_o <= left_pad_o;
       end else begin
-        col0_n <= col1_n[79:50];
-        col0_m <= col1_m[79:50];
-        col0_o <= col1_o[79:50];
+        col0_n <= col1_n[LUMA_STEP_BITS-1 -: 30];
+        col0_m <= col1_m[LUMA_STEP_BITS-1 -: 30];
+        col0_o <= col1_o[LUMA_STEP_BITS-1 -: 30];
       end
 
       if (col2_valid && col2_tag[4]) begin
-        right3_n <= {3{col2_n[79:70]}};
-        right3_m <= {3{col2_m[79:70]}};
-        right3_o <= {3{col2_o[79:70]}};
+        right3_n <= {3{col2_n[LUMA_STEP_BITS-1 -: 10]}};
+        right3_m <= {3{col2_m[LUMA_STEP_BITS-1 -: 10]}};
+        right3_o <= {3{col2_o[LUMA_STEP_BITS-1 -: 10]}};
       end else begin
-        right3_n <= new_n[29:0];
-        right3_m <= new_m[29:0];
-        right3_o <= new_o[29:0];
+        right3_n <= step_n[29:0];
+        right3_m <= step_m[29:0];
+        right3_o <= step_o[29:0];
       end
     end
   end
 
-  // Shift the chroma columns, Cb0 Cb1 Cr0 Cr1 in each
-  logic [39:0] ccol2_n;
-  logic [39:0] ccol2_m;
-  logic [39:0] ccol2_mo;
-  logic [39:0] ccol2_o;
-  logic [39:0] ccol1_n;
-  logic [39:0] ccol1_m;
-  logic [39:0] ccol1_mo;
-  logic [39:0] ccol1_o;
-  logic [19:0] ccol0_n;
-  logic [19:0] ccol0_m;
-  logic [19:0] ccol0_o;
+  // Shift the chroma columns
+  logic [2*PLANE_STEP_BITS-1:0] ccol2_n;
+  logic [2*PLANE_STEP_BITS-1:0] ccol2_m;
+  logic [2*PLANE_STEP_BITS-1:0] ccol2_mo;
+  logic [2*PLANE_STEP_BITS-1:0] ccol2_o;
+  logic [2*PLANE_STEP_BITS-1:0] ccol1_n;
+  logic [2*PLANE_STEP_BITS-1:0] ccol1_m;
+  logic [2*PLANE_STEP_BITS-1:0] ccol1_mo;
+  logic [2*PLANE_STEP_BITS-1:0] ccol1_o;
+  logic [19:0]                  ccol0_n;
+  logic [19:0]                  ccol0_m;
+  logic [19:0]                  ccol0_o;
+  logic                         ccol2_valid;
+  logic                         ccol1_valid;
+  logic [8:0]                   ccol2_tag;
+  logic [8:0]                   ccol1_tag;
 
-  logic        ccol2_valid;
-  logic        ccol1_valid;
-  logic [8:0]  ccol2_tag;
-  logic [8:0]  ccol1_tag;
-  logic [8:0]  new_chroma_tag;
-  logic        new_chroma_at_right;
-
-  assign new_chroma_at_right = cm_y[0] && cm_last_b;
-  assign new_chroma_tag = {
-    cm_parity,
-    (cm_y == 6'd0) && (cm_b == 3'd0), cm_last_row && cm_last_b,
-    cm_at_left, new_chroma_at_right, cm_at_top, cm_last_pair,
-    cm_left, cm_top
-  };
+  function automatic logic [19:0] last_chroma(input logic [2*PLANE_STEP_BITS-1:0] part);
+    return {part[2*PLANE_STEP_BITS-1 -: 10], part[PLANE_STEP_BITS-1 -: 10]};
+  endfunction
 
   always_ff @(posedge gclk) begin
-    if (push) begin
-      ccol2_n <= s1_chroma_r;
-      ccol2_m <= cd1_r[chroma_read_slot];
-      ccol2_mo <= cd1_o[chroma_read_slot];
-      ccol2_o <= cd2_r[chroma_read_slot];
-      ccol2_tag <= new_chroma_tag;
+    if (step) begin
+      ccol2_n <= step_chroma_n;
+      ccol2_m <= step_chroma_m;
+      ccol2_mo <= step_chroma_mo;
+      ccol2_o <= step_chroma_o;
+      ccol2_tag <= step_chroma_tag;
 
       ccol1_n <= ccol2_n;
       ccol1_m <= ccol2_m;
@@ -700,43 +844,32 @@ module lane_window (
         ccol0_m <= chroma_left_m;
         ccol0_o <= chroma_left_o;
       end else begin
-        ccol0_n <= {ccol1_n[39:30], ccol1_n[19:10]};
-        ccol0_m <= {ccol1_m[39:30], ccol1_m[19:10]};
-        ccol0_o <= {ccol1_o[39:30], ccol1_o[19:10]};
+        ccol0_n <= last_chroma(ccol1_n);
+        ccol0_m <= last_chroma(ccol1_m);
+        ccol0_o <= last_chroma(ccol1_o);
       end
     end
   end
 
   // Track column valids
-  logic push_q;
-
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       col2_valid <= 1'b0;
       col1_valid <= 1'b0;
-      col2_up_valid <= 1'b0;
-      col1_up_valid <= 1'b0;
       ccol2_valid <= 1'b0;
       ccol1_valid <= 1'b0;
-      push_q <= 1'b0;
-    end else begin
-      push_q <= push;
-      if (push) begin
-        col2_valid <= m_valid;
-        col1_valid <= col2_valid;
-        col2_up_valid <= up_valid;
-        col1_up_valid <= col2_up_valid;
-        ccol2_valid <= cm_valid;
-        ccol1_valid <= ccol2_valid;
-      end
+    end else if (step) begin
+      col2_valid <= step_valid;
+      col1_valid <= col2_valid;
+      ccol2_valid <= step_chroma_valid;
+      ccol1_valid <= ccol2_valid;
     end
   end
 
   // Present the luma centre
-  assign luma_slot = push_q;
-  assign luma_valid = push_q && col1_valid;
+  assign luma_valid = step_q && col1_valid;
   assign {
-    luma_parity, luma_y, luma_b,
+    luma_parity, luma_y, luma_column,
     luma_first, luma_last,
     luma_at_left, luma_at_right, luma_at_top, luma_at_bottom,
     luma_left_avail, luma_top_avail
@@ -748,23 +881,26 @@ module lane_window (
   assign luma_down = {right3_n, col1_n, col0_n};
   assign luma_orig = col1_mo;
 
-  // Present the row above
-  assign above_valid = push_q && col1_up_valid;
-  assign {above_parity, above_y, above_b, above_last_b, above_last_row} = col1_up_tag;
-  assign above_width8 = col1_up_width8;
-  assign above_height8 = col1_up_height8;
-
-  // Present the chroma centre
-  assign chroma_valid = push_q && ccol1_valid;
+  // Present the chroma centre, Cb then Cr, each with one neighbour on either side
+  assign chroma_valid = step_q && ccol1_valid;
   assign {
     chroma_parity,
     chroma_first, chroma_last,
     chroma_at_left, chroma_at_right, chroma_at_top, chroma_at_bottom,
     chroma_left_avail, chroma_top_avail
   } = ccol1_tag;
-  assign chroma_up = {ccol2_o[29:20], ccol1_o[39:20], ccol0_o[19:10], ccol2_o[9:0], ccol1_o[19:0], ccol0_o[9:0]};
-  assign chroma_mid = {ccol2_m[29:20], ccol1_m[39:20], ccol0_m[19:10], ccol2_m[9:0], ccol1_m[19:0], ccol0_m[9:0]};
-  assign chroma_down = {ccol2_n[29:20], ccol1_n[39:20], ccol0_n[19:10], ccol2_n[9:0], ccol1_n[19:0], ccol0_n[9:0]};
+  assign chroma_up = {
+    ccol2_o[PLANE_STEP_BITS +: 10], ccol1_o[2*PLANE_STEP_BITS-1 -: PLANE_STEP_BITS], ccol0_o[19:10],
+    ccol2_o[9:0], ccol1_o[PLANE_STEP_BITS-1:0], ccol0_o[9:0]
+  };
+  assign chroma_mid = {
+    ccol2_m[PLANE_STEP_BITS +: 10], ccol1_m[2*PLANE_STEP_BITS-1 -: PLANE_STEP_BITS], ccol0_m[19:10],
+    ccol2_m[9:0], ccol1_m[PLANE_STEP_BITS-1:0], ccol0_m[9:0]
+  };
+  assign chroma_down = {
+    ccol2_n[PLANE_STEP_BITS +: 10], ccol1_n[2*PLANE_STEP_BITS-1 -: PLANE_STEP_BITS], ccol0_n[19:10],
+    ccol2_n[9:0], ccol1_n[PLANE_STEP_BITS-1:0], ccol0_n[9:0]
+  };
   assign chroma_orig = ccol1_mo;
 
 endmodule

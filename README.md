@@ -25,15 +25,16 @@ from. Every open item stands in `signoff/pending`.
 | lane routed | no router violation | 0 violations, 153,323 cells, setup WNS -74.9 ps, hold WNS +11.6 ps | same run |
 | lane bench | every run passes | 13 of 15 items (2 runs fail) | `signoff --only lock,design,bench`, same tree |
 | top bench | every run passes | 12 of 15 items (3 runs fail) | same |
-| `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 512 x 8 = 4,096 | both benches |
+| `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | both benches, `LUMA_PER_CYCLE` = 4 |
 | `record_latency_cycles` | at most 12 | 9 to 11 for records without cross-tile strengths, about 90 with them | top bench latency run |
 | top placed and routed | 1.36 GHz, no overflow | not reached: pin placement stops (PPL-0111) | `make top-route` |
 | merge protocol model | no error, no deadlock | passes, 28.4 million states | `make model` |
 
 Open, besides the rows above: scan-shift simulation, coverage and mutants, equivalence,
 flat timing, clock trees against the skew budgets, IR drop, the full sign-off of both levels,
-the 1.41 GHz ECO, and `LUMA_PER_CYCLE` = 4 with smaller statistics accumulators, which is
-planned to bring the lane under the size that one sign-off level fits.
+and the 1.41 GHz ECO. The lane datapath now takes 4 luma samples a cycle
+(`runs/lane_luma_per_cycle.rst`); the lane and top layout figures above are still those of the
+datapath at 8 and are being redone.
 
 ## Using the repository
 
