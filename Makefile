@@ -7,6 +7,8 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
+include scripts/own.mk
 
 SIGNOFF = signoff run
 LEVELS = tmc_lane tmc_top

@@ -604,7 +604,8 @@ cleared in the same cycle, the new event wins.
      - ``TOP_ERRORS``
      - RW1C
      - 0
-     - bit k: a record of tile k had ``error`` set; write 1 to clear
+     - bit k: a record of tile k had ``error`` set. Bit 4: a record's ``pic_num`` differed
+       from that of tile 0's record of the same CTU row. Write 1 to clear
    * - 0x02k0 + a
      - lane k register ``a``
      - see below
@@ -657,7 +658,10 @@ register, and loses every CTU in flight. The tile cores are reset with the colle
 a core reset they start all four streams at the first CTU of one picture, with the same picture
 number in all four tiles. After a core reset a lane drops every beat of each stream until the
 first CTU whose first beat has ``pic_start`` set, so a stream that was cut in mid-CTU restarts
-cleanly. The ring domain is left
+cleanly. If the tile cores break this rule and restart on different pictures, the merge still
+combines the records row by row, and it sets bit 4 of ``TOP_ERRORS`` for every record whose
+``pic_num`` differs from that of tile 0's record of the same row. Software must then reset the
+core domain and the tile cores again. The ring domain is left
 intact (``RING_SCRATCH`` keeps its value).
 
 A ring reset clears ``RING_SCRATCH`` and the ring side of the crossing. A message inside the
@@ -713,6 +717,8 @@ The header in an error record stands for the position that the record fills:
   its own header, and ``pic_start`` is 0.
 * A substitute is built in the same way, with ``width8``, ``height8`` and ``qp`` also taken
   from the picture's first header.
+* The substitutes of a picture that was skipped over take the geometry of the last picture's
+  first header, and their ``pic_num`` counts up by one from that picture's number.
 
 Reserved header bits are 0 in every record and packet.
 

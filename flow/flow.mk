@@ -24,18 +24,21 @@ LANE_MACRO_LEFS = $(foreach macro,$(LANE_MACROS),$(FLOW_PLATFORM)/lef/$(macro).l
 LANE_MACRO_GDS =
 LANE_BLACKBOXES =
 LANE_BLOCK_VIEWS =
-LANE_VIEWS = $(FLOW_BUILD_ROOT)/tmc_lane/tmc_lane.lef \
-  $(foreach corner,slow typ fast,$(FLOW_BUILD_ROOT)/tmc_lane/tmc_lane_$(corner).lib)
+# The top reads the lane's views from the lane's build folder; point LANE_VIEW_DIR elsewhere to
+# place the top against views kept aside, without rebuilding the lane
+LANE_VIEW_DIR ?= $(FLOW_BUILD_ROOT)/tmc_lane
+LANE_VIEWS = $(LANE_VIEW_DIR)/tmc_lane.lef \
+  $(foreach corner,slow typ fast,$(LANE_VIEW_DIR)/tmc_lane_$(corner).lib)
 
 # Top inputs; the lanes stand in as their abstract
 TOP_RTL ?= $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC ?= constraints/tmc_top_func.sdc
 TOP_MACROS = fakeram_256x64 fakeram7_256x256
 TOP_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(FLOW_LIB_DIR)/$(macro).lib) \
-  $(FLOW_BUILD_ROOT)/tmc_lane/tmc_lane_slow.lib
+  $(LANE_VIEW_DIR)/tmc_lane_slow.lib
 TOP_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef) \
-  $(FLOW_BUILD_ROOT)/tmc_lane/tmc_lane.lef
-TOP_MACRO_GDS = $(FLOW_BUILD_ROOT)/tmc_lane/6_final.gds
+  $(LANE_VIEW_DIR)/tmc_lane.lef
+TOP_MACRO_GDS = $(LANE_VIEW_DIR)/6_final.gds
 TOP_BLACKBOXES = tmc_lane
 TOP_BLOCK_VIEWS = $(LANE_VIEWS)
 
@@ -60,7 +63,7 @@ endef
 define flow_run
 @mkdir -p $(FLOW_BUILD_ROOT)/$(1)/logs
 @echo "flow: $(1) $(2)"
-@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
+@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) LANE_DIR=$(abspath $(LANE_VIEW_DIR)) \
   FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/$(1)) FLOW_SDC=$(abspath $(4)) FLOW_HOOKS=$(FLOW_HOOKS) \
   bash -c 'set -o pipefail; $(PNR) $(abspath $(3)) 2>&1 | tee $(FLOW_BUILD_ROOT)/$(1)/logs/$(2).log'
 endef

@@ -1,0 +1,1 @@
+# Equivalence, scan-shift and four-state checks

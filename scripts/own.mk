@@ -1,0 +1,1 @@
+# Own physical checks and flat timing
