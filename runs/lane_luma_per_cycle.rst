@@ -50,6 +50,18 @@ gates unless stated), before and after:
      - 85,442
      - +4
 
+The flow's synthesis of the whole lane at 4 (``make lane-synth`` on commit 9f5b53a) gives
+94,854 cells, 34,211 of them registers, and 23,933 um2, against 116,589 cells at 8::
+
+    Note: [FLOW-040] 94854 cells, 34211 of them registers, area 23932.8; the clock of 735 ps
+      is missed by 33 ps, by an estimate of the layout
+
+This is the nearest that the allowed range of ``LUMA_PER_CYCLE`` comes to the planned 65,000
+cells. The registers hardly shrink, since the line-buffer window, the edge columns and the
+statistics banks hold a CTU's worth of state whatever the sample rate. Four lanes and a top of
+about 35,000 cells make about 415,000 cells in all, against the 290,000 planned; each level stays
+inside the 110,000 cells that one sign-off run fits.
+
 At 4 the lane bench gives ``FIGURE ctu_cycles 1024`` and the top bench the same, with the
 same listed misses as at 8 and no new one (``signoff run --only lock,design,bench`` on both
 levels). The lane's placed and routed figures at 4 are in the runs table. ``lane_alf`` is

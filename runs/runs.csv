@@ -17,3 +17,4 @@ lane_route_first,tmc_lane,final,9111ba3,-0.164,-136.649,-0.014,0,0,28309,192465,
 lane_route_second,tmc_lane,final,3f4786d,-0.101,-63.442,0.004,0,0,28476,192872,"repair on routed wires; datapath RTL from the working tree"
 lane_route_third,tmc_lane,final,7c5c061,-0.074,-11.477,0.007,0,0,27948,188440,"north pins spread; hold margin 6 ps; 6972 hold buffers; datapath RTL from the working tree"
 lane_luma_per_cycle,tmc_lane,synth-estimate,,,,,,,17174,92341,"classification datapath at LUMA_PER_CYCLE 4; 85442 cells with clock gating; meets 680 ps by 3 ps in the estimate"
+lane_synthesis_lpc4,tmc_lane,synth,9f5b53a,-0.033,,,,,23933,94854,"flow synthesis at LUMA_PER_CYCLE 4 with clock gates; 34211 registers; clock of 735 ps missed by 33 ps in the layout estimate"
