@@ -442,9 +442,10 @@ transferred at the top's ports (at the lane's ports it is the lane's own 4 cycle
 contention (the merge idle, ``mrg_tready`` high and the record's cross-tile strengths final)
 the first merged beat leaves at most 12 cycles after the record is complete, and the other
 three beats follow in the next three cycles. The cross-tile strengths of a record of tile k+1
-count as final once the record of tile k's last CTU of that row is complete, so for such a
-record the 12 cycles run from the later of the two completions. This is the figure
-``record_latency_cycles``.
+count as final once the record of tile k's last CTU of that row is complete. Until that
+record's last merged beat has left, the merge is busy with it, so for a record of tile k+1 the
+12 cycles run from the later of its own completion and the cycle after that last beat. This is
+the figure ``record_latency_cycles``.
 
 With ``mrg_tready`` and ``sts_tready`` held high and both input streams of every tile offered
 without gaps, each lane accepts one sample beat every ``8 / LUMA_PER_CYCLE`` cycles, with no
@@ -802,7 +803,7 @@ For every CTU row of every picture the lane sends one left column (from its CTU 
    * - ``[81:0]``
      - mode fields of the unit (``ux = 0`` for the left column, ``ux = W/4 - 1`` for the right)
    * - ``[82]``
-     - ``valid``: the row is inside the valid area and the CTU is not malformed or a substitute
+     - ``valid``: the row is inside the valid area and its unit was received
    * - ``[90:83]``
      - ``ctu_y``
    * - ``[98:91]``
@@ -811,6 +812,12 @@ For every CTU row of every picture the lane sends one left column (from its CTU 
      - reserved
 
 Fields other than ``ctu_y`` and ``pic_num`` are 0 in an entry whose ``valid`` is 0.
+
+An entry leaves as soon as its unit is parsed, before the CTU's checks have finished, so that
+the cross-tile strengths are ready within the record latency. A malformed CTU can therefore
+send entries with ``valid`` set. Rows that it never delivers, and every row of a substitute
+position, go out with ``valid`` 0. The top clears the strengths of a boundary row by the
+``error`` bits of the two records (see "Cross-tile deblocking strength"), not by ``valid``.
 
 Register chain
 ~~~~~~~~~~~~~~

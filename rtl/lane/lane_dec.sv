@@ -319,21 +319,49 @@ module lane_dec (
   assign body_done = (state == D_FLUSH_BODY && wr_free) | (wr_valid & wr_ready & wr_sub);
 
   // Feed the edge column units
+  // Each entry leaves as soon as its unit is parsed, before the CTU's beat counts and pairing
+  // are checked, so valid marks only a received unit row. The merge clears the strengths of a
+  // malformed CTU by its record's error bit. A column that never gets its last valid row (a
+  // substitute or a short decision CTU) is closed at its take or at the end of the parse, and
+  // its remaining rows leave as invalid entries.
   logic        left_hit;
   logic        right_hit;
+  logic        row_final;
   logic        cols_done;
   logic        left_meta;
   logic        right_meta;
+  logic        left_open;
+  logic        right_open;
   logic        left_done;
   logic        right_done;
 
   assign left_hit   = unit_take & in_area & left_col & (ux == 4'd0);
   assign right_hit  = unit_take & in_area & right_col & row_last;
+  assign row_final  = (uy == rows - 5'd1);
   assign cols_done  = (state == D_FLUSH_CBF_HI) && (wr_free || height8 <= 4'd4);
   assign left_meta  = job_take & job_left_col;
   assign right_meta = job_take & job_right_col;
-  assign left_done  = (sub_take & job_left_col) | (cols_done & left_col);
-  assign right_done = (sub_take & job_right_col) | (cols_done & right_col);
+  assign left_done  = (sub_take & job_left_col) | (cols_done & left_open);
+  assign right_done = (sub_take & job_right_col) | (cols_done & right_open);
+
+  // Track columns still waiting for their last valid row
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      left_open  <= 1'b0;
+      right_open <= 1'b0;
+    end else begin
+      if (keep_take) begin
+        left_open <= job_left_col;
+      end else if (cols_done || (left_hit && row_final)) begin
+        left_open <= 1'b0;
+      end
+      if (keep_take) begin
+        right_open <= job_right_col;
+      end else if (cols_done || (right_hit && row_final)) begin
+        right_open <= 1'b0;
+      end
+    end
+  end
 
   logic        edl_ce;
   logic        edl_we;
@@ -350,6 +378,7 @@ module lane_dec (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .hit_valid    (left_hit),
+    .hit_final    (row_final),
     .hit_buf      (left_buf),
     .hit_row      (uy[3:0]),
     .hit_data     (dec_beat_data[81:0]),
@@ -357,12 +386,8 @@ module lane_dec (
     .meta_buf     (job_left_buf),
     .meta_ctu_y   (job_hdr[23:16]),
     .meta_pic_num (job_hdr[7:0]),
-    .meta_height8 (job_height8),
     .done_valid   (left_done),
     .done_buf     (sub_take ? job_left_buf : left_buf),
-    .close_valid  (closed_valid & closed_left_col),
-    .close_buf    (closed_left_buf),
-    .close_error  (closed_error),
     .col_free     (left_free),
     .ram_ce       (edl_ce),
     .ram_we       (edl_we),
@@ -379,6 +404,7 @@ module lane_dec (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .hit_valid    (right_hit),
+    .hit_final    (row_final),
     .hit_buf      (right_buf),
     .hit_row      (uy[3:0]),
     .hit_data     (dec_beat_data[81:0]),
@@ -386,12 +412,8 @@ module lane_dec (
     .meta_buf     (job_right_buf),
     .meta_ctu_y   (job_hdr[23:16]),
     .meta_pic_num (job_hdr[7:0]),
-    .meta_height8 (job_height8),
     .done_valid   (right_done),
     .done_buf     (sub_take ? job_right_buf : right_buf),
-    .close_valid  (closed_valid & closed_right_col),
-    .close_buf    (closed_right_buf),
-    .close_error  (closed_error),
     .col_free     (right_free),
     .ram_ce       (edr_ce),
     .ram_we       (edr_we),

@@ -77,8 +77,8 @@ module tmc_top
   logic [15:0]  landing_gclk;
   logic [3:0]   srq_load;
   logic [3:0]   srq_gclk;
-  logic [5:0]   edge_load;
-  logic [5:0]   edge_gclk;
+  logic [11:0]  edge_load;
+  logic [11:0]  edge_gclk;
 
   // Tile streams at the north edge
   logic [3:0]   port_dec_tvalid;
@@ -171,7 +171,7 @@ module tmc_top
   logic [47:0]  return1_data;
   logic         record_sent;
   logic         packet_sent;
-  logic [3:0]   error_tiles;
+  logic [4:0]   error_flags;
 
   // Gather the tile ports
   assign port_dec_tvalid = {tile3_dec_tvalid, tile2_dec_tvalid, tile1_dec_tvalid, tile0_dec_tvalid};
@@ -516,10 +516,10 @@ module tmc_top
     ) u_bse (
       .clk          (core_clk),
       .rst_n        (south_rst_n[k]),
-      .p_gclk       (edge_gclk[2*k]),
-      .q_gclk       (edge_gclk[2*k+1]),
-      .p_load       (edge_load[2*k]),
-      .q_load       (edge_load[2*k+1]),
+      .p_gclk       (edge_gclk[4*k+1:4*k]),
+      .q_gclk       (edge_gclk[4*k+3:4*k+2]),
+      .p_load       (edge_load[4*k+1:4*k]),
+      .q_load       (edge_load[4*k+3:4*k+2]),
       .p_valid      (edger_valid[k]),
       .p_ready      (edger_ready[k]),
       .p_data       (edger_data[k]),
@@ -577,7 +577,7 @@ module tmc_top
     .mrg_tlast    (mrg_tlast),
     .mrg_tdata    (mrg_tdata),
     .record_sent  (record_sent),
-    .error_tiles  (error_tiles)
+    .error_flags  (error_flags)
   );
 
   // Register ring and the core registers
@@ -613,7 +613,7 @@ module tmc_top
     .cmd_rdata    (cmd_rdata),
     .record_sent  (record_sent),
     .packet_sent  (packet_sent),
-    .error_tiles  (error_tiles),
+    .error_flags  (error_flags),
     .chain_valid  (reg_in_valid[0]),
     .chain_data   (reg_in_data[0]),
     .return_valid (return1_valid),

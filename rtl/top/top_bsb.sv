@@ -18,15 +18,21 @@ module top_bsb (
 
   logic [3:0]  slot_full [2];
   logic        read_go;
+  logic        write_hit;
   logic        read_bank;
+  logic        read_bypass;
+  logic [63:0] bypass_bs;
   logic [1:0]  bank_ce;
   logic [1:0]  bank_we;
   logic [7:0]  bank_addr [2];
   logic [63:0] bank_rdata [2];
 
   // Read a final result unless a write holds its bank
+  // A result that arrives while the merge already asks for it is passed on as it is written.
   assign read_go = read_request & ~read_done & slot_full[read_row][read_boundary]
                  & ~(result_valid & (result_row == read_row));
+  assign write_hit = read_request & ~read_done & result_valid
+                   & (result_row == read_row) & (result_boundary == read_boundary);
 
   // Steer each bank
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -65,25 +71,32 @@ module top_bsb (
     end else begin
       for (int r = 0; r < 2; r++) begin
         for (int k = 0; k < 3; k++) begin
-          if (result_valid & (result_row == 1'(r)) & (result_boundary == 2'(k))) begin
+          if (result_valid & ~write_hit & (result_row == 1'(r)) & (result_boundary == 2'(k))) begin
             slot_full[r][k] <= 1'b1;
           end else if (read_go & (read_row == 1'(r)) & (read_boundary == 2'(k))) begin
             slot_full[r][k] <= 1'b0;
           end
         end
       end
-      read_done <= read_go;
-      ack <= read_go ? (6'd1 << {read_boundary, read_row}) : 6'd0;
+      read_done <= read_go | write_hit;
+      ack <= (read_go | write_hit) ? (6'd1 << {read_boundary, read_row}) : 6'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_go) begin
+    if (read_go | write_hit) begin
       read_bank <= read_row;
+      read_bypass <= write_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_hit) begin
+      bypass_bs <= result_bs;
     end
   end
 
   // Use the macro output only in the cycle after the read
-  assign read_bs = bank_rdata[read_bank];
+  assign read_bs = read_bypass ? bypass_bs : bank_rdata[read_bank];
 
 endmodule

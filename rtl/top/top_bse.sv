@@ -5,10 +5,10 @@ module top_bse #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         p_gclk,
-  input  logic         q_gclk,
-  output logic         p_load,
-  output logic         q_load,
+  input  logic [1:0]   p_gclk,
+  input  logic [1:0]   q_gclk,
+  output logic [1:0]   p_load,
+  output logic [1:0]   q_load,
   input  logic         p_valid,
   output logic         p_ready,
   input  logic [127:0] p_data,
@@ -28,20 +28,15 @@ module top_bse #(
 );
 
   // Column entries
+  logic        p_head_valid;
   logic [83:0] p_entry;
+  logic        q_head_valid;
   logic [82:0] q_entry;
-  logic        p_held;
-  logic        q_held;
-  logic        p_accept;
-  logic        q_accept;
   logic        take;
-  logic        p_held_next;
-  logic        q_held_next;
 
   // Row control
   logic        row_active;
   logic        row_slot;
-  logic        row_end;
   logic        slot_free;
   logic [3:0]  pair_index;
   logic [1:0]  slot_busy;
@@ -78,9 +73,11 @@ module top_bse #(
   logic [1:0]  luma;
   logic [1:0]  chroma;
   logic [63:0] strengths;
-  logic        result_valid;
-  logic        result_row;
-  logic        inject;
+  logic [63:0] row_result;
+  logic        local_valid;
+  logic        hold_valid;
+  logic        hold_row;
+  logic [63:0] hold_bs;
 
   // Subtract motion vector components
   function automatic logic [16:0] difference(input logic [15:0] a, input logic [15:0] b);
@@ -92,48 +89,53 @@ module top_bse #(
     return ($signed(d) >= 17'sd8) | ($signed(d) <= -17'sd8);
   endfunction
 
+  // Queue each column's entries as they arrive
+  top_column_queue #(
+    .WIDTH (84)
+  ) u_p_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .entry_gclk (p_gclk),
+    .entry_load (p_load),
+    .in_valid   (p_valid),
+    .in_ready   (p_ready),
+    .in_data    (p_data[83:0]),
+    .head_valid (p_head_valid),
+    .head_pop   (take),
+    .head_data  (p_entry)
+  );
+
+  top_column_queue #(
+    .WIDTH (83)
+  ) u_q_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .entry_gclk (q_gclk),
+    .entry_load (q_load),
+    .in_valid   (q_valid),
+    .in_ready   (q_ready),
+    .in_data    (q_data[82:0]),
+    .head_valid (q_head_valid),
+    .head_pop   (take),
+    .head_data  (q_entry)
+  );
+
   // Start a row only when the result slot of its ctu_y parity has been read
-  // The first pair of a row waits in the holding registers until then, so both columns stall
-  // and a result is never overwritten before the merge reads it.
-  assign slot_free = ~slot_busy[p_entry[83]] & ~compare_valid & ~result_valid;
-
-  // Join the two columns entry by entry
-  assign p_accept = p_valid & p_ready;
-  assign q_accept = q_valid & q_ready;
-  assign take = p_held & q_held & (row_active | slot_free);
-  assign p_held_next = p_accept | (p_held & ~take);
-  assign q_held_next = q_accept | (q_held & ~take);
-  assign row_end = take & (pair_index == 4'd15);
-
-  // Load holding registers while they are empty
-  assign p_load = p_ready;
-  assign q_load = q_ready;
-
-  always_ff @(posedge p_gclk) begin
-    p_entry <= p_data[83:0];
-  end
-
-  always_ff @(posedge q_gclk) begin
-    q_entry <= q_data[82:0];
-  end
+  // The first pair of a row then waits at the queue heads and both edge ports stall, so a
+  // result is never overwritten before the merge reads it. The last pair of a row also waits
+  // while an earlier result is still held for the chain.
+  assign slot_free = ~slot_busy[p_entry[83]];
+  assign take = p_head_valid & q_head_valid & (row_active | slot_free) & ((pair_index != 4'd15) | ~hold_valid);
 
   // Track rows and results in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p_held <= 1'b0;
-      q_held <= 1'b0;
-      p_ready <= 1'b0;
-      q_ready <= 1'b0;
       row_active <= 1'b0;
       row_slot <= 1'b0;
       pair_index <= 4'd0;
       slot_busy <= 2'd0;
       ack_out <= 6'd0;
     end else begin
-      p_held <= p_held_next;
-      q_held <= q_held_next;
-      p_ready <= ~p_held_next;
-      q_ready <= ~q_held_next;
       ack_out <= ack_in;
       if (take) begin
         pair_index <= pair_index + 4'd1;
@@ -141,7 +143,7 @@ module top_bse #(
       if (take & ~row_active) begin
         row_active <= 1'b1;
         row_slot <= p_entry[83];
-      end else if (row_end) begin
+      end else if (take & (pair_index == 4'd15)) begin
         row_active <= 1'b0;
       end
       for (int slot = 0; slot < 2; slot++) begin
@@ -254,29 +256,28 @@ module top_bse #(
     end
   end
 
-  // Hold the result until the chain has room
+  assign row_result = {chroma, luma, strengths[59:0]};
+  assign local_valid = compare_valid & compare_last;
+
+  // Send a finished row west at once, or hold it while results from the east pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
-      result_row <= 1'b0;
+      out_valid <= 1'b0;
+      hold_valid <= 1'b0;
     end else begin
-      if (compare_valid & compare_last) begin
-        result_valid <= 1'b1;
-        result_row <= compare_row;
-      end else if (inject) begin
-        result_valid <= 1'b0;
+      out_valid <= up_valid | hold_valid | local_valid;
+      if (local_valid & up_valid) begin
+        hold_valid <= 1'b1;
+      end else if (~up_valid) begin
+        hold_valid <= 1'b0;
       end
     end
   end
 
-  // Pass results west, adding this boundary's when the chain is free
-  assign inject = result_valid & ~up_valid;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= up_valid | result_valid;
+    if (local_valid) begin
+      hold_row <= compare_row;
+      hold_bs <= row_result;
     end
   end
 
@@ -285,10 +286,14 @@ module top_bse #(
       out_row <= up_row;
       out_boundary <= up_boundary;
       out_bs <= up_bs;
-    end else if (result_valid) begin
-      out_row <= result_row;
+    end else if (hold_valid) begin
+      out_row <= hold_row;
       out_boundary <= 2'(BOUNDARY);
-      out_bs <= strengths;
+      out_bs <= hold_bs;
+    end else if (local_valid) begin
+      out_row <= compare_row;
+      out_boundary <= 2'(BOUNDARY);
+      out_bs <= row_result;
     end
   end
 

@@ -6,11 +6,11 @@ module top_cg (
   input  logic [15:0] north_enable,
   input  logic [15:0] landing_enable,
   input  logic [3:0]  srq_enable,
-  input  logic [5:0]  edge_enable,
+  input  logic [11:0] edge_enable,
   output logic [15:0] north_gclk,
   output logic [15:0] landing_gclk,
   output logic [3:0]  srq_gclk,
-  output logic [5:0]  edge_gclk
+  output logic [11:0] edge_gclk
 );
 
   // Gate the north buffer entries
@@ -43,8 +43,8 @@ module top_cg (
     );
   end
 
-  // Gate the edge column holding registers
-  for (genvar i = 0; i < 6; i++) begin : g_edge
+  // Gate the edge column queue entries
+  for (genvar i = 0; i < 12; i++) begin : g_edge
     tmc_cg u_cg (
       .clk     (core_clk),
       .enable  (edge_enable[i]),

@@ -21,7 +21,7 @@ module top_merge (
   output logic         mrg_tlast,
   output logic [511:0] mrg_tdata,
   output logic         record_sent,
-  output logic [3:0]   error_tiles
+  output logic [4:0]   error_flags
 );
 
   // Grant side
@@ -58,6 +58,7 @@ module top_merge (
   logic [3:0]   words_needed;
   logic         bs_ready;
   logic [63:0]  cross_bs;
+  logic         previous_error;
   logic         issue;
   logic         slot_done;
   logic [255:0] word_low;
@@ -65,6 +66,8 @@ module top_merge (
   logic [1:0]   queue_filled;
   logic         transfer;
   logic [1:0]   out_beat;
+  logic [1:0]   out_tile;
+  logic [7:0]   row_pic_num;
 
   // Grant records while the landing buffer has room
   // Until the lane's first header gives the tile width, a grant can overshoot the row. The lane
@@ -149,6 +152,8 @@ module top_merge (
   end
 
   // Describe each slot at its header
+  // The last word of a record can land in the cycle that its last beat leaves, so the clear of
+  // the word count wins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 2'd0;
@@ -157,10 +162,10 @@ module top_merge (
       occupied <= 2'd0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (arrive & (write_slot == 1'(s))) begin
-          slot_words[s] <= slot_words[s] + 4'd1;
-        end else if (slot_done & (read_slot == 1'(s))) begin
+        if (slot_done & (read_slot == 1'(s))) begin
           slot_words[s] <= 4'd0;
+        end else if (arrive & (write_slot == 1'(s))) begin
+          slot_words[s] <= slot_words[s] + 4'd1;
         end
         if (header_arrive & (write_slot == 1'(s))) begin
           slot_valid[s] <= 1'b1;
@@ -187,7 +192,10 @@ module top_merge (
   assign bs_boundary = slot_lane[read_slot] - 2'd1;
 
   // Start a record once the beats after it are sure to follow without gaps
-  assign words_needed = (beat == 2'd0) ? 4'd5 : {1'b0, beat, 1'b0} + 4'd2;
+  // A record's words arrive on consecutive cycles, so the word after the last landed one is on
+  // the chain in this cycle. A beat whose high word is that one takes it straight from the
+  // chain, which lets the last beat leave with word 7 and saves a cycle of record latency.
+  assign words_needed = (beat == 2'd0) ? 4'd4 : {1'b0, beat, 1'b1};
   assign issue = slot_valid[read_slot]
                & (slot_words[read_slot] >= words_needed)
                & (~slot_needs_bs[read_slot] | bs_ready)
@@ -218,14 +226,29 @@ module top_merge (
     end
   end
 
+  // Remember whether the record before this one was malformed
+  // The engine pairs the columns as they arrive, before the lanes have checked their CTUs. The
+  // record ahead of a tile's first record in a row is the west tile's last one of that row, so
+  // its error bit and the record's own clear the strengths of a boundary with a malformed side.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_error <= 1'b0;
+    end else if (issue & (beat == 2'd0)) begin
+      previous_error <= landing_word[{read_slot, 3'd0}][64];
+    end
+  end
+
   // Assemble the beat, adding the tile and the cross-tile strengths to word 0
   always_comb begin
     word_low = landing_word[{read_slot, beat, 1'b0}];
     word_high = landing_word[{read_slot, beat, 1'b1}];
+    if (slot_words[read_slot] == {1'b0, beat, 1'b1}) begin
+      word_high = arrive_data;
+    end
     if (beat == 2'd0) begin
       word_low[67:66] = slot_lane[read_slot];
       if (slot_needs_bs[read_slot]) begin
-        word_low[191:128] = cross_bs;
+        word_low[191:128] = (previous_error | word_low[64]) ? 64'd0 : cross_bs;
       end
     end
   end
@@ -245,19 +268,30 @@ module top_merge (
   );
 
   // Report records and errors as they leave
+  // Tile 0's records lead each CTU row, so every other record of the row is compared with the
+  // pic_num that tile 0 sent last.
   assign transfer = mrg_tvalid & mrg_tready;
+  assign out_tile = mrg_tdata[67:66];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_beat <= 2'd0;
       record_sent <= 1'b0;
-      error_tiles <= 4'd0;
+      error_flags <= 5'd0;
+      row_pic_num <= 8'd0;
     end else begin
       if (transfer) begin
         out_beat <= out_beat + 2'd1;
       end
       record_sent <= transfer & mrg_tlast;
-      error_tiles <= (transfer & (out_beat == 2'd0) & mrg_tdata[64]) ? (4'd1 << mrg_tdata[67:66]) : 4'd0;
+      error_flags <= 5'd0;
+      if (transfer & (out_beat == 2'd0)) begin
+        error_flags[3:0] <= mrg_tdata[64] ? (4'd1 << out_tile) : 4'd0;
+        error_flags[4] <= (out_tile != 2'd0) & (mrg_tdata[7:0] != row_pic_num);
+        if (out_tile == 2'd0) begin
+          row_pic_num <= mrg_tdata[7:0];
+        end
+      end
     end
   end
 

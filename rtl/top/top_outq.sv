@@ -46,19 +46,38 @@ module top_outq #(
 
   // Shift entries towards the port
   // An entry is loaded only with a live word, so the port keeps its data while tvalid is low.
+  // The top bit (tlast) is reset, so that no control output is unknown before the first word.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     if (i < DEPTH - 1) begin : g_shift
       always_ff @(posedge clk) begin
         if (pop & filled[i+1]) begin
-          entry[i] <= entry[i+1];
+          entry[i][WIDTH-2:0] <= entry[i+1][WIDTH-2:0];
         end else if (target[i]) begin
-          entry[i] <= push_data;
+          entry[i][WIDTH-2:0] <= push_data[WIDTH-2:0];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          entry[i][WIDTH-1] <= 1'b0;
+        end else if (pop & filled[i+1]) begin
+          entry[i][WIDTH-1] <= entry[i+1][WIDTH-1];
+        end else if (target[i]) begin
+          entry[i][WIDTH-1] <= push_data[WIDTH-1];
         end
       end
     end else begin : g_last
       always_ff @(posedge clk) begin
         if (target[i]) begin
-          entry[i] <= push_data;
+          entry[i][WIDTH-2:0] <= push_data[WIDTH-2:0];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          entry[i][WIDTH-1] <= 1'b0;
+        end else if (target[i]) begin
+          entry[i][WIDTH-1] <= push_data[WIDTH-1];
         end
       end
     end

@@ -12,7 +12,7 @@ module top_regs (
   output logic [31:0] cmd_rdata,
   input  logic        record_sent,
   input  logic        packet_sent,
-  input  logic [3:0]  error_tiles,
+  input  logic [4:0]  error_flags,
   output logic        chain_valid,
   output logic [47:0] chain_data,
   input  logic        return_valid,
@@ -25,9 +25,9 @@ module top_regs (
   logic [31:0] scratch;
   logic [31:0] records;
   logic [31:0] packets;
-  logic [3:0]  errors;
+  logic [4:0]  errors;
   logic [31:0] top_value;
-  logic [3:0]  error_clear;
+  logic [4:0]  error_clear;
 
   // Decode the address
   assign top_hit = (cmd_addr[15:2] == 14'h0040);
@@ -39,12 +39,12 @@ module top_regs (
       2'd0:    top_value = scratch;
       2'd1:    top_value = records;
       2'd2:    top_value = packets;
-      default: top_value = {28'd0, errors};
+      default: top_value = {27'd0, errors};
     endcase
   end
 
   // Clear error bits on a write of 1
-  assign error_clear = (cmd_valid & cmd_write & top_hit & (cmd_addr[1:0] == 2'd3)) ? cmd_wdata[3:0] : 4'd0;
+  assign error_clear = (cmd_valid & cmd_write & top_hit & (cmd_addr[1:0] == 2'd3)) ? cmd_wdata[4:0] : 5'd0;
 
   // Execute accesses
   always_ff @(posedge clk) begin
@@ -89,7 +89,7 @@ module top_regs (
     if (!rst_n) begin
       records <= 32'd0;
       packets <= 32'd0;
-      errors <= 4'd0;
+      errors <= 5'd0;
     end else begin
       if (record_sent) begin
         records <= records + 32'd1;
@@ -97,7 +97,7 @@ module top_regs (
       if (packet_sent) begin
         packets <= packets + 32'd1;
       end
-      errors <= (errors & ~error_clear) | error_tiles;
+      errors <= (errors & ~error_clear) | error_flags;
     end
   end
 

@@ -61,7 +61,10 @@ module top_skid (
 
   // Count parked beats and raise tready by credit
   // tready is a register and the port lands in another, so beats still arrive for two cycles
-  // after tready falls. tready rises only while the parked entries can take all of them.
+  // after tready falls, and the two entries take them. tready rises only while no beat is
+  // parked and the lane was ready in the cycle before. A lane that takes a beat every second
+  // cycle then paces the source in its own phase, and a CTU's last beat reaches the lane in the
+  // cycle after the port instead of waiting behind a standing queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
@@ -80,7 +83,7 @@ module top_skid (
       use_entry0 <= (count_next != 2'd0) & ~read_index_next;
       use_entry1 <= (count_next != 2'd0) & read_index_next;
       ready_seen <= in_ready;
-      in_ready <= (count_next == 2'd0) | ((count_next == 2'd1) & ~in_ready);
+      in_ready <= (count_next == 2'd0) & out_ready;
     end
   end
 
