@@ -56,7 +56,8 @@
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=both_resets +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=restart_skew +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

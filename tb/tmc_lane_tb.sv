@@ -17,6 +17,7 @@ module tmc_lane_tb;
   localparam int RESET_LENGTH = 64;
   localparam int READY_LIMIT = 16;
   localparam int RECORD_DELAY = 6;
+  localparam int STATS_BACKLOG = 1;
   localparam int IDLE_LIMIT = 8000;
   localparam int ERROR_LIMIT = 40;
 
@@ -37,6 +38,12 @@ module tmc_lane_tb;
   localparam int BREAK_PIC_NUM = 6;
   localparam int BREAK_PAIRING = 7;
   localparam int BREAK_DECISION_COUNT = 8;
+  localparam int BREAK_DROP_SAMPLES = 9;
+  localparam int BREAK_DUPLICATE_SAMPLES = 10;
+  localparam int BREAK_TRUNCATE = 11;
+  localparam int BREAK_GEOMETRY = 12;
+  localparam int BREAK_HEIGHT = 13;
+  localparam int BREAK_ONE_SAMPLE = 14;
 
   // Lane ports
   logic         core_clk;
@@ -152,12 +159,15 @@ module tmc_lane_tb;
   bit smp_in_ctu;
   int smp_stall_cycles;
   int close_cycles[$];
+  int close_backlogs[$];
+  int packets_received;
   int records_mirrored;
 
   // Record port
   int      rec_beat;
   record_t rec_current;
   bit      rec_row_end;
+  bit      rec_timed;
   bit      permission;
   int      permission_cycle;
   bit      row_parity;
@@ -262,6 +272,8 @@ module tmc_lane_tb;
     dec_offer = 1'b0;
     smp_offer = 1'b0;
     close_cycles.delete();
+    close_backlogs.delete();
+    packets_received = 0;
     records_mirrored = 0;
     smp_in_ctu = 1'b0;
     rec_beat = 0;
@@ -315,6 +327,7 @@ module tmc_lane_tb;
   function automatic void mirror_records();
     while (records_mirrored < model.records_made) begin
       close_cycles.push_back(cycle);
+      close_backlogs.push_back(records_mirrored - packets_received);
       records_mirrored++;
     end
   endfunction
@@ -477,15 +490,20 @@ module tmc_lane_tb;
   function automatic void check_records();
     header_t header;
     int close;
+    int backlog;
     if (rec_valid === 1'b1) begin
       if (rec_beat == 0) begin
         if (model.records.size() == 0) begin
           fail("record beat with no closed CTU waiting");
           rec_current = '0;
+          rec_timed = 1'b0;
           close = cycle;
+          backlog = 0;
         end else begin
           rec_current = model.records.pop_front();
+          rec_timed = model.record_timed.pop_front();
           close = close_cycles.pop_front();
+          backlog = close_backlogs.pop_front();
         end
         header = rec_current[63:0];
         if (!permission) begin
@@ -494,15 +512,19 @@ module tmc_lane_tb;
         permission = 1'b0;
 
         // Check the fixed delay after the later last input beat
-        if (!rec_current[65]) begin
+        // Substitutes, and positions ended by an early picture start, have no last input beats.
+        // Earlier statistics packets still queued at the st port can hold a record back, so the
+        // exact delay is judged only while at most one of them is still leaving.
+        if (rec_timed) begin
           if (cycle < close + RECORD_DELAY) begin
-            fail($sformatf("record (ctu_x %0d, ctu_y %0d) left %0d cycles after its last input beat, expected %0d",
-                           header.ctu_x, header.ctu_y, cycle - close, RECORD_DELAY));
-          end else if (permission_cycle <= close && last_record_end <= close + RECORD_DELAY - 1) begin
+            fail($sformatf("record (ctu_x %0d, ctu_y %0d) left %0d cycles after its last input beat, expected %0d (backlog %0d)",
+                           header.ctu_x, header.ctu_y, cycle - close, RECORD_DELAY, backlog));
+          end else if (permission_cycle <= close && last_record_end <= close + RECORD_DELAY - 1 &&
+                     backlog <= STATS_BACKLOG) begin
             exact_timings++;
             if (cycle != close + RECORD_DELAY) begin
-              fail($sformatf("record (ctu_x %0d, ctu_y %0d) left %0d cycles after its last input beat, expected %0d",
-                             header.ctu_x, header.ctu_y, cycle - close, RECORD_DELAY));
+              fail($sformatf("record (ctu_x %0d, ctu_y %0d) left %0d cycles after its last input beat, expected %0d (backlog %0d)",
+                             header.ctu_x, header.ctu_y, cycle - close, RECORD_DELAY, backlog));
             end
           end
         end
@@ -564,6 +586,7 @@ module tmc_lane_tb;
       st_beat++;
       if (st_last === 1'b1 || st_beat == PACKET_BEATS) begin
         st_received.push_back(st_collect);
+        packets_received++;
         st_collect = '0;
         st_beat = 0;
       end
@@ -876,6 +899,10 @@ module tmc_lane_tb;
         decision.delete();
         sample.delete();
         ctu_streams(picture, tile, col, row, decision, sample);
+        if (broken == BREAK_TRUNCATE && row * int'(picture.tile_cols[tile]) + col >=
+                                        broken_row * int'(picture.tile_cols[tile]) + broken_col) begin
+          return;
+        end
         if (col == broken_col && row == broken_row) begin
           middle = sample.size() / 2;
           case (broken)
@@ -890,6 +917,11 @@ module tmc_lane_tb;
             BREAK_PIC_NUM: decision[0][7:0] = decision[0][7:0] + 8'd1;
             BREAK_PAIRING: sample[0][SAMPLE_PIC_START_BIT] = !sample[0][SAMPLE_PIC_START_BIT];
             BREAK_DECISION_COUNT: decision.delete(decision.size() - 1);
+            BREAK_DROP_SAMPLES: sample.delete();
+            BREAK_DUPLICATE_SAMPLES: append_ctu(smp_queue, sample);
+            BREAK_GEOMETRY: decision[0][35:32] = 4'd0;
+            BREAK_HEIGHT: decision[0][39:36] = 4'd9;
+            BREAK_ONE_SAMPLE: sample = sample[0:0];
             default: ;
           endcase
         end
@@ -1035,6 +1067,13 @@ module tmc_lane_tb;
     end
   endtask
 
+  // Queue a one-row picture of tile 1 with the next picture number
+  function automatic void add_flat(picture_t picture, ref int pic_num, input int broken, input int broken_col);
+    picture.pic_num = 8'(pic_num++);
+    picture.seed = seed + 32'(pic_num);
+    add_picture(picture, 1, broken, broken_col, 0);
+  endfunction
+
   // Malformed CTUs, each followed by a clean picture start
   task automatic run_malformed();
     picture_t flat_picture;
@@ -1069,6 +1108,38 @@ module tmc_lane_tb;
     flat_picture.pic_num = 8'(pic_num++);
     add_picture(flat_picture, 1);
     $display("queued %0d pictures with malformed CTUs (511- and 513-beat CTUs in the full-size ones)", pic_num - 250);
+
+    // Lost and repeated last CTUs of a picture, in each stream
+    add_flat(flat_picture, pic_num, BREAK_DROP_DECISION, 3);
+    add_flat(flat_picture, pic_num, BREAK_NONE, 0);
+    add_flat(flat_picture, pic_num, BREAK_DUPLICATE_DECISION, 3);
+    add_flat(flat_picture, pic_num, BREAK_NONE, 0);
+    add_flat(flat_picture, pic_num, BREAK_DROP_SAMPLES, 3);
+    add_flat(flat_picture, pic_num, BREAK_NONE, 0);
+    add_flat(flat_picture, pic_num, BREAK_DUPLICATE_SAMPLES, 3);
+    add_flat(flat_picture, pic_num, BREAK_NONE, 0);
+
+    // Picture numbers that jump ahead at a start, fall behind, and start early in mid-picture
+    pic_num += 3;
+    add_flat(flat_picture, pic_num, BREAK_NONE, 0);
+    pic_num--;
+    add_flat(flat_picture, pic_num, BREAK_NONE, 0);
+    add_flat(flat_picture, pic_num, BREAK_NONE, 0);
+    add_flat(flat_picture, pic_num, BREAK_TRUNCATE, 2);
+    pic_num++;
+    add_flat(flat_picture, pic_num, BREAK_NONE, 0);
+
+    // The last decision CTU lost where the next picture skips one
+    add_flat(flat_picture, pic_num, BREAK_DROP_DECISION, 3);
+    pic_num++;
+    add_flat(flat_picture, pic_num, BREAK_NONE, 0);
+
+    // Headers with no valid width or too great a height, and a one-beat sample CTU
+    add_flat(flat_picture, pic_num, BREAK_GEOMETRY, 1);
+    add_flat(flat_picture, pic_num, BREAK_HEIGHT, 2);
+    add_flat(flat_picture, pic_num, BREAK_ONE_SAMPLE, 0);
+    add_flat(flat_picture, pic_num, BREAK_NONE, 0);
+    $display("queued picture-boundary cases up to picture %0d", 8'(pic_num - 1));
     end_reset();
     wait_drained("malformed pictures");
   endtask
@@ -1131,8 +1202,8 @@ module tmc_lane_tb;
     wait_drained("picture after the first reset");
     read_registers();
 
-    // Reset while a statistics packet is leaving
-    picture = new_picture(seed + 2, 512, 128, 30);
+    // Reset while a statistics packet of the next picture is leaving
+    picture = new_picture(seed + 2, 512, 128, 21);
     add_picture(picture, 1);
     while (!(st_valid === 1'b1 && st_beat > 100)) begin
       @(negedge core_clk);

@@ -333,59 +333,69 @@ package tmc_ref_pkg;
     return unit;
   endfunction
 
+  // Stream beats of a CTU, kept out of line because the simulator would copy them into every caller
+  class ctu_builder;
+
+    static function void build(picture_t picture, int tile, int tile_col, int ctu_row,
+                               ref word_t decision[$], ref word_t sample[$]);
+      header_t header;
+      word_t beat;
+      int width;
+      int height;
+      int x0;
+      int y0;
+      int beats_per_row;
+      int chroma_column;
+
+      header = ctu_header(picture, tile, tile_col, ctu_row);
+      width = ctu_width(picture, tile, tile_col);
+      height = ctu_height(picture, ctu_row);
+      x0 = (tile_first_column(picture, tile) + tile_col) * CTU_SIZE;
+      y0 = ctu_row * CTU_SIZE;
+
+      // Header and units in raster order
+      beat = '0;
+      beat[63:0] = header;
+      decision.push_back(beat);
+      for (int uy = 0; uy < height / 4; uy++) begin
+        for (int ux = 0; ux < width / 4; ux++) begin
+          beat = '0;
+          beat[85:0] = unit_value(picture, x0 / 4 + ux, y0 / 4 + uy);
+          decision.push_back(beat);
+        end
+      end
+
+      // Samples, chroma riding on luma row pairs
+      beats_per_row = width / 8;
+      for (int y = 0; y < height; y++) begin
+        for (int b = 0; b < beats_per_row; b++) begin
+          beat = '0;
+          for (int i = 0; i < 8; i++) begin
+            beat[10*i +: 10] = sample_value(picture, 0, 1'b0, x0 + 8 * b + i, y0 + y);
+            beat[80 + 10*i +: 10] = sample_value(picture, 0, 1'b1, x0 + 8 * b + i, y0 + y);
+          end
+          chroma_column = 2 * ((y % 2) * beats_per_row + b);
+          for (int t = 0; t < 2; t++) begin
+            beat[160 + 10*t +: 10] = sample_value(picture, 1, 1'b0, x0 / 2 + chroma_column + t, (y0 + y) / 2);
+            beat[180 + 10*t +: 10] = sample_value(picture, 2, 1'b0, x0 / 2 + chroma_column + t, (y0 + y) / 2);
+            beat[200 + 10*t +: 10] = sample_value(picture, 1, 1'b1, x0 / 2 + chroma_column + t, (y0 + y) / 2);
+            beat[220 + 10*t +: 10] = sample_value(picture, 2, 1'b1, x0 / 2 + chroma_column + t, (y0 + y) / 2);
+          end
+          if (y == 0 && b == 0) begin
+            beat[SAMPLE_PIC_START_BIT] = header.pic_start;
+            beat[255:248] = header.pic_num;
+          end
+          sample.push_back(beat);
+        end
+      end
+    endfunction
+
+  endclass
+
   // Append the decision and sample beats of one CTU, the last of each carrying tlast
   function automatic void ctu_streams(picture_t picture, int tile, int tile_col, int ctu_row,
                                       ref word_t decision[$], ref word_t sample[$]);
-    header_t header;
-    word_t beat;
-    int width;
-    int height;
-    int x0;
-    int y0;
-    int beats_per_row;
-    int chroma_column;
-
-    header = ctu_header(picture, tile, tile_col, ctu_row);
-    width = ctu_width(picture, tile, tile_col);
-    height = ctu_height(picture, ctu_row);
-    x0 = (tile_first_column(picture, tile) + tile_col) * CTU_SIZE;
-    y0 = ctu_row * CTU_SIZE;
-
-    // Header and units in raster order
-    beat = '0;
-    beat[63:0] = header;
-    decision.push_back(beat);
-    for (int uy = 0; uy < height / 4; uy++) begin
-      for (int ux = 0; ux < width / 4; ux++) begin
-        beat = '0;
-        beat[85:0] = unit_value(picture, x0 / 4 + ux, y0 / 4 + uy);
-        decision.push_back(beat);
-      end
-    end
-
-    // Samples, chroma riding on luma row pairs
-    beats_per_row = width / 8;
-    for (int y = 0; y < height; y++) begin
-      for (int b = 0; b < beats_per_row; b++) begin
-        beat = '0;
-        for (int i = 0; i < 8; i++) begin
-          beat[10*i +: 10] = sample_value(picture, 0, 1'b0, x0 + 8 * b + i, y0 + y);
-          beat[80 + 10*i +: 10] = sample_value(picture, 0, 1'b1, x0 + 8 * b + i, y0 + y);
-        end
-        chroma_column = 2 * ((y % 2) * beats_per_row + b);
-        for (int t = 0; t < 2; t++) begin
-          beat[160 + 10*t +: 10] = sample_value(picture, 1, 1'b0, x0 / 2 + chroma_column + t, (y0 + y) / 2);
-          beat[180 + 10*t +: 10] = sample_value(picture, 2, 1'b0, x0 / 2 + chroma_column + t, (y0 + y) / 2);
-          beat[200 + 10*t +: 10] = sample_value(picture, 1, 1'b1, x0 / 2 + chroma_column + t, (y0 + y) / 2);
-          beat[220 + 10*t +: 10] = sample_value(picture, 2, 1'b1, x0 / 2 + chroma_column + t, (y0 + y) / 2);
-        end
-        if (y == 0 && b == 0) begin
-          beat[SAMPLE_PIC_START_BIT] = header.pic_start;
-          beat[255:248] = header.pic_num;
-        end
-        sample.push_back(beat);
-      end
-    end
+    ctu_builder::build(picture, tile, tile_col, ctu_row, decision, sample);
   endfunction
 
   // Compare two motion vectors at half a luma sample
@@ -505,18 +515,20 @@ package tmc_ref_pkg;
     return entry;
   endfunction
 
-  // Beats of one input stream, framed into CTUs
+  // Beats of one input stream, framed into CTUs at tlast
   class ctu_framer;
 
     word_t beats[$];
     int    lengths[$];
     int    open_count;
     bit    seeking;
-    bit    dropping;
+    bit    discarding;
     int    start_bit;
+    int    pic_num_base;
 
-    function new(int pic_start_bit);
+    function new(int pic_start_bit, int pic_num_bit);
       start_bit = pic_start_bit;
+      pic_num_base = pic_num_bit;
       clear();
     endfunction
 
@@ -526,23 +538,14 @@ package tmc_ref_pkg;
       lengths.delete();
       open_count = 0;
       seeking = 1'b1;
-      dropping = 1'b0;
+      discarding = 1'b0;
     endfunction
 
-    // Take one beat, dropping it while the stream is out of step
+    // Take one beat
     function void push(word_t data, bit last);
-      if (dropping) begin
-        if (last) begin
-          dropping = 1'b0;
-        end
+      if (discarding) begin
+        discarding = !last;
         return;
-      end
-      if (open_count == 0 && seeking) begin
-        if (!data[start_bit]) begin
-          dropping = !last;
-          return;
-        end
-        seeking = 1'b0;
       end
       beats.push_back(data);
       open_count++;
@@ -552,7 +555,24 @@ package tmc_ref_pkg;
       end
     endfunction
 
-    // Move the oldest complete CTU into ctu
+    // Look at the head CTU, which may still be arriving
+    function bit present();
+      return beats.size() > 0;
+    endfunction
+
+    function bit complete();
+      return lengths.size() > 0;
+    endfunction
+
+    function bit head_start();
+      return beats[0][start_bit];
+    endfunction
+
+    function logic [7:0] head_pic_num();
+      return beats[0][pic_num_base +: 8];
+    endfunction
+
+    // Move the complete head CTU into ctu
     function void pop(ref word_t ctu[$]);
       ctu.delete();
       for (int n = 0; n < lengths[0]; n++) begin
@@ -561,24 +581,25 @@ package tmc_ref_pkg;
       void'(lengths.pop_front());
     endfunction
 
-    // Drop CTUs up to the next one whose first beat has pic_start
-    function void resync();
+    // Drop the head CTU, and the rest of it as it arrives
+    function void drop_head();
       word_t dropped[$];
-      seeking = 1'b1;
-      while (lengths.size() > 0) begin
-        if (beats[0][start_bit]) begin
-          seeking = 1'b0;
-          return;
-        end
+      if (complete()) begin
         pop(dropped);
+      end else begin
+        beats.delete();
+        open_count = 0;
+        discarding = 1'b1;
       end
-      if (open_count > 0) begin
-        if (beats[0][start_bit]) begin
+    endfunction
+
+    // Drop CTUs until one starts with pic_start
+    function void prune();
+      while (seeking && present()) begin
+        if (head_start()) begin
           seeking = 1'b0;
         end else begin
-          beats.delete();
-          open_count = 0;
-          dropping = 1'b1;
+          drop_head();
         end
       end
     endfunction
@@ -590,6 +611,7 @@ package tmc_ref_pkg;
 
     // Expected outputs in order
     record_t      records[$];
+    bit           record_timed[$];
     packet_t      packets[$];
     edge_column_t left_columns[$];
     edge_column_t right_columns[$];
@@ -603,12 +625,14 @@ package tmc_ref_pkg;
     int records_made;
 
     // Stream framing and picture position
-    ctu_framer decision_framer;
-    ctu_framer sample_framer;
-    bit        at_picture_start;
-    header_t   first_header;
-    int        expected_col;
-    int        expected_row;
+    ctu_framer   decision_framer;
+    ctu_framer   sample_framer;
+    bit          at_picture_start;
+    bit          have_picture;
+    header_t     first_header;
+    logic [7:0]  pic_number;
+    int          expected_col;
+    int          expected_row;
 
     // Classification state: current CTU, line above and previous CTU columns
     int rec_plane[3][65][67];
@@ -616,27 +640,26 @@ package tmc_ref_pkg;
     int above_row[3][1024];
     int below_row[3][1024];
     int left_cols[3][64][3];
-    word_t units[$];
 
     function new();
-      decision_framer = new(HEADER_PIC_START_BIT);
-      sample_framer = new(SAMPLE_PIC_START_BIT);
+      decision_framer = new(HEADER_PIC_START_BIT, 0);
+      sample_framer = new(SAMPLE_PIC_START_BIT, 248);
       reset();
-      status_bits = '0;
-      error_ctus = '0;
-      ctus = '0;
     endfunction
 
     // Clear the lane as a core reset does
     function void reset();
       records.delete();
+      record_timed.delete();
       packets.delete();
       left_columns.delete();
       right_columns.delete();
       decision_framer.clear();
       sample_framer.clear();
       at_picture_start = 1'b1;
+      have_picture = 1'b0;
       first_header = '0;
+      pic_number = '0;
       expected_col = 0;
       expected_row = 0;
       records_made = 0;
@@ -648,55 +671,173 @@ package tmc_ref_pkg;
     // Take one transferred decision beat
     function void push_decision(word_t data, bit last);
       decision_framer.push(data, last);
-      pair();
+      step();
     endfunction
 
     // Take one transferred sample beat
     function void push_sample(word_t data, bit last);
       sample_framer.push(data, last);
-      pair();
+      step();
     endfunction
 
-    // Close CTUs while both streams hold a complete one
-    function void pair();
+    // Tell whether a stream's head starts a picture 1 to 127 ahead of the expected one
+    function bit ahead_of(ctu_framer framer, logic [7:0] expected_pic);
+      logic [7:0] distance;
+      if (!have_picture || !framer.head_start()) begin
+        return 1'b0;
+      end
+      distance = framer.head_pic_num() - expected_pic;
+      return distance != 0 && !distance[7];
+    endfunction
+
+    // Drop a CTU without pic_start where a picture start is due
+    function bit drop_stray(ctu_framer framer);
+      if (framer.seeking || !framer.present() || framer.head_start()) begin
+        return 1'b0;
+      end
+      framer.drop_head();
+      framer.seeking = 1'b1;
+      status_bits |= CAUSE_POSITION;
+      return 1'b1;
+    endfunction
+
+    // Settle every CTU position that the received beats decide
+    // A position is decided at the first beat of a picture start that comes early, so the model is
+    // never behind the lane.
+    function void step();
       word_t decision[$];
       word_t sample[$];
-      while (decision_framer.lengths.size() > 0 && sample_framer.lengths.size() > 0) begin
+      logic [7:0] expected_pic;
+      logic [7:0] target_pic;
+      header_t own;
+      logic [7:0] dec_distance;
+      logic [7:0] smp_distance;
+      bit dec_ahead;
+      bit smp_ahead;
+      bit progress;
+
+      do begin
+        progress = 1'b0;
+        decision_framer.prune();
+        sample_framer.prune();
+
+        // Strays at a picture start, each stream on its own
+        if (at_picture_start) begin
+          progress = drop_stray(decision_framer);
+          progress |= drop_stray(sample_framer);
+          if (progress) begin
+            continue;
+          end
+        end
+        if (!decision_framer.present() || !sample_framer.present()) begin
+          break;
+        end
+
+        // A later picture that starts early ends the expected one
+        expected_pic = at_picture_start ? pic_number + 8'd1 : pic_number;
+        dec_ahead = ahead_of(decision_framer, expected_pic);
+        smp_ahead = ahead_of(sample_framer, expected_pic);
+        if (dec_ahead || smp_ahead) begin
+          if ((!dec_ahead && !decision_framer.complete()) || (!smp_ahead && !sample_framer.complete())) begin
+            break;
+          end
+          dec_distance = decision_framer.head_pic_num() - expected_pic;
+          smp_distance = sample_framer.head_pic_num() - expected_pic;
+          if (smp_ahead && (!dec_ahead || smp_distance < dec_distance)) begin
+            target_pic = sample_framer.head_pic_num();
+          end else begin
+            target_pic = decision_framer.head_pic_num();
+          end
+          own = decision_framer.beats[0][63:0];
+          if (!dec_ahead) begin
+            decision_framer.drop_head();
+          end
+          if (!smp_ahead) begin
+            sample_framer.drop_head();
+          end
+          end_early(target_pic, !dec_ahead, own);
+          progress = 1'b1;
+          continue;
+        end
+
+        // Both CTUs complete
+        if (!decision_framer.complete() || !sample_framer.complete()) begin
+          break;
+        end
         decision_framer.pop(decision);
         sample_framer.pop(sample);
         close_ctu(decision, sample);
+        progress = 1'b1;
+      end while (progress);
+    endfunction
+
+    // Clamp a header's width8 or height8 for the beat counts
+    function int clamp_eighths(logic [3:0] value);
+      return (value == 0) ? 1 : ((value > 8) ? 8 : int'(value));
+    endfunction
+
+    // Build the header of a position that its own header does not fill
+    function header_t position_header(int col, int row);
+      header_t header;
+      header = first_header;
+      header.ctu_x = first_header.ctu_x + 8'(col);
+      header.ctu_y = 8'(row);
+      header.tile_col = 4'(col);
+      header.pic_num = pic_number;
+      header.pic_start = 1'b0;
+      return header;
+    endfunction
+
+    // Check a decision header against the expected position and return the header that the
+    // position's record carries
+    function header_t place(header_t own, output bit position_ok);
+      header_t header;
+      bit legal;
+
+      own.reserved_high = '0;
+      own.reserved_47 = 1'b0;
+      legal = own.width8 >= 1 && own.width8 <= 8 && own.height8 >= 1 && own.height8 <= 8;
+      if (at_picture_start) begin
+        position_ok = legal && own.pic_start && own.tile_col == 0 && own.ctu_y == 0 &&
+                      (!have_picture || own.pic_num == pic_number + 8'd1);
+        header = own;
+        header.pic_start = 1'b1;
+        header.tile_col = '0;
+        header.ctu_y = '0;
+        first_header = header;
+        pic_number = header.pic_num;
+        have_picture = 1'b1;
+        expected_col = 0;
+        expected_row = 0;
+      end else begin
+        position_ok = legal && !own.pic_start && int'(own.tile_col) == expected_col &&
+                      int'(own.ctu_y) == expected_row && own.pic_num == pic_number;
+        header = own;
+        if (!position_ok) begin
+          header = position_header(expected_col, expected_row);
+          header.width8 = own.width8;
+          header.height8 = own.height8;
+          header.qp = own.qp;
+        end
       end
+      at_picture_start = 1'b0;
+      return header;
     endfunction
 
     // Check one CTU pair and emit its outputs
     function void close_ctu(ref word_t decision[$], ref word_t sample[$]);
       header_t header;
+      header_t own;
       logic [3:0] cause;
       int width;
       int height;
-      int col;
-      int row;
+      bit position_ok;
 
-      header = decision[0][63:0];
-      width = 8 * int'(header.width8);
-      height = 8 * int'(header.height8);
-      cause = '0;
-
-      // Position and picture number
-      if (at_picture_start) begin
-        first_header = header;
-        expected_col = 0;
-        expected_row = 0;
-        if (!header.pic_start || header.tile_col != 0 || header.ctu_y != 0) begin
-          cause |= CAUSE_POSITION;
-        end
-      end else if (header.pic_start || int'(header.tile_col) != expected_col ||
-                   int'(header.ctu_y) != expected_row || header.pic_num != first_header.pic_num) begin
-        cause |= CAUSE_POSITION;
-      end
-      col = expected_col;
-      row = expected_row;
-      at_picture_start = 1'b0;
+      own = decision[0][63:0];
+      width = 8 * clamp_eighths(own.width8);
+      height = 8 * clamp_eighths(own.height8);
+      header = place(own, position_ok);
+      cause = position_ok ? 4'b0 : CAUSE_POSITION;
 
       // Beat counts and pairing
       if (decision.size() != 1 + (width / 4) * (height / 4)) begin
@@ -705,7 +846,7 @@ package tmc_ref_pkg;
       if (sample.size() != height * width / 8) begin
         cause |= CAUSE_SAMPLE_COUNT;
       end
-      if (header.pic_start != sample[0][SAMPLE_PIC_START_BIT] || header.pic_num != sample[0][255:248]) begin
+      if (own.pic_start != sample[0][SAMPLE_PIC_START_BIT] || own.pic_num != sample[0][255:248]) begin
         cause |= CAUSE_PAIRING;
       end
 
@@ -713,19 +854,53 @@ package tmc_ref_pkg;
       if (cause == 0) begin
         classify(header, decision, sample);
       end else begin
-        emit_empty(header, 1'b1, 1'b0, cause, col, row);
+        emit_empty(header, 1'b0, cause, 1'b1);
         status_bits |= cause;
       end
       advance();
 
-      // Substitutes for the rest of a broken picture
+      // Substitutes for the rest of a broken picture, then realign both streams
       if (cause != 0) begin
-        while (!at_picture_start) begin
-          emit_substitute(expected_col, expected_row);
-          advance();
+        substitute_rest();
+        decision_framer.seeking = 1'b1;
+        sample_framer.seeking = 1'b1;
+      end
+    endfunction
+
+    // Close the expected position for a picture that started early, and skip to target_pic
+    // The position keeps the header of its decision CTU if that stream has one there.
+    function void end_early(logic [7:0] target_pic, bit have_decision, header_t own);
+      header_t header;
+      bit position_ok;
+      if (have_decision) begin
+        header = place(own, position_ok);
+      end else begin
+        if (at_picture_start) begin
+          pic_number++;
+          at_picture_start = 1'b0;
         end
-        decision_framer.resync();
-        sample_framer.resync();
+        header = position_header(expected_col, expected_row);
+      end
+      emit_empty(header, 1'b0, CAUSE_POSITION, 1'b0);
+      status_bits |= CAUSE_POSITION;
+      advance();
+      substitute_rest();
+
+      // Whole pictures skipped over keep the last geometry and count up
+      while (pic_number + 8'd1 != target_pic) begin
+        pic_number++;
+        at_picture_start = 1'b0;
+        substitute_rest();
+      end
+      decision_framer.seeking = 1'b1;
+      sample_framer.seeking = 1'b1;
+    endfunction
+
+    // Substitute every remaining position of the picture
+    function void substitute_rest();
+      while (!at_picture_start) begin
+        emit_empty(position_header(expected_col, expected_row), 1'b1, 4'b0, 1'b0);
+        advance();
       end
     endfunction
 
@@ -745,7 +920,8 @@ package tmc_ref_pkg;
     endfunction
 
     // Count a finished record
-    function void count_record(bit error);
+    function void count_record(bit error, bit timed);
+      record_timed.push_back(timed);
       records_made++;
       ctus++;
       if (error && error_ctus != 16'hFFFF) begin
@@ -753,42 +929,30 @@ package tmc_ref_pkg;
       end
     endfunction
 
-    // Emit a record, packet and edge columns that carry no data
-    function void emit_empty(header_t header, bit error, bit substitute, logic [3:0] cause,
-                             int col, int row);
+    // Emit an error record, packet and edge columns that carry no data
+    function void emit_empty(header_t header, bit substitute, logic [3:0] cause, bit timed);
       record_t record;
       packet_t packet;
       edge_column_t column;
       record = '0;
       record[63:0] = header;
-      record[64] = error;
+      record[64] = 1'b1;
       record[65] = substitute;
       record[71:68] = cause;
       packet = '0;
       packet[71:0] = record[71:0];
       records.push_back(record);
       packets.push_back(packet);
-      count_record(error);
+      count_record(1'b1, timed);
       for (int r = 0; r < UNITS_PER_ROW; r++) begin
-        column[128*r +: 128] = make_entry(1'b0, '0, 8'(row), first_header.pic_num);
+        column[128*r +: 128] = make_entry(1'b0, '0, header.ctu_y, header.pic_num);
       end
-      if (col == 0) begin
+      if (header.tile_col == 0) begin
         left_columns.push_back(column);
       end
-      if (col == int'(first_header.tile_cols_m1)) begin
+      if (header.tile_col == header.tile_cols_m1) begin
         right_columns.push_back(column);
       end
-    endfunction
-
-    // Emit the substitute of one CTU position
-    function void emit_substitute(int col, int row);
-      header_t header;
-      header = first_header;
-      header.ctu_x = first_header.ctu_x + 8'(col);
-      header.ctu_y = 8'(row);
-      header.tile_col = 4'(col);
-      header.pic_start = 1'b0;
-      emit_empty(header, 1'b1, 1'b1, 4'b0, col, row);
     endfunction
 
     // Read a reconstructed sample of the neighbourhood
@@ -980,7 +1144,7 @@ package tmc_ref_pkg;
       // Emit
       records.push_back(record);
       packets.push_back(packet);
-      count_record(1'b0);
+      count_record(1'b0, 1'b1);
       if (col == 0) begin
         left_columns.push_back(left_column);
       end

@@ -26,7 +26,7 @@ module tmc_top_merge_checker (
   int unsigned errors;
   int unsigned records;
   int unsigned records_since_reset;
-  logic [3:0]  error_tiles;
+  logic [4:0]  error_tiles;
   int unsigned measured;
   int unsigned measured_tile[LANES];
   int          latency_at[int];
@@ -260,6 +260,9 @@ module tmc_top_merge_checker (
     compare_record(received, current.record);
     if (current.record[64]) begin
       error_tiles[current.tile] = 1'b1;
+    end
+    if (current.pic_mismatch) begin
+      error_tiles[4] = 1'b1;
     end
     current_known = 1'b0;
   endfunction

@@ -9,6 +9,7 @@ package tmc_top_order_pkg;
     record_t record;
     int      tile;
     int      lane_index;
+    bit      pic_mismatch;
   } merged_t;
 
   class merge_order;
@@ -19,6 +20,7 @@ package tmc_top_order_pkg;
     int           taken[LANES];
     edge_column_t right_column[LANES];
     bit           right_known[LANES];
+    logic [7:0]   row_pic_num;
 
     // Cycles of the last decision and sample beats of each CTU, by lane and CTU number
     int unsigned  decision_end[LANES][int];
@@ -32,6 +34,7 @@ package tmc_top_order_pkg;
     function void reset();
       tile = 0;
       remaining = 0;
+      row_pic_num = '0;
       for (int k = 0; k < LANES; k++) begin
         taken[k] = 0;
         right_known[k] = 1'b0;
@@ -114,8 +117,13 @@ package tmc_top_order_pkg;
         right_known[tile] = (tile < LANES - 1);
       end
 
-      // Take the record
+      // Take the record and compare its picture with tile 0's in the row
       void'(lane.records.pop_front());
+      void'(lane.record_timed.pop_front());
+      if (tile == 0 && first) begin
+        row_pic_num = header.pic_num;
+      end
+      item.pic_mismatch = (header.pic_num != row_pic_num);
       item.record = merged_record(record, tile, cross_strengths);
       item.tile = tile;
       item.lane_index = taken[tile];

@@ -62,8 +62,9 @@ package tmc_top_stream_pkg;
       sample_beats[tile].push_back(sample_words.size());
     endfunction
 
-    // Queue a whole picture, with at most one malformed CTU in one tile
-    function void add_picture(picture_t picture, fault_t fault, int fault_tile, int fault_ctu);
+    // Queue a whole picture on some tiles, with at most one malformed CTU in one tile
+    function void add_picture(picture_t picture, fault_t fault, int fault_tile, int fault_ctu,
+                              logic [LANES-1:0] tiles = '1);
       word_t decision_words[$];
       word_t sample_words[$];
       word_t spare[$];
@@ -73,6 +74,9 @@ package tmc_top_stream_pkg;
 
       rows = picture_ctu_rows(picture);
       for (int k = 0; k < LANES; k++) begin
+        if (!tiles[k]) begin
+          continue;
+        end
         index = 0;
         for (int row = 0; row < rows; row++) begin
           for (int col = 0; col < int'(picture.tile_cols[k]); col++) begin

@@ -460,15 +460,17 @@ module tmc_top_tb;
     end
   end
 
-  // Queue a whole picture, optionally with one malformed CTU in one tile
+  // Queue a whole picture, optionally with one malformed CTU in one tile, or on some tiles only
   function automatic void queue_picture(input picture_t picture, input fault_t fault = FAULT_NONE,
-                                        input int fault_tile = 0, input int fault_ctu = 0);
-    $display("bench: picture %0d, %0dx%0d, tiles %0d %0d %0d %0d CTUs wide, %0d rows%s", picture.pic_num,
+                                        input int fault_tile = 0, input int fault_ctu = 0,
+                                        input logic [LANES-1:0] tiles = '1);
+    $display("bench: picture %0d, %0dx%0d, tiles %0d %0d %0d %0d CTUs wide, %0d rows%s%s", picture.pic_num,
              picture.width, picture.height, picture.tile_cols[0], picture.tile_cols[1],
              picture.tile_cols[2], picture.tile_cols[3], picture_ctu_rows(picture),
              fault == FAULT_NONE ? "" : $sformatf(", fault %s in tile %0d CTU %0d", fault.name(),
-                                                  fault_tile, fault_ctu));
-    streams.add_picture(picture, fault, fault_tile, fault_ctu);
+                                                  fault_tile, fault_ctu),
+             tiles == '1 ? "" : $sformatf(", tiles %b only", tiles));
+    streams.add_picture(picture, fault, fault_tile, fault_ctu, tiles);
   endfunction
 
   // Make a picture of a given size and content
@@ -596,7 +598,7 @@ module tmc_top_tb;
     check_read(TOP_SCRATCH, top_scratch_value, "TOP_SCRATCH");
     check_read(TOP_RECORDS, merge_check.records_since_reset, "TOP_RECORDS");
     check_read(TOP_PACKETS, stats_check.packets_since_reset, "TOP_PACKETS");
-    check_read(TOP_ERRORS, {28'd0, merge_check.error_tiles}, "TOP_ERRORS");
+    check_read(TOP_ERRORS, {27'd0, merge_check.error_tiles}, "TOP_ERRORS");
     for (int k = 0; k < LANES; k++) begin
       check_read(lane_address(k, LANE_STATUS), {28'd0, models[k].status_bits},
                  $sformatf("lane %0d LANE_STATUS", k));
@@ -793,11 +795,11 @@ module tmc_top_tb;
 
     // Clear the sticky bits a few at a time
     check_write(TOP_ERRORS, 32'h0, "TOP_ERRORS");
-    check_read(TOP_ERRORS, {28'd0, merge_check.error_tiles}, "TOP_ERRORS after writing 0");
+    check_read(TOP_ERRORS, {27'd0, merge_check.error_tiles}, "TOP_ERRORS after writing 0");
     check_write(TOP_ERRORS, 32'h5, "TOP_ERRORS");
-    merge_check.error_tiles &= 4'b1010;
-    check_read(TOP_ERRORS, {28'd0, merge_check.error_tiles}, "TOP_ERRORS after clearing bits 0 and 2");
-    check_write(TOP_ERRORS, 32'hF, "TOP_ERRORS");
+    merge_check.error_tiles &= 5'b11010;
+    check_read(TOP_ERRORS, {27'd0, merge_check.error_tiles}, "TOP_ERRORS after clearing bits 0 and 2");
+    check_write(TOP_ERRORS, 32'h1F, "TOP_ERRORS");
     merge_check.error_tiles = '0;
     check_read(TOP_ERRORS, 32'h0, "TOP_ERRORS after clearing");
     for (int k = 0; k < LANES; k++) begin
@@ -813,6 +815,8 @@ module tmc_top_tb;
 
   // Narrow tiles with one tile core stalling in row 0
   task automatic test_late_tile();
+    picture_t narrow;
+
     pause_at_ctu[1] = 2;
     pause_cycles[1] = 6000;
     queue_picture(make_picture(1280, 200));
@@ -821,10 +825,24 @@ module tmc_top_tb;
     queue_picture(make_picture(1280, 72));
     wait_drained("late tile");
     check_registers("after the late tile");
+
+    // Tiles of 1, 1, 1 and 3 CTUs, tile 1 held back at its first CTU while the others run ahead
+    narrow = make_picture(384, 200);
+    narrow.tile_cols[0] = 5'd1;
+    narrow.tile_cols[1] = 5'd1;
+    narrow.tile_cols[2] = 5'd1;
+    narrow.tile_cols[3] = 5'd3;
+    pause_at_ctu[1] = int'(dec_ctu_count[1]);
+    pause_cycles[1] = 7000;
+    dec_pause_end[1] = 0;
+    smp_pause_end[1] = 0;
+    queue_picture(narrow);
+    wait_drained("narrow tiles with tile 1 late");
+    check_registers("after the narrow tiles");
   endtask
 
-  // Start a picture at the release of a core reset
-  task automatic core_reset_restart(input picture_t picture);
+  // Assert the core reset and clear the tile cores with it
+  task automatic begin_core_reset();
     @(negedge core_clk);
     core_rst_request_n = 1'b0;
     streams.clear();
@@ -835,6 +853,11 @@ module tmc_top_tb;
       start_cycle[k] = 0;
     end
     repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+  endtask
+
+  // Start a picture at the release of a core reset
+  task automatic core_reset_restart(input picture_t picture);
+    begin_core_reset();
     queue_picture(picture);
     core_rst_request_n = 1'b1;
   endtask
@@ -1199,6 +1222,47 @@ module tmc_top_tb;
     end
   endtask
 
+  // One tile core restarts a picture later than the others after a core reset
+  task automatic test_restart_skew();
+    picture_t first;
+    picture_t second;
+    picture_t third;
+    int       late;
+    logic [LANES-1:0] late_mask;
+
+    // Reset in mid-traffic, then restart the late tile on the second picture
+    late = 1 + int'(seed % 3);
+    late_mask = LANES'(1) << late;
+    queue_picture(make_picture(768, 128));
+    repeat ($urandom_range(2600, 1200)) @(posedge core_clk);
+    $display("bench: core reset at cycle %0d, tile %0d restarts one picture late", cycle, late);
+    begin_core_reset();
+    first = make_picture(512, 72);
+    second = make_picture(512, 72);
+    third = make_picture(512, 72);
+    queue_picture(first, FAULT_NONE, 0, 0, ~late_mask);
+    queue_picture(second);
+    queue_picture(third, FAULT_NONE, 0, 0, late_mask);
+    core_rst_request_n = 1'b1;
+    wait_drained("restart one picture apart");
+    if (merge_check.error_tiles !== 5'b10000) begin
+      fail($sformatf("expected only the picture mismatch flag, bench has %b", merge_check.error_tiles));
+    end
+    check_registers("after the skewed restart");
+
+    // Clear the flag, first with the tile bits only
+    check_write(TOP_ERRORS, 32'hF, "TOP_ERRORS");
+    check_read(TOP_ERRORS, 32'h10, "TOP_ERRORS after writing the tile bits");
+    check_write(TOP_ERRORS, 32'h10, "TOP_ERRORS");
+    merge_check.error_tiles = '0;
+    check_read(TOP_ERRORS, 32'h0, "TOP_ERRORS after clearing bit 4");
+
+    // Reset again with the tiles aligned
+    core_reset_restart(make_picture(512, 72));
+    wait_drained("aligned restart");
+    check_registers("after the aligned restart");
+  endtask
+
   // Register map, pass-through and clock-gate settings
   task automatic test_registers();
     logic [15:0] unlisted[$];
@@ -1375,6 +1439,7 @@ module tmc_top_tb;
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
       "registers": test_registers();
+      "restart_skew": test_restart_skew();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
