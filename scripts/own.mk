@@ -1,1 +1,138 @@
 # Own physical checks and flat timing
+
+# The checks read what the flow has built and never start it. A missing layout or report then
+# fails the check, instead of starting hours of flow.
+OWN_LANE_DIR ?= $(FLOW_BUILD_ROOT)/tmc_lane
+OWN_TOP_DIR ?= $(FLOW_BUILD_ROOT)/tmc_top
+OWN_LANE_REPORTS ?= $(OWN_LANE_DIR)/own
+OWN_TOP_REPORTS ?= $(OWN_TOP_DIR)/own
+OWN_SIGNOFF_DIR ?= $(FLOW_BUILD_ROOT)/signoff
+OWN_SCRATCH = $(FLOW_BUILD_ROOT)/own
+OWN_CASES = tests/cases
+
+# Targets of the specification
+LANE_UTIL_TARGET = 62.0
+# The floorplan rounds the lane width up to whole hundreds of sites, which takes up to 1.2 points
+# off the target at about 5,100 sites
+LANE_UTIL_TOLERANCE = 1.5
+SLVT_LIMIT = 28.0
+LANE_SKEW_LIMIT = 60
+TOP_SKEW_LIMIT = 120
+IR_TOTAL_LIMIT = 3.0
+
+# Run a script in the router: 1 level, 2 script, 3 log name, 4 settings
+own_tcl = FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=own \
+  FLOW_BUILD_DIR=$(abspath $(OWN_SCRATCH)) LANE_DIR=$(abspath $(LANE_VIEW_DIR)) $(4) \
+  bash -c 'set -o pipefail; mkdir -p $(OWN_SCRATCH)/logs; \
+  $(PNR) $(abspath $(2)) 2>&1 | tee $(OWN_SCRATCH)/logs/$(3).log | \
+  grep --line-buffered -E "^(util|slvt|flat): |ERROR|^Error"'
+
+# Run a check on a bad input, which it must fail: 1 check, 2 command
+own_bad = if $(2); then echo "own: $(1) passed a bad input"; exit 1; \
+  else echo "own: $(1) failed the bad input, as it must"; fi
+
+# Make every target of a list, and fail at the end if one failed
+own_all = failed=""; \
+  for target in $(1); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+  if [ -n "$$failed" ]; then echo "own: failed:$$failed"; exit 1; else echo "own: passed: $(1)"; fi
+
+OWN_CHECKS = lane-util slvt lane-skew ir-split flat-timing
+OWN_BAD = lane-util-bad slvt-bad lane-skew-bad ir-split-bad flat-timing-bad
+
+.PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD) top-skew \
+  slvt-lane slvt-top slvt-lane-eco slvt-top-eco flat-timing-func flat-timing-shift
+
+own-checks:
+	@$(call own_all,$(OWN_CHECKS))
+
+own-bad:
+	@$(call own_all,$(OWN_BAD))
+
+# Lane starting utilisation, on the floorplan with scan flops
+lane_util = $(call own_tcl,tmc_lane,scripts/lane_util.tcl,$(1),\
+  OWN_UTIL_TARGET=$(LANE_UTIL_TARGET) OWN_UTIL_TOLERANCE=$(LANE_UTIL_TOLERANCE) $(2))
+
+lane-util:
+	@$(call lane_util,lane_util,OWN_LAYOUT=$(abspath $(OWN_LANE_DIR)/2_floorplan.odb) \
+	  OWN_REPORT=$(abspath $(OWN_LANE_REPORTS)/lane_util.rpt))
+
+lane-util-bad:
+	@$(call own_bad,lane-util,$(call lane_util,lane_util_bad,OWN_LAYOUT=$(abspath $(OWN_CASES)/lane_util_low.def) \
+	  OWN_REPORT=$(abspath $(OWN_SCRATCH)/cases/lane_util.rpt)))
+
+# SLVT share at each level, in the base and the ECO revision
+slvt_share = $(call own_tcl,$(1),scripts/slvt_share.tcl,$(2),OWN_SLVT_LIMIT=$(SLVT_LIMIT) $(3))
+
+slvt:
+	@$(call own_all,slvt-lane slvt-top slvt-lane-eco slvt-top-eco)
+
+slvt-lane:
+	@$(call slvt_share,tmc_lane,slvt_lane,OWN_LAYOUT=$(abspath $(OWN_LANE_DIR)/6_final.odb) \
+	  OWN_REPORT=$(abspath $(OWN_LANE_REPORTS)/slvt_base.rpt))
+
+slvt-top:
+	@$(call slvt_share,tmc_top,slvt_top,OWN_LAYOUT=$(abspath $(OWN_TOP_DIR)/6_final.odb) \
+	  OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/slvt_base.rpt))
+
+slvt-lane-eco:
+	@$(call slvt_share,tmc_lane,slvt_lane_eco,OWN_LAYOUT=$(abspath $(OWN_LANE_DIR)/eco.odb) \
+	  OWN_REPORT=$(abspath $(OWN_LANE_REPORTS)/slvt_eco.rpt))
+
+slvt-top-eco:
+	@$(call slvt_share,tmc_top,slvt_top_eco,OWN_LAYOUT=$(abspath $(OWN_TOP_DIR)/eco.odb) \
+	  OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/slvt_eco.rpt))
+
+slvt-bad:
+	@$(call own_bad,slvt,$(call slvt_share,tmc_lane,slvt_bad,OWN_LAYOUT=$(abspath $(OWN_CASES)/slvt_heavy.def) \
+	  OWN_REPORT=$(abspath $(OWN_SCRATCH)/cases/slvt.rpt)))
+
+# Clock skew and timing on final netlists with their parasitics, at the slow and fast corners
+final_timing = $(call own_tcl,$(1),scripts/flat_timing.tcl,$(2),$(3))
+
+# Skew inside the lane alone. The clock tree is the same in both modes.
+lane-skew:
+	@$(call final_timing,tmc_lane,lane_skew,OWN_TOP=tmc_lane OWN_MODE=func OWN_JUDGE=skew \
+	  OWN_SKEW_LIMIT=$(LANE_SKEW_LIMIT) OWN_MACROS="$(LANE_MACROS)" \
+	  OWN_NETLISTS=$(abspath $(OWN_LANE_DIR)/6_final.v) OWN_TOP_SPEF=$(abspath $(OWN_LANE_DIR)/6_final.spef) \
+	  OWN_SDC=$(abspath constraints/tmc_lane_func.sdc) OWN_REPORT=$(abspath $(OWN_LANE_REPORTS)/lane_skew.rpt))
+
+lane-skew-bad:
+	@$(call own_bad,lane-skew,$(call final_timing,tmc_lane,lane_skew_bad,OWN_TOP=skewed_block OWN_MODE=case \
+	  OWN_JUDGE=skew OWN_SKEW_LIMIT=$(LANE_SKEW_LIMIT) OWN_MACROS="$(LANE_MACROS)" \
+	  OWN_NETLISTS=$(abspath $(OWN_CASES)/skewed_clock.v) OWN_TOP_SPEF=none \
+	  OWN_SDC=$(abspath $(OWN_CASES)/skewed_clock.sdc) OWN_REPORT=$(abspath $(OWN_SCRATCH)/cases/lane_skew.rpt)))
+
+# The top with its four lanes, each lane's parasitics read under its instance path
+flat_top = $(call final_timing,tmc_top,$(1),OWN_TOP=tmc_top OWN_BLOCK=tmc_lane OWN_BLOCK_COUNT=4 \
+  OWN_SKEW_LIMIT=$(TOP_SKEW_LIMIT) OWN_MACROS="$(LANE_MACROS) $(TOP_MACROS)" \
+  OWN_NETLISTS="$(abspath $(OWN_LANE_DIR)/6_final.v) $(abspath $(OWN_TOP_DIR)/6_final.v)" \
+  OWN_TOP_SPEF=$(abspath $(OWN_TOP_DIR)/6_final.spef) OWN_BLOCK_SPEF=$(abspath $(OWN_LANE_DIR)/6_final.spef) $(2))
+
+top-skew:
+	@$(call flat_top,top_skew,OWN_MODE=func OWN_JUDGE=skew OWN_SDC=$(abspath constraints/tmc_top_func.sdc) \
+	  OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/top_skew.rpt))
+
+flat-timing:
+	@$(call own_all,flat-timing-func flat-timing-shift)
+
+flat-timing-func flat-timing-shift: flat-timing-%:
+	@$(call flat_top,flat_timing_$*,OWN_MODE=$* OWN_JUDGE="slack skew" OWN_SDC=$(abspath constraints/tmc_top_$*.sdc) \
+	  OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/flat_timing_$*.rpt))
+
+flat-timing-bad:
+	@$(call own_bad,flat-timing,$(call final_timing,tmc_top,flat_timing_bad,OWN_TOP=skewed_top \
+	  OWN_BLOCK=skewed_block OWN_BLOCK_COUNT=1 OWN_MODE=case OWN_JUDGE="slack skew" \
+	  OWN_SKEW_LIMIT=$(TOP_SKEW_LIMIT) OWN_MACROS="$(LANE_MACROS) $(TOP_MACROS)" \
+	  OWN_NETLISTS=$(abspath $(OWN_CASES)/skewed_clock.v) OWN_TOP_SPEF=none OWN_BLOCK_SPEF=none \
+	  OWN_SDC=$(abspath $(OWN_CASES)/skewed_clock.sdc) OWN_REPORT=$(abspath $(OWN_SCRATCH)/cases/flat_timing.rpt)))
+
+# IR drop of the two levels added per rail, from their sign-off reports
+ir-split:
+	python3 scripts/ir_split.py --limit $(IR_TOTAL_LIMIT) --report $(OWN_TOP_REPORTS)/ir_split.rpt \
+	  --level tmc_lane $(OWN_SIGNOFF_DIR)/tmc_lane/report.json $(OWN_LANE_DIR)/6_final.def \
+	  --level tmc_top $(OWN_SIGNOFF_DIR)/tmc_top/report.json $(OWN_TOP_DIR)/6_final.def
+
+ir-split-bad:
+	@$(call own_bad,ir-split,python3 scripts/ir_split.py --limit $(IR_TOTAL_LIMIT) \
+	  --report $(OWN_SCRATCH)/cases/ir_split.rpt \
+	  --level tmc_lane $(OWN_CASES)/ir_split_lane.json --level tmc_top $(OWN_CASES)/ir_split_top.json)
