@@ -112,9 +112,16 @@ module lane_dec (
   assign bs_index   = {uy[1:0], ux};
   assign unit_index = {uy[3:0], ux};
 
+  // Update one nibble by a decoded compare
+  // A variable part-select here is read back from synthesis with a negative offset, which the
+  // simulator takes as 0.
   always_comb begin
     bs_next = bs_acc;
-    bs_next[{bs_index, 2'b00} +: 4] = bs_nibble;
+    for (int i = 0; i < 64; i++) begin
+      if (bs_index == 6'(i)) begin
+        bs_next[4*i +: 4] = bs_nibble;
+      end
+    end
   end
 
   // Take, drop or hold the head beat
@@ -256,7 +263,11 @@ module lane_dec (
       if (state == D_FLUSH_CBF_HI && (wr_free || height8 <= 4'd4)) begin
         cbf_acc <= '0;
       end else if (unit_take && in_area) begin
-        cbf_acc[{unit_index, 1'b0} +: 2] <= cbf_pair;
+        for (int i = 0; i < 256; i++) begin
+          if (unit_index == 8'(i)) begin
+            cbf_acc[2*i +: 2] <= cbf_pair;
+          end
+        end
       end
     end
   end
