@@ -2,3 +2,7 @@
 
 # Keep the reset gates in front of the registers, so that equivalence checking can match them
 set_opt_config -keep_reset_gates 1
+
+# Close every end that can meet, because a few port paths that cannot would otherwise stop
+# setup repair early for the whole block
+set_opt_config -close_reachable 1
