@@ -50,15 +50,18 @@ set core_outside [at_mean_arrival core_clk]
 #   70 + 100 + 60 = 230 ps, 35% (257 ps)
 #   south outputs to the chain stages, links and engines behind a mux, up to 220 um away:
 #   100 + 35 + 42 + 60 = 237 ps, 35% (257 ps)
-#   register chain, lane to lane across 220 um with no register of the top between: each lane
-#   keeps 35% (257 ps) inside, the wire and clock offset 30%, so 65% outside each way
+#   register chain, lane to lane with no register of the top between: the wire and clock offset
+#   take 30%, and the lane keeps the other 70% inside. The chain's output register drives
+#   reg_out through buffers only, 70 + 45 + 40 = 155 ps, 20% (147 ps) with the flop at the pin.
+#   The input side decodes the message and selects the read data, so it keeps 50% (368 ps).
 #   core_rst_n from the lane's copy in the reset pipeline, placed by the pin: 70 + 40 + 60 = 170 ps, 25%
 #   scan ports wired to the top's own scan ports: the top's 50% and one buffer stage, 55%
 set north_in_share 0.40
 set north_out_share 0.40
 set south_in_share 0.35
 set south_out_share 0.35
-set chain_share 0.65
+set chain_in_share 0.50
+set chain_out_share 0.80
 set reset_share 0.25
 set scan_share 0.55
 
@@ -81,9 +84,9 @@ set_output_delay {*}$core_outside -min 0 $south_outputs
 # Register chain
 set chain_inputs [get_ports {reg_in_valid reg_in_data*}]
 set chain_outputs [get_ports {reg_out_valid reg_out_data*}]
-set_input_delay {*}$core_outside -max [expr {$chain_share * $core_period}] $chain_inputs
+set_input_delay {*}$core_outside -max [expr {$chain_in_share * $core_period}] $chain_inputs
 set_input_delay {*}$core_outside -min 0 $chain_inputs
-set_output_delay {*}$core_outside -max [expr {$chain_share * $core_period}] $chain_outputs
+set_output_delay {*}$core_outside -max [expr {$chain_out_share * $core_period}] $chain_outputs
 set_output_delay {*}$core_outside -min 0 $chain_outputs
 
 # Core reset

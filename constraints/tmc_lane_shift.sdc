@@ -37,7 +37,8 @@ set north_in_share 0.40
 set north_out_share 0.40
 set south_in_share 0.35
 set south_out_share 0.35
-set chain_share 0.65
+set chain_in_share 0.50
+set chain_out_share 0.80
 set reset_share 0.25
 set scan_share 0.55
 set scan_enable_share 0.70
@@ -71,9 +72,9 @@ set_output_delay {*}$core_outside -min 0 $south_outputs
 # Register chain
 set chain_inputs [get_ports {reg_in_valid reg_in_data*}]
 set chain_outputs [get_ports {reg_out_valid reg_out_data*}]
-set_input_delay {*}$core_outside -max [expr {$chain_share * $core_period}] $chain_inputs
+set_input_delay {*}$core_outside -max [expr {$chain_in_share * $core_period}] $chain_inputs
 set_input_delay {*}$core_outside -min 0 $chain_inputs
-set_output_delay {*}$core_outside -max [expr {$chain_share * $core_period}] $chain_outputs
+set_output_delay {*}$core_outside -max [expr {$chain_out_share * $core_period}] $chain_outputs
 set_output_delay {*}$core_outside -min 0 $chain_outputs
 
 # Core reset

@@ -60,10 +60,14 @@ input_pct = [0.0, 35.0]
 output_pct = [0.0, 35.0]
 
 [[timing.port]]
-name = ["reg_in_*", "reg_out_*"]
+name = "reg_in_*"
 modes = ["func"]
-input_pct = [0.0, 65.0]
-output_pct = [0.0, 65.0]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "reg_out_*"
+modes = ["func"]
+output_pct = [0.0, 80.0]
 
 [[timing.port]]
 name = "scan_en"
