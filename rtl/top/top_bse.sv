@@ -250,9 +250,13 @@ module top_bse #(
   end
 
   // Collect the row of strengths
+  // Each nibble is written by a decoded compare, because synthesis reads a variable part-select
+  // back with a negative offset that the simulator takes as 0.
   always_ff @(posedge clk) begin
-    if (compare_valid) begin
-      strengths[4*compare_index +: 4] <= {chroma, luma};
+    for (int i = 0; i < 16; i++) begin
+      if (compare_valid && compare_index == 4'(i)) begin
+        strengths[4*i +: 4] <= {chroma, luma};
+      end
     end
   end
 
