@@ -158,6 +158,8 @@ module tmc_lane_tb;
   int smp_ctu_starts[$];
   bit smp_in_ctu;
   int smp_stall_cycles;
+  int smp_previous_transfer;
+  int smp_widest_gap;
   int close_cycles[$];
   int close_backlogs[$];
   int packets_received;
@@ -276,6 +278,8 @@ module tmc_lane_tb;
     packets_received = 0;
     records_mirrored = 0;
     smp_in_ctu = 1'b0;
+    smp_previous_transfer = -1;
+    smp_widest_gap = 0;
     rec_beat = 0;
     permission = 1'b0;
     row_parity = 1'b0;
@@ -352,6 +356,11 @@ module tmc_lane_tb;
       if (!smp_in_ctu) begin
         smp_ctu_starts.push_back(cycle);
       end
+      if (smp_ctu_starts.size() >= 2 && smp_previous_transfer >= 0 &&
+          cycle - smp_previous_transfer > smp_widest_gap) begin
+        smp_widest_gap = cycle - smp_previous_transfer;
+      end
+      smp_previous_transfer = cycle;
       smp_in_ctu = !beat.last;
       model.push_sample(beat.data, beat.last);
       mirror_records();
@@ -1059,7 +1068,12 @@ module tmc_lane_tb;
     first = 1;
     last = smp_ctu_starts.size() - 1;
     ctu_cycles = (smp_ctu_starts[last] - smp_ctu_starts[first]) / (last - first);
-    $display("%0d CTUs, sample stalls %0d cycles", smp_ctu_starts.size(), smp_stall_cycles);
+    $display("%0d CTUs, sample stalls %0d cycles, widest step between sample beats %0d cycles",
+             smp_ctu_starts.size(), smp_stall_cycles, smp_widest_gap);
+    if (smp_widest_gap > 8 / LUMA_PER_CYCLE) begin
+      fail($sformatf("sample beats %0d cycles apart in the sustained run, expected %0d", smp_widest_gap,
+                     8 / LUMA_PER_CYCLE));
+    end
     $display("FIGURE ctu_cycles %0d", ctu_cycles);
     $display("FIGURE luma_per_cycle %0d", LUMA_PER_CYCLE);
     if (ctu_cycles * LUMA_PER_CYCLE > 4096) begin
@@ -1176,6 +1190,14 @@ module tmc_lane_tb;
     add_picture(picture, 3);
     set_traffic(20, 1, 40, 40, 30);
     wait_drained("edge ports stalled");
+
+    // Hold both edge ports long enough for more than eight one-CTU rows to finish
+    picture = new_picture(seed + 2, 200, 13 * 64, 5);
+    set_traffic(0, 0, 100, 100, 0);
+    edgel_stall_until = cycle + 2200;
+    edger_stall_until = cycle + 2600;
+    add_picture(picture, 3);
+    wait_drained("edge ports held over many rows");
   endtask
 
   // Core reset in mid-traffic at its minimum length

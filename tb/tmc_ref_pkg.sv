@@ -59,6 +59,7 @@ package tmc_ref_pkg;
   localparam logic [1:0] CONTENT_MIXED = 2'd0;
   localparam logic [1:0] CONTENT_EXTREME = 2'd1;
   localparam logic [1:0] CONTENT_SMOOTH = 2'd2;
+  localparam logic [1:0] CONTENT_MOTION = 2'd3;
 
   // Cause bits of a malformed CTU
   localparam logic [3:0] CAUSE_POSITION = 4'b0001;
@@ -329,6 +330,24 @@ package tmc_ref_pkg;
       unit.mv_l0_y = perturb(base_y, pick[15:8]);
       unit.mv_l1_x = perturb(base_x, pick[23:16]);
       unit.mv_l1_y = perturb(base_y, pick[31:24]);
+    end
+
+    // Inter units on two pictures, with the list order flipped in every other CTU column
+    if (picture.content == CONTENT_MOTION) begin
+      unit.intra = 1'b0;
+      unit.cbf_y = 1'b0;
+      unit.pred_l0 = (h[19:17] != 3'd0);
+      unit.pred_l1 = (h[19:17] != 3'd1);
+      unit.ref_pic_l0 = 6'd5;
+      unit.ref_pic_l1 = (g[2:0] == 3'd0) ? 6'd5 : 6'd9;
+      unit.mv_l1_x = perturb(base_x + 300, pick[23:16]);
+      unit.mv_l1_y = perturb(base_y - 200, pick[31:24]);
+      if ((unit_x / UNITS_PER_ROW) % 2 == 1) begin
+        {unit.pred_l0, unit.pred_l1} = {unit.pred_l1, unit.pred_l0};
+        {unit.ref_pic_l0, unit.ref_pic_l1} = {unit.ref_pic_l1, unit.ref_pic_l0};
+        {unit.mv_l0_x, unit.mv_l1_x} = {unit.mv_l1_x, unit.mv_l0_x};
+        {unit.mv_l0_y, unit.mv_l1_y} = {unit.mv_l1_y, unit.mv_l0_y};
+      end
     end
     return unit;
   endfunction
@@ -641,6 +660,9 @@ package tmc_ref_pkg;
     int below_row[3][1024];
     int left_cols[3][64][3];
 
+    // Decision beats of the position being closed, header first
+    word_t received[$];
+
     function new();
       decision_framer = new(HEADER_PIC_START_BIT, 0);
       sample_framer = new(SAMPLE_PIC_START_BIT, 248);
@@ -749,8 +771,9 @@ package tmc_ref_pkg;
             target_pic = decision_framer.head_pic_num();
           end
           own = decision_framer.beats[0][63:0];
+          received.delete();
           if (!dec_ahead) begin
-            decision_framer.drop_head();
+            decision_framer.pop(received);
           end
           if (!smp_ahead) begin
             sample_framer.drop_head();
@@ -854,6 +877,7 @@ package tmc_ref_pkg;
       if (cause == 0) begin
         classify(header, decision, sample);
       end else begin
+        received = decision;
         emit_empty(header, 1'b0, cause, 1'b1);
         status_bits |= cause;
       end
@@ -898,6 +922,7 @@ package tmc_ref_pkg;
 
     // Substitute every remaining position of the picture
     function void substitute_rest();
+      received.delete();
       while (!at_picture_start) begin
         emit_empty(position_header(expected_col, expected_row), 1'b1, 4'b0, 1'b0);
         advance();
@@ -929,11 +954,17 @@ package tmc_ref_pkg;
       end
     endfunction
 
-    // Emit an error record, packet and edge columns that carry no data
+    // Emit an error record and packet that carry no data, with edge entries for the units that
+    // arrived in received
+    // Entries leave as units are parsed, so a malformed CTU sends those it delivered as valid.
     function void emit_empty(header_t header, bit substitute, logic [3:0] cause, bit timed);
       record_t record;
       packet_t packet;
-      edge_column_t column;
+      edge_column_t left_column;
+      edge_column_t right_column;
+      int units_wide;
+      int unit_rows;
+      int n;
       record = '0;
       record[63:0] = header;
       record[64] = 1'b1;
@@ -944,14 +975,25 @@ package tmc_ref_pkg;
       records.push_back(record);
       packets.push_back(packet);
       count_record(1'b1, timed);
+      units_wide = 2 * clamp_eighths(header.width8);
+      unit_rows = 2 * clamp_eighths(header.height8);
       for (int r = 0; r < UNITS_PER_ROW; r++) begin
-        column[128*r +: 128] = make_entry(1'b0, '0, header.ctu_y, header.pic_num);
+        left_column[128*r +: 128] = make_entry(1'b0, '0, header.ctu_y, header.pic_num);
+        right_column[128*r +: 128] = make_entry(1'b0, '0, header.ctu_y, header.pic_num);
+        n = 1 + r * units_wide;
+        if (r < unit_rows && n < received.size()) begin
+          left_column[128*r +: 128] = make_entry(1'b1, received[n][81:0], header.ctu_y, header.pic_num);
+        end
+        n += units_wide - 1;
+        if (r < unit_rows && n < received.size()) begin
+          right_column[128*r +: 128] = make_entry(1'b1, received[n][81:0], header.ctu_y, header.pic_num);
+        end
       end
       if (header.tile_col == 0) begin
-        left_columns.push_back(column);
+        left_columns.push_back(left_column);
       end
       if (header.tile_col == header.tile_cols_m1) begin
-        right_columns.push_back(column);
+        right_columns.push_back(right_column);
       end
     endfunction
 

@@ -20,7 +20,13 @@ package tmc_top_order_pkg;
     int           taken[LANES];
     edge_column_t right_column[LANES];
     bit           right_known[LANES];
+    bit           right_error[LANES];
     logic [7:0]   row_pic_num;
+
+    // Unit pairs seen at tile boundaries, for the motion rule
+    int           boundary_pairs;
+    int           motion_pairs;
+    int           swapped_pairs;
 
     // Cycles of the last decision and sample beats of each CTU, by lane and CTU number
     int unsigned  decision_end[LANES][int];
@@ -38,6 +44,7 @@ package tmc_top_order_pkg;
       for (int k = 0; k < LANES; k++) begin
         taken[k] = 0;
         right_known[k] = 1'b0;
+        right_error[k] = 1'b0;
         right_column[k] = '0;
         decision_end[k].delete();
         sample_end[k].delete();
@@ -64,6 +71,29 @@ package tmc_top_order_pkg;
         total += lanes[k].records.size();
       end
       return total;
+    endfunction
+
+    // Count the boundary unit pairs that reach the motion rule, and the bi-predicted ones whose
+    // two tiles list the same two pictures in opposite order
+    function void note_pairs(edge_column_t right, edge_column_t left);
+      unit_t p;
+      unit_t q;
+      for (int r = 0; r < UNITS_PER_ROW; r++) begin
+        if (!edge_entry(right, r)[ENTRY_VALID_BIT] || !edge_entry(left, r)[ENTRY_VALID_BIT]) begin
+          continue;
+        end
+        p = unit_t'({4'b0, edge_entry(right, r)[81:0]});
+        q = unit_t'({4'b0, edge_entry(left, r)[81:0]});
+        boundary_pairs++;
+        if (p.intra || q.intra || p.cbf_y || q.cbf_y) begin
+          continue;
+        end
+        motion_pairs++;
+        if (p.pred_l0 && p.pred_l1 && q.pred_l0 && q.pred_l1 && p.ref_pic_l0 != p.ref_pic_l1 &&
+            p.ref_pic_l0 == q.ref_pic_l1 && p.ref_pic_l1 == q.ref_pic_l0) begin
+          swapped_pairs++;
+        end
+      end
     endfunction
 
     // Take the next record in frame order, if its lane has made it
@@ -108,13 +138,18 @@ package tmc_top_order_pkg;
       if (first) begin
         left = lane.left_columns.pop_front();
         if (tile > 0) begin
+          note_pairs(right_column[tile - 1], left);
           cross_strengths = cross_bs_field(right_column[tile - 1], left);
+          if (right_error[tile - 1] || record[64]) begin
+            cross_strengths = '0;
+          end
           right_known[tile - 1] = 1'b0;
         end
       end
       if (last) begin
         right_column[tile] = lane.right_columns.pop_front();
         right_known[tile] = (tile < LANES - 1);
+        right_error[tile] = record[64];
       end
 
       // Take the record and compare its picture with tile 0's in the row

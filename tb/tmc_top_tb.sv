@@ -652,6 +652,8 @@ module tmc_top_tb;
     total = errors + ring.errors + merge_check.errors + stats_check.errors;
     $display("bench: %0d core cycles, %0d ring accesses, %0d records, %0d packets", cycle, ring.accesses,
              merge_check.records, stats_check.packets);
+    $display("bench: %0d boundary unit pairs, %0d under the motion rule, %0d bi-predicted with swapped lists",
+             order.boundary_pairs, order.motion_pairs, order.swapped_pairs);
     $display("bench: errors bench %0d ring %0d merge %0d stats %0d", errors, ring.errors,
              merge_check.errors, stats_check.errors);
     if (total == 0) begin
@@ -740,6 +742,7 @@ module tmc_top_tb;
     queue_picture(make_picture(1920, 120, CONTENT_MIXED));
     queue_picture(make_picture(1280, 80, CONTENT_SMOOTH));
     queue_picture(make_picture(1000, 104, CONTENT_EXTREME));
+    queue_picture(make_picture(1024, 64, CONTENT_MOTION));
     wait_drained("cut pictures");
     check_registers("after the cut pictures");
   endtask
