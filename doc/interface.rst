@@ -700,6 +700,9 @@ is judged on its own.
   expected position closes with ``error`` and cause bit 0, the rest of the picture (and of any
   picture skipped over) is substituted, and the new picture starts with that CTU. It is not
   dropped.
+* A CTU with ``pic_start`` set that arrives where a picture start is expected, with a
+  ``pic_num`` 2 to 127 ahead, closes the expected first position with ``error`` and cause bit
+  0. The pictures skipped over are substituted, and the new picture starts with that CTU.
 * A CTU without ``pic_start`` that arrives where a picture start is expected fits no position.
   The lane drops it and every beat up to the next picture start, sets cause bit 0 in
   ``LANE_STATUS``, and makes no record or packet for it.
@@ -720,6 +723,11 @@ The header in an error record stands for the position that the record fills:
   from the picture's first header.
 * The substitutes of a picture that was skipped over take the geometry of the last picture's
   first header, and their ``pic_num`` counts up by one from that picture's number.
+
+The position that an early picture start ends takes the header of a malformed CTU if its
+decision CTU has arrived, and the header of a substitute otherwise. When the two streams of a
+lane move ahead to different pictures, which picture the lane resumes at is not specified; a
+core reset restores the pairing.
 
 Reserved header bits are 0 in every record and packet.
 
@@ -779,7 +787,9 @@ the lane's row parity is ignored, and the lane drops any permission that it hold
 the last record of a tile row. With a permission held, a record is sent as 8 beats on
 consecutive cycles, word 0 first, with ``rec_last`` on word 7, and the next record may follow
 in the next cycle. Its first beat leaves 2 cycles after the record is complete, or 6 cycles
-after the later of the CTU's two last input beats. ``rec_data`` holds its value while
+after the later of the CTU's two last input beats. These delays hold while at most one earlier
+statistics packet is still leaving on ``st_*``. With more packets waiting, the record is
+complete only once its own packet has a place in the statistics queue. ``rec_data`` holds its value while
 ``rec_valid`` is low. Word 0 ``[67:66]`` and ``[191:128]`` are 0 at the lane.
 
 Statistics

@@ -113,7 +113,9 @@ The value was chosen from the first synthesis. At 8 the lane came to 116,589 cel
 clock gates, above the 65,000 planned and the roughly 110,000 that one sign-off level fits.
 At 4, with each statistics accumulator sized to its largest sum, the classification datapath
 fell from about 138,700 to about 92,300 cells in a scratch synthesis, and the CTU time is
-still the 4,096 cycles that the encoder allows (``runs/``). The decision stream of a CTU is at most 257 beats (a header and 256 units), so it never
+still the 4,096 cycles that the encoder allows (``runs/``).
+
+The decision stream of a CTU is at most 257 beats (a header and 256 units), so it never
 limits the lane.
 
 Record path
