@@ -788,8 +788,8 @@ the last record of a tile row. With a permission held, a record is sent as 8 bea
 consecutive cycles, word 0 first, with ``rec_last`` on word 7, and the next record may follow
 in the next cycle. Its first beat leaves 2 cycles after the record is complete, or 6 cycles
 after the later of the CTU's two last input beats. These delays hold while at most one earlier
-statistics packet is still leaving on ``st_*``. With more packets waiting, the record is
-complete only once its own packet has a place in the statistics queue. ``rec_data`` holds its value while
+statistics packet is still leaving on ``st_*``. With more packets waiting, the CTU closes,
+and its record is complete, only when the statistics unit can take its packet. ``rec_data`` holds its value while
 ``rec_valid`` is low. Word 0 ``[67:66]`` and ``[191:128]`` are 0 at the lane.
 
 Statistics
