@@ -18,3 +18,24 @@ lane_route_second,tmc_lane,final,3f4786d,-0.101,-63.442,0.004,0,0,28476,192872,"
 lane_route_third,tmc_lane,final,7c5c061,-0.074,-11.477,0.007,0,0,27948,188440,"north pins spread; hold margin 6 ps; 6972 hold buffers; datapath RTL from the working tree"
 lane_luma_per_cycle,tmc_lane,synth-estimate,,,,,,,17174,92341,"classification datapath at LUMA_PER_CYCLE 4; 85442 cells with clock gating; meets 680 ps by 3 ps in the estimate"
 lane_synthesis_lpc4,tmc_lane,synth,9f5b53a,-0.033,,,,,23933,94854,"flow synthesis at LUMA_PER_CYCLE 4 with clock gates; 34211 registers; clock of 735 ps missed by 33 ps in the layout estimate"
+top_place_first_lane8,tmc_top,place,9f5b53a+,-1.087,-215.609,0.005,,,9231,51473,"old lane views 412.56 x 132.84; pin regions sized by port count (PPL-0111 gone); chain 34 ended 1400 um from its port"
+top_place_held_lane8,tmc_top,grt,9f5b53a+,-0.250,-714.932,-0.038,547,,13953,101997,"old lane views; stage registers held along the south strip, chains end at the west edge; placed WNS -0.128"
+top_place_heights_lane8,tmc_top,grt,9f5b53a+,-0.234,-317.596,0.001,43,,13875,99954,"old lane views; flows at own heights, BUFx16f/12f/6f tree at 912 ps; placed WNS -0.080; M4/M6 worst column 42.6%/33.7%"
+top_place_mid_s405_gates,tmc_top,grt,9f5b53a+,-0.194,-342.442,-0.117,4932,,12565,86055,"intermediate lane 277.56 x 158.76; south strip 40.5 um; gates moved to their registers, tree 1575 ps"
+top_place_mid_s405_slew,tmc_top,grt,9f5b53a+,-0.136,-181.142,-0.025,6183,,12013,84782,"as above without gate moves and with a 55 ps slew aim, tree 768 ps; M4/M6 worst column 98.4%/86.5%"
+top_place_mid_s54,tmc_top,grt,9f5b53a+,-0.229,-288.985,-0.069,2787,,11514,76356,"south strip 54 um, die 1341.36 x 223.56; placed WNS -0.014; M4/M6 worst column 69.0%/53.6%"
+lane_outline_lpc4,tmc_lane,floorplan,9f5b53a+,,,,,,19264,94848,"580 rows x 5100 sites, die 277.56 x 158.76 um, balanced for a 6:1 top with 8.64 and 40.5 um strips; 61.7% at the floorplan"
+lane_scan_check,tmc_lane,place,9f5b53a+,-0.044,-0.610,0.002,,,19851,103178,"check traces chains through any depth of buffers; clock gate SE on scan_en; make lane-check 17 of 17"
+lane_close_reachable,tmc_lane,place,9f5b53a+,-0.048,-0.095,0.002,,,19856,103179,"repair closes every reachable end; only core_rst_n to the treadys left"
+lane_flow_lpc4_first,tmc_lane,place,9f5b53a+,-0.036,-0.068,0.002,,,19934,103803,"RTL of 59d6c13; 34383 flops"
+lane_flow_lpc4_first,tmc_lane,cts,9f5b53a+,-0.105,-3.795,0.001,,,21458,115336,"tree latency 352 to 379 ps"
+lane_flow_lpc4_first,tmc_lane,grt,9f5b53a+,-0.103,-4.865,0.001,0,,21689,117930,"225 gcell edges over the derated capacity, all with free tracks"
+lane_flow_lpc4_first,tmc_lane,final,9f5b53a+,-0.058,-1.617,0.005,0,0,21853,120131,"sign-off: slack fails at -0.054 (40 ends, reg_in to u_ctl); clocks fail, SRAM clock pins on a leaf net (slew 164 ps, port skew 58 ps)"
+lane_flow_lpc4_second,tmc_lane,place,9f5b53a+,-0.042,-0.042,0.002,,,19950,103906,"scan flops sizable; rows over the record queue thinned"
+lane_flow_lpc4_second,tmc_lane,cts,9f5b53a+,-0.112,-7.071,0.001,,,21375,114411,"each SRAM on a clock buffer of its own; tree latency 375 to 404 ps"
+lane_flow_lpc4_second,tmc_lane,grt,9f5b53a+,-0.113,-9.050,0.006,0,,21590,117086,"213 gcell edges over the derated capacity, all with free tracks"
+lane_flow_lpc4_second,tmc_lane,final,9f5b53a+,-0.084,-4.772,0.008,0,0,21717,118806,"sign-off: only slack fails, -0.072 (88 ends reg_in to u_ctl, 1 in u_stats at -0.002); hold 0.008; clock skew 37 ps, port skew 16 ps; insertion 345/252/200 ps at SS/TT/FF"
+top_route_mid,tmc_top,final,9f5b53a+,-0.142,-163.417,0.007,5174,0,12912,93684,"intermediate lane 277.56 x 158.76 at 16:39, top RTL a982aa2; south strip 54 um; clock wires estimated on M5; overflow at global route over adjusted capacity only"
+top_route_first,tmc_top,final,9f5b53a+,-0.075,-36.144,0.005,2975,0,13453,95380,"lane views of 18:32, top RTL 54b4907; clock wires estimated on M7, 55 ps slew aim; output queues behind tready fail setup; port register skew up to 52 ps"
+lane_timing_141,tmc_lane,final,aaea151+,-0.131,-3.815,0.008,,,21717,118806,"timed at 709.22 ps on 6_final.odb of 18:49:56 (lane_flow_lpc4_second) under the split chain budget; 87 failing ends, 47 at reg_out_data; 390 cells on failing paths (0.33%) of 3564 allowed; -0.088 under the constraints it was routed with"
+top_timing_141,tmc_top,final,aaea151+,-0.085,-35.876,-0.010,,,13453,95380,"timed at 709.22 ps on 6_final.odb of 18:55:29; 1598 failing ends, 1292 from sts_tready and mrg_tready; hold -9.7 ps at slow on 4 ends; 8663 cells on failing paths (9.08%) of 2861 allowed, over the ECO limit"

@@ -136,3 +136,47 @@ ir-split-bad:
 	@$(call own_bad,ir-split,python3 scripts/ir_split.py --limit $(IR_TOTAL_LIMIT) \
 	  --report $(OWN_SCRATCH)/cases/ir_split.rpt \
 	  --level tmc_lane $(OWN_CASES)/ir_split_lane.json --level tmc_top $(OWN_CASES)/ir_split_top.json)
+
+# Timing at the raised clock of the ECO revision
+
+ECO_PERIOD = 709.22
+
+# Time a routed level at the raised clock: 1 level, 2 log name, 3 settings
+timing_141 = FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=own \
+  FLOW_BUILD_DIR=$(abspath $(OWN_SCRATCH)) LANE_DIR=$(abspath $(LANE_VIEW_DIR)) CORE_PERIOD=$(ECO_PERIOD) $(3) \
+  bash -c 'set -o pipefail; mkdir -p $(OWN_SCRATCH)/logs; \
+  $(PNR) $(abspath scripts/timing_141.tcl) 2>&1 | tee $(OWN_SCRATCH)/logs/$(2).log | \
+  grep --line-buffered -E "^timing: |ERROR|^Error"'
+
+# Take 6_final.odb with the flow's SPEF, else 5_route.odb, which the script extracts: 1 build folder
+timing_141_layout = $(abspath $(firstword $(wildcard $(1)/6_final.odb $(1)/5_route.odb) $(1)/6_final.odb))
+timing_141_spef = $(if $(wildcard $(1)/6_final.odb),$(abspath $(1)/6_final.spef),extract)
+
+# One level: 1 level, 2 build folder, 3 report folder
+level_timing_141 = $(call timing_141,$(1),$(1)_timing_141,OWN_LAYOUT=$(call timing_141_layout,$(2)) \
+  OWN_SPEF=$(call timing_141_spef,$(2)) OWN_SDC=$(abspath constraints/$(1)_func.sdc) \
+  OWN_REPORT=$(abspath $(3)/timing_141.rpt))
+
+.PHONY: lane-timing-141 top-timing-141 timing-141-bad
+
+lane-timing-141:
+	@$(call level_timing_141,tmc_lane,$(OWN_LANE_DIR),$(OWN_LANE_REPORTS))
+
+top-timing-141:
+	@$(call level_timing_141,tmc_top,$(OWN_TOP_DIR),$(OWN_TOP_REPORTS))
+
+# A chain of 48 buffers that misses the raised clock by far must fail on the cell count, and the
+# same case without its SPEF must fail too
+TIMING_141_CASE = OWN_LAYOUT=$(abspath $(OWN_CASES)/slow_chain.def) OWN_SDC=$(abspath $(OWN_CASES)/slow_chain.sdc)
+TIMING_141_CASE_REPORT = $(OWN_SCRATCH)/cases/timing_141.rpt
+
+timing-141-bad:
+	@rm -f $(TIMING_141_CASE_REPORT)
+	@if $(call timing_141,tmc_lane,timing_141_bad,$(TIMING_141_CASE) \
+	  OWN_SPEF=$(abspath $(OWN_CASES)/slow_chain.spef) OWN_REPORT=$(abspath $(TIMING_141_CASE_REPORT))); then \
+	  echo "own: timing-141 passed a case over the limit"; exit 1; fi; \
+	if ! grep -q "^result FAIL, .* exceed the limit" $(TIMING_141_CASE_REPORT); then \
+	  echo "own: timing-141 failed the case over the limit for another reason"; exit 1; fi; \
+	echo "own: timing-141 failed the case over the limit, as it must"
+	@$(call own_bad,timing-141 without a SPEF,$(call timing_141,tmc_lane,timing_141_bad_spef,$(TIMING_141_CASE) \
+	  OWN_SPEF=$(abspath $(OWN_SCRATCH)/cases/absent.spef) OWN_REPORT=$(abspath $(OWN_SCRATCH)/cases/timing_141_spef.rpt)))
