@@ -175,6 +175,92 @@ A tile-edge entry is 82 bits of unit mode fields, stored as two 64-bit words. A 
 entries takes 32 words, so each 256-word SRAM holds 8 CTU rows of columns for the cross-tile
 engine.
 
+Floorplan
+---------
+
+The collector sits between the tile encoder cores to the north and the loop-filter and entropy
+stage to the south, in a 6:1 rectangle. The four lanes stand in a row along the long axis, each
+under its tile core, with their stream inputs on their north edges in tile order. The merged
+outputs leave on the south edge and the ring ports on the west edge.
+
+Lane
+~~~~
+
+The lane's core is sized from its synthesis with scan flops at the starting utilisation of 62%:
+19,383 um2 of cells and 7,326 um2 of SRAMs need 42,700 um2. The height follows from the top,
+because the top keeps 6:1 around four lanes, a north strip of 8.64 um and a south strip of at
+least 54 um. A lane 277.56 um wide and 158.76 um tall meets both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 277.56 x 158.76 um
+   * - core
+     - 275.40 x 156.60 um (5,100 sites, 580 rows), margins 1.08 um
+   * - starting utilisation
+     - 61.9%
+   * - line buffers ``u_lb0``, ``u_lb1``
+     - west and east edges, upper half, pins facing inward
+   * - edge columns ``u_edl``, ``u_edr``
+     - south-west and south-east corners, beside the edge ports
+   * - record queue ``u_rq0``, ``u_rq1``
+     - centre of the south edge, beside the record port
+   * - power
+     - M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, pins on M6
+   * - routing
+     - M1 to M6
+
+The stream inputs are spread over the north edge, the decision stream over the west half and
+the sample stream over the east half, so that the top's skid registers above them do not crowd
+one spot. The register chain's input and output pins stand side by side on the south edge, so
+that the chain's output register sits at its pin.
+
+Top
+~~~
+
+The die is sized around the four lanes at 6:1, with lane channels of 10.8 um. The west block
+takes the width that the 6:1 ratio leaves over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - die
+     - 1,341.36 x 223.56 um
+     -
+   * - west block
+     - 196.56 um wide
+     - ring node and registers, reset pipeline, statistics queue SRAMs ``u_srq0`` and
+       ``u_srq1``, boundary result SRAMs ``u_bsb0`` and ``u_bsb1``
+   * - north strip
+     - 8.64 um
+     - skid registers of the tile streams, three a bit
+   * - lanes
+     - 277.56 x 158.76 um each, 10.8 um apart
+     - ``u_lane0`` to ``u_lane3``
+   * - south strip
+     - 54 um
+     - record chain stages, statistics links, the three boundary engines, register chain
+       returns
+
+About 840 long nets run west under lane 0. At 40.5 um the south strip left the fullest gcell
+columns west of lane 1 at 98% of M4 and 87% of M6; at 54 um they came to 69% and 54%
+(``runs/``). The top routes on M1 to M7. M7 is the only signal layer that crosses a lane.
+
+Power grid
+~~~~~~~~~~
+
+Each lane has M1 and M2 rails and M5 and M6 straps. The top adds M7 straps (0.544 um at a
+10.8 um pitch), M8 straps (1.6 um at 12.96 um) and M9 straps under the bumps, which stand
+50 um apart with 16 um pads. The top joins each lane's M6 from M7. The static drop is shared
+between the levels, 1% in a lane and 2% at the top, against 3% a rail. Each SRAM is budgeted at
+6 mW.
+
 Clocks
 ------
 
