@@ -202,10 +202,12 @@ check "pin sides" [expr {[llength $misplaced] == 0 && [llength $missing] == 0}] 
   "$ports ports, [llength $misplaced] on a wrong edge or stretch ([lrange $misplaced 0 4]), [llength $missing] missing ([lrange $missing 0 4])"
 
 # Scan chains: follow each from scan_in through SI and QN to scan_out, across the buffers
-# that repair put on the way
+# that repair put on the way. A link can sit a dozen levels down the fan-out tree of a busy
+# register, so the search ends only where the buffers end.
 proc next_on_chain {net chain} {
   set pending [list $net]
-  for {set depth 0} {$depth < 8 && [llength $pending]} {incr depth} {
+  set seen [dict create $net 1]
+  while {[llength $pending]} {
     set following {}
     foreach net $pending {
       foreach bterm [$net getBTerms] {
@@ -219,10 +221,12 @@ proc next_on_chain {net chain} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return $inst
         }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend following [$output getNet]
+            set next_net [$output getNet]
+            if {[$output isOutputSignal] && $next_net ne "NULL" && ![dict exists $seen $next_net]} {
+              dict set seen $next_net 1
+              lappend following $next_net
             }
           }
         }
@@ -261,6 +265,40 @@ check "scan chains" [expr {[llength $broken] == 0 && [llength $lengths] == $scan
   "[llength $lengths] of $scan_chains chains traced, lengths [lsort -integer -unique $lengths], broken: [expr {[llength $broken] ? $broken : "none"}]"
 check "scan flops" [expr {[dict size $chained] == [llength $flops] && $plain_flops == 0 && [llength $flops] > 0}] \
   "[dict size $chained] of [llength $flops] scan flops on a chain, $plain_flops plain flops"
+
+# Clock gates: the test enable of each follows scan_en through buffers and inverter pairs
+set enable_nets {}
+set port [$block findBTerm $scan_enable]
+if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+  set pending [list [$port getNet] 0]
+  while {[llength $pending]} {
+    set pending [lassign $pending net inverted]
+    if {[dict exists $enable_nets $net]} continue
+    dict set enable_nets $net $inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet] [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]
+        }
+      }
+    }
+  }
+}
+set gates 0
+set enabled 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL" && [dict exists $enable_nets $net] && ![dict get $enable_nets $net]} {
+    incr enabled
+  }
+}
+check "clock gate test enables" [expr {$enabled == $gates}] "$enabled of $gates clock gates with SE on $scan_enable"
 
 # Routing layers and supply pins
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -49,6 +49,57 @@ proc swap_scan_flops {scan_enable} {
   return $swapped
 }
 
+# Put the test enable of every clock gate on the scan enable. Synthesis ties SE low on the
+# gates that it infers, and their registers would then get no clock in shift.
+proc tie_gate_test_enables {scan_enable} {
+  set block [ord::get_db_block]
+  set enable_net [$block findNet $scan_enable]
+  if {$enable_net eq "NULL"} {
+    error "flow: no net $scan_enable"
+  }
+
+  set gates 0
+  set moved 0
+  set old_nets {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    incr gates
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $enable_net} continue
+    if {$net ne "NULL"} {
+      lappend old_nets $net
+      $pin disconnect
+    }
+    $pin connect $enable_net
+    incr moved
+  }
+
+  # Remove tie cells left without a load
+  set ties 0
+  foreach net [lsort -unique $old_nets] {
+    set loads 0
+    set drivers {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        incr loads
+      } else {
+        lappend drivers [$pin getInst]
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+    foreach driver $drivers {
+      if {[regexp {^TIE} [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        incr ties
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+  puts "flow: $moved of $gates clock gates moved onto $scan_enable, $ties tie cells removed"
+  return $moved
+}
+
 proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -100,9 +151,28 @@ proc order_strip {flops band} {
   return $order
 }
 
+# First stage of a synchroniser wrapper, by its register name
+proc is_sync_first_stage {flop} {
+  regexp {(^|[./])stage1(\$|$)} [$flop getName]
+}
+
+# Move synchroniser first stages off the end of a chain, because the scan output would then
+# capture a register that can go metastable in functional operation
+proc keep_sync_off_end {order} {
+  set last [expr {[llength $order] - 1}]
+  while {$last > 0 && [is_sync_first_stage [lindex $order $last]]} {
+    incr last -1
+  }
+  if {$last == [llength $order] - 1} {
+    return $order
+  }
+  concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]
+}
+
 # Stitch balanced chains by location, one vertical strip of the core each, west to east.
 # scan_out is tied low in the RTL, so a buffer from the last flop replaces its tie cell.
-proc stitch_scan_chains {chains band_um out_buffer} {
+# Port numbers start at first_chain, for a level whose lower chains belong to its blocks.
+proc stitch_scan_chains {chains band_um out_buffer {first_chain 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set band [expr {round($band_um * [$block getDbUnitsPerMicron])}]
@@ -123,11 +193,16 @@ proc stitch_scan_chains {chains band_um out_buffer} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
     set order [order_strip [lmap entry [lrange $flops $first $last] {lindex $entry 0}] $band]
+    set order [keep_sync_off_end $order]
+    set port_index [expr {$first_chain + $chain}]
 
-    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port [$block findBTerm "scan_in\[$port_index\]"]
+    if {$port eq "NULL"} {
+      error "flow: no port scan_in\[$port_index\]"
+    }
     set source_net [$port getNet]
     if {$source_net eq "NULL"} {
-      set source_net [odb::dbNet_create $block "scan_in_$chain"]
+      set source_net [odb::dbNet_create $block "scan_in_$port_index"]
       $port connect $source_net
     }
     set previous ""
@@ -148,7 +223,13 @@ proc stitch_scan_chains {chains band_um out_buffer} {
     }
 
     # Drive the scan output from the last flop through a buffer in place of its tie cell
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set out_port [$block findBTerm "scan_out\[$port_index\]"]
+    set out_net [$out_port getNet]
+    if {[llength [$out_net getBTerms]] > 1} {
+      $out_port disconnect
+      set out_net [odb::dbNet_create $block "scan_out_$port_index"]
+      $out_port connect $out_net
+    }
     foreach iterm [$out_net getITerms] {
       if {[$iterm isOutputSignal]} {
         set tie [$iterm getInst]
@@ -164,14 +245,14 @@ proc stitch_scan_chains {chains band_um out_buffer} {
         }
       }
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port_index"]
     [$buffer findITerm A] connect $source_net
     [$buffer findITerm Y] connect $out_net
     lassign [inst_centre $previous] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
-    puts "flow: scan chain $chain has [llength $order] flops"
+    puts "flow: scan chain $port_index has [llength $order] flops"
   }
   puts [format "flow: %d flops in %d chains, %.0f um of chain wire between flop centres" \
     $total $chains [expr {$wire / [$block getDbUnitsPerMicron]}]]

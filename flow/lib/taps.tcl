@@ -11,7 +11,8 @@ read_stage 2_2_pins
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
-# Swap every flop for its scan twin before placement
+# Swap every flop for its scan twin before placement, and open every clock gate in shift
 swap_scan_flops $scan_enable
+tie_gate_test_enables $scan_enable
 
 save_stage 2_3_taps

@@ -129,6 +129,13 @@ proc floorplan_macros {} {
     lassign [sram_box $inst] x1 y1 x2 y2
     add_blockage [expr {$x1 - $halo - $channel}] $y1 [expr {$x1 - $halo}] $y2 1
   }
+
+  # Thin the rows over the record queue, where wires that pass over the SRAMs crowd the
+  # horizontal layers
+  lassign [sram_box $rq0] x1 y1 x2 y2
+  lassign [sram_box $rq1] x3 y3 x4 y4
+  add_blockage [expr {$x1 - $halo}] [expr {$y2 + $halo}] [expr {$x4 + $halo}] \
+    [expr {$y2 + $halo + $::sram_top_channel}] 1
 }
 
 # Put the pins evenly along one stretch of the north or south edge, in list order
@@ -172,9 +179,11 @@ proc floorplan_pins {} {
   spread_pins [concat [lindex $north 0] scan_en] [expr {$llx + 2}] $centre $die_top
   spread_pins [lindex $north 1] [expr {$centre + 1}] [expr {$urx - 2}] $die_top
 
-  # South edge, west to east: edge column, register chain in and records west of the record queue,
-  # statistics, register chain out and edge column east of it. Each group gets a share of its
-  # stretch by pin count, clear of the SRAMs above the edge.
+  # South edge, west to east: edge column, register chain in and out, and records west of the
+  # record queue, statistics and edge column east of it. Each group gets a share of its stretch
+  # by pin count, clear of the SRAMs above the edge. The chain's ports stand side by side,
+  # because its output register has only a fifth of the period inside the lane and must sit at
+  # its pins, and the record queue lies between the two stretches.
   lassign [sram_box [find_macro u_edl]] x1 y1 edl_right y2
   lassign [sram_box [find_macro u_edr]] edr_left y1 x2 y2
   lassign [sram_box [find_macro u_rq0]] rq0_left y1 x2 y2
@@ -182,10 +191,10 @@ proc floorplan_pins {} {
   set west_groups [list \
     [concat edgel_valid edgel_ready edgel_last [bus edgel_data 128]] \
     [concat reg_in_valid [bus reg_in_data 48]] \
+    [concat reg_out_valid [bus reg_out_data 48]] \
     [concat rec_grant rec_grant_row rec_valid rec_last [bus rec_data 256]]]
   set east_groups [list \
     [concat st_valid st_ready st_last [bus st_data 32]] \
-    [concat reg_out_valid [bus reg_out_data 48]] \
     [concat edger_valid edger_ready edger_last [bus edger_data 128]]]
   foreach groups [list $west_groups $east_groups] from [list $edl_right $rq1_right] to [list $rq0_left $edr_left] {
     set from [expr {$from + $::macro_halo}]

@@ -7,9 +7,10 @@ set block_macros {}
 set clock_name core_clk
 set clock_port core_clk
 
-# Cells that repair may not use: the weak xp sizes crowd the pins, and flops and clock gates
-# keep the cells that synthesis and the scan swap gave them
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
+# Cells that repair may not use: the weak xp sizes crowd the pins, the falling-edge scan flops
+# have another clock edge, and plain flops and clock gates keep what synthesis and the scan swap
+# gave them. Scan flops may be sized, since a register on a port path needs the drive.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG* DHL* DLL*}
 
 # Timing
 # Repair aims at the 1.41 GHz period (709.22 ps) so that the clock raise by ECO starts from a
@@ -22,15 +23,22 @@ set setup_margin 0
 set hold_margin 6
 
 # Floorplan
-# The first synthesis with scan flops gave 25,838 um2 of cells and 7,326 um2 of SRAMs. At 62%
-# and 484 rows (130.68 um) that is a core 409.3 um wide, rounded up to 7,600 sites (410.40 um).
-# With 1.08 um margins the die is 412.56 x 132.84 um. Set core_sites to "" to size it afresh.
-set core_rows 484
+# Synthesis at four luma samples a cycle gives 19,264 um2 of cells with scan flops and 7,326 um2
+# of SRAMs, so 62% needs a core of 42,887 um2. The top sets the shape. Its width is four lanes,
+# three 10.8 um channels and the 110 um west block, its height a lane with the 8.64 um north and
+# 40.5 um south strips, and it keeps 6:1. A lane die of w x h um then needs
+# 4w + 144.6 = 6 (h + 51.3), which meets the area at about 278 x 159 um. That is 580 rows
+# (156.60 um) by 5,100 sites (275.40 um) at 61.7%, and a die of 277.56 x 158.76 um with 1.08 um
+# margins. The former 484 rows would make the top 8:1, and a narrower lane than this only widens
+# the west block, because the top's height then binds. Set core_sites to "" to size the width
+# afresh at this height.
+set core_rows 580
 set core_margin 1.08
-set core_sites 7600
+set core_sites 5100
 set target_utilisation 0.62
 set macro_halo 1.08
 set macro_pin_channel 4.32
+set sram_top_channel 2.16
 set tap_distance 25
 
 # Scan
