@@ -24,6 +24,7 @@ LANE_MACRO_LEFS = $(foreach macro,$(LANE_MACROS),$(FLOW_PLATFORM)/lef/$(macro).l
 LANE_MACRO_GDS =
 LANE_BLACKBOXES =
 LANE_BLOCK_VIEWS =
+LANE_STITCH = flow/lib/stitch.tcl
 # The top reads the lane's views from the lane's build folder; point LANE_VIEW_DIR elsewhere to
 # place the top against views kept aside, without rebuilding the lane
 LANE_VIEW_DIR ?= $(FLOW_BUILD_ROOT)/tmc_lane
@@ -41,6 +42,8 @@ TOP_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef
 TOP_MACRO_GDS = $(LANE_VIEW_DIR)/6_final.gds
 TOP_BLACKBOXES = tmc_lane
 TOP_BLOCK_VIEWS = $(LANE_VIEWS)
+# The top stitches its own chains by clock domain, numbered after the lanes' chains
+TOP_STITCH = flow/tmc_top/stitch.tcl
 
 # Cell layouts for the GDS merge
 FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -95,7 +98,7 @@ $(call flow_stage,$(1),2_2_pins.odb,2_1_floorplan.odb,flow/lib/pins.tcl,flow/$(1
 $(call flow_stage,$(1),2_3_taps.odb,2_2_pins.odb,flow/lib/taps.tcl,flow/lib/scan.tcl,$($(2)_SDC))
 $(call flow_stage,$(1),2_floorplan.odb,2_3_taps.odb,flow/lib/grid.tcl,flow/$(1)/floorplan.tcl,$($(2)_SDC))
 $(call flow_stage,$(1),3_1_gplace.odb,2_floorplan.odb,flow/lib/gplace.tcl,,$($(2)_SDC))
-$(call flow_stage,$(1),3_2_scan.odb,3_1_gplace.odb,flow/lib/stitch.tcl,flow/lib/scan.tcl,$($(2)_SDC))
+$(call flow_stage,$(1),3_2_scan.odb,3_1_gplace.odb,$($(2)_STITCH),flow/lib/scan.tcl,$($(2)_SDC))
 $(call flow_stage,$(1),3_place.odb,3_2_scan.odb,flow/lib/place.tcl,,$($(2)_SDC))
 $(call flow_stage,$(1),4_cts.odb,3_place.odb,flow/lib/cts.tcl,flow/$(1)/clock.tcl,$($(2)_SDC))
 $(call flow_stage,$(1),5_1_grt.odb,4_cts.odb,flow/lib/grt.tcl,,$($(2)_SDC))

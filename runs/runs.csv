@@ -39,3 +39,9 @@ top_route_mid,tmc_top,final,9f5b53a+,-0.142,-163.417,0.007,5174,0,12912,93684,"i
 top_route_first,tmc_top,final,9f5b53a+,-0.075,-36.144,0.005,2975,0,13453,95380,"lane views of 18:32, top RTL 54b4907; clock wires estimated on M7, 55 ps slew aim; output queues behind tready fail setup; port register skew up to 52 ps"
 lane_timing_141,tmc_lane,final,aaea151+,-0.131,-3.815,0.008,,,21717,118806,"timed at 709.22 ps on 6_final.odb of 18:49:56 (lane_flow_lpc4_second) under the split chain budget; 87 failing ends, 47 at reg_out_data; 390 cells on failing paths (0.33%) of 3564 allowed; -0.088 under the constraints it was routed with"
 top_timing_141,tmc_top,final,aaea151+,-0.085,-35.876,-0.010,,,13453,95380,"timed at 709.22 ps on 6_final.odb of 18:55:29; 1598 failing ends, 1292 from sts_tready and mrg_tready; hold -9.7 ps at slow on 4 ends; 8663 cells on failing paths (9.08%) of 2861 allowed, over the ECO limit"
+lane_flow_lpc4_third,tmc_lane,final,9f5b53a+,-0.067,-1.162,0.008,0,0,22179,123245,"register chain budget split 50% in and 80% out (aaea151); 47 of 49 chain outputs miss, out_q far from the reg_out pins"
+lane_flow_lpc4_fourth,tmc_lane,place,9f5b53a+,-0.053,-0.053,0.002,,,20045,103448,"chain ports side by side in the west stretch"
+lane_flow_lpc4_fourth,tmc_lane,cts,9f5b53a+,-0.122,-2.501,0.001,,,21256,112054,"tree latency 377 to 407 ps"
+lane_flow_lpc4_fourth,tmc_lane,grt,9f5b53a+,-0.078,-1.024,0.005,0,,21450,114388,"129 gcell edges over the derated capacity, all with free tracks"
+lane_flow_lpc4_fourth,tmc_lane,final,9f5b53a+,-0.020,-0.027,0.008,0,0,21611,116554,"sign-off partial passes: setup 0.001, hold 0.008; clock skew 49 ps, port skew 33.6 ps (spec 30); insertion 348/255/204 ps at SS/TT/FF"
+top_route_second,tmc_top,final,9f5b53a+,-0.165,-30.843,0.001,568,0,13337,93209,"lane views of 19:30, top RTL dd6450b with output queues read by index; placed WNS +0.006; reorder queue SRAM inputs fail behind hold buffers"

@@ -2,26 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Move each clock gate to the centre of the registers that it drives. Placement repair left
-# gates of the north strip far from their registers, and their enables then crossed the die.
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
-  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$pin isInputSignal]} continue
-    lassign [[$pin getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr sinks
-  }
-  if {$sinks > 0} {
-    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-  }
-}
-detailed_placement
-
 # Take the SRAM clock pins off their nets, so that the macro tree holds the lanes alone
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -32,8 +12,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Estimate clock wires on M5, which has a third of the resistance that the platform assumes
+# Estimate clock wires on the layer that the tree is routed on, far below the platform's value.
+# Reading the constraints again sources the platform's wire values, which would stretch the tree
+# by about a quarter after it is built and shift the lane pins against the top's registers by
+# some 100 ps, so the clock wire setting is restored after every read. The same belongs after
+# the constraints in the shared clock tree stage.
 set_wire_rc -clock -layer $clock_wire_layer
+rename read_constraints read_constraints_platform
+proc read_constraints {args} {
+  read_constraints_platform {*}$args
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
 
 # Build the trees. Each lane clock pin is driven earlier than the top's registers by the
 # insertion delay that its timing model gives, so that lane and top registers are clocked together.
@@ -41,7 +30,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels {*}$cts_tool_options
 
-# Hang each SRAM on the nearest leaf net of its own clock
+# Hang each SRAM on the leaf net of its own clock whose driver is nearest its clock pin
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -66,7 +55,9 @@ proc leaf_nets {root} {
 }
 
 foreach {pin root} $sram_clocks {
-  lassign [[$pin getInst] getLocation] x y
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best $root
   set best_distance ""
   foreach net [leaf_nets $root] {
@@ -103,16 +94,82 @@ foreach clock [all_clocks] {
 
 repair_clock_nets
 
-# Report how far ahead of the top's registers each lane clock pin is driven
-set_propagated_clock [all_clocks]
-set top_pins [all_registers -clock core_clk -edge_triggered -clock_pins]
-set total 0.0
-foreach pin $top_pins {
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+# Lane insertion delay at the slow corner: the mean of the shortest and longest clock tree paths
+# that the lane's timing model gives for its clock pin, at the smallest input slew
+proc lane_insertion {} {
+  set file [open [dict get $::block_macros tmc_lane slow]]
+  set text [read $file]
+  close $file
+  set start [string first {pin("core_clk")} $text]
+  if {$start < 0} {
+    error "flow: no core_clk pin in the lane's timing model"
+  }
+  set text [string range $text $start end]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\(\\w+\\) \\x7b\\s*values\\(\"(\[0-9.\]+)" $text -> value]} {
+      error "flow: no $type for core_clk in the lane's timing model"
+    }
+    lappend values $value
+  }
+  expr {([lindex $values 0] + [lindex $values 1]) / 2}
 }
-set mean [expr {$total / max(1, [llength $top_pins])}]
+
+proc top_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[string match u_lane* [get_full_name $pin]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / max(1, $count)}
+}
+
+proc lane_pin_arrival {k} {
+  get_property [get_pins u_lane$k/core_clk] arrival_max_rise
+}
+
+# Put one buffer in front of a lane's clock pin, just south of it
+proc delay_lane_pin {k cell index} {
+  set block [ord::get_db_block]
+  set lane [$block findInst u_lane$k]
+  set pin [$lane findITerm core_clk]
+  set net [$pin getNet]
+  set name u_lane${k}_clock_delay_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set delayed [odb::dbNet_create $block ${name}_out]
+  $delayed setSigType CLOCK
+  $pin disconnect
+  $pin connect $delayed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  set box [$pin getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set y [expr {[$box yMin] - round(($::macro_halo + $::row_height) * $dbu)}]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+# The tree builder drives each lane pin ahead of the top's registers by the lane's longest
+# clock tree path, which leaves the lane's registers clocked before the top's by about half
+# the spread of the lane's own tree. Delay each lane pin with buffers until it leads by the
+# mean of the shortest and longest paths instead.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set insertion [lane_insertion]
 for {set k 0} {$k < 4} {incr k} {
-  set lane_pin [get_pins [get_full_name [get_cells -hierarchical u_lane$k]]/core_clk]
-  puts [format "flow: u_lane%d clock pin at %.1f ps, top registers' mean at %.1f ps" \
-    $k [get_property $lane_pin arrival_max_rise] $mean]
+  for {set index 0} {$index < $lane_delay_buffers_max} {incr index} {
+    set lead [expr {[top_register_mean] - [lane_pin_arrival $k]}]
+    if {$lead - $insertion < $lane_delay_step / 2} break
+    delay_lane_pin $k $lane_delay_buffer $index
+    estimate_parasitics -placement
+  }
+}
+
+# Report how far ahead of the top's registers each lane clock pin is driven
+set mean [top_register_mean]
+for {set k 0} {$k < 4} {incr k} {
+  puts [format "flow: u_lane%d clock pin at %.1f ps, top registers' mean at %.1f ps, lead %.1f ps against the lane's %.1f ps" \
+    $k [lane_pin_arrival $k] $mean [expr {$mean - [lane_pin_arrival $k]}] $insertion]
 }

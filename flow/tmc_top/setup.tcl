@@ -20,23 +20,14 @@ set block_macros [dict create tmc_lane [dict create \
   fast $lane_dir/tmc_lane_fast.lib]]
 
 # Timing
-# Repair aims at the 1.41 GHz period, as in the lane, while the sign-off constraints stay at 1.36 GHz
-set repair_period 709.22
+# Repair aims at the 1.41 GHz period, as in the lane, while the sign-off constraints stay at 1.36 GHz.
+# The extra setup uncertainty is the difference of the periods, 26.07 ps, on top of 22.1 ps.
+set repair_uncertainty 48.17
 set setup_margin 0
 set hold_margin 10
 
-# Lane outline
-# Take the outline from the lane abstract. Until the lane is built, use the first floorplan's
-# estimate of 206 x 133 um.
-set lane_width 206.0
-set lane_height 133.0
-if {[file exists $lane_lef]} {
-  set file [open $lane_lef]
-  regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $file] -> lane_width lane_height
-  close $file
-}
-
 # Floorplan regions
+# The lane outline and pin positions are read from the lane abstract when the die is sized.
 set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
@@ -44,40 +35,36 @@ set aspect_ratio 6.0
 
 # Strip heights
 # The north strip holds three registers for every bit of each tile stream, 1,542 flops above a
-# lane, and overflowed at 4.32 um. About 840 long nets pass under lane 0 on their way west, and
-# 30.24 um of south strip left them at 64 to 66% of M4 and M6 with 338 tracks of overflow.
+# lane, and overflowed at 4.32 um. About 840 long nets pass under lane 0 on their way west. On a
+# lane of 277.56 x 158.76 um a 40.5 um south strip left the fullest gcell columns west of lane 1
+# at 98% of M4 and 87% of M6, and 54 um brought them to 69% and 54%. The die keeps 6:1, so
+# the west block takes the width that the taller strip adds.
 set north_strip 8.64
-set south_strip_least 40.5
-set west_block_least 110.0
+set south_strip_least 54.0
 set lane_channel 10.8
 set lane_halo 0.54
 set macro_halo 1.08
 set sram_channel 21.6
 set ring_strip 21.6
 
-# Die size
-# The die keeps 6:1. Whichever of the height and the width binds, the other side takes the
-# spare room: height goes to the south strip, width to the west block.
-set core_height [expr {$north_strip + $lane_height + $south_strip_least}]
-set core_width [expr {$west_block_least + 4 * $lane_width + 3 * $lane_channel}]
-set core_height [expr {max($core_height, ($core_width + 2 * $core_margin) / $aspect_ratio - 2 * $core_margin)}]
-set core_rows [expr {int(ceil($core_height / $row_height - 1e-6))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil((($core_height + 2 * $core_margin) * $aspect_ratio - 2 * $core_margin) / $site_width - 1e-6))}]
-set core_width [expr {$core_sites * $site_width}]
-set south_strip [expr {$core_height - $north_strip - $lane_height}]
-set west_block [expr {$core_width - 4 * $lane_width - 3 * $lane_channel}]
+# Pipeline stages along the south strip
+# A stage that drives a lane input must stay within about 220 um of the lane pin, because the
+# lane leaves 35% of the period outside for its ready and grant inputs.
+set anchor_first_hop 220.0
+# The reorder queue's ready spends about 220 ps in the queue before it leaves for the link stages
+set anchor_queue_reach 400.0
 
 # Taps
 set tap_distance 25
 
 # Scan
 # The lanes hold chains 0 to 31. The top's own registers form chains 32 to 34 on core_clk and
-# chain 35 on ring_clk.
+# chain 35 on ring_clk. Each chain runs east and back west in vertical bands (scan_band wide),
+# so that both ends lie by the scan ports on the west edge.
 set scan_enable scan_en
 set scan_first_chain 32
 set scan_chains 4
-set scan_band 0.54
+set scan_band 5.4
 
 # Placement
 set place_density 0.60
@@ -85,12 +72,29 @@ set max_fanout 24
 
 # Clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_wire_layer M5
-set clock_cluster_size 24
-set clock_cluster_diameter 40
+# Strong buffers, wide leaf clusters and a slew aim keep the top's latency down, so that less of
+# the clock path is open to on-chip variation. The lane pins are driven ahead of the top's
+# registers by the lanes' insertion delay, which the top's tree must first reach.
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# Estimate clock wires with M7's values. The routed tree runs mostly on M6 and M7 with wide
+# wires, and on the trial M5's values read the top's registers 21% later than extraction did,
+# where M7's came within 3%.
+set clock_wire_layer M7
+set clock_cluster_size 32
+set clock_cluster_diameter 60
+# Aim the tree at a 55 ps slew on register clock pins at the slow corner. Left to the libraries'
+# limits the builder padded the tree to 1.1 to 1.6 ns, against about 0.77 ns with an aim of 45
+# to 60 ps (below 45 it padded again).
+set clock_max_slew 55
+# Keep the top's own tree within 40 ps, so that the port registers stay within 30 ps of the mean
+# arrival and the lanes' 60 ps leave room under the 120 ps across the hierarchy
+set clock_skew_target 40
 set small_clock_registers 10
 set small_clock_buffer BUFx4_ASAP7_75t_L
+# Buffers that delay a lane clock pin, each about 25 ps at the slow corner
+set lane_delay_buffer BUFx4_ASAP7_75t_L
+set lane_delay_step 25.0
+set lane_delay_buffers_max 6
 
 # Routing
 # The lanes use M1 to M6 under their outline, so long horizontal nets of the top run in the
@@ -109,6 +113,10 @@ set eco_period 709.22
 set eco_max_move 5
 set eco_max_touched_pct 3.0
 
-# Fill
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill, in every Vt flavour, because a filler must match the implant of its neighbours
+set fill_cells {}
+foreach suffix {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$suffix
+  }
+}
