@@ -139,7 +139,7 @@ $(foreach target,$(FLOW_TARGETS),\
   $(eval lane-$(word 1,$(subst :, ,$(target))): $(FLOW_BUILD_ROOT)/tmc_lane/$(word 2,$(subst :, ,$(target))))\
   $(eval top-$(word 1,$(subst :, ,$(target))): $(FLOW_BUILD_ROOT)/tmc_top/$(word 2,$(subst :, ,$(target)))))
 
-.PHONY: lane-abstract top-abstract lane-picture lane-check lane-check-bad
+.PHONY: lane-abstract top-abstract lane-picture top-picture lane-check lane-check-bad
 lane-abstract: $(LANE_VIEWS)
 top-abstract: $(FLOW_BUILD_ROOT)/tmc_top/tmc_top.lef \
   $(foreach corner,slow typ fast,$(FLOW_BUILD_ROOT)/tmc_top/tmc_top_$(corner).lib)
@@ -150,6 +150,17 @@ lane-picture: $(FLOW_BUILD_ROOT)/tmc_lane/3_place.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(abspath doc/images/tmc_lane.png) \
 	  FLOW_LEFS="$(FLOW_CELL_LEFS) $(LANE_MACRO_LEFS)" \
 	  openroad -no_init -exit flow/lib/picture.tcl
+
+# Picture of the routed top, with the lanes as their abstract, reduced to 64 colours to keep it small
+# It reads what the flow has built and never starts the flow.
+top-picture:
+	@test -f $(FLOW_BUILD_ROOT)/tmc_top/6_final.def || { echo "flow: no routed top"; exit 1; }
+	@mkdir -p doc/images $(FLOW_BUILD_ROOT)/tmc_top/picture
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD_ROOT)/tmc_top/6_final.def \
+	  FLOW_IMAGE=$(abspath $(FLOW_BUILD_ROOT)/tmc_top/picture/tmc_top.png) \
+	  FLOW_LEFS="$(FLOW_CELL_LEFS) $(TOP_MACRO_LEFS)" \
+	  openroad -no_init -exit flow/lib/picture.tcl
+	convert $(FLOW_BUILD_ROOT)/tmc_top/picture/tmc_top.png -resize 1200x -colors 64 doc/images/tmc_top.png
 
 # Hold the placed lane and the flow settings to the floorplan and scan targets
 FLOW_CHECK = FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=tmc_lane FLOW_STAGE=check \

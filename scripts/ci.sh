@@ -42,22 +42,50 @@ open_step() {
   fi
 }
 
-# Lock, design and bench of each level
+# Lock, design, bench, coverage and mutants of each level
 step "lock" signoff lock
 for level in tmc_lane tmc_top; do
   step "${level} design and bench" signoff run signoff/${level}.toml --only lock,design,bench --out build/ci/${level}.function
 done
+# A miss of these two is an open item only where signoff/pending lists it
+for level in tmc_lane tmc_top; do
+  step "${level} coverage" signoff run signoff/${level}.toml --only coverage --out build/ci/${level}.coverage
+  step "${level} mutants" signoff run signoff/${level}.toml --only mutants --out build/ci/${level}.mutants
+done
 
-# Lane flow at full size through detailed routing, and the checks on the placed lane
-step "tmc_lane flow" make lane-route build/tmc_lane/3_place.def
+# Four-state runs of both levels' RTL
+step "tmc_lane four-state reset" make lane-xprop
+step "tmc_lane four-state reset on a bad input" make lane-xprop-bad
+step "tmc_top four-state reset" make top-xprop
+step "tmc_top four-state reset on a bad input" make top-xprop-bad
+
+# Lane flow at full size to GDS and its views, and the checks on it
+step "tmc_lane flow" make lane-final lane-abstract build/tmc_lane/3_place.def
 step "tmc_lane early sign-off" signoff run signoff/tmc_lane.toml --early build/tmc_lane/3_place.def --out build/ci/tmc_lane.early
 open_step check_tmc_lane_floorplan "tmc_lane floorplan and scan targets" make lane-check
 step "tmc_lane floorplan check on a bad floorplan" make lane-check-bad
 open_step flow_tmc_lane_drc "tmc_lane router violations" bash -c '[ ! -s build/tmc_lane/reports/5_route.drc.rpt ]'
+step "tmc_lane equivalence of synthesis" make lane-equiv-synth
+step "tmc_lane equivalence of the routed netlist" make lane-equiv LANE_CHECK_STAGE=6_final
+step "tmc_lane equivalence on a bad netlist" make lane-equiv-bad
+step "tmc_lane scan shift" make lane-scan LANE_CHECK_STAGE=6_final
+step "tmc_lane scan shift on a broken chain" make lane-scan-bad
+step "tmc_lane utilisation" make lane-util
+open_step skew_tmc_lane "tmc_lane skew" make lane-skew
+step "SLVT share of the lane" make slvt-lane
+step "own checks on bad inputs" make own-bad
 
-# Top flow, as far as it goes until it first routes
-open_step flow_tmc_top "tmc_top flow" make top-route
-open_step equiv_tmc_lane "tmc_lane equivalence" test -f build/tmc_lane/equiv.pass
+# Top flow to GDS against the lane's views, and the checks on it
+step "tmc_top flow" make top-final
+open_step equiv_tmc_top "tmc_top equivalence" bash -c 'make top-equiv-synth && make top-equiv TOP_CHECK_STAGE=6_final'
+open_step scan_tmc_top "tmc_top scan shift" make top-scan TOP_CHECK_STAGE=6_final
+open_step slvt_tmc_top "SLVT share of the top" make slvt-top
+open_step flat_timing "flat timing across the hierarchy" make flat-timing
+
+# Timing of both routed levels at the 1.41 GHz period, against the ECO's 3% of cells
+step "tmc_lane cells on paths failing at 1.41 GHz" make lane-timing-141
+open_step eco_scope_tmc_top "tmc_top cells on paths failing at 1.41 GHz" make top-timing-141
+step "1.41 GHz count on a bad input" make timing-141-bad
 
 echo "ci: open items in signoff/pending: $(grep -c . signoff/pending)"
 if [ ${#failed[@]} -eq 0 ]; then
