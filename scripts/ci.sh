@@ -42,15 +42,10 @@ open_step() {
   fi
 }
 
-# Lock, design, bench, coverage and mutants of each level
+# Lock, design and bench of each level
 step "lock" signoff lock
 for level in tmc_lane tmc_top; do
   step "${level} design and bench" signoff run signoff/${level}.toml --only lock,design,bench --out build/ci/${level}.function
-done
-# A miss of these two is an open item only where signoff/pending lists it
-for level in tmc_lane tmc_top; do
-  step "${level} coverage" signoff run signoff/${level}.toml --only coverage --out build/ci/${level}.coverage
-  step "${level} mutants" signoff run signoff/${level}.toml --only mutants --out build/ci/${level}.mutants
 done
 
 # Four-state runs of both levels' RTL
@@ -86,6 +81,13 @@ open_step flat_timing "flat timing across the hierarchy" make flat-timing
 step "tmc_lane cells on paths failing at 1.41 GHz" make lane-timing-141
 open_step eco_scope_tmc_top "tmc_top cells on paths failing at 1.41 GHz" make top-timing-141
 step "1.41 GHz count on a bad input" make timing-141-bad
+
+# Coverage and mutants of each level, last because mutants take the longest
+# A miss is an open item only where signoff/pending lists it
+for level in tmc_lane tmc_top; do
+  step "${level} coverage" signoff run signoff/${level}.toml --only coverage --out build/ci/${level}.coverage
+  step "${level} mutants" signoff run signoff/${level}.toml --only mutants --out build/ci/${level}.mutants
+done
 
 echo "ci: open items in signoff/pending: $(grep -c . signoff/pending)"
 if [ ${#failed[@]} -eq 0 ]; then
