@@ -5,12 +5,8 @@ The plan of the collector was reviewed before design work began, by working conc
 through it and reporting only faults that could be shown. Rows R1 to R14 are the findings of
 the first review and rows C1 to C5 those of a second one. Each row gives the failing case,
 its severity, the fix in the plan or the specification, and the test or run that covers it.
-A test or run marked "planned" does not exist yet. Where a fix does not hold against the
-*Interface* specification, its row says so.
-
-You can repeat the two runs that exist today from the repository root. The protocol model
-runs with ``make -f model/model.mk model`` (see *Merge ordering model*), and the limits files
-are read with ``signoff validate``.
+A test or run marked "planned" does not exist yet. Bench runs are named by their test and
+seed (``make bench`` runs them all). The protocol model runs with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +26,8 @@ are read with ``signoff validate``.
        pushes each record as soon as it is complete. Credits count only the landing buffer,
        and the planned path for lane 3 is 9 cycles. *Interface*, "Record and statistics
        timing", states the 12-cycle bound. The grant and credit protocol is model-checked.
-     - Model run (passes). Planned: top testbench latency runs with lane 3 and with lane 0
-       finishing last, printing ``record_latency_cycles``.
+     - Model run (passes). Top bench ``latency`` (seed 2), lane 3 finishing last, gives
+       ``record_latency_cycles`` 10, and ``long_rows`` (seed 3) measures every row end.
    * - R2
      - high
      - CTUs cut short at the bottom and right picture edges (56 lines in the last CTU row of
@@ -40,8 +36,8 @@ are read with ``signoff validate``.
      - The header carries the valid width and height, the beat count follows the valid area,
        and only the valid area is classified and stored (*Interface*, "Picture and tile
        geometry").
-     - Planned: top testbench runs at 1920x1080, 1280x720 and 1,000 samples wide against
-       the reference model, with no error flag.
+     - Top bench ``pictures`` (seed 4), lane bench ``hd``, ``p720`` and ``w1000`` (seeds 2 to 4),
+       each compared with the reference model.
    * - R3
      - high
      - The ALF classes (1,792 bits a CTU) and the luma strengths (1,024 bits) did not fit
@@ -49,16 +45,16 @@ are read with ``signoff validate``.
      - The ALF classes travel in a statistics packet of 35 words, and the record stays at
        2,048 bits. The lane's statistics port is 32 bits wide and busy for 280 of every 1,024
        cycles (*Interface*, "Statistics packet").
-     - Planned: reference model comparison of every class and strength bit at the outputs,
-       and a testbench assertion on the packet length.
+     - Every lane and top run compares every class and strength bit with the reference model;
+       packet lengths are checked at beat 279 (lane) and word 34 (top).
    * - R4
      - medium
      - A tile's last CTU in a row waited for its own right boundary, whose column is
        complete only with that CTU's last 4x4 unit.
      - Cross-tile strengths go only into the record of the CTU right of the boundary, and
        the engine starts when the last unit is parsed (*Interface*, "Merge order").
-     - Planned: top testbench run with 16-CTU tiles and 512-beat decision streams, checking
-       latency and order at every row end.
+     - Top bench ``long_rows`` (seed 3) with 16-CTU tiles and 512-beat decision streams,
+       checking latency and order at every row end.
    * - R5
      - high
      - Exact classification at the CTU edges needs rows and columns that arrive a CTU or a
@@ -67,8 +63,8 @@ are read with ``signoff validate``.
      - The neighbourhood is the CTU, row -1 from the line buffer and the previous CTU's last
        columns. SAO leaves out a sample with an unavailable neighbour and ALF pads, in the
        RTL and the reference model alike (*Interface*, "Neighbourhood").
-     - Planned: reference model comparison on tiles 960 and 1,024 samples wide at the first
-       and last rows and columns, and the sustained run reporting 1,024 cycles a CTU.
+     - Lane bench ``wide1024`` and ``wide960`` (seeds 5 and 6) at the first and last rows and
+       columns, and ``workload`` (seed 1) reporting 1,024 cycles a CTU.
    * - R6
      - high
      - A core reset alone during a ring write cleared the core half of the handshake while
@@ -77,31 +73,31 @@ are read with ``signoff validate``.
        side answers core register accesses with status 1 until it has seen the core leave
        reset. ``core_rst_n`` lasts at least 64 core cycles and ``ring_rst_n`` at least 4 ring
        cycles (*Interface*, "Clocks and resets" and "Resets").
-     - Planned: testbench runs with each reset alone at every core-cycle offset of a write
-       and a read, each followed by an access in the first cycle after the reset.
+     - Top bench ``core_reset`` (seed 8), ``ring_reset`` (seed 9) and ``both_resets`` (seed 10),
+       each with an access in the first cycle after the reset. ``ring_reset`` covers every
+       ring-cycle offset; ``core_reset`` covers every fourth core-cycle offset only, so the
+       other offsets of a write and a read are not run.
    * - R7
      - medium
      - ``scan_en`` was held constant in both modes, so its paths to the SE pins and the SRAM
        enable gates were never timed.
      - The shift mode leaves ``scan_en`` free and times it at 50% of the 10 ns period.
-     - Planned: sign-off timing in the shift mode on the first lane netlist, showing paths
-       from ``scan_en``.
+     - Lane sign-off timing in the shift mode (``signoff run``, slack check, mode ``shift``)
+       times the paths from ``scan_en``; at the top the shift mode misses hold from
+       ``scan_en`` by 390 ps in the first partial run, which is open.
    * - R8
      - medium
      - A duplicated decision CTU shifted the pairing of decisions and samples for good.
      - Each stream is framed by its own ``tlast``, the lane realigns at the next picture
        start, and every CTU position still gets one record (*Interface*, "Malformed CTUs").
-       **The fix does not hold at a picture boundary.** The protocol model shows that a
-       dropped or repeated last CTU of a picture makes the lane take the next picture's
-       CTUs one picture late from then on. The CTU that reveals the fault is dropped even
-       when it is the next picture's start, and ``pic_num`` is not checked at a picture
-       start. The proposed rule keeps an early picture start, drops a CTU without
-       ``pic_start`` where a picture start is expected, checks ``pic_num`` at every picture
-       start, and applies to each stream on its own.
-     - Model run with the proposed rule (passes). Planned: error runs with a duplicated and
-       a dropped decision CTU, sample CTUs of 511 and 513 beats, a wrong header position,
-       and the model's cases at picture boundaries. Only CTUs up to the next picture start
-       may be flagged.
+       The protocol model showed that a dropped or repeated last CTU of a picture made the
+       lane fall a picture behind for good, so the interface adds picture-boundary rules: an
+       early picture start is kept, a CTU without ``pic_start`` where a picture start is
+       expected is dropped, ``pic_num`` is checked at every picture start, and each stream
+       is judged on its own.
+     - Lane bench ``malformed`` (seed 7): duplicated and dropped CTUs, wrong sample lengths,
+       wrong positions, bad geometry, and lost, repeated and early CTUs at picture
+       boundaries. Top bench ``malformed`` (seed 6).
    * - R9
      - medium
      - Sign-off holds registers on port paths within 5% of the period or 30 ps of their
@@ -109,8 +105,9 @@ are read with ``signoff validate``.
        plan's skew budget, failed it.
      - Registers on port paths stay within 30 ps of their clock's mean arrival at every
        corner and at each level.
-     - Planned: sign-off clock check (``port_skew_ns``) on the lane and the top after the
-       first clock tree.
+     - Lane sign-off clocks check after the tree: 33.6 ps at SS on ``u_stats.st_valid``, inside
+       sign-off's 36.8 ps but over this 30 ps (open). The top's port registers were up to
+       52 ps from the mean in the first routed run (open).
    * - R10
      - high
      - The top trunk was balanced at the lane clock pins, so lane registers were clocked a
@@ -118,8 +115,9 @@ are read with ``signoff validate``.
        inputs missed hold by about 130 ps at FF.
      - The trunk reaches each lane clock pin earlier than the top's registers by the lane's
        insertion delay, taken from the lane's timing model.
-     - Planned: flat timing script over both levels, reporting skew over all registers and
-       hold at the tile inputs at SS and FF.
+     - The top's tree leads each lane pin by the lane's insertion delay (322 to 338 ps extracted
+       against 346 ps). Flat timing (``make flat-timing``) is written and was tried only on a
+       placed top, so the hold at the tile inputs is not yet shown.
    * - R11
      - medium
      - The 1.41 GHz ECO takes 25 ps from every path. A Vt swap gives 3 to 5 ps a cell, and
@@ -127,16 +125,16 @@ are read with ``signoff validate``.
        cells that the ECO may touch.
      - The base revision is placed, clocked and routed against the 1.41 GHz period, while
        its sign-off constraints stay at 1.36 GHz.
-     - Planned: at netlist freeze, timing of the base at 1.41 GHz, with the cells on failing
-       paths counted against 3% of each level.
+     - ``make lane-timing-141 top-timing-141`` (``runs/lane_timing_141.rst``): the lane has 390
+       cells on failing paths (0.33%), the top 8,663 (9.1%), over the 3% (open).
    * - R12
      - high
      - At 206 by 133 um and 62% utilization a lane leaves 9,661 um² for cells, while its
        scan flops alone (about 17,700) take 6,460 um².
      - The lane outline follows from the first synthesis with scan flops at 62%, and the
        die follows at 6:1.
-     - Planned: trial synthesis with scan, ``signoff run --early`` on the floorplan, and the
-       utilization script.
+     - Synthesis with scan at ``LUMA_PER_CYCLE`` 4, the outline at 61.9% (``make lane-util``) and
+       the lane's early sign-off on its placement (``runs/lane_outline_lpc4.rst``).
    * - R13
      - medium
      - The locked period of 0.7353 ns is 1.35999 GHz, no goal held the 12-cycle latency, and
@@ -146,16 +144,16 @@ are read with ``signoff validate``.
        stays at twice the estimate to catch a runaway count, the size parameter is set at
        the first synthesis, and the 110,000-cell rule of the requirements stands. The
        1.41 GHz limits are locked when the ECO starts.
-     - ``signoff validate`` on the lane and top limits files (both valid). Planned:
-       ``signoff lock`` in CI.
+     - ``signoff validate`` on both configurations, and ``signoff lock`` in the landing test.
    * - R14
      - medium
      - West of lane 0 the south strip needed at least 640 long nets in 25 um, against about
        643 usable M4 and M6 tracks.
      - The lanes' register ports form one chain, and the strip grows to about 30 um for
        about 530 long nets, under 70% of the M4 and M6 tracks.
-     - Planned: global route of the top with the lane abstracts, reporting usage and
-       overflow per layer west of lane 1.
+     - Global route of the top with the lane abstracts (``runs/top_route_first.rst``): no
+       overflow with free tracks everywhere; the fullest column west of lane 1 is at 73.3% of
+       M4 (open) and 58.0% of M6, at a 54 um south strip.
    * - C1
      - high
      - The cross-tile motion rule compared reference indices. Two neighbouring units that
@@ -163,11 +161,10 @@ are read with ``signoff validate``.
        different pictures through equal indices got 0.
      - Unit beats carry picture identifiers (``ref_pic_l0``, ``ref_pic_l1``), and the motion
        rule compares pictures (*Interface*, "Decision unit beat" and "Cross-tile deblocking
-       strength"). **The fix holds only if all four tile cores give a picture the same
-       identifier.** The specification calls the identifiers each tile core's own
-       numbering, while P and Q come from different cores.
-     - Planned: reference model comparison with inter units whose tiles list the same
-       pictures in a different order, and a unit test of the engine's motion rule.
+       strength"). All four tile cores of an encoder share one numbering of the decoded
+       pictures, which the interface states as their obligation.
+     - Top bench ``pictures`` (seed 4) with 21 bi-predicted boundary pairs whose tiles list the
+       same pictures in swapped order. No unit test of the engine alone.
    * - C2
      - high
      - With narrow tiles two lanes can finish two more CTU rows while the merge still waits
@@ -176,30 +173,31 @@ are read with ``signoff validate``.
      - The engine takes no edge columns while the result slot of their row is unread, and
        the edge column ports stall the lanes through their ready. The protocol model found
        this case and shows the stall free of deadlock.
-     - Model run (passes). Planned: top testbench case with tiles of 1, 1, 1 and 3 CTUs in
-       which lane 1's first record is held back while lanes 0 and 1 run ahead.
+     - Model run (passes). Top bench ``late_tile`` (seed 7) with tiles of 1, 1, 1 and 3 CTUs and
+       tile 1 held back 7,000 cycles; the engine's stall is seen only through the order and
+       data at the ports.
    * - C3
      - high
      - After a core reset the tile cores could restart on different pictures, and the lanes
        stayed misaligned for good.
      - A core reset loses every CTU in flight, and all four tile cores restart at the first
        CTU of one picture with one ``pic_num``, which the header and the first sample beat
-       both carry (*Interface*, "Resets"). **The fix holds only through this obligation on
-       the tile cores.** The specification gives the merge no check of the header's
-       position or ``pic_num``, and no response to a mismatch.
-     - Planned: testbench run with a core reset in mid-picture and all four tiles restarting
-       at one picture, checking the first merged record and the order after it. Planned: a
-       run in which one tile restarts a picture later, once the merge's response is
-       specified.
+       both carry (*Interface*, "Resets"). If the tile cores break this rule, the merge sets
+       bit 4 of ``TOP_ERRORS`` for every record whose ``pic_num`` differs from tile 0's in the
+       same row, and software resets again. Recovery without that reset is not built.
+     - Top bench ``core_reset`` (seed 8), all tiles restarting at one picture, and
+       ``restart_skew`` (seed 12), one tile a picture late: ``TOP_ERRORS`` reads 0x10 and
+       clears on a write of 1.
    * - C4
      - high
      - A malformed CTU left the boundary beside it without one of its edge columns, so the
        engine never finished and the merge hung.
-     - Malformed and substituted positions send edge columns too, marked invalid, and their
-       strengths are 0 (*Interface*, "Edge columns" and "Cross-tile deblocking strength").
+     - Malformed and substituted positions send edge columns too, and the strengths of a
+       boundary row are 0 when either record has ``error`` set (*Interface*, "Edge columns"
+       and "Cross-tile deblocking strength").
        The protocol model shows no hang with substitutes.
-     - Model run (passes). Planned: error run with malformed first and last CTUs of a tile
-       row, checking a zero ``cross_bs`` and the order.
+     - Model run (passes). Lane bench ``malformed`` (seed 7) and top bench ``malformed``
+       (seed 6), checking zero cross-tile strengths and the order.
    * - C5
      - medium
      - The register ring had no back-pressure and no limit on accesses in flight, so this
@@ -208,5 +206,5 @@ are read with ``signoff validate``.
        only after the response has come back (*Interface*, "Register ring"). The fix holds.
        The specification does not say whether a message inside the node at a ring reset
        is answered, so a ring master would need a time-out that it does not state.
-     - Planned: ring testbench with back-to-back accesses to this node and to other nodes,
-       checking the 2-cycle pass-through and the 64-cycle response bound.
+     - The top bench's ring master checks the 2-cycle pass-through and the 64-cycle response
+       bound in every run; ``registers`` (seed 11) sends messages for other nodes.

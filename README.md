@@ -7,44 +7,70 @@ adds the deblocking strengths across the three internal tile boundaries, merges 
 into frame order and sends the statistics as whole packets. The block is built at 1.36 GHz at
 the slow corner (SS, 0.63 V, 100 C, 5% OCV) and is to be raised to 1.41 GHz by ECO.
 
-![Placed tile lane](doc/images/tmc_lane.png)
+![Routed collector top](doc/images/tmc_top.png)
 
-The picture shows the placed tile lane: the line-buffer and edge-column SRAMs on the west and
-east sides with their pins facing inward, the record queue at the centre of the south edge.
+The picture shows the routed top, 1,341 x 224 um: the four lanes as their abstracts in a row
+under the tile cores, the skid registers in the thin north strip, the record chain, statistics
+links and boundary engines in the south strip, and the ring node, registers and the four top
+SRAMs in the west block. The placed lane is in [doc/images/tmc_lane.png](doc/images/tmc_lane.png).
 
 ## Status
 
-The design is **not signed off**. Both levels are implemented at full size from the committed
-RTL and flow; the figures below say how far each has come and which commit and run they are
-from. Every open item stands in `signoff/pending`.
+The design is **not signed off**, and the RTL is not frozen. The lane is routed and passes
+sign-off's timing, clock, electrical, placement, grid, routing and LVS checks; the top is routed
+but misses setup. Figures are from the commits and runs named in the table; every open item
+stands in `signoff/pending` or in the list below.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| lane cells (synthesis, with clock gates) | about 65,000; sign-off fits about 110,000 | 116,589 | lane synthesis on the tree of commit 2151e25 |
-| lane placed setup WNS at SS, 5% OCV | within 37 ps of the period | -73.8 ps | lane flow on the working tree after commit e04b986 (`runs/`) |
-| lane routed | no router violation | 0 violations, 153,323 cells, setup WNS -74.9 ps, hold WNS +11.6 ps | same run |
-| lane bench | every run passes | 13 of 15 items (2 runs fail) | `signoff --only lock,design,bench`, same tree |
-| top bench | every run passes | 12 of 15 items (3 runs fail) | same |
-| `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | both benches, `LUMA_PER_CYCLE` = 4 |
-| `record_latency_cycles` | at most 12 | 9 to 11 for records without cross-tile strengths, about 90 with them | top bench latency run |
-| top placed and routed | 1.36 GHz, no overflow | not reached: pin placement stops (PPL-0111) | `make top-route` |
-| merge protocol model | no error, no deadlock | passes, 28.4 million states | `make model` |
+| `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 95,410 cells, 34,383 registers | `make lane-synth`, commit 6a840a2 |
+| top cells at synthesis | about 30,000 | 41,764, 16,982 registers (lanes as black boxes) | `make top-synth`, commit 857202a |
+| `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | both benches, commit 6a840a2 |
+| `record_latency_cycles` | at most 12 | 10 | top bench latency run, commit 6a840a2 |
+| lane bench, top bench | every run passes | 12 of 12, 12 of 12 | `make bench`, commit 6a840a2 |
+| coverage, lines and branches | at least 90% | lane 99.9% and 98.9%, top 98.1% and 96.7% | `signoff --only coverage` on the tree after commit 29aeb33 |
+| mutants, all and control logic | 26 of 30, 14 of 20 | lane 26 and 20 (pass); top 23 and passing control (miss) | `signoff --only mutants`, `runs/top_mutants.rst` |
+| lane start utilisation | 62% | 61.9% | `make lane-util` |
+| lane placed setup WNS at SS | within 37 ps | -53.1 ps at the 1.41 GHz repair target | lane flow, commit e24fef5 (`runs/lane_flow_lpc4.rst`) |
+| lane routed setup / hold (sign-off) | met | +0.9 ps / +8.1 ps, 0 router violations | `signoff --only slack,...` on the lane of commit e24fef5 |
+| lane skew / port registers from mean (R9) | 60 ps / 30 ps | 48.7 ps / 33.6 ps (miss) | same run |
+| top placed setup WNS at SS | within 37 ps | +5.6 ps at the repair target | top flow, commit 857202a (`runs/top_route_first.rst`) |
+| top routed setup / hold | met | -165.0 ps / +0.7 ps, 0 router violations | same run, the flow's extracted timing |
+| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | M4 73.3% and M6 58.0% in the fullest column | same run |
+| SLVT share | at most 28% a level | lane 7.8%, top 17.3% | `make slvt-lane`, top flow report |
+| 1.41 GHz, cells on failing paths | ECO may touch 3% | lane 390 (0.33%); top 8,663 (9.1%, miss) | `make lane-timing-141 top-timing-141`, `runs/lane_timing_141.rst` |
+| equivalence with the RTL | proved | lane synthesis and routed netlists, top synthesis netlist | `make lane-equiv-synth lane-equiv top-equiv-synth` |
+| scan shift | every chain | lane: 8 chains of 4,297 to 4,298 flops shift | `make lane-scan` |
+| unknown control outputs after reset | none | none at either level | `make lane-xprop top-xprop` |
+| merge protocol model | no error, no deadlock | passes, 28.4 million states | `make checks`, `make own-checks`, `make own-bad` | equivalence, scan-shift and four-state checks; the own physical checks and flat timing; the own checks on their bad inputs |
+| `make lane-picture`, `make top-picture` | the layout pictures in `doc/images/` |
+| `make model` |
 
-Open, besides the rows above: scan-shift simulation, coverage and mutants, equivalence,
-flat timing, clock trees against the skew budgets, IR drop, the full sign-off of both levels,
-and the 1.41 GHz ECO. The lane datapath now takes 4 luma samples a cycle
-(`runs/lane_luma_per_cycle.rst`); the lane and top layout figures above are still those of the
-datapath at 8 and are being redone.
+Open:
+
+- Top setup at 1.36 GHz (-165 ps routed). The worst paths run into the statistics queue's SRAM
+  write data, behind about 15 hold buffers on a late SRAM clock, then through the merge's beat
+  logic and the statistics links. The statistics queue's ready is combinational through about
+  220 ps of logic, which the RTL must register, and the output queues' read index now selects
+  the port data through a mux, which the synthesis estimate already misses by 123 ps.
+- The whole sign-off of the top, flat timing across the hierarchy, the top's scan-shift run and
+  layout equivalence, and the 120 ps skew across the hierarchy: not run on a routed top yet.
+- Lane port register 33.6 ps from the mean clock arrival against 30 ps (R9).
+- Top mutants 23 of 30 over all modules; the survivors need better tests.
+- The 1.41 GHz ECO: the top has three times the cells on failing paths that the ECO may touch.
+- RTL freeze is not declared.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test: lock, design, benches and mutants at both levels, the flow through detailed routing, early sign-off, floorplan targets and equivalence |
+| `make ci` | the landing test: lock, design and benches, four-state runs, both levels to GDS with their equivalence, scan, utilisation, skew, SLVT and 1.41 GHz checks, early sign-off, coverage and mutants |
 | `make bench` | both testbenches under the sign-off command |
 | `make lane-final`, `make top-final` | one level from synthesis to GDS; each stage saves a database in `build/<level>/` |
 | `make views` | the hand-off views: routed databases, GDS, netlists, SPEF, the lane's LEF and Liberty |
 | `make signoff` | every level from a clean build to GDS, then the full sign-off of the lane and the top |
+| `make checks`, `make own-checks`, `make own-bad` | equivalence, scan-shift and four-state checks; the own physical checks and flat timing; the own checks on their bad inputs |
+| `make lane-picture`, `make top-picture` | the layout pictures in `doc/images/` |
 | `make model` | the Murphi model of the merge protocol (outside CI; needs the Debian package rumur) |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout, Verilator and the ASAP7
