@@ -47,3 +47,22 @@ part-select back with a negative offset, which the simulator took as 0. ``lane_d
 no output uses did not finish, because its synthesis ran out of memory (exit -9), so no
 survivor was set aside. Better tests for these survivors are in progress; the item stays in
 ``signoff/pending`` until the top passes.
+
+Second run
+----------
+
+The malformed run now also offers headers whose ``width8`` is 0 in tile 1, with the first
+sample beat of each CTU held back by up to 40 cycles, so that lane 1 sees a clamped CTU width.
+That catches mutant 3. The second run took 1,613 s and caught 24 of 30 over all modules and
+16 of 20 in control logic; only the changed ``top_outq`` moved the draw.
+
+Of the six survivors, three change no output that the interface defines. The lane register
+bound (``top_regs``) is never reached with an address above 4, because the ring side answers
+every unlisted core address itself with status 2, which the registers run checks for 0x0205,
+0x020F and 0x0215. Bit 57 of the edge entry's high SRAM word is never read back, since only
+bits 17 to 0 of that word are used. The SRAM enable gating shows only while ``scan_en`` is
+high, which the functional mode excludes. The other three (boundary 1's ``hold_bs`` bit, the
+two-CTU count in ``lane_px``, and the result bypass of ``top_bsb``) need collisions that the
+stimulus tried did not produce: a boundary result passing another in the cycle it finishes, a
+statistics backlog of two CTUs, and a merge request for a row whose result is being written.
+No survivor was set aside, because the analysis ran out of memory again.

@@ -17,7 +17,8 @@ package tmc_top_stream_pkg;
     FAULT_SHORT_SAMPLES,
     FAULT_LONG_SAMPLES,
     FAULT_POSITION,
-    FAULT_PAIRING
+    FAULT_PAIRING,
+    FAULT_WIDTH
   } fault_t;
 
   class tile_streams;
@@ -105,6 +106,9 @@ package tmc_top_stream_pkg;
                 end
                 FAULT_PAIRING: begin
                   sample_words[0][255:248] = sample_words[0][255:248] + 8'd1;
+                end
+                FAULT_WIDTH: begin
+                  decision_words[0][35:32] = 4'd0;
                 end
                 default: begin
                 end

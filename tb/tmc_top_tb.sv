@@ -90,6 +90,9 @@ module tmc_top_tb;
   int unsigned dec_pause_end[LANES];
   int unsigned smp_pause_end[LANES];
   int unsigned source_gap_percent;
+  int unsigned first_beat_delay;
+  int unsigned smp_hold_end[LANES];
+  bit          smp_hold_drawn[LANES];
   bit          pace_decisions;
   int unsigned last_progress;
 
@@ -295,6 +298,13 @@ module tmc_top_tb;
       if (cycle < start_cycle[k] || cycle < smp_pause_end[k]) begin
         return 1'b0;
       end
+      if (first_beat_delay != 0 && smp_beat_in_ctu[k] == 0 && !smp_hold_drawn[k]) begin
+        smp_hold_end[k] = cycle + $urandom_range(first_beat_delay, 1);
+        smp_hold_drawn[k] = 1'b1;
+      end
+      if (cycle < smp_hold_end[k]) begin
+        return 1'b0;
+      end
       if (source_gap_percent != 0 && $urandom_range(99) < source_gap_percent) begin
         return 1'b0;
       end
@@ -345,6 +355,7 @@ module tmc_top_tb;
         last_progress = cycle;
         if (smp_beat_in_ctu[k] == 0) begin
           smp_ctu_start[k].push_back(cycle);
+          smp_hold_drawn[k] = 1'b0;
         end
         if (smp_offered[k].last) begin
           order.sample_end[k][smp_ctu_count[k]] = cycle;
@@ -794,6 +805,17 @@ module tmc_top_tb;
     queue_picture(make_picture(512, 72));
     wait_drained("malformed CTUs");
     mrg_mode = 0;
+
+    // Narrow a CTU of tile 1 by its header and delay the first sample beat of every CTU
+    // The late first beat lands while the previous CTU's tail of a different width is still
+    // being pushed, which must hold the new CTU back until the tail is done.
+    first_beat_delay = 40;
+    for (int n = 0; n < 4; n++) begin
+      queue_picture(make_picture(512, 72), FAULT_WIDTH, 1, (n + 1) % 4);
+    end
+    queue_picture(make_picture(512, 72));
+    wait_drained("narrowed headers with late first beats");
+    first_beat_delay = 0;
     check_registers("after the malformed CTUs");
 
     // Clear the sticky bits a few at a time
@@ -1354,6 +1376,7 @@ module tmc_top_tb;
   endtask
 
 
+
   // Watchdog
   initial begin
     cycle_limit = 400000;
@@ -1383,6 +1406,7 @@ module tmc_top_tb;
     mrg_tready = 1'b0;
     sts_tready = 1'b0;
     source_gap_percent = 0;
+    first_beat_delay = 0;
     pace_decisions = 1'b0;
     last_progress = 0;
     ring_scratch_value = '0;
@@ -1408,6 +1432,8 @@ module tmc_top_tb;
       pause_cycles[k] = 0;
       dec_pause_end[k] = 0;
       smp_pause_end[k] = 0;
+      smp_hold_end[k] = 0;
+      smp_hold_drawn[k] = 1'b0;
       lane_scratch_value[k] = '0;
       lane_cfg_value[k] = 1'b1;
     end
