@@ -1,13 +1,14 @@
 Lane flow at four luma samples a cycle
 ======================================
 
-The lane at ``LUMA_PER_CYCLE`` = 4 went through the whole flow four times, on the outline of the
-record "Lane outline at four luma samples a cycle" and with the fixes of "Lane scan check and
-clock-gate test enables". The lane RTL is that of commit 59d6c13, and the third and fourth passes have the constraints
-of commit aaea151. Synthesis gave 95,543 cells,
-34,383 registers and 2,200 clock gates, and its estimate missed the 735 ps clock by 28 ps. The flow's stage figures are
-against the 1.41 GHz aim (709.22 ps) up to global route, and against the sign-off constraints
-(1.36 GHz) with extracted wires at the final stage. Logs are in ``build/tmc_lane/logs``.
+The lane at ``LUMA_PER_CYCLE`` = 4 went through the whole flow four times, on the outline of
+the record "Lane outline at four luma samples a cycle" and with the fixes of "Lane scan check
+and clock-gate test enables". The lane RTL is that of commit 59d6c13, and the third and fourth
+passes have the constraints of commit aaea151. Synthesis gave 95,543 cells, 34,383 registers
+and 2,200 clock gates, and its estimate missed the 735 ps clock by 28 ps. The flow's stage
+figures are against the 1.41 GHz aim (709.22 ps) up to global route, and against the sign-off
+constraints (1.36 GHz) with extracted wires at the final stage. Logs are in
+``build/tmc_lane/logs``.
 
 .. list-table::
    :header-rows: 1
