@@ -38,9 +38,11 @@ stands in `signoff/pending` or in the list below.
 | top routed setup / hold | met | -165.0 ps / +0.7 ps, 0 router violations | same run, the flow's extracted timing |
 | top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | M4 73.3% and M6 58.0% in the fullest column | same run |
 | SLVT share | at most 28% a level | lane 7.8%, top 17.3% | `make slvt-lane`, top flow report |
-| 1.41 GHz, cells on failing paths | ECO may touch 3% | lane 390 (0.33%); top 8,663 (9.1%, miss) | `make lane-timing-141 top-timing-141`, `runs/lane_timing_141.rst` |
-| equivalence with the RTL | proved | lane synthesis and routed netlists, top synthesis netlist | `make lane-equiv-synth lane-equiv top-equiv-synth` |
-| scan shift | every chain | lane: 8 chains of 4,297 to 4,298 flops shift | `make lane-scan` |
+| 1.41 GHz, cells on failing paths | ECO may touch 3% | lane 390 (0.33%); top 12,897 (13.8%, miss) | `make lane-timing-141 top-timing-141` in the landing test of commit 6a840a2 |
+| skew across the hierarchy | 120 ps | 94.6 ps at SS, 69.6 ps at FF | `make flat-timing`, landing test of commit 6a840a2 |
+| flat setup / hold, func and shift | met | func -165.0 / -10.6 ps, shift -175.4 / -458.3 ps (miss) | same run |
+| equivalence with the RTL | proved | synthesis and routed netlists of both levels | `make lane-equiv-synth lane-equiv top-equiv-synth top-equiv`, same run |
+| scan shift | every chain | lane: 8 chains of 4,297 to 4,298 flops; top: its 4 chains and the 32 lane chains | `make lane-scan top-scan`, same run |
 | unknown control outputs after reset | none | none at either level | `make lane-xprop top-xprop` |
 | merge protocol model | no error, no deadlock | passes, 28.4 million states | `make checks`, `make own-checks`, `make own-bad` | equivalence, scan-shift and four-state checks; the own physical checks and flat timing; the own checks on their bad inputs |
 | `make lane-picture`, `make top-picture` | the layout pictures in `doc/images/` |
@@ -53,8 +55,14 @@ Open:
   logic and the statistics links. The statistics queue's ready is combinational through about
   220 ps of logic, which the RTL must register, and the output queues' read index now selects
   the port data through a mux, which the synthesis estimate already misses by 123 ps.
-- The whole sign-off of the top, flat timing across the hierarchy, the top's scan-shift run and
-  layout equivalence, and the 120 ps skew across the hierarchy: not run on a routed top yet.
+- Flat timing misses hold by 10.6 ps at FF in the functional mode, and by 458 ps in the shift
+  mode, where ``scan_en`` reaches the core registers; the flow repairs hold only in the
+  functional mode.
+- The whole sign-off of both levels. A whole run of the lane was stopped by the machine's
+  memory after its first 14 groups had passed (lock, size, placement, design, bench, grid,
+  coverage, macros, crossings, equiv, parasitics, electrical, slack, corners, LVS) and one had
+  failed (structure: reserved port bits, which are to be listed as allowed). The top's has not
+  been run.
 - Lane port register 33.6 ps from the mean clock arrival against 30 ps (R9).
 - Top mutants 23 of 30 over all modules; the survivors need better tests.
 - The 1.41 GHz ECO: the top has three times the cells on failing paths that the ECO may touch.
