@@ -61,8 +61,8 @@ Open:
 - The whole sign-off of both levels. A whole run of the lane was stopped by the machine's
   memory after its first 14 groups had passed (lock, size, placement, design, bench, grid,
   coverage, macros, crossings, equiv, parasitics, electrical, slack, corners, LVS) and one had
-  failed (structure: reserved port bits, which are to be listed as allowed). The top's has not
-  been run.
+  failed (structure, on reserved port bits; they are now listed as allowed, and the check
+  passes alone). The top's has not been run.
 - Lane port register 33.6 ps from the mean clock arrival against 30 ps (R9).
 - Top mutants 23 of 30 over all modules; the survivors need better tests.
 - The 1.41 GHz ECO: the top has three times the cells on failing paths that the ECO may touch.
