@@ -42,6 +42,11 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] [get_ports scan_en] -add_delay
 set_input_delay {*}$ring_outside -min 0 [get_ports scan_en] -add_delay
 
+# Drop hold from the ring_clk reference of scan_en to the core_clk registers. That reference sits on
+# the ring tree, about 600 ps ahead of the core tree, and the clocks are asynchronous. Each core
+# register keeps its hold check against the core_clk reference above, and setup stays timed.
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
 # Scan chains
 # Chains 0 to 34 hold core_clk registers and chain 35 holds ring_clk registers.
 set core_scan_inputs {}

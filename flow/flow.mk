@@ -77,7 +77,7 @@ $(FLOW_BUILD_ROOT)/$(1)/$(2): $(FLOW_BUILD_ROOT)/$(1)/stamps/$(basename $(2)).md
 	$$(call flow_run,$(1),$(basename $(2)),$(4),$(6))
 
 $(FLOW_BUILD_ROOT)/$(1)/stamps/$(basename $(2)).md5: $(FLOW_BUILD_ROOT)/$(1)/$(3) $(4) \
-  flow/$(1)/setup.tcl $(5) $(6) $(FLOW_COMMON) FORCE
+  flow/$(1)/setup.tcl $(5) $(6) $(wildcard constraints/$(1)_scan.sdc) $(FLOW_COMMON) FORCE
 	$$(flow_stamp)
 endef
 

@@ -104,6 +104,11 @@ proc read_constraints {tree_built {aim repair}} {
     set_false_path -setup -from [get_ports scan_en]
   }
 
+  # Read the level's own scan constraints, which give the enable a hold reference
+  if {[info exists ::scan_sdc]} {
+    source $::flow_root/$::scan_sdc
+  }
+
   source $::platform_dir/setRC.tcl
   flow_hook constraints
 }
@@ -133,4 +138,22 @@ proc find_macro {name} {
 proc save_stage {name} {
   puts "flow: writing $name.odb"
   write_db $::build_dir/$name.odb
+}
+
+# Keep the buffer on every port net, which setup repair would otherwise remove where it finds the
+# path shorter without it
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set pins [$net getITerms]
+    if {[llength $pins] != 1} continue
+    set inst [[lindex $pins 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "flow: $kept port buffers kept"
 }

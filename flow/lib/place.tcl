@@ -14,6 +14,9 @@ estimate_parasitics -placement
 # Buffer the ports and repair slew, load and fan-out, the scan enable tree among them
 set_max_fanout $max_fanout [current_design]
 buffer_ports
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  keep_port_buffers
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement

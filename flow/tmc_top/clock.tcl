@@ -30,7 +30,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels {*}$cts_tool_options
 
-# Hang each SRAM on the leaf net of its own clock whose driver is nearest its clock pin
+# Leaf nets of the register tree, below a root
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -54,11 +54,17 @@ proc leaf_nets {root} {
   lsort -unique $leaves
 }
 
+# Give each SRAM a buffer of its own beside the nearest leaf buffer, on that buffer's input, as
+# the lane does. Hung on the leaf net itself, the SRAMs were clocked 68 to 120 ps after the top's
+# registers at SS, and hold repair put 55 buffers on their inputs.
+set sram_buffers {}
+set index 0
 foreach {pin root} $sram_clocks {
+  set sram [$pin getInst]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best $root
+  set best ""
   set best_distance ""
   foreach net [leaf_nets $root] {
     foreach driver [$net getITerms] {
@@ -66,13 +72,27 @@ foreach {pin root} $sram_clocks {
       lassign [[$driver getInst] getLocation] dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$best_distance eq "" || $distance < $best_distance} {
-        set best $net
+        set best [$driver getInst]
         set best_distance $distance
       }
     }
   }
-  $pin connect $best
-  puts "flow: [[$pin getInst] getName] clocked from [$best getName]"
+  if {$best eq ""} {
+    error "flow: no leaf buffer for [$sram getName]"
+  }
+
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer [$sram getName]
+  puts "flow: [$sram getName] clocked by [$buffer getName] beside [$best getName]"
+  incr index
 }
 
 # Buffer a clock of few registers, which the tree builder can leave without a tree
@@ -173,3 +193,40 @@ for {set k 0} {$k < 4} {incr k} {
   puts [format "flow: u_lane%d clock pin at %.1f ps, top registers' mean at %.1f ps, lead %.1f ps against the lane's %.1f ps" \
     $k [lane_pin_arrival $k] $mean [expr {$mean - [lane_pin_arrival $k]}] $insertion]
 }
+
+# Hang each SRAM buffer on the level of the register tree that brings its clock pin closest to
+# sram_clock_lead ahead of the mean of the top's registers, but never after that mean unless no
+# level is earlier. A late SRAM clock costs hold buffers on every input against the SRAM's 50 ps
+# hold, where an early one costs its inputs a little setup.
+set mean [top_register_mean]
+set aim [expr {$mean - $sram_clock_lead}]
+foreach {buffer sram} $sram_buffers {
+  set pin [get_pins $sram/clk]
+  set input [$buffer findITerm A]
+  set levels {}
+  set net [$input getNet]
+  for {set level 0} {$level < 3 && $net ne "" && $net ne "NULL"} {incr level} {
+    if {$level > 0} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set late [expr {$arrival > $mean}]
+    lappend levels [list $late [expr {$late ? $arrival : abs($arrival - $aim)}] $net $arrival]
+    puts [format "flow: %s on %s at %.1f ps" $sram [$net getName] $arrival]
+    set upper ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set upper [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set net $upper
+  }
+  lassign [lindex [lsort -integer -index 0 [lsort -real -index 1 $levels]] 0] - - best arrival
+  $input disconnect
+  $input connect $best
+  puts [format "flow: %s clocked from %s at %.1f ps, top registers' mean at %.1f ps" \
+    $sram [$best getName] $arrival $mean]
+}
+estimate_parasitics -placement

@@ -156,6 +156,14 @@ proc floorplan_macros {} {
     add_blockage [expr {$x1 - $::lane_halo}] [expr {$y1 - $::lane_halo}] \
       [expr {min($urx, $x2 + $::lane_halo)}] [expr {$y2 + $::lane_halo}]
   }
+
+  # Keep global placement out of a band along the lanes' south edges, so that the stage registers
+  # and the repeaters of the long nets sit lower in the strip and leave the band to the wires from
+  # the lanes' pins. The blockage is soft because the taps stand in it.
+  lassign [inst_box [lindex $lanes 0]] x1 y1
+  set top [expr {$y1 - $::lane_halo}]
+  set band [add_blockage [expr {$x1 - $::lane_halo}] [expr {$top - $::lane_band}] $urx $top]
+  $band setSoft
 }
 
 proc floorplan_pins {} {

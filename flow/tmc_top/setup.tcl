@@ -41,6 +41,11 @@ set aspect_ratio 6.0
 # the west block takes the width that the taller strip adds.
 set north_strip 8.64
 set south_strip_least 54.0
+# Global route overflowed M4 and M6 in the top 12 um of the south strip under lanes 0 and 1,
+# where the stage registers had drifted against the lanes' pins, while the rows below stayed
+# under half full. Global placement keeps cells out of a band of this height along the lanes.
+# A 16.2 um band only moved the overflow lower and left more of it.
+set lane_band 10.8
 set lane_channel 10.8
 set lane_halo 0.54
 set macro_halo 1.08
@@ -62,6 +67,9 @@ set tap_distance 25
 # chain 35 on ring_clk. Each chain runs east and back west in vertical bands (scan_band wide),
 # so that both ends lie by the scan ports on the west edge.
 set scan_enable scan_en
+# The functional constraints hold scan_en at 0, so the flow reads a second file that times it
+# for hold repair
+set scan_sdc constraints/tmc_top_scan.sdc
 set scan_first_chain 32
 set scan_chains 4
 set scan_band 5.4
@@ -69,6 +77,9 @@ set scan_band 5.4
 # Placement
 set place_density 0.60
 set max_fanout 24
+# Setup repair at the clock tree removed the port buffer of sts_tready, which sign-off's
+# electrical check requires on every port
+set keep_port_buffers 1
 
 # Clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -95,6 +106,8 @@ set small_clock_buffer BUFx4_ASAP7_75t_L
 set lane_delay_buffer BUFx4_ASAP7_75t_L
 set lane_delay_step 25.0
 set lane_delay_buffers_max 6
+# Aim the top SRAMs' clock pins this far ahead of the top's registers at the slow corner
+set sram_clock_lead 10.0
 
 # Routing
 # The lanes use M1 to M6 under their outline, so long horizontal nets of the top run in the
