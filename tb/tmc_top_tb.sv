@@ -750,11 +750,28 @@ module tmc_top_tb;
 
   // Picture sizes with cut CTUs, each reduced to the rows that show its cuts
   task automatic test_pictures();
+    picture_t staggered;
+
     queue_picture(make_picture(1920, 120, CONTENT_MIXED));
     queue_picture(make_picture(1280, 80, CONTENT_SMOOTH));
     queue_picture(make_picture(1000, 104, CONTENT_EXTREME));
     queue_picture(make_picture(1024, 64, CONTENT_MOTION));
     wait_drained("cut pictures");
+
+    // Stagger the lanes at a picture start
+    // Lanes 0 and 1 start 2 and 1 cycles late, so boundaries 1 and 0 each end their row as the
+    // result from the east passes them, and must hold their own. An intra unit in unit row 9 of
+    // boundary 1 puts high bits into the held strengths.
+    staggered = make_picture(256, 64);
+    while (!unit_value(staggered, 31, 9).intra && !unit_value(staggered, 32, 9).intra) begin
+      staggered.seed++;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      start_cycle[k] = cycle + 8 + ((k < 2) ? 2 - k : 0);
+    end
+    $display("bench: lanes 0 and 1 start 2 and 1 cycles after lanes 2 and 3");
+    queue_picture(staggered);
+    wait_drained("boundary rows ending back to back");
     check_registers("after the cut pictures");
   endtask
 
@@ -816,6 +833,13 @@ module tmc_top_tb;
     queue_picture(make_picture(512, 72));
     wait_drained("narrowed headers with late first beats");
     first_beat_delay = 0;
+
+    // Queue short CTUs behind substitutes
+    // A substitute packet takes 280 beats at the lane's statistics port, longer than two 64x8 CTUs
+    // take to classify, so tile 1 has two classified CTUs waiting for their statistics.
+    queue_picture(make_picture(1024, 8), FAULT_POSITION, 1, 1);
+    queue_picture(make_picture(1024, 8));
+    wait_drained("short CTUs behind substitutes");
     check_registers("after the malformed CTUs");
 
     // Clear the sticky bits a few at a time
