@@ -472,7 +472,9 @@ the right column of its last CTU in the row and lane k+1 the left column of its 
 
 Statistics packets of one tile leave in that tile's CTU order. Across tiles the order is not
 specified: a packet leaves after it has been completely received from its lane, and packets
-of different tiles can leave in any order.
+of different tiles can leave in any order. The words of one packet are not always offered in
+consecutive cycles: ``sts_tvalid`` can be low for a cycle between two words of a packet, and
+the receiver must not rely on a packet arriving without gaps.
 
 Cross-tile deblocking strength
 ------------------------------

@@ -134,6 +134,9 @@ module tmc_top
   logic         stage2_grant_row;
 
   // Statistics links
+  logic [3:0]   port_valid;
+  logic [3:0]   port_ready;
+  logic [32:0]  port_data [4];
   logic [3:0]   link_valid;
   logic [3:0]   link_ready;
   logic [32:0]  link_data [4];
@@ -409,7 +412,9 @@ module tmc_top
   );
 
   // Record chain and grants along the south strip
-  top_rec_stage u_rec_stage2 (
+  top_rec_stage #(
+    .LOCAL_LANE (2)
+  ) u_rec_stage2 (
     .clk           (core_clk),
     .rst_n         (south_rst_n[2]),
     .up_valid      (rec_valid[3]),
@@ -424,7 +429,9 @@ module tmc_top
     .grant_row_out (stage2_grant_row)
   );
 
-  top_rec_stage u_rec_stage1 (
+  top_rec_stage #(
+    .LOCAL_LANE (1)
+  ) u_rec_stage1 (
     .clk           (core_clk),
     .rst_n         (south_rst_n[1]),
     .up_valid      (chain2_valid),
@@ -442,16 +449,29 @@ module tmc_top
   assign rec_grant = {stage2_grant[3], stage2_grant[2], stage1_grant[1], merge_grant[0]};
   assign rec_grant_row = {stage2_grant_row, stage2_grant_row, stage1_grant_row, merge_grant_row};
 
-  // Statistics links, two stages from the far lanes
+  // Statistics links, a stage at the lane pins, then one or two stages to the reorder queue
   for (genvar k = 0; k < 4; k++) begin : g_link
     top_pipe #(
       .WIDTH (33)
-    ) u_near (
+    ) u_port (
       .clk       (core_clk),
       .rst_n     (south_rst_n[k]),
       .in_valid  (st_valid[k]),
       .in_ready  (st_ready[k]),
       .in_data   ({st_last[k], st_data[k]}),
+      .out_valid (port_valid[k]),
+      .out_ready (port_ready[k]),
+      .out_data  (port_data[k])
+    );
+
+    top_pipe #(
+      .WIDTH (33)
+    ) u_near (
+      .clk       (core_clk),
+      .rst_n     (south_rst_n[k]),
+      .in_valid  (port_valid[k]),
+      .in_ready  (port_ready[k]),
+      .in_data   (port_data[k]),
       .out_valid (link_valid[k]),
       .out_ready (link_ready[k]),
       .out_data  (link_data[k])

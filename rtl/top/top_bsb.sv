@@ -19,26 +19,47 @@ module top_bsb (
   logic [3:0]  slot_full [2];
   logic        read_go;
   logic        write_hit;
+  logic        fetch_valid;
+  logic        fetch_bank;
+  logic        fetch_bypass;
   logic        read_bank;
   logic        read_bypass;
   logic [63:0] bypass_bs;
   logic [1:0]  bank_ce;
   logic [1:0]  bank_we;
   logic [7:0]  bank_addr [2];
+  logic [63:0] bank_wdata;
   logic [63:0] bank_rdata [2];
 
   // Read a final result unless a write holds its bank
   // A result that arrives while the merge already asks for it is passed on as it is written.
-  assign read_go = read_request & ~read_done & slot_full[read_row][read_boundary]
+  // A read takes two cycles, and the request stays high until the merge has the data, so no
+  // second read may start while one is in flight.
+  assign read_go = read_request & ~read_done & ~fetch_valid & slot_full[read_row][read_boundary]
                  & ~(result_valid & (result_row == read_row));
-  assign write_hit = read_request & ~read_done & result_valid
+  assign write_hit = read_request & ~read_done & ~fetch_valid & result_valid
                    & (result_row == read_row) & (result_boundary == read_boundary);
 
-  // Steer each bank
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    assign bank_we[b] = result_valid & (result_row == 1'(b));
-    assign bank_ce[b] = bank_we[b] | (read_go & (read_row == 1'(b)));
-    assign bank_addr[b] = {6'd0, bank_we[b] ? result_boundary : read_boundary};
+  // Register every macro input
+  // The macro clock arrives after the registers' and the macro needs 50 ps of hold, so the
+  // hold buffers go on these register-to-pin paths.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ce <= 2'd0;
+      bank_we <= 2'd0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        bank_we[b] <= result_valid & (result_row == 1'(b));
+        bank_ce[b] <= (result_valid & (result_row == 1'(b))) | (read_go & (read_row == 1'(b)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      bank_addr[b] <= {6'd0, (result_valid & (result_row == 1'(b))) ? result_boundary : read_boundary};
+    end
+    bank_wdata <= result_bs;
   end
 
   tmc_sram_256x64 u_bsb0 (
@@ -47,7 +68,7 @@ module top_bsb (
     .ce      (bank_ce[0]),
     .we      (bank_we[0]),
     .addr    (bank_addr[0]),
-    .wdata   (result_bs),
+    .wdata   (bank_wdata),
     .rdata   (bank_rdata[0])
   );
 
@@ -57,7 +78,7 @@ module top_bsb (
     .ce      (bank_ce[1]),
     .we      (bank_we[1]),
     .addr    (bank_addr[1]),
-    .wdata   (result_bs),
+    .wdata   (bank_wdata),
     .rdata   (bank_rdata[1])
   );
 
@@ -66,6 +87,7 @@ module top_bsb (
     if (!rst_n) begin
       slot_full[0] <= 4'd0;
       slot_full[1] <= 4'd0;
+      fetch_valid <= 1'b0;
       read_done <= 1'b0;
       ack <= 6'd0;
     end else begin
@@ -78,15 +100,24 @@ module top_bsb (
           end
         end
       end
-      read_done <= read_go | write_hit;
+      fetch_valid <= read_go | write_hit;
+      read_done <= fetch_valid;
       ack <= (read_go | write_hit) ? (6'd1 << {read_boundary, read_row}) : 6'd0;
     end
   end
 
+  // Follow the read to the macro output
   always_ff @(posedge clk) begin
     if (read_go | write_hit) begin
-      read_bank <= read_row;
-      read_bypass <= write_hit;
+      fetch_bank <= read_row;
+      fetch_bypass <= write_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      read_bank <= fetch_bank;
+      read_bypass <= fetch_bypass;
     end
   end
 

@@ -58,7 +58,7 @@ module top_bse #(
   logic        same_01;
   logic        same_10;
   logic        p_same;
-  logic [16:0] delta [8];
+  logic [17:0] delta [8];
   logic        differ_00;
   logic        differ_11;
   logic        differ_01;
@@ -79,14 +79,31 @@ module top_bse #(
   logic        hold_row;
   logic [63:0] hold_bs;
 
-  // Subtract motion vector components
-  function automatic logic [16:0] difference(input logic [15:0] a, input logic [15:0] b);
-    return {a[15], a} - {b[15], b};
+  // Subtract motion vector components by bytes
+  // The two halves are subtracted side by side, signed high byte and unsigned low byte, to keep
+  // the carry chain out of the compare stage. The next stage tells from both halves whether the
+  // full difference lies within 7.
+  function automatic logic [17:0] difference(input logic [15:0] a, input logic [15:0] b);
+    logic [8:0] high;
+    logic [8:0] low;
+    high = {a[15], a[15:8]} - {b[15], b[15:8]};
+    low = {1'b0, a[7:0]} - {1'b0, b[7:0]};
+    return {high, low};
   endfunction
 
   // Flag a difference of half a sample or more
-  function automatic logic far_apart(input logic [16:0] d);
-    return ($signed(d) >= 17'sd8) | ($signed(d) <= -17'sd8);
+  // The difference is 256 high + low, with low between -255 and 255, so it lies within 7 only
+  // for a high byte of 0, 1 or -1.
+  function automatic logic far_apart(input logic [17:0] d);
+    logic [8:0] high;
+    logic [8:0] low;
+    logic       near;
+    high = d[17:9];
+    low = d[8:0];
+    near = ((high == 9'd0) & ($signed(low) < 9'sd8) & ($signed(low) > -9'sd8))
+         | ((high == 9'd1) & ($signed(low) <= -9'sd249))
+         | ((high == 9'h1ff) & ($signed(low) >= 9'sd249));
+    return ~near;
   endfunction
 
   // Queue each column's entries as they arrive
@@ -167,31 +184,32 @@ module top_bse #(
     end
   end
 
+  // Load the compare stage every cycle
+  // compare_valid marks the pair, so the stage needs no enable, and take fans out only to the
+  // queues and the row control.
   always_ff @(posedge clk) begin
-    if (take) begin
-      compare_index <= pair_index;
-      compare_last <= (pair_index == 4'd15);
-      compare_row <= row_active ? row_slot : p_entry[83];
-      both_valid <= p_entry[82] & q_entry[82];
-      any_intra <= p_entry[0] | q_entry[0];
-      any_cbf_y <= p_entry[3] | q_entry[3];
-      any_cbf_c <= p_entry[4] | p_entry[5] | q_entry[4] | q_entry[5];
-      p_pred <= p_entry[2:1];
-      q_pred <= q_entry[2:1];
-      same_00 <= (p_entry[11:6] == q_entry[11:6]);
-      same_11 <= (p_entry[17:12] == q_entry[17:12]);
-      same_01 <= (p_entry[11:6] == q_entry[17:12]);
-      same_10 <= (p_entry[17:12] == q_entry[11:6]);
-      p_same <= (p_entry[11:6] == p_entry[17:12]);
-      delta[0] <= difference(p_entry[33:18], q_entry[33:18]);
-      delta[1] <= difference(p_entry[49:34], q_entry[49:34]);
-      delta[2] <= difference(p_entry[65:50], q_entry[65:50]);
-      delta[3] <= difference(p_entry[81:66], q_entry[81:66]);
-      delta[4] <= difference(p_entry[33:18], q_entry[65:50]);
-      delta[5] <= difference(p_entry[49:34], q_entry[81:66]);
-      delta[6] <= difference(p_entry[65:50], q_entry[33:18]);
-      delta[7] <= difference(p_entry[81:66], q_entry[49:34]);
-    end
+    compare_index <= pair_index;
+    compare_last <= (pair_index == 4'd15);
+    compare_row <= row_active ? row_slot : p_entry[83];
+    both_valid <= p_entry[82] & q_entry[82];
+    any_intra <= p_entry[0] | q_entry[0];
+    any_cbf_y <= p_entry[3] | q_entry[3];
+    any_cbf_c <= p_entry[4] | p_entry[5] | q_entry[4] | q_entry[5];
+    p_pred <= p_entry[2:1];
+    q_pred <= q_entry[2:1];
+    same_00 <= (p_entry[11:6] == q_entry[11:6]);
+    same_11 <= (p_entry[17:12] == q_entry[17:12]);
+    same_01 <= (p_entry[11:6] == q_entry[17:12]);
+    same_10 <= (p_entry[17:12] == q_entry[11:6]);
+    p_same <= (p_entry[11:6] == p_entry[17:12]);
+    delta[0] <= difference(p_entry[33:18], q_entry[33:18]);
+    delta[1] <= difference(p_entry[49:34], q_entry[49:34]);
+    delta[2] <= difference(p_entry[65:50], q_entry[65:50]);
+    delta[3] <= difference(p_entry[81:66], q_entry[81:66]);
+    delta[4] <= difference(p_entry[33:18], q_entry[65:50]);
+    delta[5] <= difference(p_entry[49:34], q_entry[81:66]);
+    delta[6] <= difference(p_entry[65:50], q_entry[33:18]);
+    delta[7] <= difference(p_entry[81:66], q_entry[49:34]);
   end
 
   // Compare vectors by list pairs, L0 with L0, L1 with L1, and across

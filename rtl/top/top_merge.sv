@@ -37,6 +37,7 @@ module top_merge (
   logic         grant_go;
 
   // Landing side
+  logic [3:0]   chain_select;
   logic         arrive;
   logic [255:0] arrive_data;
   logic         write_slot;
@@ -64,9 +65,12 @@ module top_merge (
   logic [255:0] word_low;
   logic [255:0] word_high;
   logic [1:0]   queue_filled;
-  logic         transfer;
+  logic         sent;
+  logic         sent_last;
+  logic         sent_error;
+  logic [1:0]   sent_tile;
+  logic [7:0]   sent_pic_num;
   logic [1:0]   out_beat;
-  logic [1:0]   out_tile;
   logic [7:0]   row_pic_num;
 
   // Grant records while the landing buffer has room
@@ -87,8 +91,14 @@ module top_merge (
   end
 
   // Land words from the chain or from lane 0
+  // The source is known from the granted lane, so the late lane 0 pins pass one multiplexer
+  // whose select is a register. Each copy of the select drives 64 bits.
   assign arrive = chain_valid | lane0_valid;
-  assign arrive_data = chain_valid ? chain_data : lane0_data;
+
+  for (genvar q = 0; q < 4; q++) begin : g_arrive
+    assign arrive_data[64*q +: 64] = chain_select[q] ? chain_data[64*q +: 64] : lane0_data[64*q +: 64];
+  end
+
   assign header_arrive = arrive & (write_word == 3'd0);
   assign record_end = arrive & (write_word == 3'd7);
 
@@ -108,6 +118,7 @@ module top_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_lane <= 2'd0;
+      chain_select <= 4'd0;
       row_parity <= 1'b0;
       granted <= 5'd0;
       headers <= 5'd0;
@@ -126,6 +137,7 @@ module top_merge (
       end
       if (record_end & row_closing) begin
         grant_lane <= grant_lane + 2'd1;
+        chain_select <= {4{grant_lane != 2'd3}};
         row_parity <= row_parity ^ (grant_lane == 2'd3);
         granted <= 5'd0;
         headers <= 5'd0;
@@ -268,10 +280,23 @@ module top_merge (
   );
 
   // Report records and errors as they leave
-  // Tile 0's records lead each CTU row, so every other record of the row is compared with the
-  // pic_num that tile 0 sent last.
-  assign transfer = mrg_tvalid & mrg_tready;
-  assign out_tile = mrg_tdata[67:66];
+  // The transfer is registered first, with the fields of word 0 that the counters need, so the
+  // port's ready drives one register here. Tile 0's records lead each CTU row, so every other
+  // record of the row is compared with the pic_num that tile 0 sent last.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= mrg_tvalid & mrg_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_last <= mrg_tlast;
+    sent_error <= mrg_tdata[64];
+    sent_tile <= mrg_tdata[67:66];
+    sent_pic_num <= mrg_tdata[7:0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,16 +305,16 @@ module top_merge (
       error_flags <= 5'd0;
       row_pic_num <= 8'd0;
     end else begin
-      if (transfer) begin
+      if (sent) begin
         out_beat <= out_beat + 2'd1;
       end
-      record_sent <= transfer & mrg_tlast;
+      record_sent <= sent & sent_last;
       error_flags <= 5'd0;
-      if (transfer & (out_beat == 2'd0)) begin
-        error_flags[3:0] <= mrg_tdata[64] ? (4'd1 << out_tile) : 4'd0;
-        error_flags[4] <= (out_tile != 2'd0) & (mrg_tdata[7:0] != row_pic_num);
-        if (out_tile == 2'd0) begin
-          row_pic_num <= mrg_tdata[7:0];
+      if (sent & (out_beat == 2'd0)) begin
+        error_flags[3:0] <= sent_error ? (4'd1 << sent_tile) : 4'd0;
+        error_flags[4] <= (sent_tile != 2'd0) & (sent_pic_num != row_pic_num);
+        if (sent_tile == 2'd0) begin
+          row_pic_num <= sent_pic_num;
         end
       end
     end

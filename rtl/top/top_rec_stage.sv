@@ -1,6 +1,8 @@
 // Record chain stage
 
-module top_rec_stage (
+module top_rec_stage #(
+  parameter int LOCAL_LANE = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         up_valid,
@@ -15,8 +17,29 @@ module top_rec_stage (
   output logic         grant_row_out
 );
 
+  logic       grant_up;
+  logic       grant_local;
+  logic [3:0] select_up;
+
+  // Steer the data by the lane that holds the grants
+  // Only one lane holds permissions at a time, and the merge grants the next lane only after
+  // the last record of the current one has landed. A select register set by the grants passing
+  // east therefore tells the two sources apart before the first word arrives, and the late lane
+  // pins reach the data registers through one multiplexer. Each copy of the select drives 64 bits.
+  assign grant_up = (grant_in[3:LOCAL_LANE+1] != '0);
+  assign grant_local = grant_in[LOCAL_LANE];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_up <= 4'd0;
+    end else if (grant_up) begin
+      select_up <= 4'hf;
+    end else if (grant_local) begin
+      select_up <= 4'h0;
+    end
+  end
+
   // Pass records west
-  // Only one lane holds permissions at a time, so the two sources never meet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -25,8 +48,10 @@ module top_rec_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    out_data <= up_valid ? up_data : local_data;
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    always_ff @(posedge clk) begin
+      out_data[64*q +: 64] <= select_up[q] ? up_data[64*q +: 64] : local_data[64*q +: 64];
+    end
   end
 
   // Pass grants east

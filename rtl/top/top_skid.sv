@@ -21,15 +21,15 @@ module top_skid (
   logic         ready_seen;
   logic         beat_present;
   logic [1:0]   count;
-  logic [1:0]   count_next;
+  logic [1:0]   count_if_ready;
+  logic [1:0]   count_if_stall;
   logic         write_index;
   logic         read_index;
   logic         held;
-  logic         read_index_next;
-  logic         use_entry0;
-  logic         use_entry1;
+  logic         read_index_if_ready;
+  logic [3:0]   use_entry0;
+  logic [3:0]   use_entry1;
   logic         push;
-  logic         pop;
   logic [1:0]   entry_last;
   logic [255:0] entry_data [2];
 
@@ -44,20 +44,30 @@ module top_skid (
   assign beat_present = capture_valid & ready_seen;
 
   // Serve parked beats before the captured one
-  // The mux selects are registers of their own, because each one fans out to 257 bits on the
-  // way to the lane pin.
+  // The mux selects are registers of their own, one copy for each 64 bits, because the lane
+  // pin leaves little of the cycle for a select tree.
   assign held = (count != 2'd0);
   assign out_valid = held | beat_present;
-  assign out_last = use_entry0 ? entry_last[0] : (use_entry1 ? entry_last[1] : capture_last);
-  assign out_data = use_entry0 ? entry_data[0] : (use_entry1 ? entry_data[1] : capture_data);
+  assign out_last = use_entry0[0] ? entry_last[0] : (use_entry1[0] ? entry_last[1] : capture_last);
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    assign out_data[64*q +: 64] = use_entry0[q] ? entry_data[0][64*q +: 64]
+                                : (use_entry1[q] ? entry_data[1][64*q +: 64] : capture_data[64*q +: 64]);
+  end
 
   // Park the captured beat unless it passes straight on
+  // The lane's tready arrives late, so the next state is worked out for both of its values and
+  // tready only selects between them.
   assign push = beat_present & (held | ~out_ready);
-  assign pop = held & out_ready;
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
-  assign read_index_next = read_index ^ pop;
-  assign entry_load[0] = push & ~write_index;
-  assign entry_load[1] = push & write_index;
+  assign count_if_ready = count + {1'b0, beat_present & held} - {1'b0, held};
+  assign count_if_stall = count + {1'b0, beat_present};
+  assign read_index_if_ready = read_index ^ held;
+
+  // Copy every captured beat into the entry at the write index
+  // That entry is free whenever a beat is present, so the copy needs no term of the lane's
+  // tready, which reaches the clock gates late. Only a push advances the write index.
+  assign entry_load[0] = beat_present & ~write_index;
+  assign entry_load[1] = beat_present & write_index;
 
   // Count parked beats and raise tready by credit
   // tready is a register and the port lands in another, so beats still arrive for two cycles
@@ -72,18 +82,25 @@ module top_skid (
       read_index <= 1'b0;
       ready_seen <= 1'b0;
       in_ready <= 1'b0;
-      use_entry0 <= 1'b0;
-      use_entry1 <= 1'b0;
+      use_entry0 <= 4'd0;
+      use_entry1 <= 4'd0;
     end else begin
-      count <= count_next;
+      if (out_ready) begin
+        count <= count_if_ready;
+        read_index <= read_index_if_ready;
+        use_entry0 <= {4{(count_if_ready != 2'd0) & ~read_index_if_ready}};
+        use_entry1 <= {4{(count_if_ready != 2'd0) & read_index_if_ready}};
+        in_ready <= (count_if_ready == 2'd0);
+      end else begin
+        count <= count_if_stall;
+        use_entry0 <= {4{(count_if_stall != 2'd0) & ~read_index}};
+        use_entry1 <= {4{(count_if_stall != 2'd0) & read_index}};
+        in_ready <= 1'b0;
+      end
       if (push) begin
         write_index <= ~write_index;
       end
-      read_index <= read_index_next;
-      use_entry0 <= (count_next != 2'd0) & ~read_index_next;
-      use_entry1 <= (count_next != 2'd0) & read_index_next;
       ready_seen <= in_ready;
-      in_ready <= (count_next == 2'd0) & out_ready;
     end
   end
 
