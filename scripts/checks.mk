@@ -185,4 +185,4 @@ lane-xprop-bad:
 	$(call xprop_bad,tmc_lane,$(LANE_RTL),rtl/lane/lane_skid.sv,ready_q,dec_tready)
 
 top-xprop-bad:
-	$(call xprop_bad,tmc_top,$(TOP_RTL),rtl/top/top_skid.sv,in_ready,tile0_dec_tready)
+	$(call xprop_bad,tmc_top,$(TOP_RTL),rtl/top/top_skid.sv,count,tile0_dec_tready)
