@@ -41,11 +41,28 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
-# Register ring crossing
+# Register ring crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_rst_n"]
-reason = "the ring reset is synchronised into core_clk to clear the core half of the ring handshake"
+from = ["u_ring.req", "u_ring.ack"]
+reason = "the ring half's request and the core half's acknowledge of the four-phase handshake each pass a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst.ring_reset_n", "u_rst.regs_rst_n"]
+reason = "each half sees the other's reset only through a two-stage synchroniser (ring ready in core_clk, core ready in ring_clk)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.message_cmd", "u_ring.message_data"]
+to = ["u_ring.cmd_addr", "u_ring.cmd_write", "u_ring.cmd_wdata"]
+reason = "the ring half holds the message while its request is up, and the core half loads it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_status", "u_ring.held_rdata"]
+to = ["u_ring.resp_status", "u_ring.resp_data"]
+reason = "the core half holds the response while its acknowledge is up, and the ring half loads it on the synchronised acknowledge"
 
 # Scan
 [[inserted]]
