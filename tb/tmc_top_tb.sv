@@ -778,17 +778,34 @@ module tmc_top_tb;
   // Long back-pressure on both outputs
   task automatic test_backpressure();
     // Fill the record and statistics queues
+    // Tiles 1 and 2 start 2000 cycles late, so the statistics regions of lanes 0 and 3 fill up
+    // while their neighbours' regions are still empty.
     mrg_mode = 3;
     sts_mode = 3;
+    start_cycle[1] = cycle + 2000;
+    start_cycle[2] = cycle + 2000;
     queue_picture(make_picture(4096, 8));
     queue_picture(make_picture(4096, 8));
-    repeat (5000) @(posedge core_clk);
-    $display("bench: outputs blocked for 5000 cycles, tile 0 has %0d beats waiting", streams.sample[0].size());
+    repeat (4000) @(posedge core_clk);
+    $display("bench: outputs blocked for 4000 cycles, tiles 0 to 3 have %0d %0d %0d %0d beats waiting",
+             streams.sample[0].size(), streams.sample[1].size(), streams.sample[2].size(),
+             streams.sample[3].size());
     mrg_mode = 0;
     sts_mode = 3;
     repeat (1500) @(posedge core_clk);
     sts_mode = 0;
     wait_drained("blocked outputs");
+
+    // Fill the statistics regions of lanes 1 and 2 alone
+    // Four packets overrun a region of 128 words unless the lane's own fill stops it.
+    sts_mode = 3;
+    start_cycle[0] = cycle + 1600;
+    start_cycle[3] = cycle + 1600;
+    queue_picture(make_picture(1024, 8));
+    repeat (1600) @(posedge core_clk);
+    $display("bench: statistics blocked for 1600 cycles with tiles 0 and 3 held back");
+    sts_mode = 0;
+    wait_drained("statistics of tiles 1 and 2 alone");
 
     // Long random stalls with gaps at the sources
     mrg_mode = 2;
