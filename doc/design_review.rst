@@ -83,8 +83,10 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        enable gates were never timed.
      - The shift mode leaves ``scan_en`` free and times it at 50% of the 10 ns period.
      - Lane sign-off timing in the shift mode (``signoff run``, slack check, mode ``shift``)
-       times the paths from ``scan_en``; at the top the shift mode misses hold from
-       ``scan_en`` by 390 ps in the first partial run, which is open.
+       times the paths from ``scan_en`` (``runs/signoff_tmc_lane.rst``). At the top the flow
+       reads a second file of constraints that frees ``scan_en`` for hold repair, and flat
+       timing in the shift mode passes (hold +8.1 ps at FF, setup +214.4 ps;
+       ``runs/top_closure.rst``).
    * - R8
      - medium
      - A duplicated decision CTU shifted the pairing of decisions and samples for good.
@@ -105,9 +107,9 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        plan's skew budget, failed it.
      - Registers on port paths stay within 30 ps of their clock's mean arrival at every
        corner and at each level.
-     - Lane sign-off clocks check after the tree: 33.6 ps at SS on ``u_stats.st_valid``, inside
-       sign-off's 36.8 ps but over this 30 ps (open). The top's port registers were up to
-       52 ps from the mean in the first routed run (open).
+     - Lane sign-off clocks check in the whole run: 33.6 ps at SS on ``u_stats.st_valid``,
+       inside sign-off's 36.8 ps but over this 30 ps (open; ``runs/signoff_tmc_lane.rst``). The
+       top's port registers are judged by the top's whole sign-off (``runs/signoff_tmc_top.rst``).
    * - R10
      - high
      - The top trunk was balanced at the lane clock pins, so lane registers were clocked a
@@ -115,9 +117,10 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        inputs missed hold by about 130 ps at FF.
      - The trunk reaches each lane clock pin earlier than the top's registers by the lane's
        insertion delay, taken from the lane's timing model.
-     - The top's tree leads each lane pin by the lane's insertion delay (322 to 338 ps extracted
-       against 346 ps). Flat timing (``make flat-timing``) is written and was tried only on a
-       placed top, so the hold at the tile inputs is not yet shown.
+     - The top's tree leads each lane pin by the lane's insertion delay. Flat timing of the
+       routed top with its four lanes (``make flat-timing``): skew over all 156,830 registers
+       82.3 ps at SS and 39.5 ps at FF, hold +8.1 ps at FF in both modes, the tile inputs
+       among them (``runs/top_closure.rst``).
    * - R11
      - medium
      - The 1.41 GHz ECO takes 25 ps from every path. A Vt swap gives 3 to 5 ps a cell, and
@@ -126,7 +129,8 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
      - The base revision is placed, clocked and routed against the 1.41 GHz period, while
        its sign-off constraints stay at 1.36 GHz.
      - ``make lane-timing-141 top-timing-141`` (``runs/lane_timing_141.rst``): the lane has 390
-       cells on failing paths (0.33%), the top 8,663 (9.1%), over the 3% (open).
+       cells on failing paths (0.33%). The routed top of commit bd77c55 has none (setup +1.0 ps
+       at 709.22 ps with its own parasitics and the lanes' timing models).
    * - R12
      - high
      - At 206 by 133 um and 62% utilization a lane leaves 9,661 um² for cells, while its
@@ -151,9 +155,10 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        643 usable M4 and M6 tracks.
      - The lanes' register ports form one chain, and the strip grows to about 30 um for
        about 530 long nets, under 70% of the M4 and M6 tracks.
-     - Global route of the top with the lane abstracts (``runs/top_route_first.rst``): no
-       overflow with free tracks everywhere; the fullest column west of lane 1 is at 73.3% of
-       M4 (open) and 58.0% of M6, at a 54 um south strip.
+     - Global route of the top with the lane abstracts (``runs/top_route_first.rst``,
+       ``runs/top_closure.rst``): every gcell edge has free tracks, but 72 edges stay one track
+       over the derated capacity, and the fullest column west of lane 1 is at 71.9% of M4 and
+       60.9% of M6 at a 54 um south strip (open).
    * - C1
      - high
      - The cross-tile motion rule compared reference indices. Two neighbouring units that
@@ -208,3 +213,27 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        is answered, so a ring master would need a time-out that it does not state.
      - The top bench's ring master checks the 2-cycle pass-through and the 64-cycle response
        bound in every run; ``registers`` (seed 11) sends messages for other nodes.
+   * - F1
+     - medium
+     - The lane met setup by 0.9 ps alone, but its timing model gives the top a minimum
+       period 2.9 ps over the 735.29 ps period on its clock pin, and flat timing of the top
+       with its four lanes misses by the same 2.9 ps on the lane's own worst path
+       (``eo_chroma_first`` to ``chroma_low``). A block needs internal setup margin beyond
+       what its own run shows.
+     - Replicate the late register and take the lane to at least +10 ps at SS alone (open).
+     - Top whole sign-off, slack check (``runs/signoff_tmc_top.rst``); ``make flat-timing``.
+   * - F2
+     - medium
+     - The lane's RTL assertions are disabled only while its reset input is low. In the top's
+       gate-level runs from a random start, that input comes from reset registers that are
+       random for the first two clock edges, so the assertions fire at time 0 although no
+       output is wrong.
+     - Check the assertions only after a reset has been seen at the lane's input (open).
+     - Top whole sign-off, gatesim check (``runs/signoff_tmc_top.rst``).
+   * - F3
+     - high
+     - The top's static IR drop is 5.5% on VDD and 5.1% on VSS at the lanes' centres, against
+       the 2% of the top (the lane alone drops 0.59% from its own pins).
+     - The top's grid must carry the lanes' 108 mW each from the M9 straps to the lanes' M6
+       pins with less resistance (open).
+     - Top whole sign-off, ir check (``runs/signoff_tmc_top.rst``).
