@@ -45,3 +45,8 @@ lane_flow_lpc4_fourth,tmc_lane,cts,9f5b53a+,-0.122,-2.501,0.001,,,21256,112054,"
 lane_flow_lpc4_fourth,tmc_lane,grt,9f5b53a+,-0.078,-1.024,0.005,0,,21450,114388,"129 gcell edges over the derated capacity, all with free tracks"
 lane_flow_lpc4_fourth,tmc_lane,final,9f5b53a+,-0.020,-0.027,0.008,0,0,21611,116554,"sign-off partial passes: setup 0.001, hold 0.008; clock skew 49 ps, port skew 33.6 ps (spec 30); insertion 348/255/204 ps at SS/TT/FF"
 top_route_second,tmc_top,final,9f5b53a+,-0.165,-30.843,0.001,568,0,13337,93209,"lane views of 19:30, top RTL dd6450b with output queues read by index; placed WNS +0.006; reorder queue SRAM inputs fail behind hold buffers"
+top_closure_flow,tmc_top,final,da67ba7,-0.052,-27.759,0.006,34,0,,87626,"shift hold repair, SRAM clock buffers, port buffers, soft band by the lanes; RTL of 0ccf113; flat shift hold +0.021/+0.008"
+top_closure_rtl,tmc_top,place,bd77c55,0.031,0,,,,10750,59331,"registered SRAM inputs, statistics ready and output queues; at the 709.22 ps repair target"
+top_closure_rtl,tmc_top,final,bd77c55,0.016,0,0.011,72,0,14318,99812,"flow report; 1.41 GHz count 0 cells; R14 M4 71.9% M6 60.9%; flat func setup -0.003 inside lane 3"
+signoff_lane_whole,tmc_lane,signoff,bd77c55,0.001,,0.008,,0,21611,116554,"SIGNOFF PASS in 2,220 s"
+signoff_top_whole,tmc_top,signoff,bd77c55,0.013,,0.010,,0,14318,99812,"SIGNOFF FAIL: crossings (mended in e350f2f), slack (lane min_period -0.003), gatesim (lane assertions), ir 5.5%; mutants 25 of 30 open"
