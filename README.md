@@ -64,7 +64,9 @@ Open:
 - Branch `lane-margin` holds RTL changes for the first two (the late register replicated,
   shorter accumulator carries, assertions checked only after a sampled reset; lane internal
   setup +33.2 ps, sign-off setup +3.1 ps on a port path), and branch `top-grid` a denser top
-  grid for the third. Neither has had a whole sign-off, so neither is on main.
+  grid for the third (M7 pairs over the lane centres, M8 pairs on the lanes' pin rows, 20 um M9
+  straps; `signoff --only power,ir` 1.73% on VDD and 1.70% on VSS, routed setup +5.8 ps).
+  Neither has had a whole sign-off, so neither is on main.
 - R9 at the lane (33.6 ps against 30 ps) and R14 (M4 at 71.9%).
 - The 1.41 GHz ECO is not started. Its scope is small: 390 lane cells and no top cell on
   failing paths.
