@@ -50,17 +50,16 @@ proc floorplan_outline {} {
     }
   }
 
-  # Size the core for the target utilisation at the fixed height
+  # Keep the frozen outline, and stop if the cells outgrow it
   set core_height [expr {$::core_rows * $::row_height}]
-  set sites $::core_sites
-  if {$sites eq ""} {
-    set width [expr {($cell_area + $macro_area) / $::target_utilisation / $core_height}]
-    set sites [expr {int(ceil($width / $::site_width / 100.0)) * 100}]
-  }
-  set core_width [expr {$sites * $::site_width}]
+  set core_width [expr {$::core_sites * $::site_width}]
+  set utilisation [expr {($cell_area + $macro_area) / $core_width / $core_height}]
   puts [format "flow: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um (%d sites), utilisation %.1f%%" \
-    $cell_area $macro_area $core_width $core_height $sites \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+    $cell_area $macro_area $core_width $core_height $::core_sites [expr {100.0 * $utilisation}]]
+  if {$utilisation > $::target_utilisation} {
+    error [format "flow: the cells take %.1f%% of the frozen lane core, over the %.0f%% starting utilisation" \
+      [expr {100.0 * $utilisation}] [expr {100.0 * $::target_utilisation}]]
+  }
 
   set margin $::core_margin
   set die_width [expr {$core_width + 2 * $margin}]

@@ -30,8 +30,8 @@ set hold_margin 6
 # 4w + 144.6 = 6 (h + 51.3), which meets the area at about 278 x 159 um. That is 580 rows
 # (156.60 um) by 5,100 sites (275.40 um) at 61.7%, and a die of 277.56 x 158.76 um with 1.08 um
 # margins. The former 484 rows would make the top 8:1, and a narrower lane than this only widens
-# the west block, because the top's height then binds. Set core_sites to "" to size the width
-# afresh at this height.
+# the west block, because the top's height then binds. The outline froze with the RTL, and the
+# floorplan stops if the cells no longer fit it at 62%.
 set core_rows 580
 set core_margin 1.08
 set core_sites 5100

@@ -77,15 +77,15 @@ proc floorplan_outline {} {
   # The west block holds the ring strip and two columns of reorder queue SRAMs with their channel
   set west_block_least [expr {$::ring_strip + 2 * ($srq_width + $::macro_halo) + $::sram_channel + $::lane_halo}]
 
-  # Size the die at 6:1 around four lanes. Whichever of the height and the width binds, the other
-  # side takes the spare room: height goes to the south strip, width to the west block.
-  set core_height [expr {$::north_strip + $lane_height + $::south_strip_least}]
-  set core_width [expr {$west_block_least + 4 * $lane_width + 3 * $::lane_channel}]
-  set core_height [expr {max($core_height, ($core_width + 2 * $margin) / $::aspect_ratio - 2 * $margin)}]
-  set core_rows [expr {int(ceil($core_height / $::row_height - 1e-6))}]
-  set core_height [expr {$core_rows * $::row_height}]
-  set core_sites [expr {int(ceil((($core_height + 2 * $margin) * $::aspect_ratio - 2 * $margin) / $::site_width - 1e-6))}]
-  set core_width [expr {$core_sites * $::site_width}]
+  # Keep the frozen outline, and stop if the lanes and the west block no longer fit it
+  set core_width [expr {$::core_sites * $::site_width}]
+  set core_height [expr {$::core_rows * $::row_height}]
+  set width_least [expr {$west_block_least + 4 * $lane_width + 3 * $::lane_channel}]
+  set height_least [expr {$::north_strip + $lane_height + $::south_strip_least}]
+  if {$width_least > $core_width || $height_least > $core_height} {
+    error [format "flow: lanes and west block need %.2f x %.2f um, over the frozen core of %.2f x %.2f um" \
+      $width_least $height_least $core_width $core_height]
+  }
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
 

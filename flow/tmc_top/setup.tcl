@@ -31,7 +31,12 @@ set hold_margin 10
 set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
-set aspect_ratio 6.0
+
+# Outline, frozen with the RTL
+# Four lanes of 277.56 um, three channels and the west block, at 6:1, give a die of
+# 1,341.36 x 223.56 um. Both neighbours fix its width, so the figures stand here as numbers.
+set core_sites 24800
+set core_rows 820
 
 # Strip heights
 # The north strip holds three registers for every bit of each tile stream, 1,542 flops above a
