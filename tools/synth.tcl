@@ -32,8 +32,13 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_layout_estimate -figures {leak_price 0.15}
 
 # Gate register enables with the kit's clock gate. Without it the enables became hold
-# multiplexers, 45,000 more cells in the lane and 125 ps more on its worst path.
-set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
+# multiplexers, 45,000 more cells in the lane and 125 ps more on its worst path. The level's
+# ungated registers keep their multiplexer, where the enable arrives too late for a gate.
+set gating_options {-cells ICGx2_ASAP7_75t_R -min_bits 4}
+if {$::env(SYNTH_UNGATED) ne ""} {
+  lappend gating_options -except $::env(SYNTH_UNGATED)
+}
+set_clock_gating {*}$gating_options
 
 # Build at the slow corner
 synthesize -stages $out_dir/stages
