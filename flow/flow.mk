@@ -23,6 +23,9 @@ LANE_MACRO_LIBS = $(foreach macro,$(LANE_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)
 LANE_MACRO_LEFS = $(foreach macro,$(LANE_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
 LANE_MACRO_GDS =
 LANE_BLACKBOXES =
+# Registers left without a clock gate; the picture header's enable comes from the sample skid
+# too late for a gate's enable pin
+LANE_UNGATED = u_ingress.u_seq.pic_hdr
 LANE_BLOCK_VIEWS =
 LANE_STITCH = flow/lib/stitch.tcl
 # The top reads the lane's views from the lane's build folder; point LANE_VIEW_DIR elsewhere to
@@ -41,6 +44,7 @@ TOP_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef
   $(LANE_VIEW_DIR)/tmc_lane.lef
 TOP_MACRO_GDS = $(LANE_VIEW_DIR)/6_final.gds
 TOP_BLACKBOXES = tmc_lane
+TOP_UNGATED =
 TOP_BLOCK_VIEWS = $(LANE_VIEWS)
 # The top stitches its own chains by clock domain, numbered after the lanes' chains
 TOP_STITCH = flow/tmc_top/stitch.tcl
@@ -87,7 +91,7 @@ $(FLOW_BUILD_ROOT)/$(1)/1_synth.v: $(FLOW_BUILD_ROOT)/$(1)/stamps/1_synth.md5
 	@mkdir -p $(FLOW_BUILD_ROOT)/$(1)/logs
 	@echo "flow: $(1) 1_synth"
 	@SYNTH_TOP=$(1) SYNTH_RTL="$($(2)_RTL)" SYNTH_SDC=$($(2)_SDC) SYNTH_LIBS="$(FLOW_SYNTH_LIBS) $($(2)_MACRO_LIBS)" \
-	  SYNTH_BLACKBOXES="$($(2)_BLACKBOXES)" SYNTH_OUT_DIR=$(FLOW_BUILD_ROOT)/$(1)/synth SYNTH_NETLIST=$$@ \
+	  SYNTH_BLACKBOXES="$($(2)_BLACKBOXES)" SYNTH_UNGATED="$($(2)_UNGATED)" SYNTH_OUT_DIR=$(FLOW_BUILD_ROOT)/$(1)/synth SYNTH_NETLIST=$$@ \
 	  SYNTH_THREADS=$(SYNTH_THREADS) bash -c 'set -o pipefail; $(SYNTH) 2>&1 | tee $(FLOW_BUILD_ROOT)/$(1)/logs/1_synth.log'
 
 $(FLOW_BUILD_ROOT)/$(1)/stamps/1_synth.md5: $($(2)_RTL) $($(2)_SDC) $($(2)_MACRO_LIBS) tools/synth.tcl tools/tools.mk FORCE

@@ -72,7 +72,7 @@ module lane_classify
   logic [52*LUMA_PER_CYCLE-1:0] eo_luma_sum;
   logic [12*LUMA_PER_CYCLE-1:0] eo_luma_count;
   logic         eo_chroma_valid;
-  logic         eo_chroma_first;
+  logic [7:0]   eo_chroma_first;
   logic         eo_chroma_last;
   logic         eo_chroma_parity;
   logic [32*(LUMA_PER_CYCLE/4+10)-1:0] eo_chroma_sum;

@@ -46,7 +46,7 @@ module lane_sao_eo
   output logic [12*LUMA_PER_CYCLE-1:0] eo_luma_count,
 
   output logic         eo_chroma_valid,
-  output logic         eo_chroma_first,
+  output logic [7:0]   eo_chroma_first,
   output logic         eo_chroma_last,
   output logic         eo_chroma_parity,
   output logic [32*(LUMA_PER_CYCLE/4+10)-1:0] eo_chroma_sum,
@@ -275,7 +275,9 @@ module lane_sao_eo
       eo_chroma_sum[CHROMA_PART_BITS*e +: CHROMA_PART_BITS] <= chroma_sum[e];
       eo_chroma_count[CHROMA_COUNT_BITS*e +: CHROMA_COUNT_BITS] <= chroma_count[e];
     end
-    eo_chroma_first <= a_chroma_first;
+    // Copy the first flag once for each group of four chroma entries, because one flop
+    // driving all 32 entries' accumulator selects was the lane's worst path
+    eo_chroma_first <= {8{a_chroma_first}};
     eo_chroma_last <= a_chroma_last;
     eo_chroma_parity <= a_chroma_parity;
   end

@@ -15,7 +15,7 @@ module lane_stats
   input  logic [52*LUMA_PER_CYCLE-1:0] eo_luma_sum,
   input  logic [12*LUMA_PER_CYCLE-1:0] eo_luma_count,
   input  logic          eo_chroma_valid,
-  input  logic          eo_chroma_first,
+  input  logic [7:0]    eo_chroma_first,
   input  logic          eo_chroma_last,
   input  logic          eo_chroma_parity,
   input  logic [32*(LUMA_PER_CYCLE/4+10)-1:0] eo_chroma_sum,
@@ -92,6 +92,7 @@ module lane_stats
   logic chroma_move;
   logic alf_move;
   logic sending;
+  logic from_shadow;
   logic sao_shift;
   logic alf_shift;
 
@@ -128,9 +129,12 @@ module lane_stats
     .gclk    (alf_clk)
   );
 
+  // Open the copy's clock for the whole of its own packet rather than for each shift. The shift
+  // follows st_ready, which arrives too late for the clock gate, and every copy register keeps
+  // its own enable.
   tmc_cg u_cg_shadow (
     .clk     (core_clk),
-    .enable  (~cg_enable | luma_move | chroma_move | alf_move | sao_shift | alf_shift),
+    .enable  (~cg_enable | luma_move | chroma_move | alf_move | (sending & from_shadow)),
     .scan_en (scan_en),
     .gclk    (shadow_clk)
   );
@@ -175,7 +179,10 @@ module lane_stats
   // off the long adders. A total is the high part plus the pending carry, times the low
   // part's range, plus the low part. The copy keeps the three, and only the head of the
   // copy adds them, so a packet costs four small adders instead of one for every entry.
-  localparam int SUM_LOW_BITS = 14;
+  // The carry is only right while a step sum fits in SUM_LOW_BITS + 1 signed bits. A luma step
+  // sum has 13 bits for each group of four samples, so the low part is as short as that allows
+  // and its ripple adder stays off the lane's worst paths.
+  localparam int SUM_LOW_BITS = 12 + $clog2(GROUPS);
   localparam int COUNT_LOW_BITS = 4;
   localparam int LUMA_SUM_HIGH_BITS = LUMA_SUM_BITS - SUM_LOW_BITS;
   localparam int LUMA_COUNT_HIGH_BITS = LUMA_COUNT_BITS - COUNT_LOW_BITS;
@@ -223,7 +230,7 @@ module lane_stats
 
   logic                              chroma_first [96];
   logic                              chroma_first_late [96];
-  logic                              eo_chroma_first_late;
+  logic [7:0]                        eo_chroma_first_late;
   logic                              bo_chroma_first_late;
   logic [SUM_LOW_BITS:0]             chroma_low_next [96];
   logic [SUM_LOW_BITS-1:0]           chroma_low [96];
@@ -236,8 +243,8 @@ module lane_stats
 
   always_comb begin
     for (int e = 0; e < 96; e++) begin
-      chroma_first[e] = (e < 32) ? eo_chroma_first : bo_chroma_first;
-      chroma_first_late[e] = (e < 32) ? eo_chroma_first_late : bo_chroma_first_late;
+      chroma_first[e] = (e < 32) ? eo_chroma_first[e/4] : bo_chroma_first;
+      chroma_first_late[e] = (e < 32) ? eo_chroma_first_late[e/4] : bo_chroma_first_late;
       chroma_low_next[e] = (chroma_first[e] ? '0 : {1'b0, chroma_low[e]})
         + {1'b0, chroma_add_sum[e][SUM_LOW_BITS-1:0]};
       chroma_count_low_next[e] = (chroma_first[e] ? '0 : {1'b0, chroma_count_low[e]})
@@ -368,7 +375,6 @@ module lane_stats
   logic [8:0]  beat;
   logic [1:0]  phase;
   logic        body_zero;
-  logic        from_shadow;
   logic        start;
   logic        emit;
   logic        last_beat;
@@ -583,12 +589,22 @@ module lane_stats
     end
   end
 
-  // A CTU's first centre must never clear totals that are still waiting for the shadow
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (eo_luma_valid && eo_luma_first) |-> (!luma_done || luma_move));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (eo_chroma_valid && eo_chroma_first) |-> (!chroma_done || chroma_move));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (alf_valid && alf_done) |-> alf_move);
+`ifndef SYNTHESIS
+  // Check the shadow hand-over from the first sampled reset on
+  // Registers and the reset input may start in any state, so the process waits for a reset
+  // before its first check. A flag for this could itself start set.
+  always begin
+    @(posedge core_clk iff !core_rst_n);
+    forever begin
+      @(posedge core_clk);
+      if (core_rst_n) begin
+        // A CTU's first centre must never clear totals that are still waiting for the shadow
+        assert (!(eo_luma_valid && eo_luma_first) || !luma_done || luma_move);
+        assert (!(eo_chroma_valid && eo_chroma_first[0]) || !chroma_done || chroma_move);
+        assert (!(alf_valid && alf_done) || alf_move);
+      end
+    end
+  end
+`endif
 
 endmodule
