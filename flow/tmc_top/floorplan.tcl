@@ -368,25 +368,78 @@ proc bump_sites {offset} {
   return $sites
 }
 
+proc lane_pin_rows {} {
+  # Return the middle of the lowest VSS and VDD M6 row pair of lane 0, and the rows' pitch
+  set lane [find_block u_lane0]
+  lassign [inst_box $lane] lane_x lane_y
+  set rows {}
+  foreach net {VSS VDD} {
+    set centres {}
+    foreach pin [[[$lane getMaster] findMTerm $net] getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend centres [expr {$lane_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+        }
+      }
+    }
+    set centres [lsort -real $centres]
+    lappend rows [lindex $centres 0] [expr {[lindex $centres 1] - [lindex $centres 0]}]
+  }
+  lassign $rows vss_row vss_pitch vdd_row
+  list [expr {($vss_row + $vdd_row) / 2}] $vss_pitch
+}
+
 proc floorplan_grid {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
   set_voltage_domain -power VDD -ground VSS
 
-  # Rails and M5 and M6 straps as in the lane, then M7, M8 and M9 over the whole die.
-  # M9 pairs sit at the bump pitch, so every bump lands on a strap of its own rail.
-  set m9_width 1.6
-  set m9_offset [expr {$::bump_pitch / 4}]
+  # Find the lanes' centre columns and the pair of supply pin rows that repeats up each lane
+  set lanes [lmap k {0 1 2 3} {lindex [inst_box [find_block u_lane$k]] 0}]
+  lassign [master_size u_lane0] lane_width
+  lassign [core_box] llx lly
+  lassign [lane_pin_rows] pin_pair_mid pin_pitch
+
+  # Each lane draws its current at its centre column on its M6 rows, so an M7 pair stands over
+  # every lane centre. A pitch of 10.68 um repeats 27 times per lane step, which puts the pair
+  # within 0.11 um of all four centres.
+  set m7_width 0.544
+  set m7_spacing 0.16
+  set m7_pitch 10.68
+  set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+  set residues {}
+  foreach lane_x $lanes {
+    set start [expr {$lane_x + $lane_width / 2 - $m7_pair / 2 - $llx}]
+    lappend residues [expr {$start - $m7_pitch * floor($start / $m7_pitch)}]
+  }
+  set m7_offset [expr {[tcl::mathop::+ {*}$residues] / [llength $residues] + $m7_width / 2}]
+
+  # M8 pairs of 1.6 um repeat with the lanes' pin rows, centred on each VSS and VDD row pair
+  set m8_width 1.6
+  set m8_spacing 1.08
+  set m8_mid [expr {$pin_pair_mid - $lly}]
+  set m8_offset [expr {$m8_mid - $pin_pitch * floor($m8_mid / $pin_pitch) - ($m8_width + $m8_spacing) / 2}]
+  puts [format "flow: M7 pairs at %.3f um from the core edge, M8 pairs at %.3f um" $m7_offset $m8_offset]
+
+  # M9 pairs of 20 um at the bump pitch, so that every 16 um bump lands inside a strap of its own
+  # rail. The first VSS strap is centred 17.77 um from the core edge, where the drop was analysed.
+  set m9_width 20.0
+  set m9_offset 17.77
+
+  # Rails and M5 and M6 straps as in the lane, then M7, M8 and M9 over the whole die. Each
+  # offset places the centre of a pair's first strap.
   define_pdn_grid -name core -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.08
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 2.16
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+    -offset $m7_offset -starts_with GROUND
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $pin_pitch \
+    -offset $m8_offset -starts_with GROUND
   add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$::bump_pitch / 2 - $m9_width}] \
-    -pitch $::bump_pitch -offset [expr {$m9_offset - $m9_width / 2}]
+    -pitch $::bump_pitch -offset $m9_offset -starts_with GROUND
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -408,7 +461,7 @@ proc floorplan_grid {} {
 
   # Report the bump sites, a pad footprint on the M9 strap of each rail
   set file [open $::report_dir/bumps.txt w]
-  foreach net {VDD VSS} offset [list $m9_offset [expr {$m9_offset + $::bump_pitch / 2}]] {
+  foreach net {VSS VDD} offset [list $m9_offset [expr {$m9_offset + $::bump_pitch / 2}]] {
     foreach site [bump_sites $offset] {
       lassign $site x y
       puts $file [format "%s M9 %.3f %.3f %.1f" $net $x $y $::bump_size]
