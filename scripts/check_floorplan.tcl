@@ -150,8 +150,8 @@ proc pin_place {name} {
 }
 
 set sides {
-  north {dec_* smp_* scan_*}
-  south {rec_* st_* reg_* core_clk core_rst_n edgel_* edger_*}
+  north {dec_* smp_* scan_* core_rst_n}
+  south {rec_* st_* reg_* core_clk edgel_* edger_*}
 }
 set rq_west [expr {[dict exists $boxes u_rq0] ? [lindex [dict get $boxes u_rq0] 0] : $centre}]
 set rq_east [expr {[dict exists $boxes u_rq1] ? [lindex [dict get $boxes u_rq1] 2] : $centre}]
@@ -186,7 +186,7 @@ foreach bterm [$block getBTerms] {
     set ok [expr {$ok && $x < $rq_west}]
   } elseif {[string match edger_* $name]} {
     set ok [expr {$ok && $x > $rq_east}]
-  } elseif {$name in {core_clk core_rst_n}} {
+  } elseif {$name in {core_clk core_rst_n dec_tready smp_tready}} {
     set ok [expr {$ok && abs($x - $centre) < 3}]
   }
   if {!$ok} {

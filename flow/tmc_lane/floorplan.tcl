@@ -153,17 +153,18 @@ proc floorplan_pins {} {
   set die_top [microns [[$block getDieArea] yMax]]
   set centre [expr {($llx + $urx) / 2}]
 
-  # Clock and reset in the gap between the record queue SRAMs
+  # Clock in the gap between the record queue SRAMs
   place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -force_to_die_boundary
-  place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$centre + 0.96}] 0] -force_to_die_boundary
 
   # North edge: decisions over the west half and samples over the east half, each bus in bit
   # order and spread out, because the top's skid buffers above the lane follow these pins. Each
   # chain's scan ports sit above the middle of its strip of the core, the enable at the centre.
-  set halves {}
-  foreach stream {dec smp} {
-    lappend halves [concat ${stream}_tvalid ${stream}_tready ${stream}_tlast [bus ${stream}_tdata 256]]
-  }
+  # The reset drops both stream readies in its first cycle through logic alone, so it stands at
+  # the centre between the two ready pins. From the south edge that path crossed the lane and
+  # missed its budget by up to 47 ps.
+  set halves [list \
+    [concat [bus dec_tdata 256] dec_tlast dec_tvalid dec_tready] \
+    [concat smp_tready smp_tvalid smp_tlast [bus smp_tdata 256]]]
   set chains_per_half [expr {$::scan_chains / 2}]
   set north {}
   foreach pins $halves half {0 1} {
@@ -175,7 +176,7 @@ proc floorplan_pins {} {
     }
     lappend north $pins
   }
-  spread_pins [concat [lindex $north 0] scan_en] [expr {$llx + 2}] $centre $die_top
+  spread_pins [concat [lindex $north 0] scan_en core_rst_n] [expr {$llx + 2}] $centre $die_top
   spread_pins [lindex $north 1] [expr {$centre + 1}] [expr {$urx - 2}] $die_top
 
   # South edge, west to east: edge column, register chain in and out, and records west of the

@@ -57,6 +57,13 @@ set clock_wire_layer M5
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_skew_target 50
+# Registers on port paths must stay within 30 ps of the mean arrival at sign-off. The tree left
+# a few of them 20 to 34 ps late on deep branches, so those beyond this target (derated arrival,
+# in ps) move to a nearby leaf net of the same clock gate that arrives near the mean.
+set port_skew_target 12
+set port_leaf_window 4
+set port_leaf_reach 40
+set port_leaf_takes 3
 
 # Routing
 set signal_layers M2-M6

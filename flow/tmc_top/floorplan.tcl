@@ -350,7 +350,7 @@ proc floorplan_anchors {} {
   # Reset copies at the pins and units that they serve
   for {set k 0} {$k < 4} {incr k} {
     lassign [inst_box [find_block u_lane$k]] x1 - x2
-    anchor_registers "^u_rst\\.lane_rst_n\\\[$k\\\]" [lane_pin_x $k {^core_rst_n$}] [expr {$lane_y - 2}] $ceiling
+    anchor_registers "^u_rst\\.lane_rst_n\\\[$k\\\]" [lane_pin_x $k {^core_rst_n$}] [expr {$ury - $::north_strip / 2}]
     anchor_registers "^u_rst\\.north_rst_n\\\[$k\\\]" [expr {($x1 + $x2) / 2}] [expr {$ury - $::north_strip / 2}]
     anchor_registers "^u_rst\\.south_rst_n\\\[$k\\\]" [expr {($x1 + $x2) / 2}] $statistics_y $ceiling
   }
