@@ -299,7 +299,7 @@ module tmc_top_tb;
         return 1'b0;
       end
       if (first_beat_delay != 0 && smp_beat_in_ctu[k] == 0 && !smp_hold_drawn[k]) begin
-        smp_hold_end[k] = cycle + $urandom_range(first_beat_delay, 1);
+        smp_hold_end[k] = cycle + first_beat_delay + smp_ctu_count[k] % 2;
         smp_hold_drawn[k] = 1'b1;
       end
       if (cycle < smp_hold_end[k]) begin
@@ -836,14 +836,17 @@ module tmc_top_tb;
     queue_picture(make_picture(512, 72), FAULT_POSITION, 0, 1);
     queue_picture(make_picture(512, 72), FAULT_DROP_DECISION, 2, 2);
     queue_picture(make_picture(512, 72), FAULT_PAIRING, 1, 3);
-    queue_picture(make_picture(512, 72));
+
+    // Repeat the last decision CTU of tile 1, which then arrives where a picture start is due
+    queue_picture(make_picture(512, 72), FAULT_DUPLICATE_DECISION, 1, 3);
     wait_drained("malformed CTUs");
     mrg_mode = 0;
 
-    // Narrow a CTU of tile 1 by its header and delay the first sample beat of every CTU
-    // The late first beat lands while the previous CTU's tail of a different width is still
-    // being pushed, which must hold the new CTU back until the tail is done.
-    first_beat_delay = 40;
+    // Narrow a CTU of tile 1 by its header and hold back the first sample beat of every CTU
+    // The narrow first beat then lands while the previous CTU's tail is still being pushed. The
+    // lane issues a beat every second cycle, so the hold alternates between 10 and 11 cycles from
+    // CTU to CTU, and the narrow CTUs meet the tail in both phases.
+    first_beat_delay = 10;
     for (int n = 0; n < 4; n++) begin
       queue_picture(make_picture(512, 72), FAULT_WIDTH, 1, (n + 1) % 4);
     end
