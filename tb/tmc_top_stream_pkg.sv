@@ -63,9 +63,9 @@ package tmc_top_stream_pkg;
       sample_beats[tile].push_back(sample_words.size());
     endfunction
 
-    // Queue a whole picture on some tiles, with at most one malformed CTU in one tile
+    // Queue a whole picture on some tiles, with at most one malformed CTU in one or two tiles
     function void add_picture(picture_t picture, fault_t fault, int fault_tile, int fault_ctu,
-                              logic [LANES-1:0] tiles = '1);
+                              logic [LANES-1:0] tiles = '1, int second_tile = -1);
       word_t decision_words[$];
       word_t sample_words[$];
       word_t spare[$];
@@ -84,7 +84,7 @@ package tmc_top_stream_pkg;
             decision_words.delete();
             sample_words.delete();
             ctu_streams(picture, k, col, row, decision_words, sample_words);
-            if (k == fault_tile && index == fault_ctu) begin
+            if ((k == fault_tile || k == second_tile) && index == fault_ctu) begin
               case (fault)
                 FAULT_DUPLICATE_DECISION: begin
                   spare.delete();

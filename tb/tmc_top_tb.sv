@@ -471,17 +471,18 @@ module tmc_top_tb;
     end
   end
 
-  // Queue a whole picture, optionally with one malformed CTU in one tile, or on some tiles only
+  // Queue a whole picture, optionally with one malformed CTU in one or two tiles, or on some tiles only
   function automatic void queue_picture(input picture_t picture, input fault_t fault = FAULT_NONE,
                                         input int fault_tile = 0, input int fault_ctu = 0,
-                                        input logic [LANES-1:0] tiles = '1);
-    $display("bench: picture %0d, %0dx%0d, tiles %0d %0d %0d %0d CTUs wide, %0d rows%s%s", picture.pic_num,
+                                        input logic [LANES-1:0] tiles = '1, input int second_tile = -1);
+    $display("bench: picture %0d, %0dx%0d, tiles %0d %0d %0d %0d CTUs wide, %0d rows%s%s%s", picture.pic_num,
              picture.width, picture.height, picture.tile_cols[0], picture.tile_cols[1],
              picture.tile_cols[2], picture.tile_cols[3], picture_ctu_rows(picture),
              fault == FAULT_NONE ? "" : $sformatf(", fault %s in tile %0d CTU %0d", fault.name(),
                                                   fault_tile, fault_ctu),
+             second_tile < 0 ? "" : $sformatf(" and in tile %0d", second_tile),
              tiles == '1 ? "" : $sformatf(", tiles %b only", tiles));
-    streams.add_picture(picture, fault, fault_tile, fault_ctu, tiles);
+    streams.add_picture(picture, fault, fault_tile, fault_ctu, tiles, second_tile);
   endfunction
 
   // Make a picture of a given size and content
@@ -842,13 +843,14 @@ module tmc_top_tb;
     wait_drained("malformed CTUs");
     mrg_mode = 0;
 
-    // Narrow a CTU of tile 1 by its header and hold back the first sample beat of every CTU
+    // Narrow a CTU of tiles 1 and 2 by its header and hold back the first sample beat of every CTU
     // The narrow first beat then lands while the previous CTU's tail is still being pushed. The
     // lane issues a beat every second cycle, so the hold alternates between 10 and 11 cycles from
-    // CTU to CTU, and the narrow CTUs meet the tail in both phases.
+    // CTU to CTU, and the narrow CTUs meet the tail in both phases. The full-width CTU that starts
+    // the next picture must not take the narrow CTU's beats for its rows above.
     first_beat_delay = 10;
     for (int n = 0; n < 4; n++) begin
-      queue_picture(make_picture(512, 72), FAULT_WIDTH, 1, (n + 1) % 4);
+      queue_picture(make_picture(512, 72), FAULT_WIDTH, 1, (n + 1) % 4, '1, 2);
     end
     queue_picture(make_picture(512, 72));
     wait_drained("narrowed headers with late first beats");
