@@ -7,6 +7,7 @@ set_opt_config -keep_reset_gates 1
 # setup repair early for the whole block
 set_opt_config -close_reachable 1
 
-# Trade more area for period before setup repair stops. At the default the lane's repair
-# stopped with 57% of the free area unused and its worst internal path 0.4 ps from the period.
-set_opt_config -area_per_period 20
+# Trade more area for period before setup repair stops, where the level asks for it
+if {[info exists repair_area_per_period]} {
+  set_opt_config -area_per_period $repair_area_per_period
+}
