@@ -21,6 +21,9 @@ set repair_uncertainty 48.17
 set setup_margin 0
 # Flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone
 set hold_margin 6
+# At the default ratio of area to period, repair on the routed lane stopped with 57% of the free
+# area unused and the worst internal path 0.4 ps from the period
+set repair_area_per_period 20
 
 # Floorplan
 # Synthesis at four luma samples a cycle gives 19,264 um2 of cells with scan flops and 7,326 um2
