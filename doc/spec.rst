@@ -115,6 +115,36 @@ At 4, with each statistics accumulator sized to its largest sum, the classificat
 fell from about 138,700 to about 92,300 cells in a scratch synthesis, and the CTU time is
 still the 4,096 cycles that the encoder allows (``runs/``).
 
+Cell counts
+~~~~~~~~~~~
+
+The plan's cell counts were estimates made before any RTL existed. The table gives what
+synthesis measures at ``LUMA_PER_CYCLE`` = 4, with clock gates and before scan and layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - registers
+   * - lane (one of four)
+     - 65,000
+     - 94,393
+     - 34,397
+   * - top, its own cells
+     - 30,000
+     - 46,847
+     - 19,490
+
+The lane holds about 34,000 registers, because the SAO and ALF statistics of one CTU are
+accumulated while the previous CTU's totals wait in a shadow copy for the statistics port, and
+each of the 144 SAO entries has a 32-bit sum and a 16-bit count in both copies. The top holds
+three stages of registers on every bit of the four tile streams (about 6,200 flops), the
+landing buffers of the merge and the link stages along the south strip. Both counts lie under
+the sign-off bars of twice the estimate (130,000 and 60,000 cells) and under the 110,000 cells
+that one sign-off level fits, and nothing was added or removed to meet the estimates.
+
 The decision stream of a CTU is at most 257 beats (a header and 256 units), so it never
 limits the lane.
 
@@ -215,8 +245,11 @@ least 54 um. A lane 277.56 um wide and 158.76 um tall meets both.
 
 The stream inputs are spread over the north edge, the decision stream over the west half and
 the sample stream over the east half, so that the top's skid registers above them do not crowd
-one spot. The register chain's input and output pins stand side by side on the south edge, so
-that the chain's output register sits at its pin.
+one spot. The two ready outputs stand at the centre of the north edge with ``core_rst_n``
+between them, because the reset drops both readies through logic alone in its first cycle and
+that path has only the part of the period that the port budgets leave. The register chain's
+input and output pins stand side by side on the south edge, so that the chain's output register
+sits at its pin. ``core_clk`` enters at the centre of the south edge.
 
 Top
 ~~~
@@ -255,11 +288,35 @@ columns west of lane 1 at 98% of M4 and 87% of M6; at 54 um they came to 69% and
 Power grid
 ~~~~~~~~~~
 
-Each lane has M1 and M2 rails and M5 and M6 straps. The top adds M7 straps (0.544 um at a
-10.8 um pitch), M8 straps (1.6 um at 12.96 um) and M9 straps under the bumps, which stand
-50 um apart with 16 um pads. The top joins each lane's M6 from M7. The static drop is shared
-between the levels, 1% in a lane and 2% at the top, against 3% a rail. Each SRAM is budgeted at
-6 mW.
+Each lane has M1 and M2 rails and M5 and M6 straps, and its supply pins are the M6 straps. The
+top builds the rest of the grid from the lanes' needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - placed
+   * - M7
+     - VSS and VDD pairs, 0.544 um wide and 0.16 um apart, every 10.68 um
+     - a pair over each lane's centre column, within 0.11 um of all four (27 pitches per lane
+       step)
+   * - M8
+     - VSS and VDD pairs, 1.6 um wide and 1.08 um apart, every 5.4 um
+     - centred on each pair of the lanes' VSS and VDD pin rows
+   * - M9
+     - columns of seven 2 um straps at a 3.2 um pitch (21.2 um across), VSS and VDD columns
+       25 um apart
+     - under the bump columns, 50 um apart for each rail, with 16 um pads
+
+The top joins each lane's M6 pins from M7. A lane draws most of its current near its centre,
+so the M7 pairs stand there, and M8 follows the lanes' pin rows so that every pin row has an
+M8 strap of its rail within 1.2 um. The first top grid had M7 pairs 10.8 um apart with
+0.544 um between the rails, M8 straps of 1.6 um every 12.96 um and M9 straps of 1.6 um. Its
+static drop at the lanes' centres was 5.5% on VDD and 5.1% on VSS. A trial of this grid with
+solid 20 um M9 straps came to 1.7% on both (run record *Top power grid* in ``runs/``), but the
+kit allows M9 at most 2 um wide, so each column is split into seven straps. The static drop is shared between the
+levels, 1% in a lane and 2% at the top, against 3% a rail. Each SRAM is budgeted at 6 mW.
 
 Clocks
 ------

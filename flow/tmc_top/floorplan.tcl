@@ -422,9 +422,11 @@ proc floorplan_grid {} {
   set m8_offset [expr {$m8_mid - $pin_pitch * floor($m8_mid / $pin_pitch) - ($m8_width + $m8_spacing) / 2}]
   puts [format "flow: M7 pairs at %.3f um from the core edge, M8 pairs at %.3f um" $m7_offset $m8_offset]
 
-  # M9 pairs of 20 um at the bump pitch, so that every 16 um bump lands inside a strap of its own
-  # rail. The first VSS strap is centred 17.77 um from the core edge, where the drop was analysed.
-  set m9_width 20.0
+  # M9 under the bump columns, 50 um apart for each rail. The kit allows M9 at most 2 um wide,
+  # so each column is seven straps of 2 um at a 3.2 um pitch, 21.2 um across, under the 16 um
+  # bumps of its rail. The first VSS column is centred 17.77 um from the core edge.
+  set m9_width 2.0
+  set m9_step 3.2
   set m9_offset 17.77
 
   # Rails and M5 and M6 straps as in the lane, then M7, M8 and M9 over the whole die. Each
@@ -438,8 +440,10 @@ proc floorplan_grid {} {
     -offset $m7_offset -starts_with GROUND
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $pin_pitch \
     -offset $m8_offset -starts_with GROUND
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$::bump_pitch / 2 - $m9_width}] \
-    -pitch $::bump_pitch -offset $m9_offset -starts_with GROUND
+  foreach strap {-3 -2 -1 0 1 2 3} {
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$::bump_pitch / 2 - $m9_width}] \
+      -pitch $::bump_pitch -offset [expr {$m9_offset + $strap * $m9_step}] -starts_with GROUND
+  }
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
