@@ -35,10 +35,23 @@ mutants:
 # Hand-off views
 views: lane-final lane-abstract top-final top-abstract
 
-# Full sign-off, one level after the other
+# Full sign-off, one level after the other, then the project's own checks on the same layouts.
+# Every step runs, and the target fails at the end if one failed. Give SIGNOFF_FLAGS=--record
+# to write the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OWN = lane-check lane-equiv-synth lane-equiv lane-scan lane-xprop \
+  top-equiv-synth top-equiv top-scan top-xprop own-checks top-skew
+
 signoff: views
-	$(SIGNOFF) signoff/tmc_lane.toml
-	$(SIGNOFF) signoff/tmc_top.toml
+	@failed=""; \
+	$(SIGNOFF) signoff/tmc_lane.toml $(SIGNOFF_FLAGS) || failed="$$failed tmc_lane"; \
+	$(SIGNOFF) signoff/tmc_top.toml $(SIGNOFF_FLAGS) || failed="$$failed tmc_top"; \
+	for target in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$target LANE_CHECK_STAGE=6_final TOP_CHECK_STAGE=6_final \
+	    || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own check passed"
 
 # Landing test
 ci:

@@ -41,6 +41,27 @@ In scan shift both clocks run at 100 MHz and ``scan_en`` is high. Lane k's chain
 registers and chain 35 its ``ring_clk`` registers. SRAMs are disabled while ``scan_en`` is high,
 so their contents survive a shift.
 
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops per chain
+     - shift of one pattern at 100 MHz
+   * - lane chains, 0 to 31
+     - 4,298 or 4,299
+     - 43.0 us
+   * - top ``core_clk`` chains, 32 to 34
+     - 6,432 or 6,433
+     - 64.3 us
+   * - top ``ring_clk`` chain, 35
+     - 192
+     - 1.9 us
+
+The top's three ``core_clk`` chains are the longest, so they set the tester's shift time of
+6,433 cycles a pattern. The top has about 19,300 ``core_clk`` flops and three scan port pairs
+of its own on the west edge. Chains of the lanes' length would need two more pairs, and the
+ports stay as they are for both revisions, because the pins are frozen for the clock raise.
+
 Hand-off views
 --------------
 

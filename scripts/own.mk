@@ -12,8 +12,8 @@ OWN_CASES = tests/cases
 
 # Targets of the specification
 LANE_UTIL_TARGET = 62.0
-# The floorplan rounds the lane width up to whole hundreds of sites, which takes up to 1.2 points
-# off the target at about 5,100 sites
+# The lane outline is frozen, so the starting utilisation may fall below the target as the cells
+# change; the floorplan itself stops above it
 LANE_UTIL_TOLERANCE = 1.5
 SLVT_LIMIT = 28.0
 LANE_SKEW_LIMIT = 60
