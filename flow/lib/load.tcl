@@ -98,10 +98,13 @@ proc read_constraints {tree_built {aim repair}} {
     set_clock_uncertainty -setup $::repair_uncertainty [get_clocks $::clock_name]
   }
 
-  # Time the scan enable for hold only, so that shift paths get hold repair
+  # Time the scan enable for hold only, so that shift paths get hold repair, unless the level's
+  # own scan constraints give it a setup budget
   if {[llength [get_ports -quiet scan_en]]} {
     unset_case_analysis [get_ports scan_en]
-    set_false_path -setup -from [get_ports scan_en]
+    if {![info exists ::scan_sdc]} {
+      set_false_path -setup -from [get_ports scan_en]
+    }
   }
 
   # Read the level's own scan constraints, which give the enable a hold reference
