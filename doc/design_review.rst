@@ -220,20 +220,23 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        with its four lanes misses by the same 2.9 ps on the lane's own worst path
        (``eo_chroma_first`` to ``chroma_low``). A block needs internal setup margin beyond
        what its own run shows.
-     - Replicate the late register and take the lane to at least +10 ps at SS alone (open).
-     - Top whole sign-off, slack check (``runs/signoff_tmc_top.rst``); ``make flat-timing``.
+     - Replicate the late register, shorten the accumulator carries and let the lane's repair
+       trade more area for period; the lane's worst internal path then has about +28 ps alone
+       (commits c4242af to c090003, ``runs/lane_margin.rst``).
+     - Top whole sign-off, slack check; ``make flat-timing``.
    * - F2
      - medium
      - The lane's RTL assertions are disabled only while its reset input is low. In the top's
        gate-level runs from a random start, that input comes from reset registers that are
        random for the first two clock edges, so the assertions fire at time 0 although no
        output is wrong.
-     - Check the assertions only after a reset has been seen at the lane's input (open).
-     - Top whole sign-off, gatesim check (``runs/signoff_tmc_top.rst``).
+     - The assertions are checked from the first sampled reset on, and check after it exactly
+       what they checked before (commit c4242af).
+     - Top whole sign-off, gatesim check.
    * - F3
      - high
      - The top's static IR drop is 5.5% on VDD and 5.1% on VSS at the lanes' centres, against
        the 2% of the top (the lane alone drops 0.59% from its own pins).
-     - The top's grid must carry the lanes' 108 mW each from the M9 straps to the lanes' M6
-       pins with less resistance (open).
-     - Top whole sign-off, ir check (``runs/signoff_tmc_top.rst``).
+     - M7 pairs over every lane centre, M8 pairs on the lanes' pin rows and M9 columns under
+       the bumps (commits d57de81 and a72b0ec, ``runs/top_grid.rst``).
+     - Top whole sign-off, ir and drc checks.
