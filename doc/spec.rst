@@ -399,3 +399,35 @@ Every flop is a scan flop. Each lane has 8 chains with their ports on the lane's
 The top has 3 chains for its ``core_clk`` registers and one for its ``ring_clk`` registers.
 Chains are balanced inside each domain and stitched by placement. SRAM enables are held off
 while ``scan_en`` is high.
+
+Clock raise by ECO
+------------------
+
+The 1.36 GHz revision tapes out first and stays buildable exactly as signed off. The 1.41 GHz
+revision (``core_clk`` at 0.70922 ns) is made from its routed databases by scripted ECO rounds,
+each a script on the routed database of one level that saves a database of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - frozen
+     - RTL and function, floorplan, pins, macros, power grid and clock tree; no clock cell is
+       added, moved or resized
+   * - allowed
+     - resizing, threshold-voltage swaps and buffer insertion
+   * - placement
+     - a cell moves at most 5 um from its place in the base database
+   * - scope
+     - over all rounds at most 3% of a level's standard cells are touched (added, removed,
+       resized or moved), counted against the standard cells of the signed-off base database
+       of that level
+   * - proof
+     - each round's netlist is proved equivalent to the frozen RTL
+
+The base revision is placed, clocked and routed against 0.70922 ns as the flow's repair target
+(a setup uncertainty of 48.17 ps at 0.73529 ns), so that the rounds start close. The lane's
+rounds go first, then the top's against the lanes' 1.41 GHz views. The 1.41 GHz sign-off has
+its own configuration per level with the base limits except the clock (0.70922 ns, uncertainty
+8 ps for hold and 21.3 ps for setup) and the port budgets at the same shares of the period.

@@ -50,3 +50,12 @@ top_closure_rtl,tmc_top,place,bd77c55,0.031,0,,,,10750,59331,"registered SRAM in
 top_closure_rtl,tmc_top,final,bd77c55,0.016,0,0.011,72,0,14318,99812,"flow report; 1.41 GHz count 0 cells; R14 M4 71.9% M6 60.9%; flat func setup -0.003 inside lane 3"
 signoff_lane_whole,tmc_lane,signoff,bd77c55,0.001,,0.008,,0,21611,116554,"SIGNOFF PASS in 2,220 s"
 signoff_top_whole,tmc_top,signoff,bd77c55,0.013,,0.010,,0,14318,99812,"SIGNOFF FAIL: crossings (mended in e350f2f), slack (lane min_period -0.003), gatesim (lane assertions), ir 5.5%; mutants 25 of 30 open"
+lane_margin_rtl,tmc_lane,final,c4242af,-0.005,-0.013,0.006,,0,22009,119847,"flow report at 735.29 ps; sign-off --only slack +0.4 ps on a_luma_category to eo_luma_sum"
+lane_run_a,tmc_lane,final,c4242af,-0.019,-0.080,0.008,,0,21922,119076,"repair ratio of area to period 20; worst internal +29.3 ps, reg_out_valid -18.7 ps"
+lane_run_b,tmc_lane,final,c4242af,-0.047,-0.960,0.004,,0,21992,119147,"run a and the port-register step; dec_tready -46.8 ps"
+lane_run_c,tmc_lane,final,c4242af,-0.005,-0.006,0.007,,0,22395,122147,"run b and high repair effort"
+lane_run_d,tmc_lane,final,39d3eb1,0.011,0,-0.0004,,0,22682,125179,"run b and the reset pin between the ready pins; chosen"
+lane_run_e,tmc_lane,final,39d3eb1,0.012,0,-0.002,,0,22699,125624,"run a and the reset pin between the ready pins"
+top_area_ratio,tmc_top,final,c090003,-0.0015,-0.005,0.002,136,0,14968,105712,"lane of run d; repair ratio 20 at the top too, SLVT 25.2%; sign-off setup -13.9 ps on scan_in to SI"
+top_default_ratio,tmc_top,final,c090003,0.027,0,0.0118,105,0,14429,101373,"lane of run d; flat shift setup -180.2 ps on scan_en to lane 3"
+top_scan_en_budget,tmc_top,final,644efbc,0.0175,0,0.0033,141,0,14310,101321,"scan_en setup budget for repair; flat func -15.0 ps on mrg_tready, shift +199.7 ps, skew 93.2 ps"

@@ -60,3 +60,35 @@ DRC deck), which the trial had not yet been checked against. Each M9 column is t
 seven straps of 2 um, 1.2 um apart, 21.2 um across, which still spans a 16 um bump. Sign-off
 feeds each net over the M9 pins, so the narrower straps change the drop through the V8 cuts
 only.
+
+Routing taken by the straps
+---------------------------
+
+The M7 pairs now stand 0.16 um apart instead of 0.544 um, at nearly the same pitch, so they
+block about as many M7 tracks as before. Two global routes of the top from commit 4beae29,
+with the lane of run D, differ only in the grid (the old grid spliced into a scratch copy of
+the floorplan script). The router's final congestion table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - old grid
+     - new grid
+   * - M7 capacity (gcell edge tracks)
+     - 5,492,700
+     - 5,490,041
+   * - M6 capacity
+     - 2,220,174
+     - 2,218,069
+   * - M4 / M6 / M7 usage, whole die
+     - 20.75% / 20.43% / 1.72%
+     - 21.22% / 20.64% / 1.78%
+   * - overflow, tracks (M2 / M4 / M6)
+     - 162 (76 / 81 / 5)
+     - 141 (62 / 49 / 30)
+
+The new grid takes 0.05% of the M7 capacity and 0.1% of M6. The overflow stays in single
+tracks on gcell edges with free tracks next to them, and detailed routing ends clean in both.
+The fullest M4 column west of lane 1 (design review R14) was not measured on these routes:
+the script that read it for commit bd77c55 is not in the repository.

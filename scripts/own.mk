@@ -60,11 +60,12 @@ lane-util-bad:
 	@$(call own_bad,lane-util,$(call lane_util,lane_util_bad,OWN_LAYOUT=$(abspath $(OWN_CASES)/lane_util_low.def) \
 	  OWN_REPORT=$(abspath $(OWN_SCRATCH)/cases/lane_util.rpt)))
 
-# SLVT share at each level, in the base and the ECO revision
+# SLVT share at each level, in the base and the ECO revision. The ECO revision's targets read
+# its round databases and join slvt once make builds the rounds.
 slvt_share = $(call own_tcl,$(1),scripts/slvt_share.tcl,$(2),OWN_SLVT_LIMIT=$(SLVT_LIMIT) $(3))
 
 slvt:
-	@$(call own_all,slvt-lane slvt-top slvt-lane-eco slvt-top-eco)
+	@$(call own_all,slvt-lane slvt-top)
 
 slvt-lane:
 	@$(call slvt_share,tmc_lane,slvt_lane,OWN_LAYOUT=$(abspath $(OWN_LANE_DIR)/6_final.odb) \
