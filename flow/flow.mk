@@ -104,7 +104,7 @@ $(call flow_stage,$(1),2_floorplan.odb,2_3_taps.odb,flow/lib/grid.tcl,flow/$(1)/
 $(call flow_stage,$(1),3_1_gplace.odb,2_floorplan.odb,flow/lib/gplace.tcl,,$($(2)_SDC))
 $(call flow_stage,$(1),3_2_scan.odb,3_1_gplace.odb,$($(2)_STITCH),flow/lib/scan.tcl,$($(2)_SDC))
 $(call flow_stage,$(1),3_place.odb,3_2_scan.odb,flow/lib/place.tcl,,$($(2)_SDC))
-$(call flow_stage,$(1),4_cts.odb,3_place.odb,flow/lib/cts.tcl,flow/$(1)/clock.tcl,$($(2)_SDC))
+$(call flow_stage,$(1),4_cts.odb,3_place.odb,flow/lib/cts.tcl,flow/$(1)/clock.tcl flow/lib/port_registers.tcl,$($(2)_SDC))
 $(call flow_stage,$(1),5_1_grt.odb,4_cts.odb,flow/lib/grt.tcl,,$($(2)_SDC))
 $(call flow_stage,$(1),5_route.odb,5_1_grt.odb,flow/lib/route.tcl,,$($(2)_SDC))
 $(call flow_stage,$(1),6_fill.odb,5_route.odb,flow/lib/fill.tcl,,$($(2)_SDC))
