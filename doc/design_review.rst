@@ -223,7 +223,8 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
      - Replicate the late register, shorten the accumulator carries and let the lane's repair
        trade more area for period; the lane's worst internal path then has about +28 ps alone
        (commits c4242af to c090003, ``runs/lane_margin.rst``).
-     - Top whole sign-off, slack check; ``make flat-timing``.
+     - Top whole sign-off, slack check: minimum period +28.3 ps (``runs/signoff_clean.rst``,
+       commit 4beae29); ``make flat-timing``.
    * - F2
      - medium
      - The lane's RTL assertions are disabled only while its reset input is low. In the top's
@@ -232,11 +233,12 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        output is wrong.
      - The assertions are checked from the first sampled reset on, and check after it exactly
        what they checked before (commit c4242af).
-     - Top whole sign-off, gatesim check.
+     - Top whole sign-off, gatesim check: 24 of 24 runs pass from every start (same run).
    * - F3
      - high
      - The top's static IR drop is 5.5% on VDD and 5.1% on VSS at the lanes' centres, against
        the 2% of the top (the lane alone drops 0.59% from its own pins).
      - M7 pairs over every lane centre, M8 pairs on the lanes' pin rows and M9 columns under
        the bumps (commits d57de81 and a72b0ec, ``runs/top_grid.rst``).
-     - Top whole sign-off, ir and drc checks.
+     - Top whole sign-off, ir and drc checks: 1.74% on VDD and 1.70% on VSS, DRC clean (same
+       run).

@@ -59,3 +59,5 @@ lane_run_e,tmc_lane,final,39d3eb1,0.012,0,-0.002,,0,22699,125624,"run a and the 
 top_area_ratio,tmc_top,final,c090003,-0.0015,-0.005,0.002,136,0,14968,105712,"lane of run d; repair ratio 20 at the top too, SLVT 25.2%; sign-off setup -13.9 ps on scan_in to SI"
 top_default_ratio,tmc_top,final,c090003,0.027,0,0.0118,105,0,14429,101373,"lane of run d; flat shift setup -180.2 ps on scan_en to lane 3"
 top_scan_en_budget,tmc_top,final,644efbc,0.0175,0,0.0033,141,0,14310,101321,"scan_en setup budget for repair; flat func -15.0 ps on mrg_tready, shift +199.7 ps, skew 93.2 ps"
+signoff_lane_clean,tmc_lane,signoff,4beae29,0.0246,,0.0045,,0,22682,125179,"make signoff from a clean checkout: SIGNOFF PASS in about 2,030 s; port registers 21.6 ps; IR 0.59%"
+signoff_top_clean,tmc_top,signoff,4beae29,0.0058,,-0.0024,,0,14310,101321,"run alone after the make signoff's top run was killed for memory: SIGNOFF FAIL on one hold endpoint, 28 checks pass, 4,633 s; IR 1.74%; mutants 27 and 18"

@@ -16,60 +16,54 @@ SRAMs in the west block. The placed lane is in [doc/images/tmc_lane.png](doc/ima
 
 ## Status
 
-The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS). The top's
-whole sign-off passes 24 checks and fails four, of which one (crossings) is mended in the
-configuration since and three need work on the lane and the top's grid. The RTL is frozen at
-commit bd77c55; later RTL changes need a reason from a report, a review or a failing test.
-Figures come from the commits and runs named in the table, and every open item stands in
-`signoff/pending` or in the list below. A clean build of commit 1aef08a in the landing test
-(53 minutes) gave the same final netlists of both levels as the builds that were signed off.
+The design is **not signed off**. `make signoff` from a clean checkout of commit 4beae29
+rebuilt both levels to GDS from an empty build folder. The lane's whole sign-off ended in
+SIGNOFF PASS. The top's whole sign-off in that run was stopped by the machine's memory and was
+run again alone on the same build; it passes every check but one hold path of 2.4 ps at FF
+(SIGNOFF FAIL on that one item, 28 checks pass). Of the own checks, flat timing misses func setup on the merged-record
+ready input, as explained below. The RTL froze at commit bd77c55; the changes since (commit
+c4242af) each have their reason from a report. Every figure names its run and commit; open items
+stand in `signoff/pending` and in the list below.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 95,404 cells, 34,383 registers | lane sign-off, commit 9b4363b |
-| top cells at synthesis | about 30,000 | 46,839, 19,490 registers (lanes as black boxes) | top sign-off, commit 4189f9a |
-| `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | both sign-off runs |
-| `record_latency_cycles` | at most 12 | 10 | top sign-off |
-| lane bench, top bench | every run passes | 12 of 12, 12 of 12 | both sign-off runs |
-| coverage, lines and branches | at least 90% | lane 99.9% and 99.0%, top 98.4% and 97.0% | both sign-off runs |
-| mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20 (pass); top 26 and 16 (pass; 25 in the whole run, before the bench of commit 04a61c4) | landing test of commit 1aef08a |
-| lane start utilisation | 62% | 61.9% | `make lane-util` |
-| lane placed setup WNS at SS | within 37 ps | -27.0 ps (-53.1 ps at the 1.41 GHz repair target) | lane flow, commit e24fef5 and later (`runs/lane_flow_lpc4.rst`) |
-| lane whole sign-off | SIGNOFF PASS | PASS: setup +0.9 ps, hold +8.1 ps, skew 48.7 ps, 108.2 mW, IR 0.59% | `runs/signoff_tmc_lane.rst`, commit 9b4363b |
-| lane port registers from the mean (R9) | 30 ps | 33.6 ps (inside sign-off's 36.8 ps; miss against R9) | same run |
-| top whole sign-off | SIGNOFF PASS | FAIL: crossings, slack, gatesim, ir; mutants open | `runs/signoff_tmc_top.rst`, commit 4189f9a |
-| top setup / hold, own paths | met | +12.5 ps / +10.5 ps; lane model's minimum period -2.9 ps (miss) | same run |
-| top port registers from the mean (R9) | 30 ps | 20.5 ps | same run |
-| top static IR drop | 2% | 5.5% VDD, 5.1% VSS (miss) | same run |
-| top crossings | every crossing listed and built to its scheme | 8 of 8 items | `signoff --only crossings`, commit e350f2f |
-| top placed setup WNS at SS | within 37 ps | +31.1 ps at the 1.41 GHz repair target | top flow, commit bd77c55 (`runs/top_closure.rst`) |
-| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | M4 71.9% and M6 60.9% in the fullest column, 72 edges one track over the derated capacity (miss) | same run |
-| SLVT share | at most 28% a level | lane 7.8%, top 17.9% | flow reports of both levels |
-| 1.41 GHz, cells on failing paths | ECO may touch 3% | lane 390 (0.33%), top 0 | `make lane-timing-141 top-timing-141` |
-| skew across the hierarchy (R10) | 120 ps | 82.3 ps at SS, 39.5 ps at FF | `make flat-timing` on the layouts of commit bd77c55 |
-| flat setup / hold, func and shift | met | func -2.9 / +8.1 ps (setup miss, inside lane 3), shift +214.4 / +8.1 ps | same run |
-| equivalence with the RTL | proved | synthesis and routed netlists of both levels | landing test of commit 1aef08a |
-| scan shift | every chain | lane: 8 chains of 4,297 to 4,298 flops; top: 3 core chains of 6,432 to 6,433 flops, the ring chain of 192 and the 32 lane chains | same run |
-| unknown control outputs after reset | none | none at either level | `make lane-xprop top-xprop` |
+| `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | lane whole run, commit 4beae29 |
+| top cells at synthesis | about 30,000 | 46,847, 19,490 registers (lanes as black boxes) | top whole run, commit 4beae29 |
+| `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | both whole runs |
+| `record_latency_cycles` | at most 12 | 10 | top whole run |
+| lane bench, top bench | every run passes | 12 of 12, 12 of 12 | both whole runs |
+| coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.4% and 97.1% | both whole runs |
+| mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | both whole runs |
+| lane whole sign-off | SIGNOFF PASS | PASS in about 34 minutes: setup +24.6 ps, hold +4.5 ps at FF, skew 41.3 ps, 110.3 mW, IR 0.59% | `runs/signoff_clean.rst`, commit 4beae29 |
+| lane port registers from the mean (R9) | 30 ps | 21.6 ps at SS (26.3 ps in the shift mode) | same run |
+| lane start utilisation | 62%, outline frozen | 61.8% in 277.56 x 158.76 um | lane flow, commit 4beae29 |
+| top whole sign-off | SIGNOFF PASS | FAIL on one hold endpoint (-2.4 ps at FF), 28 checks pass, in 4,633 s | `runs/signoff_clean.rst`, commit 4beae29 |
+| top setup / hold | met | setup +5.8 ps; hold -2.4 ps at FF on one endpoint (listed); lane model minimum period +28.3 ps | same run |
+| top port registers from the mean (R9) | 30 ps | 29.8 ps at SS | same run |
+| top static IR drop | 2% | 1.74% VDD, 1.70% VSS; with the lane 2.33% and 2.27% against 3% (`make ir-split`) | same run |
+| top DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | DRC and LVS clean, crossings 8 of 8, 24 of 24 gate-level runs from every start | same run |
+| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | not measured on this layout; 71.9% M4 in the fullest column on commit bd77c55; whole-die overflow 141 tracks on gcell edges with free neighbours, detailed route clean | `runs/top_grid.rst` |
+| SLVT share | at most 28% a level | lane 12.4%, top 22.9% | flow reports, commit 4beae29 |
+| skew across the hierarchy (R10), within a lane | 120 ps, 60 ps | 93.2 ps at SS, 48.5 ps at FF; lane 38.3 ps | `make signoff`, commit 4beae29 |
+| flat setup / hold, func and shift | met | func -15.0 / +0.3 ps (setup miss, listed), shift +199.7 / +0.3 ps | same run |
+| equivalence with the RTL, scan shift, four-state reset | proved, every chain, none unknown | pass at both levels (lane 8 chains of 4,299 to 4,300 flops) | same run |
+| 1.41 GHz, cells on failing paths | ECO may touch 3% | lane 120 (0.1%), top 10 | `make lane-timing-141 top-timing-141` on that build |
 | merge protocol model | no error, no deadlock | passes, 28.4 million states | `make model` |
 
 Open:
 
-- The lane's internal setup margin. It meets 735.29 ps by 0.9 ps alone, but its timing model
-  gives the top a minimum period 2.9 ps too long, and flat timing misses by the same 2.9 ps
-  on the lane's own worst path (`eo_chroma_first` to `chroma_low`).
-- The lanes' RTL assertions fire at time 0 in the top's gate-level runs from a random start,
-  before the top's reset registers reach the lanes' reset inputs. No output is wrong.
-- The top's static IR drop, 5.5% against 2%, at the lanes' centres.
-- Branch `lane-margin` holds RTL changes for the first two (the late register replicated,
-  shorter accumulator carries, assertions checked only after a sampled reset; lane internal
-  setup +33.2 ps, sign-off setup +3.1 ps on a port path), and branch `top-grid` a denser top
-  grid for the third (M7 pairs over the lane centres, M8 pairs on the lanes' pin rows, 20 um M9
-  straps; `signoff --only power,ir` 1.73% on VDD and 1.70% on VSS, routed setup +5.8 ps).
-  Neither has had a whole sign-off, so neither is on main.
-- R9 at the lane (33.6 ps against 30 ps) and R14 (M4 at 71.9%).
-- The 1.41 GHz ECO is not started. Its scope is small: 390 lane cells and no top cell on
-  failing paths.
+- Top hold at FF, -2.4 ps from `core_rst_n` to the reset pipeline's first register, whose
+  clock arrives 75 ps after the top's mean at FF on a deep branch of the tree. The flow read
+  +3.3 ps there. A scripted ECO on the routed top (a delay cell on that one input) is next.
+- Flat timing in the functional mode misses setup by 15.0 ps on `mrg_tready` to the merge's
+  output register. The flat run counts the port's budget from a register near the mean of all
+  157,000 registers, which arrives later than the top's own registers from which the top's
+  sign-off counts it; the own script does not yet follow the top's reference.
+- R14 was not measured on the new layouts (the column figure's script is not in the
+  repository).
+- The top's core scan chains hold 6,433 flops against the lanes' 4,300, which sets the tester's
+  shift time (integration notes, section Test).
+- The 1.41 GHz ECO is not started; its scope is 120 lane cells and 10 top cells.
 
 ## Using the repository
 
@@ -79,7 +73,7 @@ Open:
 | `make bench` | both testbenches under the sign-off command |
 | `make lane-final`, `make top-final` | one level from synthesis to GDS; each stage saves a database in `build/<level>/` |
 | `make views` | the hand-off views: routed databases, GDS, netlists, SPEF, the lane's LEF and Liberty |
-| `make signoff` | every level from a clean build to GDS, then the full sign-off of the lane and the top |
+| `make signoff` | every level from a clean build to GDS, the whole sign-off of the lane and then the top, and every own check; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make checks`, `make own-checks`, `make own-bad` | equivalence, scan-shift and four-state checks; the own physical checks and flat timing; the own checks on their bad inputs |
 | `make lane-picture`, `make top-picture` | the layout pictures in `doc/images/` |
 | `make model` | the Murphi model of the merge protocol (outside CI; needs the Debian package rumur) |
