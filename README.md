@@ -19,16 +19,18 @@ SRAMs in the west block. The placed lane is in [doc/images/tmc_lane.png](doc/ima
 The design is **not signed off**. `make signoff` from a clean checkout of commit 4beae29
 rebuilt both levels to GDS from an empty build folder. The lane's whole sign-off ended in
 SIGNOFF PASS. The top's whole sign-off in that run was stopped by the machine's memory and was
-run again alone on the same build; it passes every check but one hold path of 2.4 ps at FF
-(SIGNOFF FAIL on that one item, 28 checks pass). Of the own checks, flat timing misses func setup on the merged-record
-ready input, as explained below. The RTL froze at commit bd77c55; the changes since (commit
-c4242af) each have their reason from a report. Every figure names its run and commit; open items
-stand in `signoff/pending` and in the list below.
+run again alone on the same build, where 28 checks pass and slack fails on one hold path of
+2.4 ps at FF. Of the own checks, flat timing misses func setup on the merged-record ready
+input, as explained below. The RTL froze at commit bd77c55, and the changes since (commit
+c4242af) each have their reason from a report. Every figure names its run and commit, and open
+items stand in `signoff/pending` and in the list below. The landing test (`make ci`) of commit
+2399947, whose design and flow build the same netlists as commit 4beae29, passed on this
+machine in 51 minutes.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | lane whole run, commit 4beae29 |
-| top cells at synthesis | about 30,000 | 46,847, 19,490 registers (lanes as black boxes) | top whole run, commit 4beae29 |
+| top cells at synthesis | about 30,000 | 47,031 by the sign-off's count (46,847 in the synthesis log), 19,490 registers, lanes as black boxes | top whole run, commit 4beae29 |
 | `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | both whole runs |
 | `record_latency_cycles` | at most 12 | 10 | top whole run |
 | lane bench, top bench | every run passes | 12 of 12, 12 of 12 | both whole runs |
