@@ -25,6 +25,9 @@ set block_macros [dict create tmc_lane [dict create \
 set repair_uncertainty 48.17
 set setup_margin 0
 set hold_margin 10
+# Repair hold once more on the routed top at the sign-off clock. At the raised clock the reset
+# input core_rst_n had no setup room for a hold buffer, and sign-off then read -2.4 ps at FF.
+set repair_hold_at_signoff 1
 
 # Floorplan regions
 # The lane outline and pin positions are read from the lane abstract when the die is sized.
