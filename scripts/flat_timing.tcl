@@ -103,8 +103,73 @@ if {$top_spef eq "none" || ([llength $instances] && $block_spef eq "none")} {
 # timed wrongly until the parasitics are read again
 set ::clock_tree_built 1
 read_parasitics
-puts "flat: reading $::env(OWN_SDC) ($mode)"
-source $::env(OWN_SDC)
+
+# Take each register's rising clock arrival midway between early and late, which is the
+# arrival without the derates
+proc arrivals {pins corner} {
+  set found {}
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    foreach {match clock early late} [regexp -all -inline -line {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+      dict lappend found $clock [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    }
+  }
+  return $found
+}
+
+# Take the port budgets' reference from the top's own registers
+# The top's own analysis reads the lanes as abstracts, so its constraints place the budgets at
+# the top register nearest the mean arrival of the top's registers. Read flat, the same call
+# would average over the lanes' registers too, so the constraints are read with this procedure
+# in its place. It keeps the rule: the register whose rising clock arrival lies nearest the mean
+# at every corner.
+proc level_reference {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell in $::kit_macros || [string match "ICG*" $cell]} continue
+    set inside 0
+    foreach instance $::instances {
+      if {[string match "$instance/*" [get_full_name $pin]]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend pins $pin
+    }
+  }
+  set offsets {}
+  foreach corner $::corners {
+    set entries [dict get [arrivals $pins $corner] $clock]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    foreach entry $entries {
+      lassign $entry name time
+      set offset [expr {abs($time - $mean)}]
+      if {![dict exists $offsets $name] || [dict get $offsets $name] < $offset} {
+        dict set offsets $name $offset
+      }
+    }
+  }
+  set chosen [lindex [lsort -real -stride 2 -index 1 [lsort -stride 2 -index 0 $offsets]] 0]
+  puts [format "flat: %s budgets referenced to %s, %.1f ps from the mean of %d registers" \
+    $clock $chosen [dict get $offsets $chosen] [llength $pins]]
+  lappend ::lines "reference $clock: $chosen, [llength $pins] registers outside the blocks"
+  list -clock $clock -reference_pin [get_pins $chosen]
+}
+
+# Read the constraints with the level's own reference
+set file [open $::env(OWN_SDC)]
+set sdc_text [read $file]
+close $file
+set replaced [regsub -all {\[at_mean_arrival (\S+)\]} $sdc_text {[level_reference \1]} sdc_text]
+set sdc_file $::env(FLOW_BUILD_DIR)/flat_[file tail $::env(OWN_SDC)]
+set file [open $sdc_file w]
+puts -nonewline $file $sdc_text
+close $file
+puts "flat: reading $::env(OWN_SDC) ($mode), $replaced budget references taken from the level's own registers"
+source $sdc_file
 set_propagated_clock [all_clocks]
 read_parasitics
 
@@ -132,19 +197,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 puts "flat: [llength $registers] register and [llength $srams] SRAM clock pins"
-
-# Take each register's rising clock arrival midway between early and late, which is the
-# arrival without the derates
-proc arrivals {pins corner} {
-  set found {}
-  foreach pin $pins {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    foreach {match clock early late} [regexp -all -inline -line {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
-      dict lappend found $clock [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
-    }
-  }
-  return $found
-}
 
 proc spread {entries} {
   set times [lmap entry $entries {lindex $entry 1}]
