@@ -25,7 +25,7 @@ own_tcl = FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=own \
   FLOW_BUILD_DIR=$(abspath $(OWN_SCRATCH)) LANE_DIR=$(abspath $(LANE_VIEW_DIR)) $(4) \
   bash -c 'set -o pipefail; mkdir -p $(OWN_SCRATCH)/logs; \
   $(PNR) $(abspath $(2)) 2>&1 | tee $(OWN_SCRATCH)/logs/$(3).log | \
-  grep --line-buffered -E "^(util|slvt|flat): |ERROR|^Error"'
+  grep --line-buffered -E "^(util|slvt|flat|columns): |ERROR|^Error"'
 
 # Run a check on a bad input, which it must fail: 1 check, 2 command
 own_bad = if $(2); then echo "own: $(1) passed a bad input"; exit 1; \
@@ -36,7 +36,7 @@ own_all = failed=""; \
   for target in $(1); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
   if [ -n "$$failed" ]; then echo "own: failed:$$failed"; exit 1; else echo "own: passed: $(1)"; fi
 
-OWN_CHECKS = lane-util slvt lane-skew ir-split flat-timing
+OWN_CHECKS = lane-util slvt lane-skew ir-split flat-timing top-columns
 OWN_BAD = lane-util-bad slvt-bad lane-skew-bad ir-split-bad flat-timing-bad
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD) top-skew \
@@ -126,6 +126,15 @@ flat-timing-bad:
 	  OWN_SKEW_LIMIT=$(TOP_SKEW_LIMIT) OWN_MACROS="$(LANE_MACROS) $(TOP_MACROS)" \
 	  OWN_NETLISTS=$(abspath $(OWN_CASES)/skewed_clock.v) OWN_TOP_SPEF=none OWN_BLOCK_SPEF=none \
 	  OWN_SDC=$(abspath $(OWN_CASES)/skewed_clock.sdc) OWN_REPORT=$(abspath $(OWN_SCRATCH)/cases/flat_timing.rpt)))
+
+# Route usage of the top's south strip west of lane 1, on the stored global route
+COLUMN_LIMIT = 70
+route_columns = $(call own_tcl,tmc_top,scripts/route_columns.tcl,$(1),OWN_COLUMN_LIMIT=$(COLUMN_LIMIT) \
+  OWN_COLUMN_LAYERS="M4 M6" OWN_COLUMN_EAST=u_lane1 $(2))
+
+top-columns:
+	@$(call route_columns,top_columns,OWN_LAYOUT=$(abspath $(OWN_TOP_DIR)/5_1_grt.odb) \
+	  OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/route_columns.rpt))
 
 # IR drop of the two levels added per rail, from their sign-off reports
 ir-split:
