@@ -37,9 +37,9 @@ own_all = failed=""; \
   if [ -n "$$failed" ]; then echo "own: failed:$$failed"; exit 1; else echo "own: passed: $(1)"; fi
 
 OWN_CHECKS = lane-util slvt lane-skew ir-split flat-timing top-columns
-OWN_BAD = lane-util-bad slvt-bad lane-skew-bad ir-split-bad flat-timing-bad
+OWN_BAD = lane-util-bad slvt-bad lane-skew-bad ir-split-bad flat-timing-bad top-columns-bad
 
-.PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD) top-skew \
+.PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD) top-skew top-columns-case \
   slvt-lane slvt-top slvt-lane-eco slvt-top-eco flat-timing-func flat-timing-shift
 
 own-checks:
@@ -135,6 +135,22 @@ route_columns = $(call own_tcl,tmc_top,scripts/route_columns.tcl,$(1),OWN_COLUMN
 top-columns:
 	@$(call route_columns,top_columns,OWN_LAYOUT=$(abspath $(OWN_TOP_DIR)/5_1_grt.odb) \
 	  OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/route_columns.rpt))
+
+# Two hundred wires along a strip of ten rows must fail on the limit, not on a fault of the run.
+# The case holds no route, so the check routes it with the stage's layer settings.
+COLUMNS_CASE_REPORT = $(OWN_SCRATCH)/cases/route_columns.rpt
+
+top-columns-case:
+	@$(call route_columns,top_columns_bad,OWN_LAYOUT=$(abspath $(OWN_CASES)/crowded_strip.def) \
+	  OWN_REPORT=$(abspath $(COLUMNS_CASE_REPORT)))
+
+top-columns-bad:
+	@rm -f $(COLUMNS_CASE_REPORT)
+	@if $(MAKE) --no-print-directory top-columns-case; then \
+	  echo "own: top-columns passed a crowded strip"; exit 1; fi; \
+	if ! grep -q "^result *FAIL, M4 at .* of its tracks" $(COLUMNS_CASE_REPORT); then \
+	  echo "own: top-columns failed the crowded strip for another reason"; exit 1; fi; \
+	echo "own: top-columns failed the crowded strip, as it must"
 
 # IR drop of the two levels added per rail, from their sign-off reports
 ir-split:
