@@ -148,7 +148,7 @@ top-columns-bad:
 	@rm -f $(COLUMNS_CASE_REPORT)
 	@if $(MAKE) --no-print-directory top-columns-case; then \
 	  echo "own: top-columns passed a crowded strip"; exit 1; fi; \
-	if ! grep -q "^result *FAIL, M4 at .* of its tracks" $(COLUMNS_CASE_REPORT); then \
+	if ! grep -q "^result *FAIL, M4 at .* of its adjusted tracks" $(COLUMNS_CASE_REPORT); then \
 	  echo "own: top-columns failed the crowded strip for another reason"; exit 1; fi; \
 	echo "own: top-columns failed the crowded strip, as it must"
 

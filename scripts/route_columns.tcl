@@ -218,14 +218,15 @@ foreach layer [concat $horizontal_layers $vertical_layers] {
 }
 close $table
 
-# Find the fullest column of each layer, over the tracks
+# Find the fullest column of each layer, over the adjusted tracks. These are the router's own
+# capacity, and the measure that the earlier trial routes of the top used.
 array set fullest {}
 foreach layer [concat $horizontal_layers $vertical_layers] {
   foreach span {strip full} {
     set best [lindex $columns 0]
     foreach c $columns {
-      if {[percent $column($layer,$c,$span,demand) $column($layer,$c,$span,tracks)] >
-          [percent $column($layer,$best,$span,demand) $column($layer,$best,$span,tracks)]} {
+      if {[percent $column($layer,$c,$span,demand) $column($layer,$c,$span,adjusted)] >
+          [percent $column($layer,$best,$span,demand) $column($layer,$best,$span,adjusted)]} {
         set best $c
       }
     }
@@ -322,9 +323,9 @@ set ranked_groups [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 
 set failures {}
 foreach layer $judged_layers {
   set c $fullest($layer,strip)
-  set usage [percent $column($layer,$c,strip,demand) $column($layer,$c,strip,tracks)]
+  set usage [percent $column($layer,$c,strip,demand) $column($layer,$c,strip,adjusted)]
   if {$usage >= $limit} {
-    lappend failures [format "%s at %.1f%% of its tracks" $layer $usage]
+    lappend failures [format "%s at %.1f%% of its adjusted tracks" $layer $usage]
   }
 }
 set overflow_edges 0
@@ -352,7 +353,7 @@ lappend lines [format "gcells          %.2f um, %d columns, %d strip rows, %d ro
   [microns [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]] [llength $columns] $strip_rows $all_rows]
 lappend lines "usage           wires crossing the column's gcell edges over the router's track count (tracks),"
 lappend lines "                and over the tracks left after blockages and the stage's layer adjustment (adjusted)"
-lappend lines "limit           $limit% of the tracks on [join $judged_layers {, }], and no overflow in the strip"
+lappend lines "limit           $limit% of the adjusted tracks on [join $judged_layers {, }], and no overflow in the strip"
 foreach span {strip full} {
   lappend lines ""
   lappend lines "fullest columns, [expr {$span eq {strip} ? {south strip} : {full height}}]"
