@@ -250,9 +250,12 @@ proc end_label {iterm} {
   if {[$master isBlock]} {
     return "[$inst getName]/[bus_name [[$iterm getMTerm] getName]]"
   }
+  # Drop the indices of generated copies too, so that the 16 words of the landing buffer or
+  # the four statistics links count as one group
   if {[register_master $master]} {
     regsub {\$_.*$} [string map {\\ {}} [$inst getName]] {} name
-    return [bus_name $name]
+    regsub -all {\[[0-9]+\]} $name {} name
+    return $name
   }
   return ""
 }
