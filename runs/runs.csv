@@ -61,3 +61,5 @@ top_default_ratio,tmc_top,final,c090003,0.027,0,0.0118,105,0,14429,101373,"lane 
 top_scan_en_budget,tmc_top,final,644efbc,0.0175,0,0.0033,141,0,14310,101321,"scan_en setup budget for repair; flat func -15.0 ps on mrg_tready, shift +199.7 ps, skew 93.2 ps"
 signoff_lane_clean,tmc_lane,signoff,4beae29,0.0246,,0.0045,,0,22682,125179,"make signoff from a clean checkout: SIGNOFF PASS in about 2,030 s; port registers 21.6 ps; IR 0.59%"
 signoff_top_clean,tmc_top,signoff,4beae29,0.0058,,-0.0024,,0,14310,101321,"run alone after the make signoff's top run was killed for memory: SIGNOFF FAIL on one hold endpoint, 28 checks pass, 4,633 s; IR 1.74%; mutants 27 and 18"
+top_hold_signoff_clock,tmc_top,final,674c2e6,0.0063,,0.0103,,,14362,101944,"timing group of the sign-off on a side build with the hold pass at the sign-off clock: 623 hold buffers; hold at FF +10.3 ps (was -2.4 ps on core_rst_n)"
+flat_level_reference,tmc_top,final,9b24055,0.0125,0,0.0047,,,,,"flat timing on the clean layouts of commit 4beae29 with the port reference from the top's own 19,298 registers: func setup +12.5 ps at SS (was -15.0 ps), shift +199.7 ps, hold +4.7 ps"
