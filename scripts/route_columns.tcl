@@ -269,7 +269,9 @@ proc path_ends {net way} {
     set next {}
     foreach current $nets {
       foreach bterm [$current getBTerms] {
-        lappend ends "port [bus_name [$bterm getName]]"
+        if {($way eq "back") == ([$bterm getIoType] ne "OUTPUT")} {
+          lappend ends "port [bus_name [$bterm getName]]"
+        }
       }
       foreach iterm [$current getITerms] {
         set output [$iterm isOutputSignal]
