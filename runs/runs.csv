@@ -61,3 +61,7 @@ top_default_ratio,tmc_top,final,c090003,0.027,0,0.0118,105,0,14429,101373,"lane 
 top_scan_en_budget,tmc_top,final,644efbc,0.0175,0,0.0033,141,0,14310,101321,"scan_en setup budget for repair; flat func -15.0 ps on mrg_tready, shift +199.7 ps, skew 93.2 ps"
 signoff_lane_clean,tmc_lane,signoff,4beae29,0.0246,,0.0045,,0,22682,125179,"make signoff from a clean checkout: SIGNOFF PASS in about 2,030 s; port registers 21.6 ps; IR 0.59%"
 signoff_top_clean,tmc_top,signoff,4beae29,0.0058,,-0.0024,,0,14310,101321,"run alone after the make signoff's top run was killed for memory: SIGNOFF FAIL on one hold endpoint, 28 checks pass, 4,633 s; IR 1.74%; mutants 27 and 18"
+top_columns_base,tmc_top,grt,4beae29,-0.0913,-30.506,0.0027,93,,14035,97770,"route usage west of lane 1: fullest M4 83.9% and M6 73.6% of adjusted tracks, 70 overflowing edges in the strip"
+top_columns_attempt1,tmc_top,grt,50bd3cd,-0.0668,-14.358,0.0008,47,,13329,87007,"merge output queue held in a square over its ports: M4 69.3%, M6 59.1%, 25 edges"
+top_columns_attempt2,tmc_top,grt,50bd3cd,-0.0818,-29.648,-0.0070,69,,14028,95334,"attempt 1 with record chain and statistics heights swapped: M4 80.7%, M6 67.6%, 42 edges"
+top_columns_attempt3,tmc_top,grt,50bd3cd,-0.0513,-1.793,0.0030,36,,13078,85739,"merge output queue registers over their own ports in port order: M4 64.9%, M6 54.2%, 16 edges; detailed route clean"
