@@ -76,6 +76,7 @@ open_step equiv_tmc_top "tmc_top equivalence" bash -c 'make top-equiv-synth && m
 open_step scan_tmc_top "tmc_top scan shift" make top-scan TOP_CHECK_STAGE=6_final
 open_step slvt_tmc_top "SLVT share of the top" make slvt-top
 open_step flat_timing "flat timing across the hierarchy" make flat-timing
+open_step top_columns "tmc_top route usage west of lane 1" make top-columns
 
 # Timing of both routed levels at the 1.41 GHz period, against the ECO's 3% of cells
 step "tmc_lane cells on paths failing at 1.41 GHz" make lane-timing-141
