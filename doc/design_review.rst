@@ -155,10 +155,10 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        643 usable M4 and M6 tracks.
      - The lanes' register ports form one chain, and the strip grows to about 30 um for
        about 530 long nets, under 70% of the M4 and M6 tracks.
-     - Global route of the top with the lane abstracts (``runs/top_route_first.rst``,
-       ``runs/top_closure.rst``): every gcell edge has free tracks, but 72 edges stay one track
-       over the derated capacity, and the fullest column west of lane 1 is at 71.9% of M4 and
-       60.9% of M6 at a 54 um south strip (open).
+     - Global route of the top with the lane abstracts, measured by ``make top-columns``
+       (``runs/top_columns.rst``): on commit 4beae29 the fullest column west of lane 1 is at
+       83.9% of the adjusted M4 tracks and 73.6% of M6, and 70 gcell edges of the south strip
+       stay one track over (open).
    * - C1
      - high
      - The cross-tile motion rule compared reference indices. Two neighbouring units that

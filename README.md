@@ -44,7 +44,7 @@ machine in 51 minutes.
 | top port registers from the mean (R9) | 30 ps | 29.8 ps at SS | same run |
 | top static IR drop | 2% | 1.74% VDD, 1.70% VSS; with the lane 2.33% and 2.27% against 3% (`make ir-split`) | same run |
 | top DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | DRC and LVS clean, crossings 8 of 8, 24 of 24 gate-level runs from every start | same run |
-| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | not measured on this layout; 71.9% M4 in the fullest column on commit bd77c55; whole-die overflow 141 tracks on gcell edges with free neighbours, detailed route clean | `runs/top_grid.rst` |
+| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | fullest column 83.9% of the adjusted M4 tracks, 73.6% of M6; 70 gcell edges one track over in the strip (`make top-columns`); detailed route clean | `runs/top_columns.rst`, commit 4beae29 |
 | SLVT share | at most 28% a level | lane 12.4%, top 22.9% | flow reports, commit 4beae29 |
 | skew across the hierarchy (R10), within a lane | 120 ps, 60 ps | 93.2 ps at SS, 48.5 ps at FF; lane 38.3 ps | `make signoff`, commit 4beae29 |
 | flat setup / hold, func and shift | met | func -15.0 / +0.3 ps (setup miss, listed), shift +199.7 / +0.3 ps | same run |
@@ -61,8 +61,10 @@ Open:
   output register. The flat run counts the port's budget from a register near the mean of all
   157,000 registers, which arrives later than the top's own registers from which the top's
   sign-off counts it; the own script does not yet follow the top's reference.
-- R14 was not measured on the new layouts (the column figure's script is not in the
-  repository).
+- R14 is not met. West of lane 1 the fullest M4 and M6 columns of the south strip use 83.9%
+  and 73.6% of their adjusted tracks, and 70 gcell edges overflow, because the merge sits under
+  lane 0, up to 170 um from its output ports. Holding the merge's output queue over its ports
+  gave 64.9%, 54.2% and 16 edges in a trial at global route, which is not yet in the flow.
 - The top's core scan chains hold 6,433 flops against the lanes' 4,300, which sets the tester's
   shift time (integration notes, section Test).
 - The 1.41 GHz ECO is not started; its scope is 120 lane cells and 10 top cells.
