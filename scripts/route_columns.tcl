@@ -312,8 +312,9 @@ proc most_common {labels} {
 set group_column $fullest($group_layer,strip)
 set groups [dict create]
 set group_nets 0
-foreach key [array names crossing $group_layer,$group_column,*] {
-  set name [lindex [split $key ,] 2]
+set prefix $group_layer,$group_column,
+foreach key [array names crossing $prefix*] {
+  set name [string range $key [string length $prefix] end]
   set net [$block findNet $name]
   if {$net eq "NULL" || $net eq ""} {
     give_up "net $name of the guides is not in the layout"
