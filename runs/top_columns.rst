@@ -216,13 +216,34 @@ is unchanged on the branch.
      - 95,334
      - 85,739
 
-Attempt 3 is the one to take. It meets the 70% on M4 and M6 and removes all overflow west of
-210 um. The 16 edges that remain, each one track over, lie under lane 0 at 33 to 42 um, where
+Attempt 3 is the best of the three. It meets the 70% on M4 and M6 and removes all overflow
+west of 210 um. The 16 edges that remain, each one track over, lie under lane 0 at 33 to 42 um, where
 the record chain from stage 1 (23 of the nets on those edges) and the statistics links run
 beside the registers that face the lanes' pins. R14 stays open for them. Holding the stages
 lower in the floorplan did not last through placement (attempt 2). A chain stage under lane 0
 that gives the merge one 257-bit record bus was the remedy of the first route trial, and it
 is a change of the RTL.
+
+Attempt 3 through sign-off timing
+---------------------------------
+
+Attempt 3 was then applied to commit 978baa5 (with the hold pass at the sign-off clock) and
+built to GDS in the side build ``/var/cache/floatstone-tmc/top_a3``, against the lane of the
+clean build of commit 4beae29. The flow's final report read setup +15.1 ps and hold +5.6 ps,
+with 96,737 cells (101,944 without the attempt) and 18.9% SLVT. The route column check gave 16
+edges over in the strip. The timing group of the sign-off (``--only timing``) failed:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.003153 ns (at least 0), tile3_dec_tdata[27] to
+         g_lane[3].u_dec_skid.capture_data[27]$_DFF_P_/D; 40 of 41285 endpoints miss
+
+Hold passed at +10.0 ps at FF. The misses are tile inputs of lane 3 in the north strip, far
+from the change, and the worst path carries two hold buffers ahead of the skid register. Why
+the flow's own report read these paths 18 ps better than sign-off did was not found in the
+time available. The attempt is therefore not in the flow, and the clean sign-off run keeps
+the layout without it. Taking it needs a run that also restores the tile inputs' margin.
 
 Not measured
 ------------
