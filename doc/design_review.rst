@@ -107,9 +107,9 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        plan's skew budget, failed it.
      - Registers on port paths stay within 30 ps of their clock's mean arrival at every
        corner and at each level.
-     - Lane sign-off clocks check in the whole run: 33.6 ps at SS on ``u_stats.st_valid``,
-       inside sign-off's 36.8 ps but over this 30 ps (open; ``runs/signoff_tmc_lane.rst``). The
-       top's port registers are judged by the top's whole sign-off (``runs/signoff_tmc_top.rst``).
+     - Clocks check of both whole sign-offs of the clean ``make signoff`` of commit 681b16d:
+       lane 26.3 ps, top 29.8 ps (``runs/signoff_clean.rst``). The lane's port registers came
+       within the 30 ps by a step after the tree (``runs/lane_port_registers.rst``).
    * - R10
      - high
      - The top trunk was balanced at the lane clock pins, so lane registers were clocked a
@@ -118,9 +118,9 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
      - The trunk reaches each lane clock pin earlier than the top's registers by the lane's
        insertion delay, taken from the lane's timing model.
      - The top's tree leads each lane pin by the lane's insertion delay. Flat timing of the
-       routed top with its four lanes (``make flat-timing``): skew over all 156,830 registers
-       82.3 ps at SS and 39.5 ps at FF, hold +8.1 ps at FF in both modes, the tile inputs
-       among them (``runs/top_closure.rst``).
+       routed top with its four lanes (``make flat-timing``) in the clean run of commit
+       681b16d: skew over all 156,886 registers 93.2 ps at SS and 48.5 ps at FF, hold +4.7 ps
+       at FF and setup +1.7 ps at SS in the functional mode (``runs/signoff_clean.rst``).
    * - R11
      - medium
      - The 1.41 GHz ECO takes 25 ps from every path. A Vt swap gives 3 to 5 ps a cell, and
@@ -158,7 +158,7 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
      - Global route of the top with the lane abstracts, measured by ``make top-columns``
        (``runs/top_columns.rst``): on commit 4beae29 the fullest column west of lane 1 is at
        83.9% of the adjusted M4 tracks and 73.6% of M6, and 70 gcell edges of the south strip
-       stay one track over (open).
+       stay one track over, the same in the clean run of commit 681b16d (open).
    * - C1
      - high
      - The cross-tile motion rule compared reference indices. Two neighbouring units that
@@ -224,7 +224,7 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        trade more area for period; the lane's worst internal path then has about +28 ps alone
        (commits c4242af to c090003, ``runs/lane_margin.rst``).
      - Top whole sign-off, slack check: minimum period +28.3 ps (``runs/signoff_clean.rst``,
-       commit 4beae29); ``make flat-timing``.
+       commit 681b16d); ``make flat-timing``.
    * - F2
      - medium
      - The lane's RTL assertions are disabled only while its reset input is low. In the top's

@@ -68,3 +68,5 @@ top_columns_attempt1,tmc_top,grt,50bd3cd,-0.0668,-14.358,0.0008,47,,13329,87007,
 top_columns_attempt2,tmc_top,grt,50bd3cd,-0.0818,-29.648,-0.0070,69,,14028,95334,"attempt 1 with record chain and statistics heights swapped: M4 80.7%, M6 67.6%, 42 edges"
 top_columns_attempt3,tmc_top,grt,50bd3cd,-0.0513,-1.793,0.0030,36,,13078,85739,"merge output queue registers over their own ports in port order: M4 64.9%, M6 54.2%, 16 edges; detailed route clean"
 top_columns_attempt3_signoff,tmc_top,final,978baa5,-0.0032,,0.0100,,,13938,96737,"attempt 3 on the hold-pass flow, timing group of the sign-off: func setup -3.2 ps at SS on tile3_dec_tdata to lane 3's skid (40 endpoints), hold +10.0 ps; columns: 16 edges over; not taken"
+signoff_lane_clean5,tmc_lane,signoff,681b16d,0.0246,,0.0045,,0,22682,125179,"make signoff from a clean checkout: SIGNOFF PASS in 2,875 s; port registers 26.3 ps; IR 0.59%"
+signoff_top_clean5,tmc_top,signoff,681b16d,0.0063,,0.0103,70,0,14362,101944,"make signoff from a clean checkout: SIGNOFF PASS in 5,274 s; IR 1.74%; mutants 27 and 18; flat func +1.7/+4.7 ps; route columns fail (70 strip edges, listed); whole target 9,178 s"

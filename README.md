@@ -16,58 +16,48 @@ SRAMs in the west block. The placed lane is in [doc/images/tmc_lane.png](doc/ima
 
 ## Status
 
-The design is **not signed off**. `make signoff` from a clean checkout of commit 4beae29
-rebuilt both levels to GDS from an empty build folder. The lane's whole sign-off ended in
-SIGNOFF PASS. The top's whole sign-off in that run was stopped by the machine's memory and was
-run again alone on the same build, where 28 checks pass and slack fails on one hold path of
-2.4 ps at FF. Of the own checks, flat timing misses func setup on the merged-record ready
-input, as explained below. The RTL froze at commit bd77c55, and the changes since (commit
-c4242af) each have their reason from a report. Every figure names its run and commit, and open
-items stand in `signoff/pending` and in the list below. The landing test (`make ci`) of commit
-2399947, whose design and flow build the same netlists as commit 4beae29, passed on this
-machine in 51 minutes.
+Both levels are **signed off at 1.36 GHz**. `make signoff` from a clean checkout of commit
+681b16d rebuilt both levels to GDS from an empty build folder and ended in SIGNOFF PASS for the
+lane and for the top, in 2 h 33 min (`runs/signoff_clean.rst`). Every own check on those
+layouts passed except one: the top's global route still overflows by single tracks west of
+lane 1 (design review R14), which is listed in `signoff/pending` and below. The commits after
+681b16d change no design or flow file of the base revision. The RTL froze at commit bd77c55,
+and the changes since (commit c4242af) each have their reason from a report. Every figure names
+its run and commit.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | lane whole run, commit 4beae29 |
-| top cells at synthesis | about 30,000 | 47,031 by the sign-off's count (46,847 in the synthesis log), 19,490 registers, lanes as black boxes | top whole run, commit 4beae29 |
+| `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | lane whole run, commit 681b16d |
+| top cells at synthesis | about 30,000 | 47,031 by the sign-off's count, 19,490 registers, lanes as black boxes | top whole run, commit 681b16d |
 | `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | both whole runs |
 | `record_latency_cycles` | at most 12 | 10 | top whole run |
-| lane bench, top bench | every run passes | 12 of 12, 12 of 12 | both whole runs |
+| lane bench, top bench | every run passes | every run passes | both whole runs |
 | coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.4% and 97.1% | both whole runs |
 | mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | both whole runs |
-| lane whole sign-off | SIGNOFF PASS | PASS in about 34 minutes: setup +24.6 ps, hold +4.5 ps at FF, skew 41.3 ps, 110.3 mW, IR 0.59% | `runs/signoff_clean.rst`, commit 4beae29 |
-| lane port registers from the mean (R9) | 30 ps | 21.6 ps at SS (26.3 ps in the shift mode) | same run |
-| lane start utilisation | 62%, outline frozen | 61.8% in 277.56 x 158.76 um | lane flow, commit 4beae29 |
-| top whole sign-off | SIGNOFF PASS | FAIL on one hold endpoint (-2.4 ps at FF), 28 checks pass, in 4,633 s | `runs/signoff_clean.rst`, commit 4beae29 |
-| top setup / hold | met | setup +5.8 ps; hold -2.4 ps at FF on one endpoint (listed); lane model minimum period +28.3 ps | same run |
-| top port registers from the mean (R9) | 30 ps | 29.8 ps at SS | same run |
+| lane whole sign-off | SIGNOFF PASS | PASS in 2,875 s: setup +24.6 ps, hold +4.5 ps at FF, skew 41.3 ps, 110.3 mW, IR 0.59% | `runs/signoff_clean.rst`, commit 681b16d |
+| top whole sign-off | SIGNOFF PASS | PASS in 5,274 s: setup +6.3 ps, hold +10.3 ps at FF, lane model minimum period +28.3 ps, skew 58.4 ps, 517 mW | same run |
+| port registers from the mean (R9) | 30 ps | lane 26.3 ps, top 29.8 ps | same run |
+| lane start utilisation | 62%, outline frozen | 61.8% in 277.56 x 158.76 um | same run |
 | top static IR drop | 2% | 1.74% VDD, 1.70% VSS; with the lane 2.33% and 2.27% against 3% (`make ir-split`) | same run |
 | top DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | DRC and LVS clean, crossings 8 of 8, 24 of 24 gate-level runs from every start | same run |
-| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | fullest column 83.9% of the adjusted M4 tracks, 73.6% of M6; 70 gcell edges one track over in the strip (`make top-columns`); detailed route clean | `runs/top_columns.rst`, commit 4beae29 |
-| SLVT share | at most 28% a level | lane 12.4%, top 22.9% | flow reports, commit 4beae29 |
-| skew across the hierarchy (R10), within a lane | 120 ps, 60 ps | 93.2 ps at SS, 48.5 ps at FF; lane 38.3 ps | `make signoff`, commit 4beae29 |
-| flat setup / hold, func and shift | met | func -15.0 / +0.3 ps (setup miss, listed), shift +199.7 / +0.3 ps | same run |
-| equivalence with the RTL, scan shift, four-state reset | proved, every chain, none unknown | pass at both levels (lane 8 chains of 4,299 to 4,300 flops) | same run |
-| 1.41 GHz, cells on failing paths | ECO may touch 3% | lane 120 (0.1%), top 10 | `make lane-timing-141 top-timing-141` on that build |
+| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | 70 gcell edges one track over; fullest column M4 83.9%, M6 73.6% of the tracks left after blockages and the router's adjustment (41.9% and 45.6% of all tracks); detailed route clean | `make top-columns` in the same run, `runs/top_columns.rst` |
+| SLVT share | at most 28% a level | lane 12.4%, top 22.7% | same run |
+| skew across the hierarchy (R10), within a lane | 120 ps, 60 ps | 93.2 ps at SS, 48.5 ps at FF; lane 38.3 ps | same run |
+| flat setup / hold, func and shift | met | func +1.7 / +4.7 ps, shift +199.7 / +4.7 ps | same run |
+| equivalence with the RTL, scan shift, four-state reset | proved, every chain, none unknown | pass at both levels (lane 8 chains of 4,298 to 4,300 flops) | same run |
 | merge protocol model | no error, no deadlock | passes, 28.4 million states | `make model` |
 
 Open:
 
-- Top hold at FF, -2.4 ps from `core_rst_n` to the reset pipeline's first register, whose
-  clock arrives 75 ps after the top's mean at FF on a deep branch of the tree. The flow read
-  +3.3 ps there. A scripted ECO on the routed top (a delay cell on that one input) is next.
-- Flat timing in the functional mode misses setup by 15.0 ps on `mrg_tready` to the merge's
-  output register. The flat run counts the port's budget from a register near the mean of all
-  157,000 registers, which arrives later than the top's own registers from which the top's
-  sign-off counts it; the own script does not yet follow the top's reference.
-- R14 is not met. West of lane 1 the fullest M4 and M6 columns of the south strip use 83.9%
-  and 73.6% of their adjusted tracks, and 70 gcell edges overflow, because the merge sits under
-  lane 0, up to 170 um from its output ports. Holding the merge's output queue over its ports
-  gave 64.9%, 54.2% and 16 edges in a trial at global route, which is not yet in the flow.
+- R14: global route of the top leaves 70 gcell edges of the south strip west of lane 1 one
+  track over the router's adjusted capacity, with free edges beside each, and detailed
+  routing ends clean. The output bus of the merge crowds the port row, and the record chain
+  runs beside the registers that face lane 0's pins. Holding the merge's output queue over its
+  ports left 16 edges and met 70% on M4 and M6, but sign-off timing then missed setup by
+  3.2 ps on lane 3's tile inputs, so it is not in the flow (`runs/top_columns.rst`).
 - The top's core scan chains hold 6,433 flops against the lanes' 4,300, which sets the tester's
   shift time (integration notes, section Test).
-- The 1.41 GHz ECO is not started; its scope is 120 lane cells and 10 top cells.
+- The 1.41 GHz revision by ECO is under way and not yet part of `make signoff`.
 
 ## Using the repository
 
