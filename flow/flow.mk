@@ -54,7 +54,9 @@ FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_22
 FLOW_CELL_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-FLOW_COMMON = flow/lib/load.tcl flow/lib/report.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+# The ECO rounds' hook is an input of the rounds alone, so that the base stages keep their stamps
+FLOW_COMMON = flow/lib/load.tcl flow/lib/report.tcl tools/tools.mk \
+  $(filter-out tools/hooks/eco.tcl,$(wildcard tools/hooks/*.tcl))
 
 .PHONY: FORCE
 
@@ -109,7 +111,6 @@ $(call flow_stage,$(1),5_1_grt.odb,4_cts.odb,flow/lib/grt.tcl,,$($(2)_SDC))
 $(call flow_stage,$(1),5_route.odb,5_1_grt.odb,flow/lib/route.tcl,,$($(2)_SDC))
 $(call flow_stage,$(1),6_fill.odb,5_route.odb,flow/lib/fill.tcl,,$($(2)_SDC))
 $(call flow_stage,$(1),6_final.odb,6_fill.odb,flow/lib/final.tcl,,$($(2)_SDC))
-$(call flow_stage,$(1),eco.odb,6_final.odb,flow/$(1)/eco.tcl,,$($(2)_SDC))
 
 $(FLOW_BUILD_ROOT)/$(1)/3_place.def: $(FLOW_BUILD_ROOT)/$(1)/3_place.odb
 	@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=3_place FLOW_DEF=$$@ \
@@ -137,11 +138,47 @@ $(eval $(call flow_level,tmc_top,TOP))
 
 # Targets by level and stage
 FLOW_TARGETS = synth:1_synth.v floorplan:2_floorplan.odb place:3_place.odb cts:4_cts.odb \
-  grt:5_1_grt.odb route:5_route.odb final:6_final.gds eco:eco.odb
+  grt:5_1_grt.odb route:5_route.odb final:6_final.gds
 $(foreach target,$(FLOW_TARGETS),\
   $(eval .PHONY: lane-$(word 1,$(subst :, ,$(target))) top-$(word 1,$(subst :, ,$(target))))\
   $(eval lane-$(word 1,$(subst :, ,$(target))): $(FLOW_BUILD_ROOT)/tmc_lane/$(word 2,$(subst :, ,$(target))))\
   $(eval top-$(word 1,$(subst :, ,$(target))): $(FLOW_BUILD_ROOT)/tmc_top/$(word 2,$(subst :, ,$(target)))))
+
+# Clock raise by ECO on the routed base. Each round is a stage on the one before, with the base
+# constraints at the raised period.
+ECO_PERIOD = 709.22
+LANE_ECO_SDC = constraints/tmc_lane_func_141.sdc
+LANE_ECO_ROUNDS = eco_141_1
+LANE_ECO_LAST = $(lastword $(LANE_ECO_ROUNDS))
+ECO_INPUTS = flow/lib/eco.tcl tools/hooks/eco.tcl
+
+# The committed copy of the constraints is written again whenever its base or generator changes
+$(LANE_ECO_SDC): constraints/tmc_lane_func.sdc scripts/period_sdc.tcl
+	tclsh scripts/period_sdc.tcl $< $@ $(ECO_PERIOD)
+
+# A round: 1 design, 2 round, 3 stage it starts from, 4 settings, 5 constraints, 6 macro layouts
+define eco_round
+$(call flow_stage,$(1),$(2).odb,$(3).odb,flow/$(1)/$(2).tcl,$(ECO_INPUTS) $(4),$(5))
+
+$(FLOW_BUILD_ROOT)/$(1)/$(2).gds: $(FLOW_BUILD_ROOT)/$(1)/$(2).odb flow/lib/gds.py $(6)
+	@echo "flow: $(1) $(2).gds"
+	@klayout -zz -rd def_file=$(FLOW_BUILD_ROOT)/$(1)/$(2).def -rd gds_file=$$@ \
+	  -rd lyt_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(FLOW_CELL_LEFS) $(LANE_MACRO_LEFS)" \
+	  -rd cell_gds="$(FLOW_CELL_GDS) $(6)" -r flow/lib/gds.py
+endef
+
+# Each round starts from the one before it, the first from the signed-off base
+LANE_ECO_STARTS = 6_final $(LANE_ECO_ROUNDS)
+lane_eco_round = $(eval $(call eco_round,tmc_lane,$(word $(1),$(LANE_ECO_ROUNDS)),$(word $(1),$(LANE_ECO_STARTS)),flow/tmc_lane/eco_141.tcl,$(LANE_ECO_SDC),$(LANE_MACRO_GDS)))
+$(foreach number,$(shell seq $(words $(LANE_ECO_ROUNDS))),$(call lane_eco_round,$(number)))
+
+# The top's own prototype round
+$(eval $(call flow_stage,tmc_top,eco.odb,6_final.odb,flow/tmc_top/eco.tcl,,$(TOP_SDC)))
+
+.PHONY: lane-eco-141 top-eco
+lane-eco-141: $(foreach round,$(LANE_ECO_ROUNDS),$(FLOW_BUILD_ROOT)/tmc_lane/$(round).gds)
+top-eco: $(FLOW_BUILD_ROOT)/tmc_top/eco.odb
 
 .PHONY: lane-abstract top-abstract lane-picture top-picture lane-check lane-check-bad
 lane-abstract: $(LANE_VIEWS)

@@ -1,0 +1,54 @@
+# Tile lane clock raise, round 1
+
+source $::env(FLOW_ROOT)/flow/lib/load.tcl
+source $flow_root/flow/lib/report.tcl
+source $flow_root/flow/lib/eco.tcl
+source $flow_root/flow/$level/eco_141.tcl
+
+set round eco_141_1
+set start_stage 6_final
+
+# Read the layout with its parasitics before and after the constraints, as sign-off does, so
+# that the port budgets' reference register is chosen on extracted wires
+read_liberties {slow fast}
+read_stage $start_stage
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$start_stage.spef
+}
+read_constraints 1 signoff
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$start_stage.spef
+}
+report_stage ${round}_start
+
+# Note the base layout's cells, against which every round counts
+set base [eco_cells]
+eco_write_cells $base $build_dir/eco_141_base.cells
+set start $base
+
+eco_freeze_clocks
+flow_hook eco
+
+# Leave the paths to output ports to sign-off. The router reads their budgets against another
+# clock arrival than sign-off does (on the base at 709.22 ps, 47 ps lower in setup and 23 ps lower
+# in hold), so its repair would chase misses that sign-off does not see.
+set_false_path -to [all_outputs]
+
+# Resize, swap Vt and insert buffers
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+eco_legalise $start $eco_legal_box
+eco_report_slack "$round after repair"
+unset_path_exceptions -to [all_outputs]
+
+# Check the round against the limits
+set round_changes [eco_compare $start [eco_cells]]
+set total [eco_compare $base [eco_cells]]
+eco_judge $round $round_changes $total [dict size $base]
+
+# Route the changed nets, fill and write the views
+eco_unroute [dict get $round_changes touched]
+global_route -end_incremental
+eco_finish $round $total [dict size $base]
