@@ -37,7 +37,8 @@ own_all = failed=""; \
   if [ -n "$$failed" ]; then echo "own: failed:$$failed"; exit 1; else echo "own: passed: $(1)"; fi
 
 OWN_CHECKS = lane-util slvt lane-skew ir-split flat-timing
-OWN_BAD = lane-util-bad slvt-bad lane-skew-bad ir-split-bad flat-timing-bad
+OWN_BAD = lane-util-bad slvt-bad lane-skew-bad ir-split-bad flat-timing-bad \
+  eco-move-bad eco-touched-bad eco-clock-bad
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD) top-skew \
   slvt-lane slvt-top slvt-lane-eco slvt-top-eco flat-timing-func flat-timing-shift
@@ -76,7 +77,7 @@ slvt-top:
 	  OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/slvt_base.rpt))
 
 slvt-lane-eco:
-	@$(call slvt_share,tmc_lane,slvt_lane_eco,OWN_LAYOUT=$(abspath $(OWN_LANE_DIR)/eco.odb) \
+	@$(call slvt_share,tmc_lane,slvt_lane_eco,OWN_LAYOUT=$(abspath $(OWN_LANE_DIR)/$(LANE_ECO_LAST).odb) \
 	  OWN_REPORT=$(abspath $(OWN_LANE_REPORTS)/slvt_eco.rpt))
 
 slvt-top-eco:
@@ -96,6 +97,14 @@ lane-skew:
 	  OWN_SKEW_LIMIT=$(LANE_SKEW_LIMIT) OWN_MACROS="$(LANE_MACROS)" \
 	  OWN_NETLISTS=$(abspath $(OWN_LANE_DIR)/6_final.v) OWN_TOP_SPEF=$(abspath $(OWN_LANE_DIR)/6_final.spef) \
 	  OWN_SDC=$(abspath constraints/tmc_lane_func.sdc) OWN_REPORT=$(abspath $(OWN_LANE_REPORTS)/lane_skew.rpt))
+
+# The same on the last round of the clock raise, at its own period
+lane-skew-eco:
+	@$(call final_timing,tmc_lane,lane_skew_eco,OWN_TOP=tmc_lane OWN_MODE=func OWN_JUDGE=skew \
+	  OWN_SKEW_LIMIT=$(LANE_SKEW_LIMIT) OWN_MACROS="$(LANE_MACROS)" \
+	  OWN_NETLISTS=$(abspath $(OWN_LANE_DIR)/$(LANE_ECO_LAST).v) \
+	  OWN_TOP_SPEF=$(abspath $(OWN_LANE_DIR)/$(LANE_ECO_LAST).spef) \
+	  OWN_SDC=$(abspath $(LANE_ECO_SDC)) OWN_REPORT=$(abspath $(OWN_LANE_REPORTS)/lane_skew_eco.rpt))
 
 lane-skew-bad:
 	@$(call own_bad,lane-skew,$(call final_timing,tmc_lane,lane_skew_bad,OWN_TOP=skewed_block OWN_MODE=case \
@@ -181,3 +190,43 @@ timing-141-bad:
 	echo "own: timing-141 failed the case over the limit, as it must"
 	@$(call own_bad,timing-141 without a SPEF,$(call timing_141,tmc_lane,timing_141_bad_spef,$(TIMING_141_CASE) \
 	  OWN_SPEF=$(abspath $(OWN_SCRATCH)/cases/absent.spef) OWN_REPORT=$(abspath $(OWN_SCRATCH)/cases/timing_141_spef.rpt)))
+
+# Limits of the clock raise by ECO, on the last round's layout against the signed-off base:
+# the farthest cell move, the cells touched over all rounds and the unchanged clock tree
+ECO_MAX_MOVE = 5
+ECO_MAX_TOUCHED_PCT = 3.0
+OWN_ECO_CHECKS = eco-move eco-touched eco-clock slvt-lane-eco lane-skew-eco
+
+# Compare two layouts: 1 check, 2 base DEF, 3 layout DEF, 4 report
+eco_compare = python3 scripts/eco_compare.py $(1) --base $(2) --layout $(3) --max-move $(ECO_MAX_MOVE) \
+  --max-touched-pct $(ECO_MAX_TOUCHED_PCT) --report $(4)
+
+# Check a bad case, which must fail for its own reason: 1 check, 2 case
+define eco_compare_bad
+	@mkdir -p $(OWN_SCRATCH)/cases
+	@rm -f $(OWN_SCRATCH)/cases/eco_$(1).rpt
+	@if $(call eco_compare,$(1),$(OWN_CASES)/eco_base.def,$(OWN_CASES)/$(2).def,$(OWN_SCRATCH)/cases/eco_$(1).rpt); then \
+	  echo "own: eco-$(1) passed $(2)"; exit 1; fi
+	@grep -q "^result FAIL, [^c]" $(OWN_SCRATCH)/cases/eco_$(1).rpt \
+	  || { echo "own: eco-$(1) failed $(2) for another reason"; exit 1; }
+	@echo "own: eco-$(1) failed $(2), as it must"
+endef
+
+.PHONY: own-checks-eco $(OWN_ECO_CHECKS) eco-move-bad eco-touched-bad eco-clock-bad lane-skew-eco
+
+own-checks-eco:
+	@$(call own_all,$(OWN_ECO_CHECKS))
+
+eco-move eco-touched eco-clock: eco-%:
+	@mkdir -p $(OWN_LANE_REPORTS)
+	@$(call eco_compare,$*,$(OWN_LANE_DIR)/6_final.def,$(OWN_LANE_DIR)/$(LANE_ECO_LAST).def,$(OWN_LANE_REPORTS)/eco_$*.rpt)
+
+# A cell moved 5.4 um, two cells resized of 35 (limit 1), and a resized clock buffer
+eco-move-bad:
+	$(call eco_compare_bad,move,eco_far_move)
+
+eco-touched-bad:
+	$(call eco_compare_bad,touched,eco_many_touched)
+
+eco-clock-bad:
+	$(call eco_compare_bad,clock,eco_clock_changed)
