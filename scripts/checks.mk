@@ -186,3 +186,17 @@ lane-xprop-bad:
 
 top-xprop-bad:
 	$(call xprop_bad,tmc_top,$(TOP_RTL),rtl/top/top_skid.sv,count,tile0_dec_tready)
+
+# Equivalence of each round of the clock raise with the frozen RTL
+LANE_ECO_EQUIV = $(addprefix lane-equiv-,$(LANE_ECO_ROUNDS))
+
+.PHONY: lane-equiv-eco $(LANE_ECO_EQUIV)
+
+lane-equiv-eco:
+	@failed=""; \
+	for target in $(LANE_ECO_EQUIV); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "equiv: failed:$$failed"; exit 1; fi
+
+$(LANE_ECO_EQUIV): lane-equiv-%: $(VER_ROOT)/tmc_lane/layout/%.v
+	$(call equiv_prove,tmc_lane,$*,$<,,$(LANE_EQUIV_LIBS),$(LANE_CHECK_RTL),core_clk,core_rst_n,scan_out)
+	$(call equiv_judge,tmc_lane,$*,$<)
