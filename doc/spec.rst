@@ -422,7 +422,8 @@ each a script on the routed database of one level that saves a database of its o
    * - scope
      - over all rounds at most 3% of a level's standard cells are touched (added, removed,
        resized or moved), counted against the standard cells of the signed-off base database
-       of that level
+       of that level; the lane's base has 125,179 standard cells (taps, fill and decap
+       excluded), so at most 3,755 lane cells may be touched
    * - proof
      - each round's netlist is proved equivalent to the frozen RTL
 
@@ -431,3 +432,12 @@ The base revision is placed, clocked and routed against 0.70922 ns as the flow's
 rounds go first, then the top's against the lanes' 1.41 GHz views. The 1.41 GHz sign-off has
 its own configuration per level with the base limits except the clock (0.70922 ns, uncertainty
 8 ps for hold and 21.3 ps for setup) and the port budgets at the same shares of the period.
+
+Each round is a flow stage on the round before it, the first on the base's final database, and
+repairs against the base's functional constraints with ``core_period`` at 709.22 ps and the
+setup uncertainty at 3% of it. Its sign-off compares the last round with the base's layout and
+keeps its ports, pins, pin order, outline and clock tree, and allows in the logic only sizes,
+buffers and threshold swaps. The cells touched are counted there as added plus removed plus
+resized plus moved, which counts a cell both resized and moved twice, and the project's own
+check counts each such cell once. No clock cell and no register is changed by a round, so the
+clock tree and its sinks stay as signed off.
