@@ -167,13 +167,19 @@ level_timing_141 = $(call timing_141,$(1),$(1)_timing_141,OWN_LAYOUT=$(call timi
   OWN_SPEF=$(call timing_141_spef,$(2)) OWN_SDC=$(abspath constraints/$(1)_func.sdc) \
   OWN_REPORT=$(abspath $(3)/timing_141.rpt))
 
-.PHONY: lane-timing-141 top-timing-141 timing-141-bad
+.PHONY: lane-timing-141 top-timing-141 timing-141-bad lane-timing-141-eco
 
 lane-timing-141:
 	@$(call level_timing_141,tmc_lane,$(OWN_LANE_DIR),$(OWN_LANE_REPORTS))
 
 top-timing-141:
 	@$(call level_timing_141,tmc_top,$(OWN_TOP_DIR),$(OWN_TOP_REPORTS))
+
+# The lane's last ECO round, with its own SPEF and constraints
+lane-timing-141-eco:
+	@$(call timing_141,tmc_lane,tmc_lane_timing_141_eco,OWN_LAYOUT=$(abspath $(OWN_LANE_DIR)/$(LANE_ECO_LAST).odb) \
+	  OWN_SPEF=$(abspath $(OWN_LANE_DIR)/$(LANE_ECO_LAST).spef) OWN_SDC=$(abspath $(LANE_ECO_SDC)) \
+	  OWN_REPORT=$(abspath $(OWN_LANE_REPORTS)/timing_141_eco.rpt))
 
 # A chain of 48 buffers that misses the raised clock by far must fail on the cell count, and the
 # same case without its SPEF must fail too
