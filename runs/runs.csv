@@ -61,3 +61,4 @@ top_default_ratio,tmc_top,final,c090003,0.027,0,0.0118,105,0,14429,101373,"lane 
 top_scan_en_budget,tmc_top,final,644efbc,0.0175,0,0.0033,141,0,14310,101321,"scan_en setup budget for repair; flat func -15.0 ps on mrg_tready, shift +199.7 ps, skew 93.2 ps"
 signoff_lane_clean,tmc_lane,signoff,4beae29,0.0246,,0.0045,,0,22682,125179,"make signoff from a clean checkout: SIGNOFF PASS in about 2,030 s; port registers 21.6 ps; IR 0.59%"
 signoff_top_clean,tmc_top,signoff,4beae29,0.0058,,-0.0024,,0,14310,101321,"run alone after the make signoff's top run was killed for memory: SIGNOFF FAIL on one hold endpoint, 28 checks pass, 4,633 s; IR 1.74%; mutants 27 and 18"
+eco_141_lane_round1,tmc_lane,eco,c3dbb4e,0.0114,,0.0077,,0,22682,125183,"1.41 GHz round 1 on the signed-off base: slack, electrical and frozen pass at 0.70922 ns; 5 cells touched of 3,755, no move, clock tree unchanged; base read +8.5 / +4.5 ps"
