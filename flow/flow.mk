@@ -173,11 +173,32 @@ LANE_ECO_STARTS = 6_final $(LANE_ECO_ROUNDS)
 lane_eco_round = $(eval $(call eco_round,tmc_lane,$(word $(1),$(LANE_ECO_ROUNDS)),$(word $(1),$(LANE_ECO_STARTS)),flow/tmc_lane/eco_141.tcl,$(LANE_ECO_SDC),$(LANE_MACRO_GDS)))
 $(foreach number,$(shell seq $(words $(LANE_ECO_ROUNDS))),$(call lane_eco_round,$(number)))
 
+# Views of the last round for the top's clock raise, under the base's names so that the top can
+# take them with LANE_VIEW_DIR=$(LANE_ECO_VIEW_DIR). The top reads the lane's layout as 6_final.gds.
+LANE_ECO_VIEW_DIR = $(FLOW_BUILD_ROOT)/tmc_lane/views_141
+LANE_ECO_VIEWS = $(LANE_ECO_VIEW_DIR)/tmc_lane.lef $(LANE_ECO_VIEW_DIR)/6_final.gds \
+  $(foreach corner,slow typ fast,$(LANE_ECO_VIEW_DIR)/tmc_lane_$(corner).lib)
+
+$(LANE_ECO_VIEW_DIR)/tmc_lane_%.lib: $(FLOW_BUILD_ROOT)/tmc_lane/$(LANE_ECO_LAST).odb flow/lib/abstract.tcl $(LANE_ECO_SDC)
+	@echo "flow: tmc_lane $(LANE_ECO_LAST) abstract, $* corner"
+	@mkdir -p $(@D)
+	@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=tmc_lane FLOW_STAGE=abstract FLOW_CORNER=$* \
+	  FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/tmc_lane) FLOW_SDC=$(abspath $(LANE_ECO_SDC)) \
+	  FLOW_VIEW_STAGE=$(LANE_ECO_LAST) FLOW_VIEW_DIR=$(abspath $(@D)) \
+	  $(PNR) $(abspath flow/lib/abstract.tcl) > $(@D)/abstract_$*.log 2>&1
+
+$(LANE_ECO_VIEW_DIR)/tmc_lane.lef: $(LANE_ECO_VIEW_DIR)/tmc_lane_slow.lib
+
+$(LANE_ECO_VIEW_DIR)/6_final.gds: $(FLOW_BUILD_ROOT)/tmc_lane/$(LANE_ECO_LAST).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # The top's own prototype round
 $(eval $(call flow_stage,tmc_top,eco.odb,6_final.odb,flow/tmc_top/eco.tcl,,$(TOP_SDC)))
 
-.PHONY: lane-eco-141 top-eco
+.PHONY: lane-eco-141 lane-abstract-141 top-eco
 lane-eco-141: $(foreach round,$(LANE_ECO_ROUNDS),$(FLOW_BUILD_ROOT)/tmc_lane/$(round).gds)
+lane-abstract-141: $(LANE_ECO_VIEWS)
 top-eco: $(FLOW_BUILD_ROOT)/tmc_top/eco.odb
 
 .PHONY: lane-abstract top-abstract lane-picture top-picture lane-check lane-check-bad
