@@ -1,11 +1,6 @@
 #!/usr/bin/env tclsh
 # Constraints at another period
 
-# Usage: period_sdc.tcl BASE.sdc OUT.sdc PERIOD_PS
-# Writes a copy of BASE with core_period set to PERIOD_PS and the setup uncertainty at 3% of it,
-# rounded up to 0.1 ps as in the base. Every other line, the port shares among them, stays as it
-# is, so the budgets follow the period.
-
 if {[llength $argv] != 3} {
   puts stderr "usage: period_sdc.tcl BASE.sdc OUT.sdc PERIOD_PS"
   exit 2
@@ -20,6 +15,8 @@ set file [open $base_file]
 set lines [split [read -nonewline $file] \n]
 close $file
 
+# Set the period and the setup uncertainty at 3% of it, rounded up to 0.1 ps as in the base.
+# Every other line stays, so the port budgets keep their shares of the period.
 set uncertainty [expr {ceil(0.03 * $period * 10.0 - 1e-6) / 10.0}]
 set rules [list \
   {^set core_period [0-9.]+$} "set core_period $period" \
