@@ -156,21 +156,24 @@ ECO_INPUTS = flow/lib/eco.tcl tools/hooks/eco.tcl
 $(LANE_ECO_SDC): constraints/tmc_lane_func.sdc scripts/period_sdc.tcl
 	tclsh scripts/period_sdc.tcl $< $@ $(ECO_PERIOD)
 
-# A round: 1 design, 2 round, 3 stage it starts from, 4 settings, 5 constraints, 6 macro layouts
+# A round: 1 design, 2 round, 3 stage it starts from, 4 settings, 5 constraints, 6 macro LEFs,
+# 7 macro layouts
 define eco_round
-$(call flow_stage,$(1),$(2).odb,$(3).odb,flow/$(1)/$(2).tcl,$(ECO_INPUTS) $(4),$(5))
+$(call flow_stage,$(1),$(2).odb,$(strip $(3)).odb,flow/$(1)/$(2).tcl,$(ECO_INPUTS) $(4),$(5))
 
-$(FLOW_BUILD_ROOT)/$(1)/$(2).gds: $(FLOW_BUILD_ROOT)/$(1)/$(2).odb flow/lib/gds.py $(6)
+$(FLOW_BUILD_ROOT)/$(1)/$(2).gds: $(FLOW_BUILD_ROOT)/$(1)/$(2).odb flow/lib/gds.py $(7)
 	@echo "flow: $(1) $(2).gds"
 	@klayout -zz -rd def_file=$(FLOW_BUILD_ROOT)/$(1)/$(2).def -rd gds_file=$$@ \
 	  -rd lyt_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
-	  -rd lef_files="$(FLOW_CELL_LEFS) $(LANE_MACRO_LEFS)" \
-	  -rd cell_gds="$(FLOW_CELL_GDS) $(6)" -r flow/lib/gds.py
+	  -rd lef_files="$(FLOW_CELL_LEFS) $(6)" \
+	  -rd cell_gds="$(FLOW_CELL_GDS) $(7)" -r flow/lib/gds.py
 endef
 
 # Each round starts from the one before it, the first from the signed-off base
 LANE_ECO_STARTS = 6_final $(LANE_ECO_ROUNDS)
-lane_eco_round = $(eval $(call eco_round,tmc_lane,$(word $(1),$(LANE_ECO_ROUNDS)),$(word $(1),$(LANE_ECO_STARTS)),flow/tmc_lane/eco_141.tcl,$(LANE_ECO_SDC),$(LANE_MACRO_GDS)))
+lane_eco_round = $(eval $(call eco_round,tmc_lane,$(word $(1),$(LANE_ECO_ROUNDS)),\
+  $(word $(1),$(LANE_ECO_STARTS)),flow/tmc_lane/eco_141.tcl,$(LANE_ECO_SDC),\
+  $(LANE_MACRO_LEFS),$(LANE_MACRO_GDS)))
 $(foreach number,$(shell seq $(words $(LANE_ECO_ROUNDS))),$(call lane_eco_round,$(number)))
 
 # Views of the last round for the top's clock raise, under the base's names so that the top can
