@@ -10,27 +10,6 @@ proc eco_cells {} {
   return $cells
 }
 
-proc eco_write_cells {cells path} {
-  set file [open $path w]
-  dict for {name entry} $cells {
-    puts $file [list $name {*}$entry]
-  }
-  close $file
-}
-
-proc eco_read_cells {path} {
-  if {![file readable $path]} {
-    error "flow: no cell list $path"
-  }
-  set cells [dict create]
-  set file [open $path]
-  while {[gets $file line] >= 0} {
-    dict set cells [lindex $line 0] [lrange $line 1 end]
-  }
-  close $file
-  return $cells
-}
-
 # Freeze the clock network: its nets, the cells that drive them and every register stay as built
 proc eco_freeze_clocks {} {
   set nets 0

@@ -21,9 +21,8 @@ foreach corner {slow fast} {
 }
 report_stage ${round}_start
 
-# Note the base layout's cells, against which every round counts
+# Note the base layout's cells, against which the round counts
 set base [eco_cells]
-eco_write_cells $base $build_dir/eco_141_base.cells
 set start $base
 
 eco_freeze_clocks
