@@ -69,3 +69,11 @@ Hand-off views
 abstract (LEF and one Liberty file per corner), and the constraints of each mode in
 ``constraints/``. The lane's Liberty files are written one corner per session from constraints
 without a driving cell, so that the fast view carries the fast clock-to-output.
+
+The 1.41 GHz revision of the lane comes from ``make lane-eco-141``, which writes each ECO round's
+database, DEF, GDS, netlist and SPEF next to the base's as ``eco_141_N``, and from
+``make lane-abstract-141``, which writes the last round's LEF and Liberty views under the
+1.41 GHz constraints into ``build/tmc_lane/views_141``, with the round's GDS as
+``6_final.gds``. You can place the top against them with
+``LANE_VIEW_DIR=build/tmc_lane/views_141``. The LEF of round 1 is the same as the base's, since
+pins and outline are frozen.
