@@ -146,6 +146,10 @@ Not checked
 * No whole sign-off of the 1.41 GHz configuration was run, so DRC, LVS, antennas, IR drop,
   power, clocks, the SDC check, the bench and gate-level runs and the goals are open for this
   revision. The goal on cells touched therefore rests on the own check above.
+* Two runs of more timing and layout checks on round 1 (sdc, constrained, exceptions, clocks,
+  corners, parasitics, routing) were stopped unfinished, because other sign-off runs filled
+  the machine's memory and the first of them lost its routing check to that (openroad exit
+  -9). Only placement passed there, and antenna is not applicable to the kit.
 * The router still reads the 40 output ends at -1.2 ps at FF, and ``make lane-timing-141-eco``
   still counts their 120 cells. Sign-off reads them at +22.0 ps.
 * The figures of the table of causes come from the base alone, and were not taken again on
