@@ -110,7 +110,7 @@ $(call flow_stage,$(1),4_cts.odb,3_place.odb,flow/lib/cts.tcl,flow/$(1)/clock.tc
 $(call flow_stage,$(1),5_1_grt.odb,4_cts.odb,flow/lib/grt.tcl,,$($(2)_SDC))
 $(call flow_stage,$(1),5_route.odb,5_1_grt.odb,flow/lib/route.tcl,,$($(2)_SDC))
 $(call flow_stage,$(1),6_fill.odb,5_route.odb,flow/lib/fill.tcl,,$($(2)_SDC))
-$(call flow_stage,$(1),6_final.odb,6_fill.odb,flow/lib/final.tcl,,$($(2)_SDC))
+$(call flow_stage,$(1),6_final.odb,6_fill.odb,flow/lib/final.tcl,flow/lib/views.tcl,$($(2)_SDC))
 
 $(FLOW_BUILD_ROOT)/$(1)/3_place.def: $(FLOW_BUILD_ROOT)/$(1)/3_place.odb
 	@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=3_place FLOW_DEF=$$@ \
@@ -150,7 +150,7 @@ ECO_PERIOD = 709.22
 LANE_ECO_SDC = constraints/tmc_lane_func_141.sdc
 LANE_ECO_ROUNDS = eco_141_1
 LANE_ECO_LAST = $(lastword $(LANE_ECO_ROUNDS))
-ECO_INPUTS = flow/lib/eco.tcl tools/hooks/eco.tcl
+ECO_INPUTS = flow/lib/eco.tcl flow/lib/views.tcl tools/hooks/eco.tcl
 
 # The committed copy of the constraints is written again whenever its base or generator changes
 $(LANE_ECO_SDC): constraints/tmc_lane_func.sdc scripts/period_sdc.tcl

@@ -148,18 +148,7 @@ proc eco_finish {round total base_count} {
   global_connect
   check_placement
 
-  # Write the database and the DEF before extraction, which drops the router's patches
-  save_stage $round
-  write_def $::build_dir/$round.def
-  write_verilog $::build_dir/$round.v
-
-  extract_parasitics -ext_model_file $::rc_rules
-  write_spef $::build_dir/$round.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build_dir/$round.spef
-  }
-  report_clock_skew -digits 1 > $::report_dir/$round.skew.rpt
   set touched [llength [dict get $total touched]]
-  report_stage $round [dict merge [clock_figures] [dict create touched $touched \
-    touched_pct [expr {100.0 * $touched / $base_count}] farthest_move_um [dict get $total farthest]]]
+  write_views $round [dict create touched $touched touched_pct [expr {100.0 * $touched / $base_count}] \
+    farthest_move_um [dict get $total farthest]]
 }

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/lib/load.tcl
 source $flow_root/flow/lib/report.tcl
+source $flow_root/flow/lib/views.tcl
 source $flow_root/flow/lib/eco.tcl
 source $flow_root/flow/$level/eco_141.tcl
 
