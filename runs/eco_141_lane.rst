@@ -7,7 +7,7 @@ build is ``/var/cache/floatstone-tmc/h_eco``, where ``make lane-final lane-abstr
 the base of commit 4beae29 from the clock tree on. Its ``6_final`` database, DEF, netlist and
 SPEF have the same md5 as those of the clean ``make signoff`` of that commit, so the base is
 the signed-off one. The round, its checks and both sign-off runs used the scripts of commit
-c3dbb4e on branch eco141. The round run again with the scripts of commit 5fbcd51 wrote the same
+c3dbb4e on branch eco141. The round run again with the scripts of commit 1c51456 wrote the same
 database, DEF, netlist and SPEF.
 
 The sign-off runs were ``signoff run signoff/tmc_lane_141.toml --only slack,electrical,frozen``,
