@@ -49,8 +49,8 @@ max = 8
 figure = "die_area_um2"
 max = 44070
 
-# ECO scope: at most 3% of the 125,179 standard cells of the signed-off base layout are touched
-# over all rounds. A cell both resized and moved counts twice here.
+# At most 3% of the 125,179 standard cells of the signed-off base layout may be touched over all
+# rounds. A cell both resized and moved counts twice here.
 [[goal]]
 figure = "cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
