@@ -147,9 +147,7 @@ ir-split-bad:
 	  --report $(OWN_SCRATCH)/cases/ir_split.rpt \
 	  --level tmc_lane $(OWN_CASES)/ir_split_lane.json --level tmc_top $(OWN_CASES)/ir_split_top.json)
 
-# Timing at the raised clock of the ECO revision
-
-ECO_PERIOD = 709.22
+# Timing at the raised clock of the ECO revision, ECO_PERIOD in the flow
 
 # Time a routed level at the raised clock: 1 level, 2 log name, 3 settings
 timing_141 = FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=own \
