@@ -109,9 +109,14 @@ proc eco_unroute {names} {
   return $nets
 }
 
-proc eco_report_slack {label} {
-  puts [format "flow: %s, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %.1f ps at slow" $label \
-    [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+# Stop a round whose repair left a miss on the paths that it repairs
+proc eco_check_slack {label} {
+  set setup [worst_slack -max -corner slow]
+  set hold [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+  puts [format "flow: %s, setup WNS %.1f ps at slow, hold WNS %.1f ps" $label $setup $hold]
+  if {$setup < 0 || $hold < 0} {
+    error "flow: $label leaves a setup or hold miss"
+  }
 }
 
 # Stop a round that broke the limits of the clock raise, before any routing

@@ -40,7 +40,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_options
 repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 eco_legalise $start $eco_legal_box
-eco_report_slack "$round after repair"
+eco_check_slack "$round after repair"
 unset_path_exceptions -to [all_outputs]
 
 # Check the round against the limits
