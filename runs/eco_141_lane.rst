@@ -7,7 +7,7 @@ build is ``/var/cache/floatstone-tmc/h_eco``, where ``make lane-final lane-abstr
 the base of commit 4beae29 from the clock tree on. Its ``6_final`` database, DEF, netlist and
 SPEF have the same md5 as those of the clean ``make signoff`` of that commit, so the base is
 the signed-off one. The round, its checks and both sign-off runs used the scripts of commit
-c3dbb4e on branch eco141. The round run again with the scripts of commit 1c51456 wrote the same
+c3dbb4e on branch eco141. The round run again with the scripts of commit d6da407 wrote the same
 database, DEF, netlist and SPEF.
 
 The sign-off runs were ``signoff run signoff/tmc_lane_141.toml --only slack,electrical,frozen``,
@@ -146,10 +146,12 @@ Not checked
 * No whole sign-off of the 1.41 GHz configuration was run, so DRC, LVS, antennas, IR drop,
   power, clocks, the SDC check, the bench and gate-level runs and the goals are open for this
   revision. The goal on cells touched therefore rests on the own check above.
-* Two runs of more timing and layout checks on round 1 (sdc, constrained, exceptions, clocks,
-  corners, parasitics, routing) were stopped unfinished, because other sign-off runs filled
-  the machine's memory and the first of them lost its routing check to that (openroad exit
-  -9). Only placement passed there, and antenna is not applicable to the kit.
+* Three runs of more timing and layout checks on round 1 did not finish, because other
+  sign-off runs filled the machine's memory. The first lost its routing check to that
+  (openroad exit -9) and was stopped, with placement passed and antenna not applicable to the
+  kit. The second was stopped before any result. The third passed parasitics (3 of 3) and
+  corners (11 of 11), and then ended without a verdict while the machine ran out of memory, so
+  sdc, constrained, exceptions, clocks and routing are unchecked.
 * The router still reads the 40 output ends at -1.2 ps at FF, and ``make lane-timing-141-eco``
   still counts their 120 cells. Sign-off reads them at +22.0 ps.
 * The figures of the table of causes come from the base alone, and were not taken again on
