@@ -146,12 +146,11 @@ Not checked
 * No whole sign-off of the 1.41 GHz configuration was run, so DRC, LVS, antennas, IR drop,
   power, clocks, the SDC check, the bench and gate-level runs and the goals are open for this
   revision. The goal on cells touched therefore rests on the own check above.
-* Three runs of more timing and layout checks on round 1 did not finish, because other
-  sign-off runs filled the machine's memory. The first lost its routing check to that
-  (openroad exit -9) and was stopped, with placement passed and antenna not applicable to the
-  kit. The second was stopped before any result. The third passed parasitics (3 of 3) and
-  corners (11 of 11), and then ended without a verdict while the machine ran out of memory, so
-  sdc, constrained, exceptions, clocks and routing are unchecked.
+* Five runs of more timing and layout checks on round 1 did not finish while other sign-off
+  runs shared the machine. The first lost its routing check to memory (openroad exit -9) and
+  was stopped, with placement passed and antenna not applicable to the kit. The third passed
+  parasitics (3 of 3) and corners (11 of 11). The others were stopped or ended without a verdict
+  before any result, so sdc, constrained, exceptions, clocks and routing are unchecked.
 * The router still reads the 40 output ends at -1.2 ps at FF, and ``make lane-timing-141-eco``
   still counts their 120 cells. Sign-off reads them at +22.0 ps.
 * The figures of the table of causes come from the base alone, and were not taken again on
