@@ -70,6 +70,11 @@ open_step skew_tmc_lane "tmc_lane skew" make lane-skew
 step "SLVT share of the lane" make slvt-lane
 step "own checks on bad inputs" make own-bad
 
+# The lane's 1.41 GHz round on its routed database, its proof and its own checks
+step "tmc_lane 1.41 GHz round" make lane-eco-141
+step "tmc_lane 1.41 GHz round equivalence" make lane-equiv-eco
+step "tmc_lane 1.41 GHz round checks" make own-checks-eco
+
 # Top flow to GDS against the lane's views, and the checks on it
 step "tmc_top flow" make top-final
 open_step equiv_tmc_top "tmc_top equivalence" bash -c 'make top-equiv-synth && make top-equiv TOP_CHECK_STAGE=6_final'
