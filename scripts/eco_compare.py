@@ -2,6 +2,7 @@
 """ECO layout against its base"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -187,6 +188,7 @@ def main():
 
     lines.append("")
     lines.append(f"result {'PASS' if passed else 'FAIL'}, {summary}")
+    os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as file:
         file.write("\n".join(lines) + "\n")
     for line in lines[5:]:
