@@ -62,3 +62,10 @@ top_scan_en_budget,tmc_top,final,644efbc,0.0175,0,0.0033,141,0,14310,101321,"sca
 signoff_lane_clean,tmc_lane,signoff,4beae29,0.0246,,0.0045,,0,22682,125179,"make signoff from a clean checkout: SIGNOFF PASS in about 2,030 s; port registers 21.6 ps; IR 0.59%"
 signoff_top_clean,tmc_top,signoff,4beae29,0.0058,,-0.0024,,0,14310,101321,"run alone after the make signoff's top run was killed for memory: SIGNOFF FAIL on one hold endpoint, 28 checks pass, 4,633 s; IR 1.74%; mutants 27 and 18"
 eco_141_lane_round1,tmc_lane,eco,c3dbb4e,0.0114,,0.0077,,0,22682,125183,"1.41 GHz round 1 on the signed-off base: slack, electrical and frozen pass at 0.70922 ns; 5 cells touched of 3,755, no move, clock tree unchanged; base read +8.5 / +4.5 ps"
+top_hold_signoff_clock,tmc_top,final,674c2e6,0.0063,,0.0103,,,14362,101944,"timing group of the sign-off on a side build with the hold pass at the sign-off clock: 623 hold buffers; hold at FF +10.3 ps (was -2.4 ps on core_rst_n)"
+flat_level_reference,tmc_top,final,9b24055,0.0125,0,0.0047,,,,,"flat timing on the clean layouts of commit 4beae29 with the port reference from the top's own 19,298 registers: func setup +12.5 ps at SS (was -15.0 ps), shift +199.7 ps, hold +4.7 ps"
+top_columns_base,tmc_top,grt,4beae29,-0.0913,-30.506,0.0027,93,,14035,97770,"route usage west of lane 1: fullest M4 83.9% and M6 73.6% of adjusted tracks, 70 overflowing edges in the strip"
+top_columns_attempt1,tmc_top,grt,50bd3cd,-0.0668,-14.358,0.0008,47,,13329,87007,"merge output queue held in a square over its ports: M4 69.3%, M6 59.1%, 25 edges"
+top_columns_attempt2,tmc_top,grt,50bd3cd,-0.0818,-29.648,-0.0070,69,,14028,95334,"attempt 1 with record chain and statistics heights swapped: M4 80.7%, M6 67.6%, 42 edges"
+top_columns_attempt3,tmc_top,grt,50bd3cd,-0.0513,-1.793,0.0030,36,,13078,85739,"merge output queue registers over their own ports in port order: M4 64.9%, M6 54.2%, 16 edges; detailed route clean"
+top_columns_attempt3_signoff,tmc_top,final,978baa5,-0.0032,,0.0100,,,13938,96737,"attempt 3 on the hold-pass flow, timing group of the sign-off: func setup -3.2 ps at SS on tile3_dec_tdata to lane 3's skid (40 endpoints), hold +10.0 ps; columns: 16 edges over; not taken"
