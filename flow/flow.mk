@@ -152,8 +152,9 @@ LANE_ECO_ROUNDS = eco_141_1
 LANE_ECO_LAST = $(lastword $(LANE_ECO_ROUNDS))
 ECO_INPUTS = flow/lib/eco.tcl flow/lib/views.tcl tools/hooks/eco.tcl
 
-# The committed copy of the constraints is written again whenever its base or generator changes
-$(LANE_ECO_SDC): constraints/tmc_lane_func.sdc scripts/period_sdc.tcl
+# The committed copy of a level's constraints is written again whenever its base or generator
+# changes
+constraints/%_func_141.sdc: constraints/%_func.sdc scripts/period_sdc.tcl
 	tclsh scripts/period_sdc.tcl $< $@ $(ECO_PERIOD)
 
 # A round: 1 design, 2 round, 3 stage it starts from, 4 settings, 5 constraints, 6 macro LEFs,
