@@ -422,8 +422,8 @@ each a script on the routed database of one level that saves a database of its o
    * - scope
      - over all rounds at most 3% of a level's standard cells are touched (added, removed,
        resized or moved), counted against the standard cells of the signed-off base database
-       of that level; the lane's base has 125,179 standard cells (taps, fill and decap
-       excluded), so at most 3,755 lane cells may be touched
+       of that level; the lane's base has 125,179 standard cells and the top's 101,944 (taps,
+       fill and decap excluded), so at most 3,755 lane cells and 3,058 top cells may be touched
    * - proof
      - each round's netlist is proved equivalent to the frozen RTL
 
