@@ -68,19 +68,20 @@ define flow_stamp
 @if cmp -s $@ $@.new; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
-# Run a place-and-route stage: 1 design, 2 stage, 3 script, 4 constraints
+# Run a place-and-route stage: 1 design, 2 stage, 3 script, 4 constraints, 5 lane views if not
+# LANE_VIEW_DIR
 define flow_run
 @mkdir -p $(FLOW_BUILD_ROOT)/$(1)/logs
 @echo "flow: $(1) $(2)"
-@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) LANE_DIR=$(abspath $(LANE_VIEW_DIR)) \
+@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) LANE_DIR=$(abspath $(or $(5),$(LANE_VIEW_DIR))) \
   FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/$(1)) FLOW_SDC=$(abspath $(4)) FLOW_HOOKS=$(FLOW_HOOKS) \
   bash -c 'set -o pipefail; $(PNR) $(abspath $(3)) 2>&1 | tee $(FLOW_BUILD_ROOT)/$(1)/logs/$(2).log'
 endef
 
-# A stage: 1 design, 2 output, 3 input, 4 script, 5 other inputs, 6 constraints
+# A stage: 1 design, 2 output, 3 input, 4 script, 5 other inputs, 6 constraints, 7 lane views
 define flow_stage
 $(FLOW_BUILD_ROOT)/$(1)/$(2): $(FLOW_BUILD_ROOT)/$(1)/stamps/$(basename $(2)).md5
-	$$(call flow_run,$(1),$(basename $(2)),$(4),$(6))
+	$$(call flow_run,$(1),$(basename $(2)),$(4),$(6),$(7))
 
 $(FLOW_BUILD_ROOT)/$(1)/stamps/$(basename $(2)).md5: $(FLOW_BUILD_ROOT)/$(1)/$(3) $(4) \
   flow/$(1)/setup.tcl $(5) $(6) $(wildcard constraints/$(1)_scan.sdc) $(FLOW_COMMON) FORCE
@@ -158,9 +159,9 @@ constraints/%_func_141.sdc: constraints/%_func.sdc scripts/period_sdc.tcl
 	tclsh scripts/period_sdc.tcl $< $@ $(ECO_PERIOD)
 
 # A round: 1 design, 2 round, 3 stage it starts from, 4 settings, 5 constraints, 6 macro LEFs,
-# 7 macro layouts
+# 7 macro layouts, 8 lane views
 define eco_round
-$(call flow_stage,$(1),$(2).odb,$(strip $(3)).odb,flow/$(1)/$(2).tcl,$(ECO_INPUTS) $(4),$(5))
+$(call flow_stage,$(1),$(2).odb,$(strip $(3)).odb,flow/$(1)/$(2).tcl,$(ECO_INPUTS) $(4),$(5),$(8))
 
 $(FLOW_BUILD_ROOT)/$(1)/$(2).gds: $(FLOW_BUILD_ROOT)/$(1)/$(2).odb flow/lib/gds.py $(7)
 	@echo "flow: $(1) $(2).gds"
@@ -197,13 +198,23 @@ $(LANE_ECO_VIEW_DIR)/6_final.gds: $(FLOW_BUILD_ROOT)/tmc_lane/$(LANE_ECO_LAST).g
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The top's own prototype round
-$(eval $(call flow_stage,tmc_top,eco.odb,6_final.odb,flow/tmc_top/eco.tcl,,$(TOP_SDC)))
+# The top's rounds place the lanes as the views of their last round, which are inputs of every
+# top round
+TOP_ECO_SDC = constraints/tmc_top_func_141.sdc
+TOP_ECO_ROUNDS = eco_141_1
+TOP_ECO_LAST = $(lastword $(TOP_ECO_ROUNDS))
+TOP_ECO_STARTS = 6_final $(TOP_ECO_ROUNDS)
+TOP_ECO_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef) \
+  $(LANE_ECO_VIEW_DIR)/tmc_lane.lef
+top_eco_round = $(eval $(call eco_round,tmc_top,$(word $(1),$(TOP_ECO_ROUNDS)),\
+  $(word $(1),$(TOP_ECO_STARTS)),flow/tmc_top/eco_141.tcl flow/lib/port_budgets.tcl $(LANE_ECO_VIEWS),$(TOP_ECO_SDC),\
+  $(TOP_ECO_MACRO_LEFS),$(LANE_ECO_VIEW_DIR)/6_final.gds,$(LANE_ECO_VIEW_DIR)))
+$(foreach number,$(shell seq $(words $(TOP_ECO_ROUNDS))),$(call top_eco_round,$(number)))
 
-.PHONY: lane-eco-141 lane-abstract-141 top-eco
+.PHONY: lane-eco-141 lane-abstract-141 top-eco-141
 lane-eco-141: $(foreach round,$(LANE_ECO_ROUNDS),$(FLOW_BUILD_ROOT)/tmc_lane/$(round).gds)
 lane-abstract-141: $(LANE_ECO_VIEWS)
-top-eco: $(FLOW_BUILD_ROOT)/tmc_top/eco.odb
+top-eco-141: $(foreach round,$(TOP_ECO_ROUNDS),$(FLOW_BUILD_ROOT)/tmc_top/$(round).gds)
 
 .PHONY: lane-abstract top-abstract lane-picture top-picture lane-check lane-check-bad
 lane-abstract: $(LANE_VIEWS)
