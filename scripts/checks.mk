@@ -200,3 +200,17 @@ lane-equiv-eco:
 $(LANE_ECO_EQUIV): lane-equiv-%: $(VER_ROOT)/tmc_lane/layout/%.v
 	$(call equiv_prove,tmc_lane,$*,$<,,$(LANE_EQUIV_LIBS),$(LANE_CHECK_RTL),core_clk,core_rst_n,scan_out)
 	$(call equiv_judge,tmc_lane,$*,$<)
+
+# The same for each round of the top, with the lanes as black boxes
+TOP_ECO_EQUIV = $(addprefix top-equiv-,$(TOP_ECO_ROUNDS))
+
+.PHONY: top-equiv-eco $(TOP_ECO_EQUIV)
+
+top-equiv-eco:
+	@failed=""; \
+	for target in $(TOP_ECO_EQUIV); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "equiv: failed:$$failed"; exit 1; fi
+
+$(TOP_ECO_EQUIV): top-equiv-%: $(VER_ROOT)/tmc_top/layout/%.v
+	$(call equiv_prove,tmc_top,$*,$<,tmc_lane,$(TOP_EQUIV_LIBS),$(TOP_CHECK_RTL),core_clk ring_clk,core_rst_n ring_rst_n,scan_out[35:32])
+	$(call equiv_judge,tmc_top,$*,$<)

@@ -81,7 +81,7 @@ slvt-lane-eco:
 	  OWN_REPORT=$(abspath $(OWN_LANE_REPORTS)/slvt_eco.rpt))
 
 slvt-top-eco:
-	@$(call slvt_share,tmc_top,slvt_top_eco,OWN_LAYOUT=$(abspath $(OWN_TOP_DIR)/eco.odb) \
+	@$(call slvt_share,tmc_top,slvt_top_eco,OWN_LAYOUT=$(abspath $(OWN_TOP_DIR)/$(TOP_ECO_LAST).odb) \
 	  OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/slvt_eco.rpt))
 
 slvt-bad:
@@ -261,3 +261,36 @@ eco-touched-bad:
 
 eco-clock-bad:
 	$(call eco_compare_bad,clock,eco_clock_changed)
+
+# The same limits on the top's last round, with the lanes' cases above for the shared script
+OWN_TOP_ECO_CHECKS = top-eco-move top-eco-touched top-eco-clock slvt-top-eco flat-timing-141
+
+.PHONY: own-checks-top-eco top-eco-move top-eco-touched top-eco-clock
+
+own-checks-top-eco:
+	@$(call own_all,$(OWN_TOP_ECO_CHECKS))
+
+top-eco-move top-eco-touched top-eco-clock: top-eco-%:
+	@mkdir -p $(OWN_TOP_REPORTS)
+	@$(call eco_compare,$*,$(OWN_TOP_DIR)/6_final.def,$(OWN_TOP_DIR)/$(TOP_ECO_LAST).def,$(OWN_TOP_REPORTS)/eco_$*.rpt)
+
+# Flat timing of the top's last round with four lanes of theirs, in both modes. The shift mode
+# runs at 100 MHz in both revisions, so it keeps its base constraints.
+flat_top_141 = $(call final_timing,tmc_top,$(1),OWN_TOP=tmc_top OWN_BLOCK=tmc_lane OWN_BLOCK_COUNT=4 \
+  OWN_SKEW_LIMIT=$(TOP_SKEW_LIMIT) OWN_MACROS="$(LANE_MACROS) $(TOP_MACROS)" \
+  OWN_NETLISTS="$(abspath $(OWN_LANE_DIR)/$(LANE_ECO_LAST).v) $(abspath $(OWN_TOP_DIR)/$(TOP_ECO_LAST).v)" \
+  OWN_TOP_SPEF=$(abspath $(OWN_TOP_DIR)/$(TOP_ECO_LAST).spef) \
+  OWN_BLOCK_SPEF=$(abspath $(OWN_LANE_DIR)/$(LANE_ECO_LAST).spef) $(2))
+
+.PHONY: flat-timing-141 flat-timing-141-func flat-timing-141-shift
+
+flat-timing-141:
+	@$(call own_all,flat-timing-141-func flat-timing-141-shift)
+
+flat-timing-141-func:
+	@$(call flat_top_141,flat_timing_141_func,OWN_MODE=func OWN_JUDGE="slack skew" \
+	  OWN_SDC=$(abspath $(TOP_ECO_SDC)) OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/flat_timing_141_func.rpt))
+
+flat-timing-141-shift:
+	@$(call flat_top_141,flat_timing_141_shift,OWN_MODE=shift OWN_JUDGE="slack skew" \
+	  OWN_SDC=$(abspath constraints/tmc_top_shift.sdc) OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/flat_timing_141_shift.rpt))
