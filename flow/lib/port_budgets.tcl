@@ -21,20 +21,29 @@ proc tightened_input_constraints {sdc_file out_file setup hold} {
 
 # Swap the buffers on each input path under the setup margin to SLVT, one at a time from the
 # input, until the path meets the margin. A swap that takes the end's hold slack under its margin
-# is taken back, and the path is left as it is.
+# is taken back, and the path is left as it is. Each end's path is found again after the swaps
+# before it, because a swap makes the paths found earlier stale.
 proc swap_input_buffers {setup_margin hold_margin} {
   set block [ord::get_db_block]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -from [all_inputs] -slack_max $setup_margin \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+  }
   set swapped 0
   set left 0
-  set paths [find_timing_paths -path_delay max -from [all_inputs] -slack_max $setup_margin \
-    -group_path_count 1000000 -endpoint_path_count 1]
-  foreach path $paths {
-    set end [get_property $path endpoint]
+  foreach end $ends {
+    if {[get_property $end slack_max] >= $setup_margin} continue
+    set path [lindex [find_timing_paths -path_delay max -from [all_inputs] -to $end] 0]
+    set cells {}
     foreach point [get_property $path points] {
-      if {[get_property $end slack_max] >= $setup_margin} break
       set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      set inst [get_property $pin instance]
+      if {![get_property $pin is_port]} {
+        lappend cells [get_property $pin instance]
+      }
+    }
+    foreach inst $cells {
+      if {[get_property $end slack_max] >= $setup_margin} break
       set master [get_property $inst ref_name]
       if {![regexp {^(BUFx\w+_ASAP7_75t_)(R|L)$} $master -> stem]} continue
       if {[[$block findInst [get_full_name $inst]] isDoNotTouch]} continue
@@ -49,5 +58,5 @@ proc swap_input_buffers {setup_margin hold_margin} {
       incr left
     }
   }
-  puts "flow: [llength $paths] input paths under the setup margin, $swapped buffers swapped to SLVT, $left paths still under it"
+  puts "flow: [llength $ends] input paths under the setup margin, $swapped buffers swapped to SLVT, $left paths still under it"
 }

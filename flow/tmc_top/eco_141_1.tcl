@@ -46,12 +46,13 @@ set_false_path -to [all_outputs]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 
 # Speed up the input paths that setup repair left under the margin. Most of them are chains of
 # hold buffers behind the tile inputs, which repair did not swap although their ends have tens
-# of ps of hold slack at the fast corner.
+# of ps of hold slack at the fast corner. The swaps follow hold repair, whose padding of narrow
+# ends would otherwise size some of them back.
 swap_input_buffers $eco_setup_margin $eco_hold_margin
-repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 eco_legalise $start $eco_legal_box
 eco_report_slack "$round after repair"
 unset_path_exceptions -to [all_outputs]
