@@ -69,3 +69,5 @@ top_columns_attempt1,tmc_top,grt,50bd3cd,-0.0668,-14.358,0.0008,47,,13329,87007,
 top_columns_attempt2,tmc_top,grt,50bd3cd,-0.0818,-29.648,-0.0070,69,,14028,95334,"attempt 1 with record chain and statistics heights swapped: M4 80.7%, M6 67.6%, 42 edges"
 top_columns_attempt3,tmc_top,grt,50bd3cd,-0.0513,-1.793,0.0030,36,,13078,85739,"merge output queue registers over their own ports in port order: M4 64.9%, M6 54.2%, 16 edges; detailed route clean"
 top_columns_attempt3_signoff,tmc_top,final,978baa5,-0.0032,,0.0100,,,13938,96737,"attempt 3 on the hold-pass flow, timing group of the sign-off: func setup -3.2 ps at SS on tile3_dec_tdata to lane 3's skid (40 endpoints), hold +10.0 ps; columns: 16 edges over; not taken"
+eco_141_top_base,tmc_top,final,8828dbe,-0.0077,-0.6775,0.0103,,,14362,101944,"top base (clean build of 681b16d) with the lanes' 1.41 GHz views, sign-off slack at 0.70922 ns: 209 ends, 201 of them tile inputs behind hold-buffer chains"
+eco_141_top_round1,tmc_top,eco,ba7aae7,-0.0007,-0.0007,0.0030,,0,14384,102289,"1.41 GHz round 1: frozen and electrical pass, slack fails on one end (mrg_tready to u_merge.u_out.out_data[512]); 974 cells touched of 3,058, farthest move 2.43 um, clock tree unchanged"
