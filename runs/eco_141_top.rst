@@ -192,8 +192,10 @@ Not checked
 -----------
 
 * Round 1 misses setup by 0.7 ps on one end, so the top's 1.41 GHz revision is not signed
-  off. A second round on the ``mrg_tready`` tree (a stronger driver at the fan-out of 12, or a
-  larger AO32 on the path) was not run.
+  off. Two named changes were tried in the round and taken out again. Upsizing ``rebuffer26``,
+  the tree's buffer with 12 loads, was refused because the base marks that buffer dont_touch.
+  ``AO32x2`` in place of ``_077092_`` was 4 ps slower than ``AO32x1`` at its load of 1.1 fF in
+  the router, so it was not signed off. A second round was not tried.
 * No whole sign-off of the 1.41 GHz configuration was run, so DRC, LVS, IR drop, power,
   clocks, the SDC check, the bench and gate-level runs and the goals are open for this
   revision. The goal on cells touched rests on the own check above.
