@@ -29,7 +29,7 @@ Of the 209 failing ends, 201 run from a tile input (``tile*_dec_tdata``, ``tile*
 and two valid and last bits) to the lane skid's capture register, 168 of them for lanes 0 and
 1. The others are five ``scan_in`` ports into lane pins, ``mrg_tready`` into the merge's output
 queue (two ends) and ``core_rst_n`` into ``u_rst.core_rst_q``. No register-to-register
-path failed; the narrowest read +8.7 ps, from ``u_lane0/edger_data[7]`` into the boundary
+path failed, and the narrowest read +8.7 ps, from ``u_lane0/edger_data[7]`` into the boundary
 engine.
 
 Cause
@@ -91,12 +91,12 @@ Four versions of the round were run before this one, all from the base:
    * - 1
      - lane's settings: margins 5 and 4 ps, outputs false
      - 308
-     - router setup +0.7 ps; not signed off, because the router reads the input ends up to
+     - router setup +0.7 ps, not signed off, because the router reads the input ends up to
        12.9 ps high
    * - 2
      - each corner's own reference register, outputs timed
      - 831
-     - reference only 0.5 ps later, and 632 hold buffers with the output ends timed; dropped
+     - reference only 0.5 ps later, and 632 hold buffers with the output ends timed, so dropped
    * - 3
      - input budgets 8 ps and 4 ps tighter, outputs false
      - 723
@@ -108,7 +108,7 @@ Four versions of the round were run before this one, all from the base:
    * - 5
      - version 3 with the SLVT swap of input hold buffers, ahead of hold repair
      - 906
-     - sign-off setup -3.6 ps at SS, 10 ends (eight into lane 0), hold +2.2 ps; the path from
+     - sign-off setup -3.6 ps at SS, 10 ends (eight into lane 0), hold +2.2 ps. The path from
        ``tile0_dec_tdata[167]`` still held four RVT buffers after hold repair
    * - 6
      - the swap after hold repair
@@ -117,8 +117,8 @@ Four versions of the round were run before this one, all from the base:
 
 Version 6 swapped 276 buffers on 529 input paths under the margin. The 345 added cells are hold
 buffers that the router's hold repair put in front of 839 ends that it found narrow for
-coupling, although only ``u_rst.core_rst_q`` was under the 4 ps margin in its reading. The round rerouted 1,559 nets, and the router left no
-violation.
+coupling, although only ``u_rst.core_rst_q`` was under the 4 ps margin in its reading. The
+round rerouted 1,559 nets, and the router left no violation.
 
 Results
 -------
