@@ -61,6 +61,7 @@ top_default_ratio,tmc_top,final,c090003,0.027,0,0.0118,105,0,14429,101373,"lane 
 top_scan_en_budget,tmc_top,final,644efbc,0.0175,0,0.0033,141,0,14310,101321,"scan_en setup budget for repair; flat func -15.0 ps on mrg_tready, shift +199.7 ps, skew 93.2 ps"
 signoff_lane_clean,tmc_lane,signoff,4beae29,0.0246,,0.0045,,0,22682,125179,"make signoff from a clean checkout: SIGNOFF PASS in about 2,030 s; port registers 21.6 ps; IR 0.59%"
 signoff_top_clean,tmc_top,signoff,4beae29,0.0058,,-0.0024,,0,14310,101321,"run alone after the make signoff's top run was killed for memory: SIGNOFF FAIL on one hold endpoint, 28 checks pass, 4,633 s; IR 1.74%; mutants 27 and 18"
+eco_141_lane_round1,tmc_lane,eco,c3dbb4e,0.0114,,0.0077,,0,22682,125183,"1.41 GHz round 1 on the signed-off base: slack, electrical and frozen pass at 0.70922 ns; 5 cells touched of 3,755, no move, clock tree unchanged; base read +8.5 / +4.5 ps"
 top_hold_signoff_clock,tmc_top,final,674c2e6,0.0063,,0.0103,,,14362,101944,"timing group of the sign-off on a side build with the hold pass at the sign-off clock: 623 hold buffers; hold at FF +10.3 ps (was -2.4 ps on core_rst_n)"
 flat_level_reference,tmc_top,final,9b24055,0.0125,0,0.0047,,,,,"flat timing on the clean layouts of commit 4beae29 with the port reference from the top's own 19,298 registers: func setup +12.5 ps at SS (was -15.0 ps), shift +199.7 ps, hold +4.7 ps"
 top_columns_base,tmc_top,grt,4beae29,-0.0913,-30.506,0.0027,93,,14035,97770,"route usage west of lane 1: fullest M4 83.9% and M6 73.6% of adjusted tracks, 70 overflowing edges in the strip"
@@ -71,3 +72,5 @@ top_columns_attempt3_signoff,tmc_top,final,978baa5,-0.0032,,0.0100,,,13938,96737
 signoff_lane_clean5,tmc_lane,signoff,681b16d,0.0246,,0.0045,,0,22682,125179,"make signoff from a clean checkout: SIGNOFF PASS in 2,875 s; port registers 26.3 ps; IR 0.59%"
 signoff_top_clean5,tmc_top,signoff,681b16d,0.0063,,0.0103,70,0,14362,101944,"make signoff from a clean checkout: SIGNOFF PASS in 5,274 s; IR 1.74%; mutants 27 and 18; flat func +1.7/+4.7 ps; route columns fail (70 strip edges, listed); whole target 9,178 s"
 eco_141_lane_round1,tmc_lane,eco,c3dbb4e,0.0114,,0.0077,,0,22682,125183,"1.41 GHz round 1 on the signed-off base: slack, electrical and frozen pass at 0.70922 ns; 5 cells touched of 3,755, no move, clock tree unchanged; base read +8.5 / +4.5 ps"
+eco_141_top_base,tmc_top,final,8828dbe,-0.0077,-0.6775,0.0103,,,14362,101944,"top base (clean build of 681b16d) with the lanes' 1.41 GHz views, sign-off slack at 0.70922 ns: 209 ends, 201 of them tile inputs behind hold-buffer chains"
+eco_141_top_round1,tmc_top,eco,ba7aae7,-0.0007,-0.0007,0.0030,,0,14384,102289,"1.41 GHz round 1: frozen and electrical pass, slack fails on one end (mrg_tready to u_merge.u_out.out_data[512]); 974 cells touched of 3,058, farthest move 2.43 um, clock tree unchanged"
