@@ -71,6 +71,5 @@ top_columns_attempt3,tmc_top,grt,50bd3cd,-0.0513,-1.793,0.0030,36,,13078,85739,"
 top_columns_attempt3_signoff,tmc_top,final,978baa5,-0.0032,,0.0100,,,13938,96737,"attempt 3 on the hold-pass flow, timing group of the sign-off: func setup -3.2 ps at SS on tile3_dec_tdata to lane 3's skid (40 endpoints), hold +10.0 ps; columns: 16 edges over; not taken"
 signoff_lane_clean5,tmc_lane,signoff,681b16d,0.0246,,0.0045,,0,22682,125179,"make signoff from a clean checkout: SIGNOFF PASS in 2,875 s; port registers 26.3 ps; IR 0.59%"
 signoff_top_clean5,tmc_top,signoff,681b16d,0.0063,,0.0103,70,0,14362,101944,"make signoff from a clean checkout: SIGNOFF PASS in 5,274 s; IR 1.74%; mutants 27 and 18; flat func +1.7/+4.7 ps; route columns fail (70 strip edges, listed); whole target 9,178 s"
-eco_141_lane_round1,tmc_lane,eco,c3dbb4e,0.0114,,0.0077,,0,22682,125183,"1.41 GHz round 1 on the signed-off base: slack, electrical and frozen pass at 0.70922 ns; 5 cells touched of 3,755, no move, clock tree unchanged; base read +8.5 / +4.5 ps"
 eco_141_top_base,tmc_top,final,8828dbe,-0.0077,-0.6775,0.0103,,,14362,101944,"top base (clean build of 681b16d) with the lanes' 1.41 GHz views, sign-off slack at 0.70922 ns: 209 ends, 201 of them tile inputs behind hold-buffer chains"
 eco_141_top_round1,tmc_top,eco,ba7aae7,-0.0007,-0.0007,0.0030,,0,14384,102289,"1.41 GHz round 1: frozen and electrical pass, slack fails on one end (mrg_tready to u_merge.u_out.out_data[512]); 974 cells touched of 3,058, farthest move 2.43 um, clock tree unchanged"
