@@ -83,6 +83,13 @@ open_step slvt_tmc_top "SLVT share of the top" make slvt-top
 open_step flat_timing "flat timing across the hierarchy" make flat-timing
 open_step top_columns "tmc_top route usage west of lane 1" make top-columns
 
+# The top's 1.41 GHz round against the lanes' 1.41 GHz views, its proof and its own checks
+step "1.41 GHz sign-off configurations" bash -c 'signoff validate signoff/tmc_lane_141.toml && signoff validate signoff/tmc_top_141.toml'
+step "tmc_lane 1.41 GHz views" make lane-abstract-141
+step "tmc_top 1.41 GHz round" make top-eco-141
+step "tmc_top 1.41 GHz round equivalence" make top-equiv-eco
+open_step eco_checks_tmc_top "tmc_top 1.41 GHz round checks" make own-checks-top-eco
+
 # Timing of both routed levels at the 1.41 GHz period, against the ECO's 3% of cells
 step "tmc_lane cells on paths failing at 1.41 GHz" make lane-timing-141
 open_step eco_scope_tmc_top "tmc_top cells on paths failing at 1.41 GHz" make top-timing-141
