@@ -21,7 +21,9 @@ Both levels are **signed off at 1.36 GHz**. `make signoff` from a clean checkout
 lane and for the top, in 2 h 33 min (`runs/signoff_clean.rst`). Every own check on those
 layouts passed except one: the top's global route still overflows by single tracks west of
 lane 1 (design review R14), which is listed in `signoff/pending` and below. The commits after
-681b16d change no design or flow file of the base revision. The RTL froze at commit bd77c55,
+681b16d add the 1.41 GHz rounds. Of the base revision's flow they change only how the final
+stage writes its files, and the base layouts rebuilt after that change have the same netlists,
+DEF and SPEF (md5) as the clean run. The RTL froze at commit bd77c55,
 and the changes since (commit c4242af) each have their reason from a report. Every figure names
 its run and commit.
 
@@ -47,6 +49,21 @@ its run and commit.
 | equivalence with the RTL, scan shift, four-state reset | proved, every chain, none unknown | pass at both levels (lane 8 chains of 4,298 to 4,300 flops) | same run |
 | merge protocol model | no error, no deadlock | passes, 28.4 million states | `make model` |
 
+The 1.41 GHz revision (`core_clk` at 0.70922 ns) is made by ECO rounds on the signed-off
+layouts and is not signed off yet. Its figures come from sign-off runs of the timing,
+electrical and frozen groups only (`signoff run ... --only slack,electrical,frozen`).
+
+| level, round | sign-off setup / hold | cells touched, limit 3% | largest move | from |
+|---|---|---|---|---|
+| lane, base at 0.70922 ns | +8.5 / +4.5 ps | none | none | `runs/eco_141_lane.rst` |
+| lane, round 1 | +11.4 / +7.7 ps, electrical and frozen pass | 5 of 3,755 | 0 um | same record, commit c3dbb4e |
+| top, base at 0.70922 ns | -7.7 ps on 209 tile-input ends / +10.3 ps | none | none | `runs/eco_141_top.rst` |
+| top, round 1 | -0.7 ps on one end (`mrg_tready`) / +3.0 ps, electrical and frozen pass | 974 of 3,058 | 2.4 um | same record, commit ba7aae7 |
+
+Both rounds are proved equivalent to the frozen RTL, keep the clock tree, and keep SLVT under
+28% (lane 12.4%, top 22.9%). Flat timing of the top round with its four lanes misses func setup
+by 0.6 ps on the same end and passes in the shift mode.
+
 Open:
 
 - R14: global route of the top leaves 70 gcell edges of the south strip west of lane 1 one
@@ -57,16 +74,22 @@ Open:
   3.2 ps on lane 3's tile inputs, so it is not in the flow (`runs/top_columns.rst`).
 - The top's core scan chains hold 6,433 flops against the lanes' 4,300, which sets the tester's
   shift time (integration notes, section Test).
-- The 1.41 GHz revision by ECO is under way and not yet part of `make signoff`.
+- The 1.41 GHz revision: the top's round 1 misses setup by 0.7 ps on `mrg_tready` to the
+  merge's output register, whose cells are all SLVT already. No whole 1.41 GHz sign-off has
+  run, so DRC, LVS, IR drop, the bench and the SDC checks are unchecked for it, and
+  `make signoff` does not build or sign it off yet. The hand-off views of this revision and
+  release 1.0 are still to come.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test: lock, design and benches, four-state runs, both levels to GDS with their equivalence, scan, utilisation, skew, SLVT and 1.41 GHz checks, early sign-off, coverage and mutants |
+| `make ci` | the landing test: lock, design and benches, four-state runs, both levels to GDS with their equivalence, scan, utilisation, skew, SLVT, flat timing and route column checks, the 1.41 GHz rounds of both levels with their proofs and checks, early sign-off, coverage and mutants |
 | `make bench` | both testbenches under the sign-off command |
 | `make lane-final`, `make top-final` | one level from synthesis to GDS; each stage saves a database in `build/<level>/` |
 | `make views` | the hand-off views: routed databases, GDS, netlists, SPEF, the lane's LEF and Liberty |
+| `make lane-eco-141`, `make lane-abstract-141`, `make top-eco-141` | the 1.41 GHz rounds on the routed levels, and the lane's 1.41 GHz views for the top |
+| `make own-checks-eco`, `make own-checks-top-eco`, `make lane-equiv-eco`, `make top-equiv-eco` | the rounds' own checks (move, cells touched, clock tree, SLVT, skew, flat timing) and their proofs |
 | `make signoff` | every level from a clean build to GDS, the whole sign-off of the lane and then the top, and every own check; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make checks`, `make own-checks`, `make own-bad` | equivalence, scan-shift and four-state checks; the own physical checks and flat timing; the own checks on their bad inputs |
 | `make lane-picture`, `make top-picture` | the layout pictures in `doc/images/` |
