@@ -109,6 +109,12 @@ proc eco_unroute {names} {
   return $nets
 }
 
+# Report the slack after repair, for a round whose last misses are left to sign-off
+proc eco_report_slack {label} {
+  puts [format "flow: %s, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %.1f ps at slow" $label \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+}
+
 # Stop a round whose repair left a miss on the paths that it repairs
 proc eco_check_slack {label} {
   set setup [worst_slack -max -corner slow]
