@@ -205,3 +205,10 @@ Not checked
 * The reason for the different reference registers of the router and sign-off was not found.
   The round corrects for the measured difference, which must be measured again if the layout
   or the lanes' views change.
+* The base layout holds 2,987 cells marked dont_touch, most of them ``rebuffer`` cells that
+  the base's repair inserted, ``rebuffer26`` among them. Round 1 keeps those marks. A round
+  that clears them on logic cells, which the clock-raise rules allow to be resized, is the
+  next step for the ``mrg_tready`` ends.
+* The round was run again on commit 738adaa, after the rounds of both levels were merged
+  (build ``/var/cache/floatstone-tmc/h_top``), with the same figures: 974 cells touched,
+  farthest move 2.43 um, clock tree unchanged, equivalence proved, flat func setup -0.6 ps.
