@@ -23,7 +23,9 @@ layouts passed except one: the top's global route still overflows by single trac
 lane 1 (design review R14), which is listed in `signoff/pending` and below. The commits after
 681b16d add the 1.41 GHz rounds. Of the base revision's flow they change only how the final
 stage writes its files, and the base layouts rebuilt after that change have the same netlists,
-DEF and SPEF (md5) as the clean run. The RTL froze at commit bd77c55,
+DEF and SPEF (md5) as the clean run. The landing test (`make ci`) of commit 738adaa passed on
+this machine in 53 minutes, with its two listed misses (route columns and the top's 1.41 GHz
+round checks). The RTL froze at commit bd77c55,
 and the changes since (commit c4242af) each have their reason from a report. Every figure names
 its run and commit.
 
