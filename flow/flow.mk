@@ -201,7 +201,7 @@ $(LANE_ECO_VIEW_DIR)/6_final.gds: $(FLOW_BUILD_ROOT)/tmc_lane/$(LANE_ECO_LAST).g
 # The top's rounds place the lanes as the views of their last round, which are inputs of every
 # top round
 TOP_ECO_SDC = constraints/tmc_top_func_141.sdc
-TOP_ECO_ROUNDS = eco_141_1
+TOP_ECO_ROUNDS = eco_141_1 eco_141_2
 TOP_ECO_LAST = $(lastword $(TOP_ECO_ROUNDS))
 TOP_ECO_STARTS = 6_final $(TOP_ECO_ROUNDS)
 TOP_ECO_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef) \

@@ -88,7 +88,7 @@ step "1.41 GHz sign-off configurations" bash -c 'signoff validate signoff/tmc_la
 step "tmc_lane 1.41 GHz views" make lane-abstract-141
 step "tmc_top 1.41 GHz round" make top-eco-141
 step "tmc_top 1.41 GHz round equivalence" make top-equiv-eco
-open_step eco_checks_tmc_top "tmc_top 1.41 GHz round checks" make own-checks-top-eco
+step "tmc_top 1.41 GHz round checks" make own-checks-top-eco
 
 # Timing of both routed levels at the 1.41 GHz period, against the ECO's 3% of cells
 step "tmc_lane cells on paths failing at 1.41 GHz" make lane-timing-141

@@ -6,7 +6,7 @@ patience = 3
 
 # The last ECO round; give -D round=eco_141_N to sign off an earlier one
 [vars]
-round = "eco_141_1"
+round = "eco_141_2"
 
 [files]
 synth = "build/tmc_top/1_synth.v"

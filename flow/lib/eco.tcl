@@ -163,3 +163,59 @@ proc eco_finish {round total base_count} {
   write_views $round [dict create touched $touched touched_pct [expr {100.0 * $touched / $base_count}] \
     farthest_move_um [dict get $total farthest]]
 }
+
+# Standard cells of an earlier layout from its DEF, as eco_cells gives them, so that a later round
+# counts against the signed-off base
+proc eco_cells_from_def {def_file} {
+  set orients {N R0 S R180 FN MY FS MX W R90 E R270 FW MX90 FE MY90}
+  set db [ord::get_db]
+  set masters [dict create]
+  set cells [dict create]
+  set file [open $def_file]
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      if {[regexp {^COMPONENTS\s} $line]} {
+        set inside 1
+      }
+      continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} break
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+            $line -> name master x y orient]} {
+      error "flow: unread component line in $def_file: $line"
+    }
+    if {![dict exists $masters $master]} {
+      set object [$db findMaster $master]
+      if {$object eq "NULL"} {
+        error "flow: unknown master $master in $def_file"
+      }
+      dict set masters $master [is_standard_cell $object]
+    }
+    if {![dict get $masters $master]} continue
+    dict set cells $name [list $master $x $y [dict get $orients $orient]]
+  }
+  close $file
+  if {!$inside} {
+    error "flow: no COMPONENTS section in $def_file"
+  }
+  return $cells
+}
+
+# Take the flow's keep marks off logic cells, which setup repair may then resize; clock nets,
+# their drivers and registers are frozen again by eco_freeze_clocks
+proc eco_clear_marks {} {
+  set cleared 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      incr cleared
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
+  puts "flow: $cleared keep marks cleared"
+}
