@@ -19,8 +19,8 @@ help:
 	@echo "make ci        the landing test (README)"
 	@echo "make bench     both testbenches under the sign-off command"
 	@echo "make lane-final, make top-final   the flow of one level to GDS"
-	@echo "make views     hand-off views of both levels"
-	@echo "make signoff   every level from a clean build to GDS, then sign-off"
+	@echo "make views     hand-off views of both levels, both revisions"
+	@echo "make signoff   every level of both revisions from a clean build to GDS, then sign-off"
 	@echo "make model     the merge protocol model (outside CI)"
 
 # Testbenches, coverage and mutants
@@ -32,26 +32,30 @@ mutants:
 	$(SIGNOFF) signoff/tmc_lane.toml --only mutants --out build/check/tmc_lane.mutants
 	$(SIGNOFF) signoff/tmc_top.toml --only mutants --out build/check/tmc_top.mutants
 
-# Hand-off views
-views: lane-final lane-abstract top-final top-abstract
+# Hand-off views of both revisions, in build/views/1.36 and build/views/1.41
+views: views-136 views-141
 
-# Full sign-off, one level after the other, then the project's own checks on the same layouts.
-# Every step runs, and the target fails at the end if one failed. Give SIGNOFF_FLAGS=--record
-# to write the runs' figures to runs/signoff.csv.
+# Full sign-off of both revisions, one configuration after the other, then the project's own
+# checks on the same layouts. Every step runs, and the target fails at the end if one failed.
+# Give SIGNOFF_FLAGS=--record to write the runs' figures to runs/signoff.csv, or --release for
+# the release bars.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS = tmc_lane tmc_top tmc_lane_141 tmc_top_141
 SIGNOFF_OWN = lane-check lane-equiv-synth lane-equiv lane-scan lane-xprop \
   top-equiv-synth top-equiv top-scan top-xprop own-checks top-skew
+SIGNOFF_OWN_141 = lane-equiv-eco top-equiv-eco own-checks-eco own-checks-top-eco
 
 signoff: views
 	@failed=""; \
-	$(SIGNOFF) signoff/tmc_lane.toml $(SIGNOFF_FLAGS) || failed="$$failed tmc_lane"; \
-	$(SIGNOFF) signoff/tmc_top.toml $(SIGNOFF_FLAGS) || failed="$$failed tmc_top"; \
-	for target in $(SIGNOFF_OWN); do \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
+	done; \
+	for target in $(SIGNOFF_OWN) $(SIGNOFF_OWN_141); do \
 	  $(MAKE) --no-print-directory $$target LANE_CHECK_STAGE=6_final TOP_CHECK_STAGE=6_final \
 	    || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and every own check passed"
+	echo "signoff: both revisions of both levels and every own check passed"
 
 # Landing test
 ci:

@@ -211,10 +211,46 @@ top_eco_round = $(eval $(call eco_round,tmc_top,$(word $(1),$(TOP_ECO_ROUNDS)),\
   $(TOP_ECO_MACRO_LEFS),$(LANE_ECO_VIEW_DIR)/6_final.gds,$(LANE_ECO_VIEW_DIR)))
 $(foreach number,$(shell seq $(words $(TOP_ECO_ROUNDS))),$(call top_eco_round,$(number)))
 
-.PHONY: lane-eco-141 lane-abstract-141 top-eco-141
+# The top's abstract of its last round, with the lanes as their 1.41 GHz views, one corner a
+# session as the base's
+TOP_ECO_VIEW_DIR = $(FLOW_BUILD_ROOT)/tmc_top/views_141
+TOP_ECO_VIEWS = $(TOP_ECO_VIEW_DIR)/tmc_top.lef \
+  $(foreach corner,slow typ fast,$(TOP_ECO_VIEW_DIR)/tmc_top_$(corner).lib)
+
+.PHONY: lane-eco-141 lane-abstract-141 top-eco-141 top-abstract-141
 lane-eco-141: $(foreach round,$(LANE_ECO_ROUNDS),$(FLOW_BUILD_ROOT)/tmc_lane/$(round).gds)
 lane-abstract-141: $(LANE_ECO_VIEWS)
 top-eco-141: $(foreach round,$(TOP_ECO_ROUNDS),$(FLOW_BUILD_ROOT)/tmc_top/$(round).gds)
+top-abstract-141: $(TOP_ECO_VIEWS)
+
+$(TOP_ECO_VIEW_DIR)/tmc_top_%.lib: $(FLOW_BUILD_ROOT)/tmc_top/$(TOP_ECO_LAST).odb flow/lib/abstract.tcl \
+  $(TOP_ECO_SDC) $(LANE_ECO_VIEWS)
+	@echo "flow: tmc_top $(TOP_ECO_LAST) abstract, $* corner"
+	@mkdir -p $(@D)
+	@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=tmc_top FLOW_STAGE=abstract FLOW_CORNER=$* \
+	  FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/tmc_top) FLOW_SDC=$(abspath $(TOP_ECO_SDC)) \
+	  LANE_DIR=$(abspath $(LANE_ECO_VIEW_DIR)) FLOW_VIEW_STAGE=$(TOP_ECO_LAST) FLOW_VIEW_DIR=$(abspath $(@D)) \
+	  $(PNR) $(abspath flow/lib/abstract.tcl) > $(@D)/abstract_$*.log 2>&1
+
+$(TOP_ECO_VIEW_DIR)/tmc_top.lef: $(TOP_ECO_VIEW_DIR)/tmc_top_slow.lib
+
+# Hand-off views of each revision in build/views/REVISION/LEVEL, linked from the build under
+# names that do not depend on the stage: 1 revision, 2 level, 3 stage, 4 abstract folder,
+# 5 functional constraints
+HANDOFF_ROOT = $(FLOW_BUILD_ROOT)/views
+handoff = bash scripts/handoff.sh $(HANDOFF_ROOT)/$(1)/$(2) $(2) $(FLOW_BUILD_ROOT)/$(2)/$(3) $(4) \
+  $(5) constraints/$(2)_shift.sdc
+
+.PHONY: views-136 views-141
+views-136: lane-final lane-abstract top-final top-abstract
+	@rm -rf $(HANDOFF_ROOT)/1.36
+	@$(call handoff,1.36,tmc_lane,6_final,$(FLOW_BUILD_ROOT)/tmc_lane,constraints/tmc_lane_func.sdc)
+	@$(call handoff,1.36,tmc_top,6_final,$(FLOW_BUILD_ROOT)/tmc_top,constraints/tmc_top_func.sdc)
+
+views-141: lane-eco-141 lane-abstract-141 top-eco-141 top-abstract-141
+	@rm -rf $(HANDOFF_ROOT)/1.41
+	@$(call handoff,1.41,tmc_lane,$(LANE_ECO_LAST),$(LANE_ECO_VIEW_DIR),$(LANE_ECO_SDC))
+	@$(call handoff,1.41,tmc_top,$(TOP_ECO_LAST),$(TOP_ECO_VIEW_DIR),$(TOP_ECO_SDC))
 
 .PHONY: lane-abstract top-abstract lane-picture top-picture lane-check lane-check-bad
 lane-abstract: $(LANE_VIEWS)
