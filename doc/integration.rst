@@ -17,21 +17,73 @@ are on the west edge. ``core_clk`` and ``core_rst_n`` enter at the centre of the
 Signals route inside the block on M1 to M7. M8 and M9 carry only the supply straps, and the
 chip's bumps land on them at a 50 um pitch.
 
+Lane abstract and pins
+----------------------
+
+Inside the top each lane is a hard macro, ``tmc_lane``, 277.56 x 158.76 um. Its LEF holds the
+outline, 1,192 signal pins on M5 and the ``VDD`` and ``VSS`` pins on its M6 straps, and blocks
+M1 to M6 over the whole outline, so that the top crosses a lane on M7 alone. The tile stream
+inputs, the two ready outputs and the lane's scan ports are on the north edge, the decision
+stream over the west half and the sample stream over the east half. The record chain's input
+and output, the edge columns' ports and ``core_clk`` are on the south edge. Every input of the
+lane lands in a register and every output leaves from one.
+
+The lane's Liberty files give one timing model for each corner (slow, typical, fast). Each was
+written in an OpenROAD session of its own, with that corner's cells alone and from constraints
+without a driving cell, so that the fast model carries the fast clock-to-output and the clock
+pin's arcs do not hold a driver's delay. The arcs count from the lane's ``core_clk`` pin and so
+include the lane's clock insertion.
+
+Supply and IR drop
+------------------
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal (0.63 V at the slow corner).
+Its grid ends on M9 in columns of seven 2 um straps, one column of each rail every 50 um, and
+the chip's bumps land on them with 16 um pads. The static drop is shared between the levels:
+1% in a lane and 2% at the top, against 3% for each rail. The clean sign-off run of commit
+681b16d (``runs/signoff_clean.rst``) measured 0.59% in the lane alone and 1.74% on ``VDD``
+and 1.70% on ``VSS`` at the top with the bumps as the sources. ``make ir-split`` adds the top's
+drop at each lane's supply pins to the lane's own: 2.33% on ``VDD`` and 2.27% on ``VSS``, under
+the 3%. The top's sign-off power analysis, at its typical corner and over its workload, gave
+517 mW, 480 mW of it in the macros (the four lanes and the top's SRAMs).
+
 Clocks and resets
 -----------------
 
 ``core_clk`` is shared with the tile encoder cores. Their stream registers and the block's
 input registers are timed against 40% of the period outside the block, the south stage against
-45%, and every port counts from the mean clock arrival at the block's port registers. Give the
-block's ``core_clk`` pin a latency that matches the neighbours' registers.
+45%, and every port counts from the mean clock arrival at the block's port registers.
 
-``ring_clk`` is asynchronous to ``core_clk``. The ring master must keep one access in flight on
-the whole ring and wait for each response.
+The block's clock tree reaches its registers with a mean insertion of 674.1 ps at the slow
+corner, 519.3 ps at the typical and 432.9 ps at the fast one (clean sign-off run of the top,
+commit 681b16d). Give the block's ``core_clk`` pin a latency at which that arrival matches the
+neighbours' registers: the port budgets assume it.
+
+Inside the block, the top's trunk drives each lane's ``core_clk`` pin earlier than the top's own
+registers by the lane's insertion delay, which the lane's timing models give: 310.8 ps at the
+slow corner, 226.2 ps at the typical and 179.3 ps at the fast one (clean sign-off run of the
+lane). The skew across the hierarchy, from the flat timing of the top with its four lanes, is
+93.2 ps at the slow corner and 48.5 ps at the fast one, against a budget of 120 ps, and 41.3 ps
+inside a lane, against 60 ps.
+
+``ring_clk`` is asynchronous to ``core_clk``. The only paths between the two clocks are the ring
+node's request and acknowledge handshake, each through a two-stage synchroniser, with the
+message and response held stable while they cross; they are bounded by a maximum delay of
+0.7 ns.
 
 The tile encoder cores must be reset together with the block, because a core reset loses every
 CTU in flight and the four tiles must restart at the first CTU of one picture. Hold
 ``core_rst_n`` low for at least 64 ``core_clk`` cycles and ``ring_rst_n`` for at least 4
-``ring_clk`` cycles.
+``ring_clk`` cycles, with both clocks running. ``core_rst_n`` reaches each lane through a
+registered copy in the top.
+
+Register ring
+-------------
+
+The ring ports, ``ring_clk`` and ``ring_rst_n`` are on the west edge, timed against 50% of the
+ring's 10 ns period outside the block. A message passes the node in 2 ``ring_clk`` cycles, and
+the response leaves within 64. The ring master must keep one access in flight on the whole ring
+and wait for each response (interface, section Register ring).
 
 Test
 ----
@@ -65,15 +117,49 @@ ports stay as they are for both revisions, because the pins are frozen for the c
 Hand-off views
 --------------
 
-``make views`` builds the routed database, DEF, GDS, netlist and SPEF of both levels, the lane's
-abstract (LEF and one Liberty file per corner), and the constraints of each mode in
-``constraints/``. The lane's Liberty files are written one corner per session from constraints
-without a driving cell, so that the fast view carries the fast clock-to-output.
+``make views`` builds both revisions and collects each level's views in
+``build/views/REVISION/LEVEL/`` (``1.36`` and ``1.41``), under names that do not depend on the
+flow's stage, with a ``MANIFEST`` that gives each file's SHA-256, what it is and where it came
+from in the build:
 
-The 1.41 GHz revision of the lane comes from ``make lane-eco-141``, which writes each ECO round's
-database, DEF, GDS, netlist and SPEF next to the base's as ``eco_141_N``, and from
-``make lane-abstract-141``, which writes the last round's LEF and Liberty views under the
-1.41 GHz constraints into ``build/tmc_lane/views_141``, with the round's GDS as
-``6_final.gds``. You can place the top against them with
-``LANE_VIEW_DIR=build/tmc_lane/views_141``. The LEF of round 1 is the same as the base's, since
-pins and outline are frozen.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it is
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - the routed database and DEF (the 1.41 GHz revision's last ECO round)
+   * - ``LEVEL.gds``
+     - the layout with the cells' and macros' layouts merged; the top's holds the lanes of the
+       same revision
+   * - ``LEVEL.v``
+     - the routed netlist, with fill and tap cells
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics for each corner. The kit has one set of extraction rules, so the three are
+       the same file, as in sign-off
+   * - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the abstract and the timing model for each corner, each corner in a session of its own
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of the functional and the scan shift mode
+
+The top of each revision is placed against the lanes of the same revision.
+
+The 1.41 GHz revision
+---------------------
+
+The 1.41 GHz revision runs ``core_clk`` at 0.70922 ns with a setup uncertainty of 21.3 ps. It
+is the 1.36 GHz layout changed by ECO rounds alone (specification, section Clock raise by ECO):
+outline, pins, pin order, macros, power grid, clock tree and function are those of the
+1.36 GHz revision, and only cell sizes, threshold voltages and buffers differ. For integration
+this means:
+
+- The lane and top LEFs are the same files as the 1.36 GHz ones; a floorplan made for one
+  revision takes the other.
+- The port budgets are the same shares of the shorter period: 283.7 ps outside for the tile
+  ports and 319.1 ps for the south streams. The block's registers and their clock arrivals are
+  unchanged, so the latency given to ``core_clk`` stays as for the 1.36 GHz revision.
+- The Liberty files, netlists and SPEF differ, and must be taken from ``build/views/1.41``
+  together.
+- Scan shift runs at 100 MHz in both revisions with the same chains, so the shift time is the
+  same.
+- Resets, the ring and the supply are unchanged.
