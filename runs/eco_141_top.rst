@@ -1,9 +1,9 @@
-Top clock raise to 1.41 GHz, round 1
-====================================
+Top clock raise to 1.41 GHz, rounds 1 and 2
+===========================================
 
 The top's 1.41 GHz revision is made by ECO rounds on its signed-off base layout, with the four
 lanes placed as the views of their own last round (specification, section Clock raise by ECO).
-This record covers round 1, the only round so far. The build is ``/var/cache/floatstone-tmc/h_top``.
+This record covers round 1 and, in its last section, round 2. The build is ``/var/cache/floatstone-tmc/h_top``.
 Its base top is the ``6_final`` of the clean ``make signoff`` of commit 681b16d: after make
 reran the final stage once for the view writing of commit 1c51456, its DEF, netlist and SPEF
 kept the md5 of that clean build. The lanes are ``views_141``, written from the lane's round 1.
@@ -205,10 +205,92 @@ Not checked
 * The reason for the different reference registers of the router and sign-off was not found.
   The round corrects for the measured difference, which must be measured again if the layout
   or the lanes' views change.
-* The base layout holds 2,987 cells marked dont_touch, most of them ``rebuffer`` cells that
-  the base's repair inserted, ``rebuffer26`` among them. Round 1 keeps those marks. A round
-  that clears them on logic cells, which the clock-raise rules allow to be resized, is the
-  next step for the ``mrg_tready`` ends.
+* The base layout holds 2,987 cells marked dont_touch: the buffers on port nets that the base
+  flow keeps from removal (``keep_port_buffers``), 2,098 on inputs and 849 on outputs, and 40
+  ``rebuffer`` cells that repair had put in their place, ``rebuffer26`` among them. Round 1
+  keeps those marks; round 2 clears them (below).
 * The round was run again on commit 738adaa, after the rounds of both levels were merged
   (build ``/var/cache/floatstone-tmc/h_top``), with the same figures: 974 cells touched,
   farthest move 2.43 um, clock tree unchanged, equivalence proved, flat func setup -0.6 ps.
+
+Round 2
+-------
+
+Round 2 (``flow/tmc_top/eco_141_2.tcl``) starts from round 1's database and counts its changes
+against the signed-off base, whose cells it reads from the base's DEF; at its start it reads
+round 1's changes back as 974 cells touched and a farthest move of 2.43 um, as round 1 wrote
+them. It takes the base flow's keep marks off every cell (23,843 marks with round 1's freeze),
+freezes the clock nets, their drivers and the registers again, and repairs with round 1's
+margins, input budgets and options. Buffer removal stays off, so the port buffers stay and may
+only change size or Vt. The build is ``/var/cache/floatstone-tmc/h_top``, on the commit that
+adds the round.
+
+Path read before the round, ``mrg_tready`` to ``u_merge.u_out.out_data[512]`` at SS (sign-off of
+round 1)::
+
+    1.0398  input external delay (319.1 ps after the reference register's clock)
+    1.0685  mrg_tready (in)
+    1.0904  hold46482/Y      BUFx6f_ASAP7_75t_SL
+    1.1077  rebuffer15770/Y  BUFx12f_ASAP7_75t_SL
+    1.1517  rebuffer26/Y     BUFx6f_ASAP7_75t_SL   fan-out 12, 22.5 fF, 44.0 ps
+    1.1855  rebuffer10418/Y  BUFx12f_ASAP7_75t_SL
+    1.2060  rebuffer17450/Y  BUFx12f_ASAP7_75t_SL
+    1.2213  remap17664/Y     NOR2x2_ASAP7_75t_SL
+    1.2565  _077092_/Y       AO32x1_ASAP7_75t_SL
+    1.2652  _077093_/Y       INVx1_ASAP7_75t_SL
+    1.2865  _077096_/Y       AO32x1_ASAP7_75t_SL
+    1.2858  data required time; slack -0.7 ps
+
+``rebuffer26`` was the slow stage, and its keep mark had barred its resizing. Round 2 made it a
+``BUFx12f``; the other cells on the path are unchanged. In the router, 41 input paths were
+under the setup margin after repair, 19 buffers were swapped to SLVT, and setup read -1.8 ps
+with the tightened input budgets (-6.8 ps in round 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 1
+     - round 2
+   * - sign-off setup, func SS
+     - -0.7 ps (``mrg_tready`` end)
+     - +0.5 ps (``tile0_dec_tdata[24]`` to lane 0's skid); the ``mrg_tready`` end +5.8 ps
+   * - sign-off hold, func FF
+     - +3.0 ps
+     - +2.2 ps
+   * - sign-off slack, electrical, frozen
+     - fail, pass, pass
+     - pass, pass, pass
+   * - cells touched (own check), of 3,058 allowed
+     - 974
+     - 1,100 (379 added, 709 resized, 28 moved, none removed)
+   * - farthest move
+     - 2.43 um
+     - 2.92 um
+   * - clock tree against the base
+     - no difference
+     - no difference in 1,360 clock nets and 1,358 drivers
+   * - SLVT share
+     - 22.89%
+     - 22.84%
+   * - flat timing with four lane rounds, func
+     - setup -0.6 ps at SS
+     - setup +5.7 ps at SS, hold +7.8 ps at FF, skew 93.2 ps at SS and 48.5 ps at FF
+   * - flat timing, shift
+     - pass
+     - pass: setup +199.7 ps, hold +7.8 ps
+   * - equivalence with the RTL
+     - proved
+     - both rounds proved
+
+The round-2 sign-off run was ``signoff run signoff/tmc_top_141.toml --only
+slack,electrical,frozen``::
+
+    PASS  frozen       6 of 6 items passed, 195 s
+    PASS  electrical   13 of 13 items passed, 299 s
+    PASS  slack        36 of 36 items passed, 302 s
+    figures: period_ns=0.70922 setup_slack_ns=0.000526 hold_slack_ns=0.002202
+
+The setup margin is thin: the narrowest tile input end reads +0.5 ps, and four more read
++1.6 to +1.9 ps. The own checks were ``make own-checks-top-eco top-equiv-eco``, all passing.
+The whole sign-off of the 1.41 GHz configurations is in the README's target table.

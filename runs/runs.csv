@@ -73,3 +73,4 @@ signoff_lane_clean5,tmc_lane,signoff,681b16d,0.0246,,0.0045,,0,22682,125179,"mak
 signoff_top_clean5,tmc_top,signoff,681b16d,0.0063,,0.0103,70,0,14362,101944,"make signoff from a clean checkout: SIGNOFF PASS in 5,274 s; IR 1.74%; mutants 27 and 18; flat func +1.7/+4.7 ps; route columns fail (70 strip edges, listed); whole target 9,178 s"
 eco_141_top_base,tmc_top,final,8828dbe,-0.0077,-0.6775,0.0103,,,14362,101944,"top base (clean build of 681b16d) with the lanes' 1.41 GHz views, sign-off slack at 0.70922 ns: 209 ends, 201 of them tile inputs behind hold-buffer chains"
 eco_141_top_round1,tmc_top,eco,ba7aae7,-0.0007,-0.0007,0.0030,,0,14384,102289,"1.41 GHz round 1: frozen and electrical pass, slack fails on one end (mrg_tready to u_merge.u_out.out_data[512]); 974 cells touched of 3,058, farthest move 2.43 um, clock tree unchanged"
+eco_141_top_round2,tmc_top,eco,c8a14a9,0.0005,,0.0022,,0,14386,102323,"1.41 GHz round 2 (keep marks off the port buffers, rebuffer26 to BUFx12f): slack, electrical and frozen pass; 1,100 cells touched of 3,058, farthest move 2.92 um, clock tree unchanged, flat func +5.7 ps"
