@@ -148,6 +148,7 @@ $(foreach target,$(FLOW_TARGETS),\
 # Clock raise by ECO on the routed base. Each round is a stage on the one before, with the base
 # constraints at the raised period.
 ECO_PERIOD = 709.22
+ECO_PERIOD_NS = 0.70922
 LANE_ECO_SDC = constraints/tmc_lane_func_141.sdc
 LANE_ECO_ROUNDS = eco_141_1
 LANE_ECO_LAST = $(lastword $(LANE_ECO_ROUNDS))
@@ -157,6 +158,12 @@ ECO_INPUTS = flow/lib/eco.tcl flow/lib/views.tcl tools/hooks/eco.tcl
 # changes
 constraints/%_func_141.sdc: constraints/%_func.sdc scripts/period_sdc.tcl
 	tclsh scripts/period_sdc.tcl $< $@ $(ECO_PERIOD)
+
+# So is the level's design description for the 1.41 GHz sign-off, whose bench, gate-level runs
+# and power workload run core_clk at the raised period
+ECO_DESIGNS = designs/tmc_lane_141.json designs/tmc_top_141.json
+designs/%_141.json: designs/%.json scripts/period_json.py
+	python3 scripts/period_json.py $< $@ $(ECO_PERIOD_NS)
 
 # A round: 1 design, 2 round, 3 stage it starts from, 4 settings, 5 constraints, 6 macro LEFs,
 # 7 macro layouts, 8 lane views
@@ -247,7 +254,7 @@ views-136: lane-final lane-abstract top-final top-abstract
 	@$(call handoff,1.36,tmc_lane,6_final,$(FLOW_BUILD_ROOT)/tmc_lane,constraints/tmc_lane_func.sdc)
 	@$(call handoff,1.36,tmc_top,6_final,$(FLOW_BUILD_ROOT)/tmc_top,constraints/tmc_top_func.sdc)
 
-views-141: lane-eco-141 lane-abstract-141 top-eco-141 top-abstract-141
+views-141: lane-eco-141 lane-abstract-141 top-eco-141 top-abstract-141 $(ECO_DESIGNS)
 	@rm -rf $(HANDOFF_ROOT)/1.41
 	@$(call handoff,1.41,tmc_lane,$(LANE_ECO_LAST),$(LANE_ECO_VIEW_DIR),$(LANE_ECO_SDC))
 	@$(call handoff,1.41,tmc_top,$(TOP_ECO_LAST),$(TOP_ECO_VIEW_DIR),$(TOP_ECO_SDC))

@@ -1,7 +1,7 @@
 # Tile lane sign-off, 1.41 GHz revision
 
 include = "signoff/tmc_lane_141.limits.toml"
-design = "designs/tmc_lane.json"
+design = "designs/tmc_lane_141.json"
 patience = 2
 
 # The last ECO round; give -D round=eco_141_N to sign off an earlier one

@@ -1,7 +1,7 @@
 # Collector top sign-off, 1.41 GHz revision
 
 include = "signoff/tmc_top_141.limits.toml"
-design = "designs/tmc_top.json"
+design = "designs/tmc_top_141.json"
 patience = 3
 
 # The last ECO round; give -D round=eco_141_N to sign off an earlier one
