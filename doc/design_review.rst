@@ -130,7 +130,10 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        its sign-off constraints stay at 1.36 GHz.
      - ``make lane-timing-141 top-timing-141`` (``runs/lane_timing_141.rst``): the lane has 390
        cells on failing paths (0.33%). The routed top of commit bd77c55 has none (setup +1.0 ps
-       at 709.22 ps with its own parasitics and the lanes' timing models).
+       at 709.22 ps with its own parasitics and the lanes' timing models). The rounds that
+       made the 1.41 GHz revision touched 5 of the lane's 3,755 allowed cells in one round and
+       1,100 of the top's 3,058 in two (``runs/eco_141_lane.rst``, ``runs/eco_141_top.rst``);
+       their whole sign-offs are in ``runs/release_1_0.rst``.
    * - R12
      - high
      - At 206 by 133 um and 62% utilization a lane leaves 9,661 um² for cells, while its

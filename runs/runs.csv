@@ -74,3 +74,10 @@ signoff_top_clean5,tmc_top,signoff,681b16d,0.0063,,0.0103,70,0,14362,101944,"mak
 eco_141_top_base,tmc_top,final,8828dbe,-0.0077,-0.6775,0.0103,,,14362,101944,"top base (clean build of 681b16d) with the lanes' 1.41 GHz views, sign-off slack at 0.70922 ns: 209 ends, 201 of them tile inputs behind hold-buffer chains"
 eco_141_top_round1,tmc_top,eco,ba7aae7,-0.0007,-0.0007,0.0030,,0,14384,102289,"1.41 GHz round 1: frozen and electrical pass, slack fails on one end (mrg_tready to u_merge.u_out.out_data[512]); 974 cells touched of 3,058, farthest move 2.43 um, clock tree unchanged"
 eco_141_top_round2,tmc_top,eco,c8a14a9,0.0005,,0.0022,,0,14386,102323,"1.41 GHz round 2 (keep marks off the port buffers, rebuffer26 to BUFx12f): slack, electrical and frozen pass; 1,100 cells touched of 3,058, farthest move 2.92 um, clock tree unchanged, flat func +5.7 ps"
+release_tmc_lane,tmc_lane,signoff,654fbce,0.0246,,0.0045,,0,22682,125179,"signoff run --release, 2,085 s: SIGNOFF PASS, 29 checks; record 17 of 17 figures within 2%"
+top_release_attempt1,tmc_top,signoff,69793ff,,,,,,,,"signoff run --release stopped by the kernel's out-of-memory killer at about 19:25 UTC, after 12 checks had passed (lock to rtl), during the mutants proofs, while a record run shared the machine; no verdict"
+record_tmc_lane_141,tmc_lane,signoff,e4d66f0,0.0114,,0.0077,,,22682,125183,"signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals --record: 10 passed, 16 figures written"
+release_tmc_lane_141,tmc_lane,signoff,e4d66f0,0.0114,,0.0077,,0,22682,125183,"signoff run --release of the 1.41 GHz lane (round 1), 2,004 s: SIGNOFF PASS, 30 checks; IR 0.62%, 113.0 mW, 5 cells touched"
+top_release_attempt2,tmc_top,signoff,2645c2d,,,,,,,,"signoff run --release alone with 40 GB of swap: 18 checks passed (lock to power, slack and gatesim among them); stopped by hand at 21:55 UTC after 35 min, its two mutant proofs at 27 and 29 GB deep in swap, to give the machine to the 1.41 GHz top's release run; no verdict"
+record_tmc_top_141,tmc_top,signoff,e4d66f0,0.0005,,0.0022,,,14386,102323,"signoff run -j 4 --only bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals --record: 10 passed, 18 figures; power then recorded again with --only power after the lane's 1.41 GHz whole run (529.87 mW)"
+top141_release_attempt1,tmc_top,signoff,99fad9b,,,,,,,,"signoff run --release of the 1.41 GHz top, alone: stopped by the out-of-memory killer at 21:20 UTC during the mutant proofs (16 GB of swap then); no verdict; swap raised to 40 GB"
