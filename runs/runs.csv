@@ -81,3 +81,4 @@ release_tmc_lane_141,tmc_lane,signoff,e4d66f0,0.0114,,0.0077,,0,22682,125183,"si
 top_release_attempt2,tmc_top,signoff,2645c2d,,,,,,,,"signoff run --release alone with 40 GB of swap: 18 checks passed (lock to power, slack and gatesim among them); stopped by hand at 21:55 UTC after 35 min, its two mutant proofs at 27 and 29 GB deep in swap, to give the machine to the 1.41 GHz top's release run; no verdict"
 record_tmc_top_141,tmc_top,signoff,e4d66f0,0.0005,,0.0022,,,14386,102323,"signoff run -j 4 --only bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals --record: 10 passed, 18 figures; power then recorded again with --only power after the lane's 1.41 GHz whole run (529.87 mW)"
 top141_release_attempt1,tmc_top,signoff,99fad9b,,,,,,,,"signoff run --release of the 1.41 GHz top, alone: stopped by the out-of-memory killer at 21:20 UTC during the mutant proofs (16 GB of swap then); no verdict; swap raised to 40 GB"
+release_tmc_top_141,tmc_top,signoff,2645c2d,0.0005,,0.0022,,0,14386,102323,"signoff run --release of the 1.41 GHz top (round 2), 4,161 s: SIGNOFF PASS, 31 checks; IR 1.78%, 529.9 mW, DRC and LVS clean, 1,116 cells touched by the frozen count; mutant survivors not tried for equivalence (proofs timed out at 45 min)"

@@ -5,7 +5,8 @@ transcoder, in the ASAP7 kit. Four tile lanes, one under each tile encoder core,
 edge and band statistics and ALF block classes per CTU and assemble the CTU records. The top
 adds the deblocking strengths across the three internal tile boundaries, merges the records
 into frame order and sends the statistics as whole packets. The block is built at 1.36 GHz at
-the slow corner (SS, 0.63 V, 100 C, 5% OCV) and is to be raised to 1.41 GHz by ECO.
+the slow corner (SS, 0.63 V, 100 C, 5% OCV), and a second revision raises it to 1.41 GHz by
+ECO rounds on the routed layouts.
 
 ![Routed collector top](doc/images/tmc_top.png)
 
@@ -14,73 +15,89 @@ under the tile cores, the skid registers in the thin north strip, the record cha
 links and boundary engines in the south strip, and the ring node, registers and the four top
 SRAMs in the west block. The placed lane is in [doc/images/tmc_lane.png](doc/images/tmc_lane.png).
 
-## Status
+## Release 1.0
 
-Both levels are **signed off at 1.36 GHz**. `make signoff` from a clean checkout of commit
-681b16d rebuilt both levels to GDS from an empty build folder and ended in SIGNOFF PASS for the
-lane and for the top, in 2 h 33 min (`runs/signoff_clean.rst`). Every own check on those
-layouts passed except one: the top's global route still overflows by single tracks west of
-lane 1 (design review R14), which is listed in `signoff/pending` and below. The commits after
-681b16d add the 1.41 GHz rounds. Of the base revision's flow they change only how the final
-stage writes its files, and the base layouts rebuilt after that change have the same netlists,
-DEF and SPEF (md5) as the clean run. The landing test (`make ci`) of commit 738adaa passed on
-this machine in 53 minutes, with its two listed misses (route columns and the top's 1.41 GHz
-round checks). The RTL froze at commit bd77c55,
-and the changes since (commit c4242af) each have their reason from a report. Every figure names
-its run and commit.
+This commit is **release 1.0** of FLOATSTONE-TMC: the 1.36 GHz revision, signed off, and the
+1.41 GHz revision made from it by ECO rounds, with the hand-off views of both (`make views`,
+integration notes). `signoff run --release` was started on each of the four configurations,
+on the layouts that `make views` builds from commit 69793ff (`runs/release_1_0.rst`), and three
+ended in SIGNOFF PASS:
 
-| target | limit | measured | from |
+| configuration | revision | release verdict | run |
 |---|---|---|---|
-| `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | lane whole run, commit 681b16d |
-| top cells at synthesis | about 30,000 | 47,031 by the sign-off's count, 19,490 registers, lanes as black boxes | top whole run, commit 681b16d |
-| `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | both whole runs |
-| `record_latency_cycles` | at most 12 | 10 | top whole run |
-| lane bench, top bench | every run passes | every run passes | both whole runs |
-| coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.4% and 97.1% | both whole runs |
-| mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | both whole runs |
-| lane whole sign-off | SIGNOFF PASS | PASS in 2,875 s: setup +24.6 ps, hold +4.5 ps at FF, skew 41.3 ps, 110.3 mW, IR 0.59% | `runs/signoff_clean.rst`, commit 681b16d |
-| top whole sign-off | SIGNOFF PASS | PASS in 5,274 s: setup +6.3 ps, hold +10.3 ps at FF, lane model minimum period +28.3 ps, skew 58.4 ps, 517 mW | same run |
-| port registers from the mean (R9) | 30 ps | lane 26.3 ps, top 29.8 ps | same run |
-| lane start utilisation | 62%, outline frozen | 61.8% in 277.56 x 158.76 um | same run |
-| top static IR drop | 2% | 1.74% VDD, 1.70% VSS; with the lane 2.33% and 2.27% against 3% (`make ir-split`) | same run |
-| top DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | DRC and LVS clean, crossings 8 of 8, 24 of 24 gate-level runs from every start | same run |
-| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | 70 gcell edges one track over; fullest column M4 83.9%, M6 73.6% of the tracks left after blockages and the router's adjustment (41.9% and 45.6% of all tracks); detailed route clean | `make top-columns` in the same run, `runs/top_columns.rst` |
-| SLVT share | at most 28% a level | lane 12.4%, top 22.7% | same run |
-| skew across the hierarchy (R10), within a lane | 120 ps, 60 ps | 93.2 ps at SS, 48.5 ps at FF; lane 38.3 ps | same run |
-| flat setup / hold, func and shift | met | func +1.7 / +4.7 ps, shift +199.7 / +4.7 ps | same run |
-| equivalence with the RTL, scan shift, four-state reset | proved, every chain, none unknown | pass at both levels (lane 8 chains of 4,298 to 4,300 flops) | same run |
-| merge protocol model | no error, no deadlock | passes, 28.4 million states | `make model` |
+| `tmc_lane` | 1.36 GHz | SIGNOFF PASS, 29 checks passed, 2,085 s | commit 654fbce |
+| `tmc_top` | 1.36 GHz | no verdict: stopped twice in the mutants check for memory (18 checks had passed in the second attempt) | commits 69793ff and 2645c2d |
+| `tmc_lane_141` | 1.41 GHz | SIGNOFF PASS, 30 checks passed, 2,004 s | commit e4d66f0 |
+| `tmc_top_141` | 1.41 GHz | SIGNOFF PASS, 31 checks passed, 4,161 s | commit 2645c2d |
 
-The 1.41 GHz revision (`core_clk` at 0.70922 ns) is made by ECO rounds on the signed-off
-layouts and is not signed off yet. Its figures come from sign-off runs of the timing,
-electrical and frozen groups only (`signoff run ... --only slack,electrical,frozen`).
+The base layouts are the same as in the clean `make signoff` of commit 681b16d, which ended in
+SIGNOFF PASS for both levels (`runs/signoff_clean.rst`): the rebuilt netlists and DEF have the
+same md5, and only the GDS files' time stamps differ. The top's 1.36 GHz release run gave no
+verdict: its mutant proofs need more memory than this machine has beside anything else, and
+both attempts were stopped (below and in the record). The landing test (`make ci`) of commit
+e4d66f0 ran on this machine from an empty build: every step passed or is the listed route
+columns miss, in 2,425 s, up to its last step, the top's mutants, which was stopped for memory
+while a sign-off run shared the machine; the top's release runs ran those mutants on the same
+RTL and bench (record).
 
-| level, round | sign-off setup / hold | cells touched, limit 3% | largest move | from |
+## Targets against both revisions
+
+Each figure names its run; "release" is the `--release` run of that configuration in
+`runs/release_1_0.rst`, "clean" the clean `make signoff` of commit 681b16d.
+
+| target | limit | 1.36 GHz revision | 1.41 GHz revision | from |
 |---|---|---|---|---|
-| lane, base at 0.70922 ns | +8.5 / +4.5 ps | none | none | `runs/eco_141_lane.rst` |
-| lane, round 1 | +11.4 / +7.7 ps, electrical and frozen pass | 5 of 3,755 | 0 um | same record, commit c3dbb4e |
-| top, base at 0.70922 ns | -7.7 ps on 209 tile-input ends / +10.3 ps | none | none | `runs/eco_141_top.rst` |
-| top, round 1 | -0.7 ps on one end (`mrg_tready`) / +3.0 ps, electrical and frozen pass | 974 of 3,058 | 2.4 um | same record, commit ba7aae7 |
+| `core_clk` at SS | 0.73529 ns; 0.70922 ns | 0.73529 ns | 0.70922 ns, setup uncertainty 21.3 ps | both revisions' limits |
+| whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 2,085 s | SIGNOFF PASS, 30 checks, 2,004 s | release runs |
+| whole sign-off, top | SIGNOFF PASS | no verdict: both release attempts stopped in the mutants check for memory; the clean run of the same layout: SIGNOFF PASS, 29 checks, 5,274 s | SIGNOFF PASS, 31 checks, 4,161 s | release runs; clean |
+| lane setup / hold at SS / FF | met | +24.6 / +4.5 ps | +11.4 / +7.7 ps | release runs |
+| top setup / hold at SS / FF | met | +6.3 / +10.3 ps | +0.5 / +2.2 ps | clean; release run |
+| `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | same netlist | lane runs |
+| top cells at synthesis | about 30,000 | 47,031 by the sign-off's count, 19,490 registers, lanes as black boxes | same netlist | top runs |
+| `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | benches of every run |
+| `record_latency_cycles` | at most 12 | 10 | 10 | top runs |
+| coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.4% and 97.1% | same RTL and benches | release and clean runs |
+| mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | lane 26 and 20; top 27 and 18 | release and clean runs |
+| port registers from the mean (R9) | 30 ps | lane 26.3 ps, top 29.8 ps | lane 26.3 ps, top 29.8 ps | clean; release runs |
+| static IR drop, lane / top | 1% / 2% a rail, 3% together | 0.59% / 1.74% VDD, 1.70% VSS; together 2.33% and 2.27% (`make ir-split`) | lane 0.62%, top 1.78% on the worst rail; not added up for this revision | clean; release runs |
+| power in the sign-off workload | reported | lane 110.3 mW, top 517 mW | lane 113.0 mW, top 529.9 mW | clean; release runs |
+| DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | clean, 8 of 8, 24 of 24 | clean, 8 of 8, 24 of 24 | clean; release runs |
+| cells touched by the ECO, all rounds | at most 3% of the base's cells | none | lane 5 of 3,755 (one round); top 1,100 of 3,058 (two rounds), 1,116 by the sign-off's frozen count, which counts a cell both resized and moved twice | own check; release runs' goals |
+| farthest cell move | 5 um | none | lane 0 um, top 2.92 um | own check `make own-checks-eco own-checks-top-eco` |
+| clock tree | unchanged by the ECO | base | no difference in 5,256 lane and 1,360 top clock nets | frozen check and own check |
+| SLVT share | at most 28% a level | lane 12.4%, top 22.7% | lane 12.43%, top 22.84% | clean; own checks |
+| skew within a lane, across the hierarchy (R10) | 60 ps, 120 ps | 38.3 ps; 93.2 ps at SS, 48.5 ps at FF | 38.3 ps; 93.2 ps at SS, 48.5 ps at FF | own checks |
+| flat timing of the top with four lanes, setup / hold | met | func +1.7 / +4.7 ps, shift +199.7 / +4.7 ps | func +5.7 / +7.8 ps, shift +199.7 / +7.8 ps | own checks (`make flat-timing`, `make flat-timing-141`) |
+| equivalence with the RTL | proved | both levels | each round of both levels | `make checks`, `make lane-equiv-eco top-equiv-eco` |
+| scan shift, four-state reset | every chain, none unknown | pass at both levels | every chain shifts in the rounds' netlists (`make lane-scan LANE_CHECK_STAGE=eco_141_1`, `make top-scan TOP_CHECK_STAGE=eco_141_2`); same RTL for the reset | clean; run by hand on commit e4d66f0 |
+| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | 70 gcell edges one track over; M4 83.9%, M6 73.6% of the adjusted tracks; detailed route clean | not measured: the rounds reroute only their own nets on the base's routing | `make top-columns`, `runs/top_columns.rst` |
+| merge protocol model | no error, no deadlock | passes, 28.4 million states | same RTL | `make model` |
 
-Both rounds are proved equivalent to the frozen RTL, keep the clock tree, and keep SLVT under
-28% (lane 12.4%, top 22.9%). Flat timing of the top round with its four lanes misses func setup
-by 0.6 ps on the same end and passes in the shift mode.
-
-Open:
+## Open
 
 - R14: global route of the top leaves 70 gcell edges of the south strip west of lane 1 one
   track over the router's adjusted capacity, with free edges beside each, and detailed
-  routing ends clean. The output bus of the merge crowds the port row, and the record chain
-  runs beside the registers that face lane 0's pins. Holding the merge's output queue over its
-  ports left 16 edges and met 70% on M4 and M6, but sign-off timing then missed setup by
-  3.2 ps on lane 3's tile inputs, so it is not in the flow (`runs/top_columns.rst`).
+  routing ends clean. Holding the merge's output queue over its ports left 16 edges and met
+  70% on M4 and M6, but sign-off timing then missed setup by 3.2 ps on lane 3's tile inputs, so
+  it is not in the flow (`runs/top_columns.rst`). The item stays open after three attempts, in
+  `signoff/pending`.
+- The 1.36 GHz top has no `--release` verdict. Its two release runs were stopped in the
+  mutants check, whose two proofs of the top's mutants take 23 to 28 GB each: the first by the
+  out-of-memory killer while a record run shared the machine, the second by hand after 35
+  minutes deep in swap, with 18 checks passed, to give the machine to the 1.41 GHz top's run.
+  Its layout is the one that passed the clean whole run of commit 681b16d.
+- The top's 1.41 GHz setup margin is thin: +0.5 ps at SS on a tile input into lane 0's skid
+  register (`runs/eco_141_top.rst`).
+- In the 1.41 GHz top's release run the mutants check's proofs of the survivors did not finish
+  within 45 minutes, so the three and two surviving mutants were not tried for equivalence;
+  the counts come from simulation alone. The IR split of the lane and top drops
+  (`make ir-split`) was not run for the 1.41 GHz revision.
 - The top's core scan chains hold 6,433 flops against the lanes' 4,300, which sets the tester's
   shift time (integration notes, section Test).
-- The 1.41 GHz revision: the top's round 1 misses setup by 0.7 ps on `mrg_tready` to the
-  merge's output register, whose cells are all SLVT already. No whole 1.41 GHz sign-off has
-  run, so DRC, LVS, IR drop, the bench and the SDC checks are unchecked for it, and
-  `make signoff` does not build or sign it off yet. The hand-off views of this revision and
-  release 1.0 are still to come.
+- The top's GDS merge names the lane's LEF by a path relative to the working folder, which the
+  layout reader looks for beside the DEF, so it first places an empty `tmc_lane` cell and then
+  takes the lane's own GDS in its place (a warning in the flow's log). DRC and LVS of the top
+  read the merged GDS and pass.
 
 ## Using the repository
 
@@ -89,10 +106,10 @@ Open:
 | `make ci` | the landing test: lock, design and benches, four-state runs, both levels to GDS with their equivalence, scan, utilisation, skew, SLVT, flat timing and route column checks, the 1.41 GHz rounds of both levels with their proofs and checks, early sign-off, coverage and mutants |
 | `make bench` | both testbenches under the sign-off command |
 | `make lane-final`, `make top-final` | one level from synthesis to GDS; each stage saves a database in `build/<level>/` |
-| `make views` | the hand-off views: routed databases, GDS, netlists, SPEF, the lane's LEF and Liberty |
-| `make lane-eco-141`, `make lane-abstract-141`, `make top-eco-141` | the 1.41 GHz rounds on the routed levels, and the lane's 1.41 GHz views for the top |
+| `make views` | the hand-off views of both revisions in `build/views/1.36` and `build/views/1.41`: routed databases, DEF, GDS, netlists, SPEF per corner, LEF and Liberty per corner, SDC per mode (integration notes, section Hand-off views) |
+| `make lane-eco-141`, `make lane-abstract-141`, `make top-eco-141`, `make top-abstract-141` | the 1.41 GHz rounds on the routed levels (lane round 1, top rounds 1 and 2), and the 1.41 GHz abstracts |
 | `make own-checks-eco`, `make own-checks-top-eco`, `make lane-equiv-eco`, `make top-equiv-eco` | the rounds' own checks (move, cells touched, clock tree, SLVT, skew, flat timing) and their proofs |
-| `make signoff` | every level from a clean build to GDS, the whole sign-off of the lane and then the top, and every own check; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | both revisions of both levels from a clean build to GDS and their views, the whole sign-off of `tmc_lane`, `tmc_top`, `tmc_lane_141` and `tmc_top_141`, and every own check of both revisions; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make checks`, `make own-checks`, `make own-bad` | equivalence, scan-shift and four-state checks; the own physical checks and flat timing; the own checks on their bad inputs |
 | `make lane-picture`, `make top-picture` | the layout pictures in `doc/images/` |
 | `make model` | the Murphi model of the merge protocol (outside CI; needs the Debian package rumur) |
