@@ -43,7 +43,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS = tmc_lane tmc_top tmc_lane_141 tmc_top_141
 SIGNOFF_OWN = lane-check lane-equiv-synth lane-equiv lane-scan lane-xprop \
   top-equiv-synth top-equiv top-scan top-xprop own-checks top-skew
-SIGNOFF_OWN_141 = lane-equiv-eco top-equiv-eco own-checks-eco own-checks-top-eco
+SIGNOFF_OWN_141 = lane-equiv-eco top-equiv-eco own-checks-eco own-checks-top-eco ir-split-141
 
 signoff: views
 	@failed=""; \

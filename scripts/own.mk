@@ -40,7 +40,7 @@ OWN_CHECKS = lane-util slvt lane-skew ir-split flat-timing top-columns
 OWN_BAD = lane-util-bad slvt-bad lane-skew-bad ir-split-bad flat-timing-bad top-columns-bad \
   eco-move-bad eco-touched-bad eco-clock-bad
 
-.PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD) top-skew top-columns-case \
+.PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD) ir-split-141 top-skew top-columns-case \
   slvt-lane slvt-top slvt-lane-eco slvt-top-eco flat-timing-func flat-timing-shift
 
 own-checks:
@@ -166,6 +166,14 @@ ir-split:
 	python3 scripts/ir_split.py --limit $(IR_TOTAL_LIMIT) --report $(OWN_TOP_REPORTS)/ir_split.rpt \
 	  --level tmc_lane $(OWN_SIGNOFF_DIR)/tmc_lane/report.json $(OWN_LANE_DIR)/6_final.def \
 	  --level tmc_top $(OWN_SIGNOFF_DIR)/tmc_top/report.json $(OWN_TOP_DIR)/6_final.def
+
+# The same sum for the 1.41 GHz revision, from its configurations' sign-off reports on the
+# last rounds' layouts
+ir-split-141:
+	@mkdir -p $(OWN_TOP_REPORTS)
+	python3 scripts/ir_split.py --limit $(IR_TOTAL_LIMIT) --report $(OWN_TOP_REPORTS)/ir_split_141.rpt \
+	  --level tmc_lane $(OWN_SIGNOFF_DIR)/tmc_lane_141/report.json $(OWN_LANE_DIR)/$(LANE_ECO_LAST).def \
+	  --level tmc_top $(OWN_SIGNOFF_DIR)/tmc_top_141/report.json $(OWN_TOP_DIR)/$(TOP_ECO_LAST).def
 
 ir-split-bad:
 	@$(call own_bad,ir-split,python3 scripts/ir_split.py --limit $(IR_TOTAL_LIMIT) \
