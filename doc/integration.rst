@@ -45,7 +45,10 @@ the chip's bumps land on them with 16 um pads. The static drop is shared between
 and 1.70% on ``VSS`` at the top with the bumps as the sources. ``make ir-split`` adds the top's
 drop at each lane's supply pins to the lane's own: 2.33% on ``VDD`` and 2.27% on ``VSS``, under
 the 3%. The top's sign-off power analysis, at its typical corner and over its workload, gave
-517 mW, 480 mW of it in the macros (the four lanes and the top's SRAMs).
+517 mW, 480 mW of it in the macros (the four lanes and the top's SRAMs). In the 1.41 GHz
+revision the release runs measured 0.62% in the lane and 1.78% on ``VDD`` and 1.74% on ``VSS``
+at the top, 2.40% and 2.34% together (``make ir-split-141``), and 529.9 mW
+(``runs/release_1_0.rst``).
 
 Clocks and resets
 -----------------

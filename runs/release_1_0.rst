@@ -4,7 +4,9 @@ Release 1.0 sign-off runs
 ``signoff run signoff/NAME.toml --release`` ran once on each of the four configurations, in the
 checkout ``/work/main`` with the build ``/var/cache/floatstone-tmc/build``. Its layouts were
 built by ``make views`` from commit 69793ff; the later commits up to the release change only
-the 1.41 GHz configurations' design descriptions, the record and documents, not a layout. The
+the 1.41 GHz configurations' design descriptions, the record and documents, not a layout. All
+four ended in SIGNOFF PASS; the 1.36 GHz top needed a third attempt, since the first two were
+stopped for memory (below). The
 base layouts have the same netlist and DEF md5 as the clean ``make signoff`` of commit 681b16d
 (``runs/signoff_clean.rst``); only the GDS files' time stamps differ. The 1.41 GHz layouts are
 the lane's round 1 and the top's round 2 (``runs/eco_141_lane.rst``, ``runs/eco_141_top.rst``).
@@ -64,23 +66,49 @@ the mean, IR drop 0.62%, 113.0 mW, 5 cells touched (4 added, 1 resized) against 
 tmc_top, 1.36 GHz
 -----------------
 
-No verdict. The run was started twice and stopped twice, each time in the mutants check, whose
-two proofs of the top's mutants took 23 GB and more each:
+Commit a7993ed, 23:58 UTC on 25 December to 01:01 UTC on 26 December, 3,777 s, alone on the
+machine with 60 GB of swap::
 
-* Commit 69793ff, from 19:11 UTC: the kernel's out-of-memory killer stopped the run's main
-  process at about 19:25, after 12 checks had passed (lock, size, structure, bench, placement,
-  design, equiv, crossings, coverage, rtl among them), while the lane's 1.41 GHz record run
-  shared the machine (47 GB of memory, 16 GB of swap).
+    PASS  gatesim      24 of 24 items passed, 671 s
+    PASS  slack        36 of 36 items passed, 745 s
+    PASS  power        4 of 4 items passed, 1251 s
+    PASS  lvs          7 of 7 items passed, 1922 s
+    PASS  ir           2 of 2 items passed, 2297 s
+    PASS  routing      6 of 6 items passed, 2871 s
+    PASS  mutants      2 of 2 items passed, 2973 s
+    PASS  drc          3 of 3 items passed, 3269 s
+    PASS  clocks       16 of 16 items passed, 3762 s
+    PASS  sdc          23 of 23 items passed, 3764 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=517.12 period_ns=0.73529 setup_slack_ns=0.006314 hold_slack_ns=0.01032
+    SIGNOFF PASS tmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +6.3 ps at SS (``core_rst_n`` into the reset synchroniser's register ``u_rst.core_rst_q``),
+hold +10.3 ps at FF, shift setup +210.5 ps, skew 58.4 ps, registers on port paths within
+29.8 ps of the mean, clock slew 36.5 ps, IR drop 1.74% on ``VDD`` and 1.70% on ``VSS``,
+517.1 mW with the lanes' own runs, DRC and LVS clean, crossings 8 of 8, 24 of 24 gate-level
+runs, mutants 27 of 30 and 18 of 20, coverage 98.4% and 97.1%, 101,944 placed cells: the
+figures of the clean run of commit 681b16d. The levels check found the lane's release run. The
+mutants check noted that survivors were not tried for differences that no output uses, the
+design being too large; the five survivors are those of ``runs/top_mutants.rst``. The largest
+resident set of any of the run's processes was 21.9 GB (``/usr/bin/time -v``), and swap held
+31 GB at one reading during the mutant proofs.
+
+Two earlier attempts gave no verdict, each stopped in the mutants check, whose two proofs of the
+top's mutants took 23 GB and more each:
+
+* Commit 69793ff, from 19:11 UTC on 25 December: the kernel's out-of-memory killer stopped the
+  run's main process at about 19:25, after 12 checks had passed (lock, size, structure, bench,
+  placement, design, equiv, crossings, coverage, rtl among them), while the lane's 1.41 GHz
+  record run shared the machine (47 GB of memory, 16 GB of swap).
 * Commit 2645c2d, from 21:20 UTC, alone, with the swap raised to 40 GB: 18 checks passed
   (lock, size, structure, design, bench, equiv, crossings, coverage, rtl, placement, gatesim,
   grid, parasitics, electrical, corners, slack, macros, power). The two mutant proofs had run
   for 27 minutes with 27 and 29 GB of address space, mostly in swap, and the DRC deck had
   started, when the run was stopped by hand at 21:55 to give the machine to the 1.41 GHz top's
   release run.
-
-The 1.36 GHz top's layout, constraints and RTL are those of the clean ``make signoff`` of commit
-681b16d, whose whole run ended in SIGNOFF PASS (``runs/signoff_clean.rst``), but not under the
-release bars.
 
 tmc_top_141, 1.41 GHz
 ---------------------
@@ -135,11 +163,26 @@ Other runs behind the release
   guard of the session, which stops the dry run whenever less than 5 GB are free while sign-off
   runs share the machine. The top's release runs ran the top's mutants on the same RTL and bench.
 
+IR drop of both levels added
+----------------------------
+
+``make ir-split`` and ``make ir-split-141`` add the top's drop at the lanes' supply pins to the
+lane's own drop, from the sign-off reports of each revision, and refuse a report made on
+another layout. Run on the four release runs' reports (commit a7993ed, with the make variable
+``OWN_SIGNOFF_DIR`` pointed at links to the release folders)::
+
+    revision   rail   tmc_lane   tmc_top    sum      limit
+    1.36 GHz   VDD    0.594%     1.739%     2.333%   3.0%   PASS
+    1.36 GHz   VSS    0.579%     1.695%     2.274%   3.0%   PASS
+    1.41 GHz   VDD    0.615%     1.782%     2.397%   3.0%   PASS
+    1.41 GHz   VSS    0.601%     1.736%     2.337%   3.0%   PASS
+
 Memory
 ------
 
 The top's mutants check runs two proofs of 23 to 28 GB each at once, besides the run's own
 process of up to 12 GB. Alone, with 47 GB of memory and 16 GB of swap, the first 1.41 GHz top
 release run was stopped by the out-of-memory killer; the swap was then raised to 60 GB in files
-under ``/var/cache``. A whole top sign-off on this machine should run with nothing beside it,
-and ``make signoff`` runs its configurations one after the other for that reason.
+under ``/var/cache``, and both top release runs that passed ran alone with it. A whole top
+sign-off on this machine should run with nothing beside it, and ``make signoff`` runs its
+configurations one after the other for that reason.

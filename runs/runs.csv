@@ -82,3 +82,5 @@ top_release_attempt2,tmc_top,signoff,2645c2d,,,,,,,,"signoff run --release alone
 record_tmc_top_141,tmc_top,signoff,e4d66f0,0.0005,,0.0022,,,14386,102323,"signoff run -j 4 --only bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals --record: 10 passed, 18 figures; power then recorded again with --only power after the lane's 1.41 GHz whole run (529.87 mW)"
 top141_release_attempt1,tmc_top,signoff,99fad9b,,,,,,,,"signoff run --release of the 1.41 GHz top, alone: stopped by the out-of-memory killer at 21:20 UTC during the mutant proofs (16 GB of swap then); no verdict; swap raised to 40 GB"
 release_tmc_top_141,tmc_top,signoff,2645c2d,0.0005,,0.0022,,0,14386,102323,"signoff run --release of the 1.41 GHz top (round 2), 4,161 s: SIGNOFF PASS, 31 checks; IR 1.78%, 529.9 mW, DRC and LVS clean, 1,116 cells touched by the frozen count; mutant survivors not tried for equivalence (proofs timed out at 45 min)"
+release_tmc_top,tmc_top,signoff,a7993ed,0.0063,,0.0103,,0,14362,101944,"signoff run --release of the 1.36 GHz top, third attempt, alone with 60 GB of swap, 3,777 s: SIGNOFF PASS, 30 checks; IR 1.74%, 517.1 mW, DRC and LVS clean, mutants 27 and 18"
+ir_split_release,tmc_top,signoff,a7993ed,,,,,,,,"make ir-split and make ir-split-141 on the four release runs' reports: 1.36 GHz 2.33% VDD and 2.27% VSS, 1.41 GHz 2.40% VDD and 2.34% VSS, against 3%"

@@ -19,22 +19,22 @@ SRAMs in the west block. The placed lane is in [doc/images/tmc_lane.png](doc/ima
 
 This commit is **release 1.0** of FLOATSTONE-TMC: the 1.36 GHz revision, signed off, and the
 1.41 GHz revision made from it by ECO rounds, with the hand-off views of both (`make views`,
-integration notes). `signoff run --release` was started on each of the four configurations,
-on the layouts that `make views` builds from commit 69793ff (`runs/release_1_0.rst`), and three
+integration notes). `signoff run --release` ran on each of the four configurations, on the
+layouts that `make views` builds from commit 69793ff (`runs/release_1_0.rst`), and all four
 ended in SIGNOFF PASS:
 
 | configuration | revision | release verdict | run |
 |---|---|---|---|
 | `tmc_lane` | 1.36 GHz | SIGNOFF PASS, 29 checks passed, 2,085 s | commit 654fbce |
-| `tmc_top` | 1.36 GHz | no verdict: stopped twice in the mutants check for memory (18 checks had passed in the second attempt) | commits 69793ff and 2645c2d |
+| `tmc_top` | 1.36 GHz | SIGNOFF PASS, 30 checks passed, 3,777 s (third attempt; the first two were stopped in the mutants check for memory) | commit a7993ed |
 | `tmc_lane_141` | 1.41 GHz | SIGNOFF PASS, 30 checks passed, 2,004 s | commit e4d66f0 |
 | `tmc_top_141` | 1.41 GHz | SIGNOFF PASS, 31 checks passed, 4,161 s | commit 2645c2d |
 
 The base layouts are the same as in the clean `make signoff` of commit 681b16d, which ended in
 SIGNOFF PASS for both levels (`runs/signoff_clean.rst`): the rebuilt netlists and DEF have the
-same md5, and only the GDS files' time stamps differ. The top's 1.36 GHz release run gave no
-verdict: its mutant proofs need more memory than this machine has beside anything else, and
-both attempts were stopped (below and in the record). The landing test (`make ci`) of commit
+same md5, and only the GDS files' time stamps differ. The top's mutant proofs need more memory
+than this machine has beside anything else: its first two 1.36 GHz release runs were stopped,
+and the third, alone with 60 GB of swap, passed (record). The landing test (`make ci`) of commit
 e4d66f0 ran on this machine from an empty build: every step passed or is the listed route
 columns miss, in 2,425 s, up to its last step, the top's mutants, which was stopped for memory
 while a sign-off run shared the machine; the top's release runs ran those mutants on the same
@@ -49,19 +49,19 @@ Each figure names its run; "release" is the `--release` run of that configuratio
 |---|---|---|---|---|
 | `core_clk` at SS | 0.73529 ns; 0.70922 ns | 0.73529 ns | 0.70922 ns, setup uncertainty 21.3 ps | both revisions' limits |
 | whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 2,085 s | SIGNOFF PASS, 30 checks, 2,004 s | release runs |
-| whole sign-off, top | SIGNOFF PASS | no verdict: both release attempts stopped in the mutants check for memory; the clean run of the same layout: SIGNOFF PASS, 29 checks, 5,274 s | SIGNOFF PASS, 31 checks, 4,161 s | release runs; clean |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, 3,777 s | SIGNOFF PASS, 31 checks, 4,161 s | release runs |
 | lane setup / hold at SS / FF | met | +24.6 / +4.5 ps | +11.4 / +7.7 ps | release runs |
-| top setup / hold at SS / FF | met | +6.3 / +10.3 ps | +0.5 / +2.2 ps | clean; release run |
+| top setup / hold at SS / FF | met | +6.3 / +10.3 ps | +0.5 / +2.2 ps | release runs |
 | `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | same netlist | lane runs |
 | top cells at synthesis | about 30,000 | 47,031 by the sign-off's count, 19,490 registers, lanes as black boxes | same netlist | top runs |
 | `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | benches of every run |
 | `record_latency_cycles` | at most 12 | 10 | 10 | top runs |
-| coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.4% and 97.1% | same RTL and benches | release and clean runs |
-| mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | lane 26 and 20; top 27 and 18 | release and clean runs |
-| port registers from the mean (R9) | 30 ps | lane 26.3 ps, top 29.8 ps | lane 26.3 ps, top 29.8 ps | clean; release runs |
-| static IR drop, lane / top | 1% / 2% a rail, 3% together | 0.59% / 1.74% VDD, 1.70% VSS; together 2.33% and 2.27% (`make ir-split`) | lane 0.62%, top 1.78% on the worst rail; not added up for this revision | clean; release runs |
-| power in the sign-off workload | reported | lane 110.3 mW, top 517 mW | lane 113.0 mW, top 529.9 mW | clean; release runs |
-| DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | clean, 8 of 8, 24 of 24 | clean, 8 of 8, 24 of 24 | clean; release runs |
+| coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.4% and 97.1% | same RTL and benches | release runs |
+| mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | lane 26 and 20; top 27 and 18 | release runs |
+| port registers from the mean (R9) | 30 ps | lane 26.3 ps, top 29.8 ps | lane 26.3 ps, top 29.8 ps | release runs |
+| static IR drop, lane / top | 1% / 2% a rail, 3% together | 0.59% / 1.74% VDD, 1.70% VSS; together 2.33% and 2.27% (`make ir-split`) | 0.62% / 1.78% VDD, 1.74% VSS; together 2.40% and 2.34% (`make ir-split-141`) | release runs and their reports |
+| power in the sign-off workload | reported | lane 110.3 mW, top 517.1 mW | lane 113.0 mW, top 529.9 mW | release runs |
+| DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | clean, 8 of 8, 24 of 24 | clean, 8 of 8, 24 of 24 | release runs |
 | cells touched by the ECO, all rounds | at most 3% of the base's cells | none | lane 5 of 3,755 (one round); top 1,100 of 3,058 (two rounds), 1,116 by the sign-off's frozen count, which counts a cell both resized and moved twice | own check; release runs' goals |
 | farthest cell move | 5 um | none | lane 0 um, top 2.92 um | own check `make own-checks-eco own-checks-top-eco` |
 | clock tree | unchanged by the ECO | base | no difference in 5,256 lane and 1,360 top clock nets | frozen check and own check |
@@ -81,17 +81,16 @@ Each figure names its run; "release" is the `--release` run of that configuratio
   70% on M4 and M6, but sign-off timing then missed setup by 3.2 ps on lane 3's tile inputs, so
   it is not in the flow (`runs/top_columns.rst`). The item stays open after three attempts, in
   `signoff/pending`.
-- The 1.36 GHz top has no `--release` verdict. Its two release runs were stopped in the
-  mutants check, whose two proofs of the top's mutants take 23 to 28 GB each: the first by the
-  out-of-memory killer while a record run shared the machine, the second by hand after 35
-  minutes deep in swap, with 18 checks passed, to give the machine to the 1.41 GHz top's run.
-  Its layout is the one that passed the clean whole run of commit 681b16d.
+- A whole sign-off of the top needs the machine to itself: the mutants check's two proofs take
+  23 to 28 GB each, and two release runs of the 1.36 GHz top that shared the machine or ran
+  with 40 GB of swap were stopped before a verdict (`runs/release_1_0.rst`, section Memory).
 - The top's 1.41 GHz setup margin is thin: +0.5 ps at SS on a tile input into lane 0's skid
   register (`runs/eco_141_top.rst`).
 - In the 1.41 GHz top's release run the mutants check's proofs of the survivors did not finish
   within 45 minutes, so the three and two surviving mutants were not tried for equivalence;
-  the counts come from simulation alone. The IR split of the lane and top drops
-  (`make ir-split`) was not run for the 1.41 GHz revision.
+  the counts come from simulation alone. In the 1.36 GHz top's run the check did not try the
+  survivors for differences that no output uses (the design too large for it); the five
+  survivors are analysed in `runs/top_mutants.rst`.
 - The top's core scan chains hold 6,433 flops against the lanes' 4,300, which sets the tester's
   shift time (integration notes, section Test).
 - The top's GDS merge names the lane's LEF by a path relative to the working folder, which the
