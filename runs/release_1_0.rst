@@ -157,6 +157,9 @@ Other runs behind the release
   LANE_CHECK_STAGE=eco_141_1`` and ``make top-scan TOP_CHECK_STAGE=eco_141_2`` both shifted every
   chain (lane 8 chains of 4,298 to 4,300 flops, top 6,432 to 6,433 and 192) and ended in BENCH
   PASS.
+* The landing test (``.ci/run`` with an empty ``HOME``) of commit 87a7e4c in a fresh clone with
+  an empty build folder, alone on the machine: every step passed or is the listed route columns
+  miss, the top's mutants included (27 of 30 and 18 of 20, 871 s), exit status 0 in 2,506 s.
 * The landing test (``.ci/run`` with an empty ``HOME``) of commit e4d66f0 in a fresh clone with an
   empty build folder: every step passed or is the listed route columns miss, through the top's
   coverage, in 2,425 s. Its last step, the top's mutants, was stopped after 307 s by a memory

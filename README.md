@@ -34,11 +34,10 @@ The base layouts are the same as in the clean `make signoff` of commit 681b16d, 
 SIGNOFF PASS for both levels (`runs/signoff_clean.rst`): the rebuilt netlists and DEF have the
 same md5, and only the GDS files' time stamps differ. The top's mutant proofs need more memory
 than this machine has beside anything else: its first two 1.36 GHz release runs were stopped,
-and the third, alone with 60 GB of swap, passed (record). The landing test (`make ci`) of commit
-e4d66f0 ran on this machine from an empty build: every step passed or is the listed route
-columns miss, in 2,425 s, up to its last step, the top's mutants, which was stopped for memory
-while a sign-off run shared the machine; the top's release runs ran those mutants on the same
-RTL and bench (record).
+and the third, alone with 60 GB of swap, passed (record). The landing test (`.ci/run`, which
+runs `make ci`) of commit 87a7e4c ran on this machine in a fresh clone, with an empty build
+folder and an empty `HOME`, alone: every step passed or is the listed route columns miss, the
+top's mutants included, and it ended with exit status 0 in 2,506 s.
 
 ## Targets against both revisions
 
