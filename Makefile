@@ -9,6 +9,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/own.mk
+include flow/boundary.mk
 
 SIGNOFF = signoff run
 LEVELS = tmc_lane tmc_top

@@ -1,0 +1,88 @@
+{
+  "top": "tmc_top",
+  "files": [
+    "build/boundary/src/rtl/tmc_pkg.sv",
+    "build/boundary/src/rtl/common/*.sv",
+    "build/boundary/src/rtl/lane/*.sv",
+    "build/boundary/src/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.70922,
+      "target_ns": 0.70922
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tmc_top_tb",
+    "files": [
+      "build/boundary/src/tb/tmc_ref_pkg.sv",
+      "build/boundary/src/tb/tmc_top_order_pkg.sv",
+      "build/boundary/src/tb/tmc_top_stream_pkg.sv",
+      "build/boundary/src/tb/tmc_top_ring_master.sv",
+      "build/boundary/src/tb/tmc_top_merge_checker.sv",
+      "build/boundary/src/tb/tmc_top_stats_checker.sv",
+      "build/boundary/src/tb/tmc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=long_rows +seed=3",
+      "+test=pictures +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=malformed +seed=6",
+      "+test=late_tile +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=both_resets +seed=10",
+      "+test=registers +seed=11",
+      "+test=restart_skew +seed=12"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/boundary/src/tb/tmc_ref_pkg.sv",
+  "macros": [
+    "tmc_lane",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tmc_top/setup.tcl",
+    "sdc": [
+      "constraints/tmc_top_func_141.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_record_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
