@@ -34,7 +34,7 @@ mutants:
 	$(SIGNOFF) signoff/tmc_top.toml --only mutants --out build/check/tmc_top.mutants
 
 # Hand-off views of both revisions, in build/views/1.36 and build/views/1.41
-views: views-136 views-141
+views: views-136 views-141 views-141-boundary
 
 # Full sign-off of both revisions, one configuration after the other, then the project's own
 # checks on the same layouts. Every step runs, and the target fails at the end if one failed.

@@ -52,3 +52,28 @@ $(foreach number,$(shell seq $(words $(BOUNDARY_ROUNDS))),$(call boundary_round,
 
 .PHONY: top-eco-boundary
 top-eco-boundary: $(foreach round,$(BOUNDARY_ROUNDS),$(FLOW_BUILD_ROOT)/tmc_top/$(round).gds)
+
+# The top's abstract of the revision's last round, one corner a session
+BOUNDARY_VIEW_DIR = $(FLOW_BUILD_ROOT)/tmc_top/views_141_boundary
+BOUNDARY_VIEWS = $(BOUNDARY_VIEW_DIR)/tmc_top.lef \
+  $(foreach corner,slow typ fast,$(BOUNDARY_VIEW_DIR)/tmc_top_$(corner).lib)
+
+.PHONY: top-abstract-boundary views-141-boundary
+top-abstract-boundary: $(BOUNDARY_VIEWS)
+
+$(BOUNDARY_VIEW_DIR)/tmc_top_%.lib: $(FLOW_BUILD_ROOT)/tmc_top/$(BOUNDARY_LAST).odb flow/lib/abstract.tcl \
+  $(TOP_ECO_SDC) $(LANE_ECO_VIEWS)
+	@echo "flow: tmc_top $(BOUNDARY_LAST) abstract, $* corner"
+	@mkdir -p $(@D)
+	@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=tmc_top FLOW_STAGE=abstract FLOW_CORNER=$* \
+	  FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/tmc_top) FLOW_SDC=$(abspath $(TOP_ECO_SDC)) \
+	  LANE_DIR=$(abspath $(LANE_ECO_VIEW_DIR)) FLOW_VIEW_STAGE=$(BOUNDARY_LAST) FLOW_VIEW_DIR=$(abspath $(@D)) \
+	  $(PNR) $(abspath flow/lib/abstract.tcl) > $(@D)/abstract_$*.log 2>&1
+
+$(BOUNDARY_VIEW_DIR)/tmc_top.lef: $(BOUNDARY_VIEW_DIR)/tmc_top_slow.lib
+
+# Hand-off views of the revision: the lane as its 1.41 GHz round, the top as its last round
+views-141-boundary: lane-eco-141 lane-abstract-141 top-eco-boundary top-abstract-boundary
+	@rm -rf $(HANDOFF_ROOT)/1.41-boundary
+	@$(call handoff,1.41-boundary,tmc_lane,$(LANE_ECO_LAST),$(LANE_ECO_VIEW_DIR),$(LANE_ECO_SDC))
+	@$(call handoff,1.41-boundary,tmc_top,$(BOUNDARY_LAST),$(BOUNDARY_VIEW_DIR),$(TOP_ECO_SDC))

@@ -197,7 +197,7 @@ set fetch [add_cell AND3x1_ASAP7_75t_R eco_boundary_fetch $regs_beside \
 set scan_enable [pin_net $regs_beside SE]
 set regs_clock [ungated_leaf $regs_beside]
 for {set bit 0} {$bit < 3} {incr bit} {
-  set name "u_regs.filter_across\[$bit\]\$_DFFE_PP_"
+  set name "u_regs.filter_across\\\[$bit\\\]\$_DFFE_PP_"
   set flop [add_cell $flop_master $name $regs_beside \
     [list CLK $regs_clock SE $scan_enable QN [odb::dbNet_create $block eco_boundary_filter_across_n_$bit]]]
   set value [add_cell INVx1_ASAP7_75t_R eco_boundary_filter_across_$bit $regs_beside \
@@ -227,7 +227,7 @@ set merge_clock [ungated_leaf $merge_beside]
 set merge_running [add_cell INVx1_ASAP7_75t_R eco_boundary_merge_running $merge_beside \
   [list A $merge_reset Y ""]]
 for {set bit 0} {$bit < 3} {incr bit} {
-  set name "u_merge.filter_across_q\[$bit\]\$_DFF_P_"
+  set name "u_merge.filter_across_q\\\[$bit\\\]\$_DFF_P_"
   set next [add_cell NAND2x1_ASAP7_75t_R eco_boundary_copy_next_$bit $merge_beside \
     [list A [output_of $merge_running] B $filter_n($bit) Y ""]]
   set flop [add_cell $flop_master $name $merge_beside \
