@@ -3,7 +3,9 @@ Design review
 
 The plan of the collector was reviewed before design work began, by working concrete cases
 through it and reporting only faults that could be shown. Rows R1 to R14 are the findings of
-the first review and rows C1 to C5 those of a second one. Each row gives the failing case,
+the first review and rows C1 to C5 those of a second one. Rows F1 to F3 came from sign-off runs.
+Rows B1 to B15 are the findings of the review of the boundary filter control, the change of
+release 1.1, whose bench runs are those of the patched testbench. Each row gives the failing case,
 its severity, the fix in the plan or the specification, and the test or run that covers it.
 A test or run marked "planned" does not exist yet. Bench runs are named by their test and
 seed (``make bench`` runs them all). The protocol model runs with ``make model``.
@@ -245,3 +247,113 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        the bumps (commits d57de81 and a72b0ec, ``runs/top_grid.rst``).
      - Top whole sign-off, ir and drc checks: 1.74% on VDD and 1.70% on VSS, DRC clean (same
        run).
+   * - B1
+     - high
+     - A register write cannot be timed from software against one picture's last boundary record
+       and the next picture's first. In a sustained stream with lanes 0 and 1 a picture ahead, the
+       two can leave the merge about 14 cycles apart, which is less than one ``ring_clk`` period.
+     - *Interface*, "Boundary filter control", gives a rule at the ports: write after the first beat
+       of the picture's last tile-first record has left, and wait for the response before tiles 1 to 3
+       start the next picture. A write in the middle of a picture is allowed and its outcome is
+       stated (one switch point, no record split).
+     - Top bench ``latency`` (seed 2): writes between pictures and in traffic, every tile-first
+       record checked against the switch-point rule.
+   * - B2
+     - medium
+     - With tile 1 one CTU wide and the output stalled, two tile-first records (A of boundary 0,
+       B of boundary 1) were claimed to carry the old setting after the response.
+     - No change. B takes its strengths only after A's last beat has entered the two-beat output
+       queue, and by then A's first beat has left, so at most one record can still carry the old
+       setting when the response is seen.
+     - The merge checker fails a second record with the older setting after a write's response;
+       ``latency`` (seed 2) includes a write with the output held.
+   * - B3
+     - high
+     - The new registers could be clocked from a gated leaf (for example the gate of
+       ``TOP_SCRATCH`` or of the landing buffer), and then load only when that gate is enabled.
+     - The round takes the leaf of a start register beside each new register only if it reaches
+       ``core_clk`` through buffers alone, and stops otherwise (``clknet_leaf_83_core_clk`` and
+       ``clknet_leaf_35_core_clk``).
+     - Round ``eco_boundary_1`` log; the round's netlist proved equivalent to the patched RTL, with
+       clock gates proved as enables (``make top-equiv-boundary``).
+   * - B4
+     - medium
+     - The path from ``TOP_CFG`` in the west block to the merge's copy (about 1 mm) needs strong
+       repeaters on upper layers to fit 709.22 ps.
+     - The copy gives the wire a whole cycle, and the round buffers the new nets. The new and
+       changed registers have +39.7 ps of setup and +37.0 ps of hold in the router's view.
+     - Revision sign-off, slack check (``runs/eco_boundary.rst``).
+   * - B5
+     - medium
+     - The AND gate in front of ``cross_bs`` lengthens the path from the boundary buffer, against
+       a top margin of +0.5 ps.
+     - No change. The paths into ``cross_bs`` had about 240 ps of setup slack in ``eco_141_2``, so
+       one gate costs no margin that matters.
+     - Revision sign-off, slack check.
+   * - B6
+     - medium
+     - If the merge left reset later than the register file, a record could take the reset value
+       of the copy while ``TOP_CFG`` was still cleared, or the reverse.
+     - No change. ``regs_rst_n`` and ``merge_rst_n`` are copies of one register stage, so both
+       enter and leave reset in the same cycle (*Specification*, "Boundary filter control").
+     - Top bench ``core_reset`` (seed 8) with every boundary unfiltered.
+   * - B7
+     - medium
+     - After a core reset ``TOP_CFG`` is 0x7 again, and records of the restarted picture carry
+       strengths that software had turned off.
+     - *Interface*, "Boundary filter control": after a core reset, write ``TOP_CFG`` and wait for
+       the response before tiles 1 to 3 start.
+     - Top bench ``core_reset`` (seed 8): reads 0x7 after the reset and checks full strengths.
+   * - B8
+     - medium
+     - A ring reset during a ``TOP_CFG`` write may or may not let the write land.
+     - The rule for an access in flight at either reset (executed once or not at all) applies,
+       and the interface document refers to it.
+     - Top bench ``ring_reset`` (seed 9) with boundary 1 unfiltered.
+   * - B9
+     - medium
+     - The plan did not say how release 1.0 answers 0x0104, or whether the top decode drives
+       anything else.
+     - *Interface*, register table: 0x0104 is unlisted in release 1.0 and in the 1.36 GHz
+       revision (status 2, data 0). The top decode only selects the read data and the
+       ``TOP_SCRATCH`` write.
+     - Top bench ``registers`` (seed 11): the released bench checks 0x0104 as unlisted, the
+       patched bench reads and writes ``TOP_CFG`` and checks 0x0105 as unlisted.
+   * - B10
+     - low
+     - A new register on a frozen clock leaf delays that leaf's other registers by up to 1 ps,
+       against the top's +0.5 ps.
+     - Measured. The port budgets count from the register nearest the mean clock arrival, and a
+       first build whose new registers had no parasitics moved that reference 1.1 ps later
+       (setup -0.6 ps). With the parasitics read, setup is +0.5 ps and hold +1.8 ps.
+     - Revision sign-off, slack and clocks checks.
+   * - B11
+     - low
+     - The cells that the change adds were not counted.
+     - The functional round adds 115 cells and moves, resizes or removes none (*Specification*,
+       "Boundary filter control").
+     - Round log and ``make boundary-frozen``; sign-off frozen check against ``eco_141_2``.
+   * - B12
+     - low
+     - Stitching the new registers lengthens chains that the scan checks count.
+     - Chains 32 and 33 grow by three registers to 6,435 and 6,436, and the round reports the new
+       lengths in the scan stage's format.
+     - ``make top-scan-boundary`` on the round's netlist.
+   * - B13
+     - low
+     - The spare-cell round has no use for this change.
+     - No change. It serves later metal-only fixes of the revision, and the specification derives
+       its mix, count and places.
+     - ``make top-spares``.
+   * - B14
+     - low
+     - The register's scope against the standards' flags was not stated.
+     - *Interface*, "Boundary filter control": the register sets only the deblocking strengths;
+       SAO and ALF across the boundary are set in the loop-filter stage.
+     - Documentation only.
+   * - B15
+     - low
+     - The round must be proved against the patched RTL, not the frozen one.
+     - The revision's design description reads the patched copy, and its ``files.synth`` is the
+       patched top's synthesis.
+     - ``make top-equiv-boundary``; revision sign-off, equiv and rtl checks.

@@ -609,6 +609,13 @@ cleared in the same cycle, the new event wins.
      - 0
      - bit k: a record of tile k had ``error`` set. Bit 4: a record's ``pic_num`` differed
        from that of tile 0's record of the same CTU row. Write 1 to clear
+   * - 0x0104
+     - ``TOP_CFG``
+     - RW
+     - 0x7
+     - bit k (k = 0 to 2): filter across the boundary between tiles k and k+1 (see "Boundary
+       filter control"). Bits ``[31:3]`` read 0 and ignore writes. 1.41 GHz revision of
+       release 1.1 only: in release 1.0 and in the 1.36 GHz revision 0x0104 is unlisted
    * - 0x02k0 + a
      - lane k register ``a``
      - see below
@@ -648,6 +655,41 @@ cleared in the same cycle, the new event wins.
      - RW
      - 0
      - 32-bit scratch register
+
+Boundary filter control
+-----------------------
+
+This section applies to the 1.41 GHz revision of release 1.1, which has ``TOP_CFG``. With bit k
+of ``TOP_CFG`` at 0, ``cross_bs`` (bits ``[191:128]`` of the first beat) of tile k+1's first
+record in every CTU row is 0, for all 16 unit rows, luma and chroma. Every other field, the
+record order, the latency and the throughput are unchanged, and with all three bits at 1 every
+output is the same as without the register. The register sets only the deblocking strengths of
+the boundary. Whether SAO and ALF read samples across the boundary is decided in the
+loop-filter stage; the statistics stream is unchanged.
+
+The merge takes the setting when it takes a record's cross-tile strengths from the boundary
+engines. It does so for one record at a time, in record order, once the record is the next to
+leave and the record ahead of it has been fully accepted by the two-beat output queue. So a
+write never splits a record, and in the order of the merged output there is one switch point
+for each write: tile-first records before it carry the old setting, and those after it the new
+one. A write that executes in core cycle t reaches the merge in cycle t+2. Its ring response
+leaves later, through the crossing's synchronisers, so when the response is seen on
+``ring_out``, at most one tile-first record whose first beat has not been transferred yet can
+still carry the old setting.
+
+A write in the middle of a picture is allowed and gives the picture's boundary rows either
+setting, split at the switch point. For a setting that follows a picture's parameter set, write
+``TOP_CFG`` after the first beat of the picture's last tile-first record (tile 3, last CTU row)
+has been transferred on ``mrg``, and wait for the response before tiles 1 to 3 start the next
+picture. A tile-first record is complete only after its lane has classified the whole CTU,
+``4096 / LUMA_PER_CYCLE`` cycles after the CTU's first sample beat, so every tile-first record
+of the next picture then carries the new setting.
+Tile 0 may go on meanwhile.
+
+A core reset sets ``TOP_CFG`` and the merge's copy back to 0x7 in the same cycle. After a core
+reset, write ``TOP_CFG`` again and wait for its response before tiles 1 to 3 start, if a
+boundary must stay off. A ring reset leaves ``TOP_CFG`` unchanged, with the rule for an access in
+flight given under "Resets".
 
 Resets
 ------

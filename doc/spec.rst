@@ -441,3 +441,79 @@ buffers and threshold swaps. The cells touched are counted there as added plus r
 resized plus moved, which counts a cell both resized and moved twice, and the project's own
 check counts each such cell once. No clock cell and no register is changed by a round, so the
 clock tree and its sinks stay as signed off.
+
+Boundary filter control
+-----------------------
+
+H.265 and H.266 let a picture turn off in-loop filtering across tile boundaries
+(``loop_filter_across_tiles_enabled_flag``, ``pps_loop_filter_across_tiles_enabled_flag``).
+The deblocking filter then has no edge on that boundary, so its strength is 0. Release 1.1
+adds the register ``TOP_CFG`` (0x0104) to the 1.41 GHz revision only. Its bit k enables the
+cross-tile strengths of the boundary between tiles k and k+1. The 1.36 GHz revision and the
+lanes are not reopened.
+
+The bits live in the register file in the west block, about a millimetre from the merge and
+the boundary buffer in the south strip. They reach the merge through a local copy
+(``u_merge.filter_across_q``) that loads every cycle, so the long wire has a whole cycle from
+register to register and nothing else on it. The merge applies the copy where it already takes
+a record's strengths from the boundary buffer: on ``bs_done`` it loads ``cross_bs`` with the
+buffer's strengths when the boundary in front of the record is enabled, and with 0 when it is
+not. The engines still compute every boundary, and the merge still waits for them, so order,
+credits, latency (10 cycles against the limit of 12), throughput and the edge-column traffic are
+those of release 1.0. With ``TOP_CFG`` at 0x7 every output is that of release 1.0.
+
+A write that executes in core cycle t is in ``TOP_CFG`` from t+1 and in the copy from t+2. A
+record takes the setting of the cycle in which the merge loads its strengths. Both registers are
+reset by ``core_rst_n`` through the same stage of the reset pipeline (``regs_rst_n`` and
+``merge_rst_n`` are copies of one register), so they enter and leave reset in the same cycle.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change is one patch to the RTL and the testbench (``eco/boundary_control.patch``), which
+make applies to a copy in ``build/boundary/src``. The released sources are unchanged, so make
+still builds both release 1.0 revisions with their netlists and layouts. The patched top is
+synthesized as the base is, and is the reference of the revision's equivalence checks.
+
+Two rounds run on the routed database of the top's last 1.41 GHz round (``eco_141_2``). The
+functional round (``eco_boundary_1``) adds the new logic without moving, resizing or removing a
+cell of its start layout. Copying the changed registers' whole fan-in cones from the patched
+synthesis would replace the boundary buffer's read multiplexers in front of ``cross_bs`` and
+remove their cells, so the round keeps every start net whose function is unchanged and adds
+only the difference at the D pins of the changed registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - change
+     - new logic
+   * - ``u_regs.filter_across[2:0]``
+     - new, reset to 1, written at 0x0104
+     - 16-bit address decode, write and read qualifiers, one AO221 per bit
+   * - ``u_merge.filter_across_q[2:0]``
+     - new, reset to 1, loads every cycle
+     - one NAND2 per bit, beside the merge
+   * - ``u_merge.cross_bs[63:0]``
+     - cleared on ``bs_done`` for a boundary that is not filtered
+     - lane select from ``read_slot`` and ``slot_lane``, one AND2 per bit
+   * - ``u_regs.cmd_rdata[2:0]``, ``u_regs.cmd_status[1]``
+     - read data and status 0 at 0x0104
+     - one AO21 per data bit, one AND2
+
+The new registers are scan flops clocked from ungated ``core_clk`` leaves of existing
+registers beside them (``clknet_leaf_83_core_clk`` in the west block, ``clknet_leaf_35_core_clk``
+at the merge). The round checks that each leaf reaches ``core_clk`` through buffers alone,
+since a leaf behind a clock gate would load the new registers only when that gate's enable is
+set. Each new register is stitched into the top core chain just ahead of the chained register
+nearest to it, which makes chains 32 and 33 three registers longer (6,435 and 6,436).
+Only the new nets are open to repair: every start cell and net is marked to be kept, so the
+router may size the new cells and buffer the new nets alone. The round adds 115 cells.
+
+The spare-cell round (``eco_spares_1``) follows it and adds spare islands; it is described
+below.
+
+Both rounds are signed off together by ``signoff/tmc_top_141_boundary.toml``, with the 1.41 GHz
+top's limits unchanged and a ``[frozen]`` table against ``eco_141_2``: ports, pins, pin order,
+outline and placement are kept, and the clock tree except the clock pins of the six new
+registers.
