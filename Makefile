@@ -37,13 +37,14 @@ views: views-136 views-141
 
 # Full sign-off of both revisions, one configuration after the other, then the project's own
 # checks on the same layouts. Every step runs, and the target fails at the end if one failed.
-# Give SIGNOFF_FLAGS=--record to write the runs' figures to runs/signoff.csv, or --release for
-# the release bars.
+# The last line names each failed step, with the key of its open item where signoff/pending
+# lists its miss. Give SIGNOFF_FLAGS=--record to write the runs' figures to runs/signoff.csv,
+# or --release for the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS = tmc_lane tmc_top tmc_lane_141 tmc_top_141
 SIGNOFF_OWN = lane-check lane-equiv-synth lane-equiv lane-scan lane-xprop \
-  top-equiv-synth top-equiv top-scan top-xprop own-checks top-skew
-SIGNOFF_OWN_141 = lane-equiv-eco top-equiv-eco own-checks-eco own-checks-top-eco ir-split-141
+  top-equiv-synth top-equiv top-scan top-xprop $(OWN_CHECKS) top-skew
+SIGNOFF_OWN_141 = lane-equiv-eco top-equiv-eco $(OWN_ECO_CHECKS) $(OWN_TOP_ECO_CHECKS) ir-split-141
 
 signoff: views
 	@failed=""; \
@@ -54,7 +55,15 @@ signoff: views
 	  $(MAKE) --no-print-directory $$target LANE_CHECK_STAGE=6_final TOP_CHECK_STAGE=6_final \
 	    || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then \
+	  named=""; \
+	  for step in $$failed; do \
+	    key=$$(bash scripts/pending_key.sh $$step) && grep -q "^$$key " signoff/pending \
+	      && step="$$step (open item $$key)"; \
+	    named="$${named:+$$named, }$$step"; \
+	  done; \
+	  echo "signoff: failed: $$named"; exit 1; \
+	fi; \
 	echo "signoff: both revisions of both levels and every own check passed"
 
 # Landing test

@@ -21,12 +21,19 @@ step() {
   fi
 }
 
-# Run a step whose miss is an open item under its own key in signoff/pending
+# Run a step whose miss is an open item in signoff/pending, under the key that
+# scripts/pending_key.sh gives its check
 open_step() {
-  local key=$1
+  local check=$1
   shift
   local name=$1
   shift
+  local key
+  if ! key=$(bash scripts/pending_key.sh "${check}"); then
+    echo "ci: ${name} FAILED, the check ${check} has no open item key"
+    failed+=("${name}")
+    return
+  fi
   echo "ci: ${name}"
   if "$@"; then
     echo "ci: ${name} passed"
@@ -57,16 +64,16 @@ step "tmc_top four-state reset on a bad input" make top-xprop-bad
 # Lane flow at full size to GDS and its views, and the checks on it
 step "tmc_lane flow" make lane-final lane-abstract build/tmc_lane/3_place.def
 step "tmc_lane early sign-off" signoff run signoff/tmc_lane.toml --early build/tmc_lane/3_place.def --out build/ci/tmc_lane.early
-open_step check_tmc_lane_floorplan "tmc_lane floorplan and scan targets" make lane-check
+open_step lane-check "tmc_lane floorplan and scan targets" make lane-check
 step "tmc_lane floorplan check on a bad floorplan" make lane-check-bad
-open_step flow_tmc_lane_drc "tmc_lane router violations" bash -c '[ ! -s build/tmc_lane/reports/5_route.drc.rpt ]'
+open_step lane-route-drc "tmc_lane router violations" bash -c '[ ! -s build/tmc_lane/reports/5_route.drc.rpt ]'
 step "tmc_lane equivalence of synthesis" make lane-equiv-synth
 step "tmc_lane equivalence of the routed netlist" make lane-equiv LANE_CHECK_STAGE=6_final
 step "tmc_lane equivalence on a bad netlist" make lane-equiv-bad
 step "tmc_lane scan shift" make lane-scan LANE_CHECK_STAGE=6_final
 step "tmc_lane scan shift on a broken chain" make lane-scan-bad
 step "tmc_lane utilisation" make lane-util
-open_step skew_tmc_lane "tmc_lane skew" make lane-skew
+open_step lane-skew "tmc_lane skew" make lane-skew
 step "SLVT share of the lane" make slvt-lane
 step "own checks on bad inputs" make own-bad
 
@@ -77,11 +84,11 @@ step "tmc_lane 1.41 GHz round checks" make own-checks-eco
 
 # Top flow to GDS against the lane's views, and the checks on it
 step "tmc_top flow" make top-final
-open_step equiv_tmc_top "tmc_top equivalence" bash -c 'make top-equiv-synth && make top-equiv TOP_CHECK_STAGE=6_final'
-open_step scan_tmc_top "tmc_top scan shift" make top-scan TOP_CHECK_STAGE=6_final
-open_step slvt_tmc_top "SLVT share of the top" make slvt-top
-open_step flat_timing "flat timing across the hierarchy" make flat-timing
-open_step top_columns "tmc_top route usage west of lane 1" make top-columns
+open_step top-equiv "tmc_top equivalence" bash -c 'make top-equiv-synth && make top-equiv TOP_CHECK_STAGE=6_final'
+open_step top-scan "tmc_top scan shift" make top-scan TOP_CHECK_STAGE=6_final
+open_step slvt-top "SLVT share of the top" make slvt-top
+open_step flat-timing "flat timing across the hierarchy" make flat-timing
+open_step top-columns "tmc_top route usage west of lane 1" make top-columns
 
 # The top's 1.41 GHz round against the lanes' 1.41 GHz views, its proof and its own checks
 step "1.41 GHz sign-off configurations" bash -c 'signoff validate signoff/tmc_lane_141.toml && signoff validate signoff/tmc_top_141.toml'
@@ -92,7 +99,7 @@ step "tmc_top 1.41 GHz round checks" make own-checks-top-eco
 
 # Timing of both routed levels at the 1.41 GHz period, against the ECO's 3% of cells
 step "tmc_lane cells on paths failing at 1.41 GHz" make lane-timing-141
-open_step eco_scope_tmc_top "tmc_top cells on paths failing at 1.41 GHz" make top-timing-141
+open_step top-timing-141 "tmc_top cells on paths failing at 1.41 GHz" make top-timing-141
 step "1.41 GHz count on a bad input" make timing-141-bad
 
 # Coverage and mutants of each level, last because mutants take the longest

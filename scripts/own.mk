@@ -36,7 +36,7 @@ own_all = failed=""; \
   for target in $(1); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
   if [ -n "$$failed" ]; then echo "own: failed:$$failed"; exit 1; else echo "own: passed: $(1)"; fi
 
-OWN_CHECKS = lane-util slvt lane-skew ir-split flat-timing top-columns
+OWN_CHECKS = lane-util slvt-lane slvt-top lane-skew ir-split flat-timing top-columns
 OWN_BAD = lane-util-bad slvt-bad lane-skew-bad ir-split-bad flat-timing-bad top-columns-bad \
   eco-move-bad eco-touched-bad eco-clock-bad
 
