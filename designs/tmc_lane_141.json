@@ -1,4 +1,5 @@
 {
+  "generated": "Written by scripts/period_json.py from designs/tmc_lane.json. Edit the base description and run make again instead of this copy.",
   "top": "tmc_lane",
   "files": [
     "rtl/tmc_pkg.sv",
@@ -54,7 +55,7 @@
   "flow": {
     "config": "flow/tmc_lane/setup.tcl",
     "sdc": [
-      "constraints/tmc_lane_func.sdc"
+      "constraints/tmc_lane_func_141.sdc"
     ]
   },
   "goal": {

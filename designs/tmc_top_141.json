@@ -1,4 +1,5 @@
 {
+  "generated": "Written by scripts/period_json.py from designs/tmc_top.json. Edit the base description and run make again instead of this copy.",
   "top": "tmc_top",
   "files": [
     "rtl/tmc_pkg.sv",
@@ -74,7 +75,7 @@
   "flow": {
     "config": "flow/tmc_top/setup.tcl",
     "sdc": [
-      "constraints/tmc_top_func.sdc"
+      "constraints/tmc_top_func_141.sdc"
     ]
   },
   "goal": {

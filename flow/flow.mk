@@ -160,10 +160,11 @@ constraints/%_func_141.sdc: constraints/%_func.sdc scripts/period_sdc.tcl
 	tclsh scripts/period_sdc.tcl $< $@ $(ECO_PERIOD)
 
 # So is the level's design description for the 1.41 GHz sign-off, whose bench, gate-level runs
-# and power workload run core_clk at the raised period
+# and power workload run core_clk at the raised period, and whose flow SDC is the revision's own
 ECO_DESIGNS = designs/tmc_lane_141.json designs/tmc_top_141.json
-designs/%_141.json: designs/%.json scripts/period_json.py
-	python3 scripts/period_json.py $< $@ $(ECO_PERIOD_NS)
+designs/%_141.json: designs/%.json constraints/%_func_141.sdc scripts/period_json.py
+	python3 scripts/period_json.py $< $@ $(ECO_PERIOD_NS) \
+	  --sdc constraints/$*_func.sdc=constraints/$*_func_141.sdc
 
 # A round: 1 design, 2 round, 3 stage it starts from, 4 settings, 5 constraints, 6 macro LEFs,
 # 7 macro layouts, 8 lane views
