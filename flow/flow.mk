@@ -265,12 +265,18 @@ lane-abstract: $(LANE_VIEWS)
 top-abstract: $(FLOW_BUILD_ROOT)/tmc_top/tmc_top.lef \
   $(foreach corner,slow typ fast,$(FLOW_BUILD_ROOT)/tmc_top/tmc_top_$(corner).lib)
 
-# Picture of the placed lane, from its DEF
-lane-picture: $(FLOW_BUILD_ROOT)/tmc_lane/3_place.def
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(abspath doc/images/tmc_lane.png) \
+# Picture of the routed lane of the base revision, reduced to 16 colours to keep it small,
+# because its dense wiring compresses poorly. It reads what the flow has built and never starts
+# the flow.
+LANE_PICTURE_DIR ?= $(FLOW_BUILD_ROOT)/tmc_lane/picture
+lane-picture:
+	@test -f $(FLOW_BUILD_ROOT)/tmc_lane/6_final.def || { echo "flow: no routed lane"; exit 1; }
+	@mkdir -p doc/images $(LANE_PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD_ROOT)/tmc_lane/6_final.def \
+	  FLOW_IMAGE=$(abspath $(LANE_PICTURE_DIR)/tmc_lane.png) \
 	  FLOW_LEFS="$(FLOW_CELL_LEFS) $(LANE_MACRO_LEFS)" \
-	  openroad -no_init -exit flow/lib/picture.tcl
+	  openroad -threads $(PNR_THREADS) -no_init -exit flow/lib/picture.tcl
+	convert $(LANE_PICTURE_DIR)/tmc_lane.png -colors 16 +dither doc/images/tmc_lane.png
 
 # Picture of the routed top, with the lanes as their abstract, reduced to 64 colours to keep it small
 # It reads what the flow has built and never starts the flow.

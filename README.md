@@ -13,7 +13,8 @@ ECO rounds on the routed layouts.
 The picture shows the routed top, 1,341 x 224 um: the four lanes as their abstracts in a row
 under the tile cores, the skid registers in the thin north strip, the record chain, statistics
 links and boundary engines in the south strip, and the ring node, registers and the four top
-SRAMs in the west block. The placed lane is in [doc/images/tmc_lane.png](doc/images/tmc_lane.png).
+SRAMs in the west block. The routed lane of the 1.36 GHz revision is in
+[doc/images/tmc_lane.png](doc/images/tmc_lane.png).
 
 ## Release 1.0
 
