@@ -242,23 +242,49 @@ $(TOP_ECO_VIEW_DIR)/tmc_top_%.lib: $(FLOW_BUILD_ROOT)/tmc_top/$(TOP_ECO_LAST).od
 
 $(TOP_ECO_VIEW_DIR)/tmc_top.lef: $(TOP_ECO_VIEW_DIR)/tmc_top_slow.lib
 
+# Constraints of the hand-off views, resolved on each revision's routed layout in
+# VIEW_SDC_DIR/REVISION/LEVEL_MODE.sdc, so that a timer without the sign-off command's budget
+# procedures reads them
+VIEW_SDC_DIR ?= $(FLOW_BUILD_ROOT)/view_sdc
+
+# A view's constraints: 1 revision, 2 level, 3 stage, 4 mode, 5 constraints, 6 lane views
+define view_sdc
+$(VIEW_SDC_DIR)/$(1)/$(2)_$(4).sdc: $(FLOW_BUILD_ROOT)/$(2)/$(3).odb $(5) flow/lib/view_sdc.tcl flow/lib/load.tcl
+	@echo "flow: $(2) $(3), constraints of the $(4) mode"
+	@mkdir -p $$(@D)
+	@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(2) FLOW_STAGE=view_sdc \
+	  FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/$(2)) LANE_DIR=$(abspath $(6)) FLOW_VIEW_STAGE=$(3) \
+	  FLOW_MODE_SDC=$(abspath $(5)) FLOW_VIEW_SDC=$(abspath $$@) \
+	  $(PNR) $(abspath flow/lib/view_sdc.tcl) > $$(@D)/$(2)_$(4).log 2>&1
+endef
+
+$(eval $(call view_sdc,1.36,tmc_lane,6_final,func,constraints/tmc_lane_func.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.36,tmc_lane,6_final,shift,constraints/tmc_lane_shift.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.36,tmc_top,6_final,func,constraints/tmc_top_func.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.36,tmc_top,6_final,shift,constraints/tmc_top_shift.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.41,tmc_lane,$(LANE_ECO_LAST),func,$(LANE_ECO_SDC),$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.41,tmc_lane,$(LANE_ECO_LAST),shift,constraints/tmc_lane_shift.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.41,tmc_top,$(TOP_ECO_LAST),func,$(TOP_ECO_SDC),$(LANE_ECO_VIEW_DIR)))
+$(eval $(call view_sdc,1.41,tmc_top,$(TOP_ECO_LAST),shift,constraints/tmc_top_shift.sdc,$(LANE_ECO_VIEW_DIR)))
+
+view_sdc_files = $(foreach level,tmc_lane tmc_top,$(foreach mode,func shift,$(VIEW_SDC_DIR)/$(1)/$(level)_$(mode).sdc))
+
 # Hand-off views of each revision in build/views/REVISION/LEVEL, linked from the build under
-# names that do not depend on the stage: 1 revision, 2 level, 3 stage, 4 abstract folder,
-# 5 functional constraints
+# names that do not depend on the stage: 1 revision, 2 level, 3 stage, 4 abstract folder
 HANDOFF_ROOT = $(FLOW_BUILD_ROOT)/views
 handoff = bash scripts/handoff.sh $(HANDOFF_ROOT)/$(1)/$(2) $(2) $(FLOW_BUILD_ROOT)/$(2)/$(3) $(4) \
-  $(5) constraints/$(2)_shift.sdc
+  $(VIEW_SDC_DIR)/$(1)/$(2)_func.sdc $(VIEW_SDC_DIR)/$(1)/$(2)_shift.sdc
 
 .PHONY: views-136 views-141
-views-136: lane-final lane-abstract top-final top-abstract
+views-136: lane-final lane-abstract top-final top-abstract $(call view_sdc_files,1.36)
 	@rm -rf $(HANDOFF_ROOT)/1.36
-	@$(call handoff,1.36,tmc_lane,6_final,$(FLOW_BUILD_ROOT)/tmc_lane,constraints/tmc_lane_func.sdc)
-	@$(call handoff,1.36,tmc_top,6_final,$(FLOW_BUILD_ROOT)/tmc_top,constraints/tmc_top_func.sdc)
+	@$(call handoff,1.36,tmc_lane,6_final,$(FLOW_BUILD_ROOT)/tmc_lane)
+	@$(call handoff,1.36,tmc_top,6_final,$(FLOW_BUILD_ROOT)/tmc_top)
 
-views-141: lane-eco-141 lane-abstract-141 top-eco-141 top-abstract-141 $(ECO_DESIGNS)
+views-141: lane-eco-141 lane-abstract-141 top-eco-141 top-abstract-141 $(ECO_DESIGNS) $(call view_sdc_files,1.41)
 	@rm -rf $(HANDOFF_ROOT)/1.41
-	@$(call handoff,1.41,tmc_lane,$(LANE_ECO_LAST),$(LANE_ECO_VIEW_DIR),$(LANE_ECO_SDC))
-	@$(call handoff,1.41,tmc_top,$(TOP_ECO_LAST),$(TOP_ECO_VIEW_DIR),$(TOP_ECO_SDC))
+	@$(call handoff,1.41,tmc_lane,$(LANE_ECO_LAST),$(LANE_ECO_VIEW_DIR))
+	@$(call handoff,1.41,tmc_top,$(TOP_ECO_LAST),$(TOP_ECO_VIEW_DIR))
 
 .PHONY: lane-abstract top-abstract lane-picture top-picture lane-check lane-check-bad
 lane-abstract: $(LANE_VIEWS)

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Collect one level's hand-off views of one revision under names that do not depend on the stage,
-# and list them with their SHA-256 in MANIFEST. Files are hard links into the build, except the
-# constraints, which are copied. A missing view stops the collection.
+# and list them with their SHA-256 in MANIFEST. Files are hard links into the build. A missing
+# view stops the collection.
 #
 # handoff.sh OUT LEVEL STAGE_PREFIX ABSTRACT_DIR FUNC_SDC SHIFT_SDC
 
@@ -39,8 +39,6 @@ put "$abstract/$level.lef" "$level.lef" "abstract LEF: outline, pins and blockag
 for corner in slow typ fast; do
   put "$abstract/${level}_$corner.lib" "${level}_$corner.lib" "timing model at the $corner corner, written in a session of its own"
 done
-cp "$func_sdc" "$out/${level}_func.sdc"
-printf '%s  %s  %s (from %s)\n' "$(sha256sum < "$out/${level}_func.sdc" | cut -c1-64)" "${level}_func.sdc" "constraints, functional mode" "$func_sdc" >> "$manifest"
-cp "$shift_sdc" "$out/${level}_shift.sdc"
-printf '%s  %s  %s (from %s)\n' "$(sha256sum < "$out/${level}_shift.sdc" | cut -c1-64)" "${level}_shift.sdc" "constraints, scan shift mode" "$shift_sdc" >> "$manifest"
+put "$func_sdc" "${level}_func.sdc" "constraints of the functional mode, resolved on the routed layout"
+put "$shift_sdc" "${level}_shift.sdc" "constraints of the scan shift mode, resolved on the routed layout"
 echo "handoff: $level, $(wc -l < "$manifest") views in $out"
