@@ -44,7 +44,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS = tmc_lane tmc_top tmc_lane_141 tmc_top_141
 SIGNOFF_OWN = lane-check lane-equiv-synth lane-equiv lane-scan lane-xprop \
   top-equiv-synth top-equiv top-scan top-xprop $(OWN_CHECKS) top-skew
-SIGNOFF_OWN_141 = lane-equiv-eco top-equiv-eco $(OWN_ECO_CHECKS) $(OWN_TOP_ECO_CHECKS) ir-split-141
+SIGNOFF_OWN_141 = lane-equiv-eco top-equiv-eco $(OWN_ECO_CHECKS) $(OWN_TOP_ECO_CHECKS) ir-split-141 \
+  $(VIEWS_CHECKS) views-check-bad
 
 signoff: views
 	@failed=""; \

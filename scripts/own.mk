@@ -300,3 +300,70 @@ flat-timing-141-func:
 flat-timing-141-shift:
 	@$(call flat_top_141,flat_timing_141_shift,OWN_MODE=shift OWN_JUDGE="slack skew" \
 	  OWN_SDC=$(abspath constraints/tmc_top_shift.sdc) OWN_REPORT=$(abspath $(OWN_TOP_REPORTS)/flat_timing_141_shift.rpt))
+
+# Hand-off constraints read in a fresh timer
+# Each view is timed twice at every mode and corner, against the sign-off run of its
+# configuration. With the parasitics that sign-off extracted, only the constraints can differ.
+# The view takes one reference register for all corners, while sign-off picks one at each
+# corner alone, and the two registers' arrivals lie up to 3.1 ps apart, which moves the port
+# paths' slack by as much. With the view's own SPEF, which the flow extracts with other via
+# resistances, slacks also move by up to 1% of the period. Sign-off itself calls two runs'
+# slacks the same within 2% of the period.
+VIEWS_SIGNOFF_DIR ?= $(OWN_SIGNOFF_DIR)
+VIEWS_SIGNOFF_PREFIX ?=
+VIEWS_CHECK_DIR ?= $(OWN_SCRATCH)/views
+VIEWS_EXACT_TOLERANCE = 5
+VIEWS_SPEF_SHARE = 0.02
+
+# Time one view: 1 revision, 2 level, 3 configuration, 4 SRAMs, 5 blocks, 6 run name, 7 options
+views_check = python3 scripts/view_sdc_check.py --level $(2) --view $(HANDOFF_ROOT)/$(1)/$(2) \
+  --signoff $(VIEWS_SIGNOFF_DIR)/$(VIEWS_SIGNOFF_PREFIX)$(3)/report.json --platform $(FLOW_PLATFORM) \
+  --macros "$(4)" $(5) --jobs $(PNR_THREADS) --work $(VIEWS_CHECK_DIR)/$(1)/$(2)_$(6) \
+  --report $(VIEWS_CHECK_DIR)/$(1)/$(2)_$(6).rpt $(7)
+
+# Both timings of one view: 1 revision, 2 level, 3 configuration, 4 SRAMs, 5 blocks
+define views_check_target
+.PHONY: views-check-$(1)-$(2)
+views-check-$(1)-$(2):
+	@status=0; \
+	$$(call views_check,$(1),$(2),$(3),$(4),$(5),exact,--parasitics signoff --tolerance $$(VIEWS_EXACT_TOLERANCE)) \
+	  || status=1; \
+	$$(call views_check,$(1),$(2),$(3),$(4),$(5),spef,--parasitics view --tolerance-share $$(VIEWS_SPEF_SHARE)) \
+	  || status=1; \
+	exit $$$$status
+endef
+
+# The top is read with the lanes as their timing models of the same revision, as sign-off reads it
+$(eval $(call views_check_target,1.36,tmc_lane,tmc_lane,$(LANE_MACROS),))
+$(eval $(call views_check_target,1.36,tmc_top,tmc_top,$(TOP_MACROS),--block tmc_lane=$(HANDOFF_ROOT)/1.36/tmc_lane))
+$(eval $(call views_check_target,1.41,tmc_lane,tmc_lane_141,$(LANE_MACROS),))
+$(eval $(call views_check_target,1.41,tmc_top,tmc_top_141,$(TOP_MACROS),--block tmc_lane=$(HANDOFF_ROOT)/1.41/tmc_lane))
+
+VIEWS_CHECKS = views-check-1.36-tmc_lane views-check-1.36-tmc_top views-check-1.41-tmc_lane views-check-1.41-tmc_top
+
+.PHONY: views-check views-check-bad
+views-check:
+	@$(call own_all,$(VIEWS_CHECKS))
+
+# A lane view whose setup uncertainty is 30 ps larger must fail on the setup slack, and a view
+# without its SPEF must fail too
+VIEWS_CASE_DIR = $(VIEWS_CHECK_DIR)/cases
+VIEWS_CASE = --modes func --corners SS --parasitics signoff --tolerance $(VIEWS_EXACT_TOLERANCE)
+
+views-check-bad:
+	@mkdir -p $(VIEWS_CASE_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/1.41/tmc_lane_case.rpt
+	@sed 's/^set_clock_uncertainty -setup 21.3000 core_clk$$/set_clock_uncertainty -setup 51.3000 core_clk/' \
+	  $(HANDOFF_ROOT)/1.41/tmc_lane/tmc_lane_func.sdc > $(VIEWS_CASE_DIR)/tmc_lane_func.sdc
+	@if cmp -s $(HANDOFF_ROOT)/1.41/tmc_lane/tmc_lane_func.sdc $(VIEWS_CASE_DIR)/tmc_lane_func.sdc; then \
+	  echo "own: views-check case changed no constraint"; exit 1; fi
+	@if $(call views_check,1.41,tmc_lane,tmc_lane_141,$(LANE_MACROS),,case,$(VIEWS_CASE) \
+	  --sdc func=$(VIEWS_CASE_DIR)/tmc_lane_func.sdc); then \
+	  echo "own: views-check passed a changed constraint"; exit 1; fi; \
+	if ! grep -q "^func   SS  setup .* OVER$$" $(VIEWS_CHECK_DIR)/1.41/tmc_lane_case.rpt; then \
+	  echo "own: views-check failed the changed constraint for another reason"; exit 1; fi; \
+	echo "own: views-check failed the changed constraint, as it must"
+	@$(call own_bad,views-check without a SPEF,python3 scripts/view_sdc_check.py --level tmc_lane \
+	  --view $(VIEWS_CASE_DIR) --signoff $(VIEWS_SIGNOFF_DIR)/$(VIEWS_SIGNOFF_PREFIX)tmc_lane_141/report.json \
+	  --platform $(FLOW_PLATFORM) --macros "$(LANE_MACROS)" --modes func --corners SS --parasitics view \
+	  --tolerance $(VIEWS_EXACT_TOLERANCE) --work $(VIEWS_CASE_DIR)/absent --report $(VIEWS_CASE_DIR)/absent.rpt)
