@@ -143,9 +143,66 @@ from in the build:
    * - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - the abstract and the timing model for each corner, each corner in a session of its own
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of the functional and the scan shift mode
+     - the constraints of the functional and the scan shift mode, resolved on the routed layout
 
 The top of each revision is placed against the lanes of the same revision.
+
+Constraints of the views
+------------------------
+
+The project's own constraints count each port budget from the register whose clock arrival lies
+nearest the mean of the level's registers, and a procedure of the sign-off command finds that
+register on the layout. The views' constraints are therefore written from the routed database
+(``flow/lib/view_sdc.tcl``, run by ``make views``). The router reads the database with the
+Liberty of all three corners and the level's SPEF, sources the mode's constraints on the built
+clock tree and writes them out again. In the written file every share of a period is a number
+in ps, each port delay names its reference register with ``-reference_pin``, the clocks are
+propagated and the port drivers name no library, so that each corner takes its own
+``BUFx4_ASAP7_75t_R``. The file sources nothing, and any timer that reads SDC can read it.
+
+One reference register serves all three corners. It is the register nearest the mean arrival
+at every corner together, while sign-off picks one for each corner alone, so a port budget can
+count from a clock arrival a few ps away from sign-off's (3.1 ps at most on the layouts of
+release 1.0).
+
+To time a view, read in one session:
+
+#. the kit's Liberty of one corner and the SRAMs' Liberty, and for the top the lane's timing
+   model of the same corner and revision (``tmc_lane_slow.lib``, ``_typ`` or ``_fast``),
+#. the netlist ``LEVEL.v``, linked with ``LEVEL`` as the top,
+#. the mode's SDC,
+#. the corner's SPEF, after the SDC, so that the port loads reach the extracted wires.
+
+Time each corner in a session of its own, as sign-off does. The top is timed with the lanes as
+their timing models, which is how sign-off timed it and how the block is placed in the chip. The
+fill and tap cells of the netlist have no timing arcs and are read as black boxes.
+
+``make views-check`` reads every view in this way in a fresh OpenSTA session (``sta``), at both
+modes and all three corners, and compares the worst setup and hold slack with the sign-off run
+of the same layout (``VIEWS_SIGNOFF_PREFIX=rel_`` takes the release runs). Each view is timed
+twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - largest difference from sign-off
+     - reason
+   * - sign-off's own extraction
+     - 5 ps
+     - only the constraints can differ, and the shared reference register moves port slacks by
+       up to 3.1 ps
+   * - the view's SPEF
+     - 2% of the mode's period
+     - the flow extracts with other via resistances, which moves slacks by up to 1% of the
+       period, and sign-off itself takes two runs' slacks as equal within 2% of the period
+
+The check fails beyond these limits, and also where a session stops, cannot read a file or
+reports a message while it reads the SDC. ``make views-check-bad`` gives it a lane view whose
+setup uncertainty is 30 ps larger, and an empty view folder, and both must fail. Note that
+the view's SPEF is not the one that sign-off timed. With it, the 1.41 GHz top reads 6.9 ps more
+hold slack at the fast corner than sign-off, so take the sign-off figures of the README for
+margins (run record "Hand-off constraints read in a fresh timer").
 
 The 1.41 GHz revision
 ---------------------

@@ -345,8 +345,8 @@ VIEWS_CHECKS = views-check-1.36-tmc_lane views-check-1.36-tmc_top views-check-1.
 views-check:
 	@$(call own_all,$(VIEWS_CHECKS))
 
-# A lane view whose setup uncertainty is 30 ps larger must fail on the setup slack, and a view
-# without its SPEF must fail too
+# A lane view whose setup uncertainty is 30 ps larger must fail on the setup slack, and an
+# empty view folder must fail too
 VIEWS_CASE_DIR = $(VIEWS_CHECK_DIR)/cases
 VIEWS_CASE = --modes func --corners SS --parasitics signoff --tolerance $(VIEWS_EXACT_TOLERANCE)
 
@@ -363,7 +363,7 @@ views-check-bad:
 	if ! grep -q "^func   SS  setup .* OVER$$" $(VIEWS_CHECK_DIR)/1.41/tmc_lane_case.rpt; then \
 	  echo "own: views-check failed the changed constraint for another reason"; exit 1; fi; \
 	echo "own: views-check failed the changed constraint, as it must"
-	@$(call own_bad,views-check without a SPEF,python3 scripts/view_sdc_check.py --level tmc_lane \
+	@$(call own_bad,views-check on an empty view folder,python3 scripts/view_sdc_check.py --level tmc_lane \
 	  --view $(VIEWS_CASE_DIR) --signoff $(VIEWS_SIGNOFF_DIR)/$(VIEWS_SIGNOFF_PREFIX)tmc_lane_141/report.json \
 	  --platform $(FLOW_PLATFORM) --macros "$(LANE_MACROS)" --modes func --corners SS --parasitics view \
 	  --tolerance $(VIEWS_EXACT_TOLERANCE) --work $(VIEWS_CASE_DIR)/absent --report $(VIEWS_CASE_DIR)/absent.rpt)

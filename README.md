@@ -105,10 +105,11 @@ Each figure names its run; "release" is the `--release` run of that configuratio
 | `make ci` | the landing test: lock, design and benches, four-state runs, both levels to GDS with their equivalence, scan, utilisation, skew, SLVT, flat timing and route column checks, the 1.41 GHz rounds of both levels with their proofs and checks, early sign-off, coverage and mutants |
 | `make bench` | both testbenches under the sign-off command |
 | `make lane-final`, `make top-final` | one level from synthesis to GDS; each stage saves a database in `build/<level>/` |
-| `make views` | the hand-off views of both revisions in `build/views/1.36` and `build/views/1.41`: routed databases, DEF, GDS, netlists, SPEF per corner, LEF and Liberty per corner, SDC per mode (integration notes, section Hand-off views) |
+| `make views` | the hand-off views of both revisions in `build/views/1.36` and `build/views/1.41`: routed databases, DEF, GDS, netlists, SPEF per corner, LEF and Liberty per corner, SDC per mode resolved on the routed layout (integration notes, sections Hand-off views and Constraints of the views) |
 | `make lane-eco-141`, `make lane-abstract-141`, `make top-eco-141`, `make top-abstract-141` | the 1.41 GHz rounds on the routed levels (lane round 1, top rounds 1 and 2), and the 1.41 GHz abstracts |
 | `make own-checks-eco`, `make own-checks-top-eco`, `make lane-equiv-eco`, `make top-equiv-eco` | the rounds' own checks (move, cells touched, clock tree, SLVT, skew, flat timing) and their proofs |
 | `make signoff` | both revisions of both levels from a clean build to GDS and their views, the whole sign-off of `tmc_lane`, `tmc_top`, `tmc_lane_141` and `tmc_top_141`, and every own check of both revisions; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make views-check`, `make views-check-bad` | every view's SDC, netlist and SPEF timed in a fresh OpenSTA session at each mode and corner, against the sign-off run of the same layout; the check on a changed constraint and a missing SPEF |
 | `make checks`, `make own-checks`, `make own-bad` | equivalence, scan-shift and four-state checks; the own physical checks and flat timing; the own checks on their bad inputs |
 | `make lane-picture`, `make top-picture` | the layout pictures in `doc/images/` |
 | `make model` | the Murphi model of the merge protocol (outside CI; needs the Debian package rumur) |
