@@ -31,15 +31,20 @@ write_sdc -no_timestamp -digits 4 $written
 
 # Drop the slow library's name from the port drivers
 # The driving cell then comes from the library of whichever corner the reader has loaded, as in
-# the project's constraints. The writer's header, which lists every Liberty file, goes too.
+# the project's constraints. The comment lines ahead of the file's own banner, which list every
+# Liberty file of the session, go too.
 set file [open $written]
 set text [read $file]
 close $file
 file delete $written
 set file [open $view_sdc w]
 puts $file "# $design, [file tail $mode_sdc] resolved on the routed layout $view_stage"
+set banner 0
 foreach line [split [string trimright $text \n] \n] {
-  if {[regexp {^# (generated-by|libraries):} $line]} {
+  if {[string match "####*" $line]} {
+    set banner 1
+  }
+  if {!$banner && [string match "#*" $line]} {
     continue
   }
   if {[regexp {^set_driving_cell } $line]} {
