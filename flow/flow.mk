@@ -160,10 +160,11 @@ constraints/%_func_141.sdc: constraints/%_func.sdc scripts/period_sdc.tcl
 	tclsh scripts/period_sdc.tcl $< $@ $(ECO_PERIOD)
 
 # So is the level's design description for the 1.41 GHz sign-off, whose bench, gate-level runs
-# and power workload run core_clk at the raised period
+# and power workload run core_clk at the raised period, and whose flow SDC is the revision's own
 ECO_DESIGNS = designs/tmc_lane_141.json designs/tmc_top_141.json
-designs/%_141.json: designs/%.json scripts/period_json.py
-	python3 scripts/period_json.py $< $@ $(ECO_PERIOD_NS)
+designs/%_141.json: designs/%.json constraints/%_func_141.sdc scripts/period_json.py
+	python3 scripts/period_json.py $< $@ $(ECO_PERIOD_NS) \
+	  --sdc constraints/$*_func.sdc=constraints/$*_func_141.sdc
 
 # A round: 1 design, 2 round, 3 stage it starts from, 4 settings, 5 constraints, 6 macro LEFs,
 # 7 macro layouts, 8 lane views
@@ -241,35 +242,67 @@ $(TOP_ECO_VIEW_DIR)/tmc_top_%.lib: $(FLOW_BUILD_ROOT)/tmc_top/$(TOP_ECO_LAST).od
 
 $(TOP_ECO_VIEW_DIR)/tmc_top.lef: $(TOP_ECO_VIEW_DIR)/tmc_top_slow.lib
 
+# Constraints of the hand-off views, resolved on each revision's routed layout in
+# VIEW_SDC_DIR/REVISION/LEVEL_MODE.sdc, so that a timer without the sign-off command's budget
+# procedures reads them
+VIEW_SDC_DIR ?= $(FLOW_BUILD_ROOT)/view_sdc
+
+# A view's constraints: 1 revision, 2 level, 3 stage, 4 mode, 5 constraints, 6 lane views
+define view_sdc
+$(VIEW_SDC_DIR)/$(1)/$(2)_$(4).sdc: $(FLOW_BUILD_ROOT)/$(2)/$(3).odb $(5) flow/lib/view_sdc.tcl flow/lib/load.tcl
+	@echo "flow: $(2) $(3), constraints of the $(4) mode"
+	@mkdir -p $$(@D)
+	@FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=$(2) FLOW_STAGE=view_sdc \
+	  FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/$(2)) LANE_DIR=$(abspath $(6)) FLOW_VIEW_STAGE=$(3) \
+	  FLOW_MODE_SDC=$(abspath $(5)) FLOW_VIEW_SDC=$(abspath $$@) \
+	  $(PNR) $(abspath flow/lib/view_sdc.tcl) > $$(@D)/$(2)_$(4).log 2>&1
+endef
+
+$(eval $(call view_sdc,1.36,tmc_lane,6_final,func,constraints/tmc_lane_func.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.36,tmc_lane,6_final,shift,constraints/tmc_lane_shift.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.36,tmc_top,6_final,func,constraints/tmc_top_func.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.36,tmc_top,6_final,shift,constraints/tmc_top_shift.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.41,tmc_lane,$(LANE_ECO_LAST),func,$(LANE_ECO_SDC),$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.41,tmc_lane,$(LANE_ECO_LAST),shift,constraints/tmc_lane_shift.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.41,tmc_top,$(TOP_ECO_LAST),func,$(TOP_ECO_SDC),$(LANE_ECO_VIEW_DIR)))
+$(eval $(call view_sdc,1.41,tmc_top,$(TOP_ECO_LAST),shift,constraints/tmc_top_shift.sdc,$(LANE_ECO_VIEW_DIR)))
+
+view_sdc_files = $(foreach level,tmc_lane tmc_top,$(foreach mode,func shift,$(VIEW_SDC_DIR)/$(1)/$(level)_$(mode).sdc))
+
 # Hand-off views of each revision in build/views/REVISION/LEVEL, linked from the build under
-# names that do not depend on the stage: 1 revision, 2 level, 3 stage, 4 abstract folder,
-# 5 functional constraints
+# names that do not depend on the stage: 1 revision, 2 level, 3 stage, 4 abstract folder
 HANDOFF_ROOT = $(FLOW_BUILD_ROOT)/views
 handoff = bash scripts/handoff.sh $(HANDOFF_ROOT)/$(1)/$(2) $(2) $(FLOW_BUILD_ROOT)/$(2)/$(3) $(4) \
-  $(5) constraints/$(2)_shift.sdc
+  $(VIEW_SDC_DIR)/$(1)/$(2)_func.sdc $(VIEW_SDC_DIR)/$(1)/$(2)_shift.sdc
 
 .PHONY: views-136 views-141
-views-136: lane-final lane-abstract top-final top-abstract
+views-136: lane-final lane-abstract top-final top-abstract $(call view_sdc_files,1.36)
 	@rm -rf $(HANDOFF_ROOT)/1.36
-	@$(call handoff,1.36,tmc_lane,6_final,$(FLOW_BUILD_ROOT)/tmc_lane,constraints/tmc_lane_func.sdc)
-	@$(call handoff,1.36,tmc_top,6_final,$(FLOW_BUILD_ROOT)/tmc_top,constraints/tmc_top_func.sdc)
+	@$(call handoff,1.36,tmc_lane,6_final,$(FLOW_BUILD_ROOT)/tmc_lane)
+	@$(call handoff,1.36,tmc_top,6_final,$(FLOW_BUILD_ROOT)/tmc_top)
 
-views-141: lane-eco-141 lane-abstract-141 top-eco-141 top-abstract-141 $(ECO_DESIGNS)
+views-141: lane-eco-141 lane-abstract-141 top-eco-141 top-abstract-141 $(ECO_DESIGNS) $(call view_sdc_files,1.41)
 	@rm -rf $(HANDOFF_ROOT)/1.41
-	@$(call handoff,1.41,tmc_lane,$(LANE_ECO_LAST),$(LANE_ECO_VIEW_DIR),$(LANE_ECO_SDC))
-	@$(call handoff,1.41,tmc_top,$(TOP_ECO_LAST),$(TOP_ECO_VIEW_DIR),$(TOP_ECO_SDC))
+	@$(call handoff,1.41,tmc_lane,$(LANE_ECO_LAST),$(LANE_ECO_VIEW_DIR))
+	@$(call handoff,1.41,tmc_top,$(TOP_ECO_LAST),$(TOP_ECO_VIEW_DIR))
 
 .PHONY: lane-abstract top-abstract lane-picture top-picture lane-check lane-check-bad
 lane-abstract: $(LANE_VIEWS)
 top-abstract: $(FLOW_BUILD_ROOT)/tmc_top/tmc_top.lef \
   $(foreach corner,slow typ fast,$(FLOW_BUILD_ROOT)/tmc_top/tmc_top_$(corner).lib)
 
-# Picture of the placed lane, from its DEF
-lane-picture: $(FLOW_BUILD_ROOT)/tmc_lane/3_place.def
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(abspath doc/images/tmc_lane.png) \
+# Picture of the routed lane of the base revision, reduced to 16 colours to keep it small,
+# because its dense wiring compresses poorly. It reads what the flow has built and never starts
+# the flow.
+LANE_PICTURE_DIR ?= $(FLOW_BUILD_ROOT)/tmc_lane/picture
+lane-picture:
+	@test -f $(FLOW_BUILD_ROOT)/tmc_lane/6_final.def || { echo "flow: no routed lane"; exit 1; }
+	@mkdir -p doc/images $(LANE_PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD_ROOT)/tmc_lane/6_final.def \
+	  FLOW_IMAGE=$(abspath $(LANE_PICTURE_DIR)/tmc_lane.png) \
 	  FLOW_LEFS="$(FLOW_CELL_LEFS) $(LANE_MACRO_LEFS)" \
-	  openroad -no_init -exit flow/lib/picture.tcl
+	  openroad -threads $(PNR_THREADS) -no_init -exit flow/lib/picture.tcl
+	convert $(LANE_PICTURE_DIR)/tmc_lane.png -colors 16 +dither doc/images/tmc_lane.png
 
 # Picture of the routed top, with the lanes as their abstract, reduced to 64 colours to keep it small
 # It reads what the flow has built and never starts the flow.
