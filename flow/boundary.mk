@@ -73,7 +73,17 @@ $(BOUNDARY_VIEW_DIR)/tmc_top_%.lib: $(FLOW_BUILD_ROOT)/tmc_top/$(BOUNDARY_LAST).
 $(BOUNDARY_VIEW_DIR)/tmc_top.lef: $(BOUNDARY_VIEW_DIR)/tmc_top_slow.lib
 
 # Hand-off views of the revision: the lane as its 1.41 GHz round, the top as its last round
-views-141-boundary: lane-eco-141 lane-abstract-141 top-eco-boundary top-abstract-boundary
+$(eval $(call view_sdc,1.41-boundary,tmc_lane,$(LANE_ECO_LAST),func,$(LANE_ECO_SDC),$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.41-boundary,tmc_lane,$(LANE_ECO_LAST),shift,constraints/tmc_lane_shift.sdc,$(LANE_VIEW_DIR)))
+$(eval $(call view_sdc,1.41-boundary,tmc_top,$(BOUNDARY_LAST),func,$(TOP_ECO_SDC),$(LANE_ECO_VIEW_DIR)))
+$(eval $(call view_sdc,1.41-boundary,tmc_top,$(BOUNDARY_LAST),shift,constraints/tmc_top_shift.sdc,$(LANE_ECO_VIEW_DIR)))
+
+views-141-boundary: lane-eco-141 lane-abstract-141 top-eco-boundary top-abstract-boundary \
+  $(call view_sdc_files,1.41-boundary)
 	@rm -rf $(HANDOFF_ROOT)/1.41-boundary
-	@$(call handoff,1.41-boundary,tmc_lane,$(LANE_ECO_LAST),$(LANE_ECO_VIEW_DIR),$(LANE_ECO_SDC))
-	@$(call handoff,1.41-boundary,tmc_top,$(BOUNDARY_LAST),$(BOUNDARY_VIEW_DIR),$(TOP_ECO_SDC))
+	@$(call handoff,1.41-boundary,tmc_lane,$(LANE_ECO_LAST),$(LANE_ECO_VIEW_DIR))
+	@$(call handoff,1.41-boundary,tmc_top,$(BOUNDARY_LAST),$(BOUNDARY_VIEW_DIR))
+
+# The top's view against the revision's sign-off run; the lane's views are those of the 1.41 GHz
+# revision, which views-check-1.41-tmc_lane covers
+$(eval $(call views_check_target,1.41-boundary,tmc_top,tmc_top_141_boundary,$(TOP_MACROS),--block tmc_lane=$(HANDOFF_ROOT)/1.41-boundary/tmc_lane))
