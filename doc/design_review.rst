@@ -280,8 +280,10 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
      - medium
      - The path from ``TOP_CFG`` in the west block to the merge's copy (about 1 mm) needs strong
        repeaters on upper layers to fit 709.22 ps.
-     - The copy gives the wire a whole cycle, and the round buffers the new nets. The new and
-       changed registers have +39.7 ps of setup and +37.0 ps of hold in the router's view.
+     - The copy gives the wire a whole cycle, and the round buffers the new nets. In the layout
+       the register file lies in the south strip about 45 um from the merge, not in the west
+       block, and the new and changed registers have +39.7 ps of setup and +37.0 ps of hold in
+       the router's view.
      - Revision sign-off, slack check (``runs/eco_boundary.rst``).
    * - B5
      - medium

@@ -452,10 +452,12 @@ adds the register ``TOP_CFG`` (0x0104) to the 1.41 GHz revision only. Its bit k 
 cross-tile strengths of the boundary between tiles k and k+1. The 1.36 GHz revision and the
 lanes are not reopened.
 
-The bits live in the register file in the west block, about a millimetre from the merge and
-the boundary buffer in the south strip. They reach the merge through a local copy
-(``u_merge.filter_across_q``) that loads every cycle, so the long wire has a whole cycle from
-register to register and nothing else on it. The merge applies the copy where it already takes
+The bits reach the merge through a local copy (``u_merge.filter_across_q``) that loads every
+cycle, so the wire from the register file has a whole cycle from register to register and
+nothing else on it. The copy was planned for a register file in the west block, about a
+millimetre from the merge. In the 1.41 GHz layout the placer had put the register file and the
+ring's core half in the south strip under lane 0, about 45 um east of the merge, so the copy
+costs one cycle of write latency and no margin is needed for the wire. The merge applies the copy where it already takes
 a record's strengths from the boundary buffer: on ``bs_done`` it loads ``cross_bs`` with the
 buffer's strengths when the boundary in front of the record is enabled, and with 0 when it is
 not. The engines still compute every boundary, and the merge still waits for them, so order,
