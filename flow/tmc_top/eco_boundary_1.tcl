@@ -264,6 +264,49 @@ for {set bit 0} {$bit < 64} {incr bit} {
   cut_d "u_merge.cross_bs\[$bit\]\$_DFFE_PP_" [list A OLD_D B [output_of $keep]] \
     AND2x2_ASAP7_75t_R eco_boundary_cross_bs_$bit
 }
+# Let 0x0104 through the ring half's decode of core registers, which answers every other
+# address with status 2 before it reaches the core. Synthesis left the decode unnamed, so its net
+# is found by its function of the held address.
+set listed [exec python3 $flow_root/scripts/function_net.py $build_dir/$start_stage.v \
+  --liberty {*}[kit_liberty RVT SS] --register {u_ring.message_cmd[{bit}]} --bits 16 \
+  --function {(value >> 2) == 0x40 or ((value >> 6) == 0x8 and (value & 15) <= 4)} 2>@stderr]
+set listed_net [$block findNet $listed]
+if {$listed_net eq "NULL"} {
+  error "flow: no net $listed for the ring half's decode"
+}
+set message_n {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend message_n [register_output "u_ring.message_cmd\[$bit\]\$_DFFE_PP_"]
+}
+set here {u_ring.message_cmd[8]$_DFFE_PP_}
+set ring_ones [add_cell NOR2x1_ASAP7_75t_R eco_boundary_ring_ones $here \
+  [list A [lindex $message_n 2] B [lindex $message_n 8] Y ""]]
+set zero_nets [lmap bit {0 1 3 4 5 6 7 9 10 11 12 13 14 15} {lindex $message_n $bit}]
+set ring_zeros {}
+foreach part {a b c} first {0 4 8} {
+  lappend ring_zeros [add_cell AND4x1_ASAP7_75t_R eco_boundary_ring_zeros_$part $here \
+    [list A [lindex $zero_nets $first] B [lindex $zero_nets $first+1] C [lindex $zero_nets $first+2] \
+      D [lindex $zero_nets $first+3] Y ""]]
+}
+lappend ring_zeros [add_cell AND3x1_ASAP7_75t_R eco_boundary_ring_zeros_d $here \
+  [list A [lindex $zero_nets 12] B [lindex $zero_nets 13] C [output_of $ring_ones] Y ""]]
+set ring_hit [add_cell AND4x1_ASAP7_75t_R eco_boundary_ring_hit $here \
+  [list A [output_of [lindex $ring_zeros 0]] B [output_of [lindex $ring_zeros 1]] \
+    C [output_of [lindex $ring_zeros 2]] D [output_of [lindex $ring_zeros 3]] Y ""]]
+set loads {}
+foreach pin [$listed_net getITerms] {
+  if {[$pin isInputSignal]} {
+    lappend loads $pin
+  }
+}
+set widened [add_cell OR2x2_ASAP7_75t_R eco_boundary_core_listed $here \
+  [list A $listed_net B [output_of $ring_hit] Y ""]]
+foreach pin $loads {
+  $pin disconnect
+  $pin connect [output_of $widened]
+}
+puts "flow: the ring half's decode $listed now also lists 0x0104, [llength $loads] loads moved"
+
 global_connect
 puts "flow: $round added [llength $added_cells] cells, 6 of them registers"
 
