@@ -9,6 +9,8 @@ import sys
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 DRIVER_PINS = {"Y", "GCLK"}
+FLOP = re.compile(r"^(DFF|SDF)")
+SPARE = re.compile(r"^spare_")
 
 
 class Layout:
@@ -114,6 +116,9 @@ def check_move(base, layout, limit, lines):
     lines.append(f"cells moved                  {len(moved)}")
     lines.append(f"farthest move, x plus y      {farthest:.3f} um ({name or 'none'})")
     lines.append(f"limit                        {limit:.3f} um")
+    # A limit of zero also refuses a cell that was only flipped in place
+    if limit == 0 and moved:
+        return False, f"{len(moved)} cells moved against a limit of 0 um"
     return farthest <= limit, f"farthest move {farthest:.3f} um against {limit} um"
 
 
@@ -131,8 +136,30 @@ def check_touched(base, layout, limit_pct, lines):
     return len(touched) <= limit, f"{len(touched)} cells touched against a limit of {limit}"
 
 
-def check_clock(base, layout, lines):
+def check_removed(base, layout, previous, lines):
+    kept = {name for name, entry in base.cells.items() if not PHYSICAL.match(entry[0])}
+    removed = sorted(kept - set(layout.cells))
+    resized = sorted(name for name in kept & set(layout.cells) if base.cells[name][0] != layout.cells[name][0])
+    lines.append(f"start cells, fill left out   {len(kept)}")
+    lines.append(f"start cells removed          {len(removed)}")
+    lines.extend(f"  {name} ({base.cells[name][0]})" for name in removed[:20])
+    lines.append(f"start cells resized          {len(resized)}")
+
+    # Count the new cells by kind, since the start and since the round before
+    for label, earlier in (("start", base), ("round before", previous)):
+        if earlier is None:
+            continue
+        added = [name for name in set(layout.cells) - set(earlier.cells) if not PHYSICAL.match(layout.cells[name][0])]
+        spares = [name for name in added if SPARE.match(name)]
+        flops = [name for name in added if FLOP.match(layout.cells[name][0]) and not SPARE.match(name)]
+        lines.append(f"cells added since the {label:<13}{len(added)} ({len(flops)} flops, {len(spares)} spares, "
+                     f"{len(added) - len(flops) - len(spares)} others)")
+    return not removed, f"{len(removed)} start cells removed"
+
+
+def check_clock(base, layout, lines, new_flops=False):
     faults = []
+    allowed = []
     if not base.clock_nets:
         raise ValueError(f"{base.path}: no clock nets")
     for name in sorted(set(base.clock_nets) | set(layout.clock_nets)):
@@ -142,10 +169,17 @@ def check_clock(base, layout, lines):
         if name not in base.clock_nets:
             faults.append(f"clock net {name} is new")
             continue
-        if base.clock_nets[name] != layout.clock_nets[name]:
-            lost = sorted(base.clock_nets[name] - layout.clock_nets[name])[:3]
-            gained = sorted(layout.clock_nets[name] - base.clock_nets[name])[:3]
-            faults.append(f"clock net {name} lost {lost} and gained {gained}")
+        gained = layout.clock_nets[name] - base.clock_nets[name]
+
+        # Take the clock pins of new flops on an existing net apart, where the check allows them
+        if new_flops:
+            flops = {(inst, pin) for inst, pin in gained if pin == "CLK" and inst not in base.cells
+                     and inst in layout.cells and FLOP.match(layout.cells[inst][0])}
+            allowed.extend(f"{name}: {inst}/{pin} ({layout.cells[inst][0]})" for inst, pin in sorted(flops))
+            gained -= flops
+        lost = base.clock_nets[name] - layout.clock_nets[name]
+        if lost or gained:
+            faults.append(f"clock net {name} lost {sorted(lost)[:3]} and gained {sorted(gained)[:3]}")
     drivers = sorted({inst for pins in base.clock_nets.values() for inst, pin in pins
                       if pin in DRIVER_PINS and inst != "PIN"})
     for inst in drivers:
@@ -156,6 +190,9 @@ def check_clock(base, layout, lines):
                           f"is {' '.join(map(str, layout.cells[inst]))}")
     lines.append(f"clock nets                   {len(base.clock_nets)}")
     lines.append(f"clock driver cells           {len(drivers)}")
+    if new_flops:
+        lines.append(f"new flop clock pins          {len(allowed)}")
+        lines.extend(f"  {pin}" for pin in allowed)
     lines.append(f"differences                  {len(faults)}")
     lines.extend(f"  {fault}" for fault in faults[:20])
     return not faults, f"{len(faults)} differences in the clock tree"
@@ -163,9 +200,12 @@ def check_clock(base, layout, lines):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare an ECO layout with its base")
-    parser.add_argument("check", choices=["move", "touched", "clock"])
+    parser.add_argument("check", choices=["move", "touched", "clock", "removed"])
     parser.add_argument("--base", required=True)
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--previous", help="layout of the round before, for the count of added cells")
+    parser.add_argument("--new-flop-clocks", action="store_true",
+                        help="allow the clock pins of flops that the base lacks on its clock nets, and list them")
     parser.add_argument("--max-move", type=float, default=5.0)
     parser.add_argument("--max-touched-pct", type=float, default=3.0)
     parser.add_argument("--report", required=True)
@@ -181,8 +221,14 @@ def main():
             passed, summary = check_move(base, layout, args.max_move, lines)
         elif args.check == "touched":
             passed, summary = check_touched(base, layout, args.max_touched_pct, lines)
+        elif args.check == "removed":
+            previous = None
+            if args.previous and args.previous != args.base:
+                print(f"eco: reading {args.previous}", flush=True)
+                previous = Layout(args.previous)
+            passed, summary = check_removed(base, layout, previous, lines)
         else:
-            passed, summary = check_clock(base, layout, lines)
+            passed, summary = check_clock(base, layout, lines, args.new_flop_clocks)
     except (OSError, ValueError) as error:
         passed, summary = False, f"cannot run: {error}"
 
