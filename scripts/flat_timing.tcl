@@ -8,6 +8,7 @@ set judged $::env(OWN_JUDGE)
 set skew_limit $::env(OWN_SKEW_LIMIT)
 set report $::env(OWN_REPORT)
 set block [expr {[info exists ::env(OWN_BLOCK)] ? $::env(OWN_BLOCK) : ""}]
+set block_skew_limit [expr {[info exists ::env(OWN_BLOCK_SKEW_LIMIT)] ? $::env(OWN_BLOCK_SKEW_LIMIT) : ""}]
 set corners {slow fast}
 
 set passed 0
@@ -233,6 +234,15 @@ foreach corner $corners {
       lassign [spread $members] low mean high
       lappend lines [format "insertion %s/%s/%s %s: %d registers, %.1f to %.1f ps, mean %.1f ps" \
         $mode $corner $clock $group [llength $members] $low $high $mean]
+
+      # Judge the skew inside each block instance on its own limit
+      if {$block_skew_limit ne "" && $group ne $top} {
+        set early [lindex [lsort -real -index 1 $members] 0 0]
+        set late [lindex [lsort -real -index 1 $members] end 0]
+        result "skew/$mode/$corner/$clock/$group" [expr {$high - $low <= $block_skew_limit}] \
+          [format "%.1f ps (at most %.1f) over %d registers, earliest %s, latest %s" \
+            [expr {$high - $low}] $block_skew_limit [llength $members] $early $late]
+      }
     }
     lassign [spread $entries] low mean high
     set early [lindex [lsort -real -index 1 $entries] 0 0]

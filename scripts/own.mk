@@ -281,11 +281,12 @@ top-eco-move top-eco-touched top-eco-clock: top-eco-%:
 	@$(call eco_compare,$*,$(OWN_TOP_DIR)/6_final.def,$(OWN_TOP_DIR)/$(TOP_ECO_LAST).def,$(OWN_TOP_REPORTS)/eco_$*.rpt)
 
 # Flat timing of the top's last round with four lanes of theirs, in both modes. The shift mode
-# runs at 100 MHz in both revisions, so it keeps its base constraints.
+# runs at 100 MHz in both revisions, so it keeps its base constraints. 1 log name, 2 settings,
+# 3 top stage if not the last round of the clock raise
 flat_top_141 = $(call final_timing,tmc_top,$(1),OWN_TOP=tmc_top OWN_BLOCK=tmc_lane OWN_BLOCK_COUNT=4 \
   OWN_SKEW_LIMIT=$(TOP_SKEW_LIMIT) OWN_MACROS="$(LANE_MACROS) $(TOP_MACROS)" \
-  OWN_NETLISTS="$(abspath $(OWN_LANE_DIR)/$(LANE_ECO_LAST).v) $(abspath $(OWN_TOP_DIR)/$(TOP_ECO_LAST).v)" \
-  OWN_TOP_SPEF=$(abspath $(OWN_TOP_DIR)/$(TOP_ECO_LAST).spef) \
+  OWN_NETLISTS="$(abspath $(OWN_LANE_DIR)/$(LANE_ECO_LAST).v) $(abspath $(OWN_TOP_DIR)/$(or $(3),$(TOP_ECO_LAST)).v)" \
+  OWN_TOP_SPEF=$(abspath $(OWN_TOP_DIR)/$(or $(3),$(TOP_ECO_LAST)).spef) \
   OWN_BLOCK_SPEF=$(abspath $(OWN_LANE_DIR)/$(LANE_ECO_LAST).spef) $(2))
 
 .PHONY: flat-timing-141 flat-timing-141-func flat-timing-141-shift
