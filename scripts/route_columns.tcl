@@ -7,6 +7,10 @@ set report $::env(OWN_REPORT)
 set limit $::env(OWN_COLUMN_LIMIT)
 set judged_layers $::env(OWN_COLUMN_LAYERS)
 set east_block $::env(OWN_COLUMN_EAST)
+set reference [expr {[info exists ::env(OWN_COLUMN_REFERENCE)] ? $::env(OWN_COLUMN_REFERENCE) : {}}]
+set reference_overflow [expr {[info exists ::env(OWN_COLUMN_REFERENCE_OVERFLOW)] ? $::env(OWN_COLUMN_REFERENCE_OVERFLOW) : {0 0}}]
+lassign $reference_overflow reference_edges reference_tracks
+set eco_route [expr {[info exists ::env(OWN_COLUMN_ECO_ROUTE)] && $::env(OWN_COLUMN_ECO_ROUTE)}]
 set horizontal_layers {M2 M4 M6}
 set vertical_layers {M3 M5 M7}
 set group_layer M4
@@ -171,8 +175,14 @@ foreach layer [concat $horizontal_layers $vertical_layers] {
       set tracks [expr {int([$grid getCapacity $tech_layer $c $r])}]
       set usage [expr {int([$grid getUsage $tech_layer $c $r])}]
       set wires [expr {[info exists demand($layer,$c,$r)] ? $demand($layer,$c,$r) : 0}]
+      # An ECO round's incremental global route can leave the stored usage a track or two
+      # short of its guides at a few edges (4 on 5_route, 5 on eco_141_2). On such a layout
+      # take the guides' demand there, and count the edges instead of failing.
       if {$wires > $usage} {
         incr disagreements
+        if {$eco_route} {
+          set usage $wires
+        }
       }
       set adjusted [expr {max(0, $tracks - ($usage - $wires))}]
       set spans [expr {$r < $strip_rows ? {strip full} : {full}}]
@@ -327,10 +337,17 @@ set ranked_groups [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 
 
 # Judge the fullest strip columns of the judged layers and the overflow of the strip
 set failures {}
+# A reference route, where one is given, replaces the limit: no layer and no overflow count
+# may be worse than it, to the tenth of a percent that it is given in
 foreach layer $judged_layers {
   set c $fullest($layer,strip)
   set usage [percent $column($layer,$c,strip,demand) $column($layer,$c,strip,adjusted)]
-  if {$usage >= $limit} {
+  if {[dict exists $reference $layer]} {
+    if {[format %.1f $usage] > [dict get $reference $layer]} {
+      lappend failures [format "%s at %.1f%% of its adjusted tracks (reference %.1f%%)" $layer $usage \
+        [dict get $reference $layer]]
+    }
+  } elseif {$usage >= $limit} {
     lappend failures [format "%s at %.1f%% of its adjusted tracks" $layer $usage]
   }
 }
@@ -340,10 +357,10 @@ foreach layer [concat $horizontal_layers $vertical_layers] {
   incr overflow_edges $region($layer,strip,edges)
   incr overflow_tracks $region($layer,strip,tracks)
 }
-if {$overflow_edges > 0} {
+if {$overflow_edges > $reference_edges || $overflow_tracks > $reference_tracks} {
   lappend failures "$overflow_edges gcell edges of the strip overflow by $overflow_tracks tracks"
 }
-if {$disagreements > 0} {
+if {$disagreements > 0 && !$eco_route} {
   lappend failures "the guides exceed the router's stored usage at $disagreements gcell edges"
 }
 set verdict [expr {[llength $failures] ? "FAIL, [join $failures {; }]" : "PASS"}]
@@ -359,7 +376,15 @@ lappend lines [format "gcells          %.2f um, %d columns, %d strip rows, %d ro
   [microns [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]] [llength $columns] $strip_rows $all_rows]
 lappend lines "usage           wires crossing the column's gcell edges over the router's track count (tracks),"
 lappend lines "                and over the tracks left after blockages and the stage's layer adjustment (adjusted)"
-lappend lines "limit           $limit% of the adjusted tracks on [join $judged_layers {, }], and no overflow in the strip"
+if {[llength $reference]} {
+  lappend lines "limit           no worse than the reference route, [join [lmap {layer figure} $reference {list $layer $figure%}] {, }]"
+  lappend lines "                of the adjusted tracks, $reference_edges gcell edges and $reference_tracks tracks over in the strip"
+} else {
+  lappend lines "limit           $limit% of the adjusted tracks on [join $judged_layers {, }], and no overflow in the strip"
+}
+if {$eco_route} {
+  lappend lines "ECO route       guides over the stored usage at $disagreements gcell edges, taken at the guides' demand"
+}
 foreach span {strip full} {
   lappend lines ""
   lappend lines "fullest columns, [expr {$span eq {strip} ? {south strip} : {full height}}]"
