@@ -171,12 +171,13 @@ top-xprop:
 	$(call xprop_judge,tmc_top)
 
 # The same runs with one register's reset taken out of a copy of its module, which must fail on
-# the port behind it
+# the port behind it: 1 level, 2 RTL, 3 module file, 4 register, 5 port, 6 bench if not the
+# level's own, 7 run name if not LEVEL_bad
 define xprop_bad
-	@mkdir -p $(VER_ROOT)/xprop/$(1)_bad
-	@python3 scripts/drop_reset.py $(3) $(VER_ROOT)/xprop/$(1)_bad/$(notdir $(3)) --register $(4)
-	$(call xprop_run,$(1),$(1)_bad,$(filter-out $(3),$(2)) $(VER_ROOT)/xprop/$(1)_bad/$(notdir $(3)),tb/xprop/$(1)_xprop_tb.sv)
-	@if grep -q "$(5) is x" $(VER_ROOT)/xprop/$(1)_bad.log && ! grep -qx "exit 0" $(VER_ROOT)/xprop/$(1)_bad.log; then \
+	@mkdir -p $(VER_ROOT)/xprop/$(or $(7),$(1)_bad)
+	@python3 scripts/drop_reset.py $(3) $(VER_ROOT)/xprop/$(or $(7),$(1)_bad)/$(notdir $(3)) --register $(4)
+	$(call xprop_run,$(1),$(or $(7),$(1)_bad),$(filter-out $(3),$(2)) $(VER_ROOT)/xprop/$(or $(7),$(1)_bad)/$(notdir $(3)),$(or $(6),tb/xprop/$(1)_xprop_tb.sv))
+	@if grep -q "$(5) is x" $(VER_ROOT)/xprop/$(or $(7),$(1)_bad).log && ! grep -qx "exit 0" $(VER_ROOT)/xprop/$(or $(7),$(1)_bad).log; then \
 	  echo "xprop: the missing reset shows on $(5), as it must"; \
 	else echo "xprop: the missing reset was NOT found on $(5)"; exit 1; fi
 endef
