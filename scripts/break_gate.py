@@ -20,18 +20,25 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--port", required=True, help="output whose driving gate is changed")
+    which = parser.add_mutually_exclusive_group(required=True)
+    which.add_argument("--port", help="output whose driving gate is changed")
+    which.add_argument("--instance", help="name of the gate that is changed")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
         text = source.read()
 
-    # Find the gate that drives the port
-    instance = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\([^;]*\.Y\(\s*"
-                          + re.escape(args.port) + r"\s*\)[^;]*;)", re.M)
+    # Find the gate that drives the port, or the named gate
+    if args.port:
+        instance = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\([^;]*\.Y\(\s*"
+                              + re.escape(args.port) + r"\s*\)[^;]*;)", re.M)
+        subject = f"driving {args.port}"
+    else:
+        instance = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+" + re.escape(args.instance) + r"\s*\()", re.M)
+        subject = args.instance
     match = instance.search(text)
     if not match:
-        sys.exit(f"break_gate: no gate drives {args.port} in {args.netlist}")
+        sys.exit(f"break_gate: no gate {subject} in {args.netlist}")
 
     # Give it the opposite function with the same pins
     cell = match.group(2)
@@ -44,7 +51,7 @@ def main():
 
     with open(args.output, "w") as target:
         target.write(text[:match.start(2)] + changed + text[match.end(2):])
-    print(f"break_gate: {args.output}: {cell} driving {args.port} changed to {changed}")
+    print(f"break_gate: {args.output}: {cell} {subject} changed to {changed}")
 
 
 if __name__ == "__main__":
