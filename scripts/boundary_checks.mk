@@ -200,15 +200,21 @@ BOUNDARY_XPROP_BENCH = $(BOUNDARY_SRC)/tb/xprop/tmc_top_xprop_tb.sv
 BOUNDARY_REGS = $(BOUNDARY_SRC)/rtl/top/top_regs.sv
 BOUNDARY_REGS_BIT = u_regs.filter_across\[0\]
 
-top-xprop-boundary:
-	$(boundary_sources)
+# Refuse a bench that leaves the new bits out, since its run would pass without them
+define boundary_xprop_bench
 	@grep -q "u_regs.filter_across" $(BOUNDARY_XPROP_BENCH) && grep -q "u_merge.filter_across_q" $(BOUNDARY_XPROP_BENCH) \
 	  || { echo "xprop: $(BOUNDARY_XPROP_BENCH) does not check the boundary filter bits"; exit 1; }
+endef
+
+top-xprop-boundary:
+	$(boundary_sources)
+	$(boundary_xprop_bench)
 	$(call xprop_run,tmc_top,tmc_top_boundary,$(BOUNDARY_RTL),$(BOUNDARY_XPROP_BENCH))
 	$(call xprop_judge,tmc_top_boundary)
 
 top-xprop-boundary-bad:
 	$(boundary_sources)
+	$(boundary_xprop_bench)
 	$(call xprop_bad,tmc_top,$(BOUNDARY_RTL),$(BOUNDARY_REGS),filter_across,$(BOUNDARY_REGS_BIT),$(BOUNDARY_XPROP_BENCH),tmc_top_boundary_bad)
 
 # IR drop of the lane's 1.41 GHz round and the last round, added per rail
