@@ -2,6 +2,8 @@
 
 # The revision is the 1.41 GHz top with TOP_CFG, built by rounds on the routed database of the
 # clock raise's last round. These checks read what the flow has built and never start it.
+# Include this file after scripts/checks.mk and scripts/own.mk, because its rules take VER_ROOT
+# and the round list when they are read.
 BOUNDARY_SRC ?= $(FLOW_BUILD_ROOT)/boundary/src
 BOUNDARY_RTL ?= $(BOUNDARY_SRC)/rtl/tmc_pkg.sv $(sort $(wildcard $(BOUNDARY_SRC)/rtl/common/*.sv)) \
   $(sort $(wildcard $(BOUNDARY_SRC)/rtl/lane/*.sv)) $(sort $(wildcard $(BOUNDARY_SRC)/rtl/top/*.sv))
