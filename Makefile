@@ -10,6 +10,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/own.mk
 include flow/boundary.mk
+include scripts/boundary_checks.mk
 
 SIGNOFF = signoff run
 LEVELS = tmc_lane tmc_top

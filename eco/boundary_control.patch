@@ -857,3 +857,20 @@ index 5ca84c3..f22129b 100644
      order = new();
      streams = new();
      for (int k = 0; k < LANES; k++) begin
+diff --git a/tb/xprop/tmc_top_xprop_tb.sv b/tb/xprop/tmc_top_xprop_tb.sv
+index 588233e..e525801 100644
+--- a/tb/xprop/tmc_top_xprop_tb.sv
++++ b/tb/xprop/tmc_top_xprop_tb.sv
+@@ -156,6 +156,12 @@ module tmc_top_xprop_tb;
+       for (int chain = 0; chain < 36; chain++) begin
+         check_bit($sformatf("scan_out[%0d]", chain), scan_out[chain]);
+       end
++
++      // Check the boundary filter bits, which reach no port until a boundary's strengths leave
++      for (int boundary = 0; boundary < 3; boundary++) begin
++        check_bit($sformatf("u_regs.filter_across[%0d]", boundary), dut.u_regs.filter_across[boundary]);
++        check_bit($sformatf("u_merge.filter_across_q[%0d]", boundary), dut.u_merge.filter_across_q[boundary]);
++      end
+     end
+   end
+ 

@@ -42,6 +42,7 @@ $(BOUNDARY_ROOT)/tmc_top/stamps/1_synth.md5: boundary-src $(BOUNDARY_SDC) $(TOP_
 # Rounds on the routed top of the last 1.41 GHz round: the change itself, then spare cells
 BOUNDARY_ROUNDS = eco_boundary_1
 BOUNDARY_LAST = $(lastword $(BOUNDARY_ROUNDS))
+BOUNDARY_START = $(TOP_ECO_LAST)
 BOUNDARY_STARTS = $(TOP_ECO_LAST) $(BOUNDARY_ROUNDS)
 BOUNDARY_INPUTS = flow/tmc_top/eco_141.tcl flow/tmc_top/eco_scan.tcl flow/lib/port_budgets.tcl \
   $(LANE_ECO_VIEWS)
