@@ -79,7 +79,7 @@ $(eval $(call view_sdc,1.41-boundary,tmc_lane,$(LANE_ECO_LAST),shift,constraints
 $(eval $(call view_sdc,1.41-boundary,tmc_top,$(BOUNDARY_LAST),func,$(TOP_ECO_SDC),$(LANE_ECO_VIEW_DIR)))
 $(eval $(call view_sdc,1.41-boundary,tmc_top,$(BOUNDARY_LAST),shift,constraints/tmc_top_shift.sdc,$(LANE_ECO_VIEW_DIR)))
 
-views-141-boundary: lane-eco-141 lane-abstract-141 top-eco-boundary top-abstract-boundary \
+views-141-boundary: boundary-synth lane-eco-141 lane-abstract-141 top-eco-boundary top-abstract-boundary \
   $(call view_sdc_files,1.41-boundary)
 	@rm -rf $(HANDOFF_ROOT)/1.41-boundary
 	@$(call handoff,1.41-boundary,tmc_lane,$(LANE_ECO_LAST),$(LANE_ECO_VIEW_DIR))

@@ -102,9 +102,27 @@ step "tmc_lane cells on paths failing at 1.41 GHz" make lane-timing-141
 open_step top-timing-141 "tmc_top cells on paths failing at 1.41 GHz" make top-timing-141
 step "1.41 GHz count on a bad input" make timing-141-bad
 
+# The boundary filter control on the 1.41 GHz top: the patched sources and bench, the rounds on
+# the last 1.41 GHz round, their proofs against the patched RTL and their own checks
+step "boundary revision configuration" signoff validate signoff/tmc_top_141_boundary.toml
+step "boundary patch" make boundary-src
+step "tmc_top_141_boundary design and bench" signoff run signoff/tmc_top_141_boundary.toml --only lock,design,bench --out build/ci/tmc_top_141_boundary.function
+step "boundary four-state reset" make top-xprop-boundary
+step "boundary four-state reset on a bad input" make top-xprop-boundary-bad
+step "boundary rounds" make top-eco-boundary
+step "boundary equivalence of the patched synthesis" make top-equiv-boundary-synth
+step "boundary equivalence of the rounds" make top-equiv-boundary
+step "boundary equivalence on a bad netlist" make top-equiv-boundary-bad
+for check in boundary-frozen slvt-top-boundary boundary-skew flat-timing-boundary top-scan-boundary top-spares; do
+  step "boundary check ${check}" make ${check}
+done
+open_step top-columns-boundary "boundary route usage west of lane 1" make top-columns-boundary
+step "boundary checks on bad inputs" bash -c 'make boundary-frozen-bad boundary-skew-bad top-scan-boundary-bad \
+  top-columns-boundary-bad top-spares-bad'
+
 # Coverage and mutants of each level, last because mutants take the longest
 # A miss is an open item only where signoff/pending lists it
-for level in tmc_lane tmc_top; do
+for level in tmc_lane tmc_top tmc_top_141_boundary; do
   step "${level} coverage" signoff run signoff/${level}.toml --only coverage --out build/ci/${level}.coverage
   step "${level} mutants" signoff run signoff/${level}.toml --only mutants --out build/ci/${level}.mutants
 done

@@ -12,6 +12,7 @@ case ${1:-} in
   slvt-top) echo slvt_tmc_top ;;
   flat-timing | flat-timing-func | flat-timing-shift) echo flat_timing ;;
   top-columns) echo top_columns ;;
+  top-columns-boundary) echo top_columns_boundary ;;
   top-timing-141) echo eco_scope_tmc_top ;;
   *) exit 1 ;;
 esac

@@ -1,0 +1,74 @@
+Boundary filter control in the 1.41 GHz top
+============================================
+
+Release 1.1 adds ``TOP_CFG`` (0x0104) to the 1.41 GHz top by two rounds on the routed database
+of ``eco_141_2``: the functional round ``eco_boundary_1`` and the spare-cell round
+``eco_spares_1`` (specification, section Boundary filter control). The 1.36 GHz revision and
+the lanes are unchanged. The build is ``/var/cache/floatstone-tmc/build``; the figures below come
+from the commits named with them.
+
+Functional round
+----------------
+
+The round reads ``eco_141_2`` with its parasitics and the 1.41 GHz constraints, adds the new
+logic, marks every start cell and net to be kept, places the new cells in free sites beside
+the registers they serve, lets the router size the new cells and buffer the new nets, and routes
+the changed nets incrementally. It stops if a start cell moved, was resized or was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - place (um)
+   * - ``TOP_CFG`` registers, write and read logic, address decode of 0x0104
+     - 3 SDFHx1, 27 gates
+     - 311 to 318, 15 to 27 (south strip under lane 0, beside ``u_regs``)
+   * - merge copy and lane select
+     - 3 SDFHx1, 17 gates
+     - 270 to 274, 25 to 28 (beside ``u_merge.slot_lane``)
+   * - keep gate, its buffer and 64 AND gates at ``cross_bs``
+     - 66
+     - 190 to 260, along the ``cross_bs`` registers
+   * - ring half's decode of 0x0104 and the OR on ``_027645_``
+     - 7
+     - 309 to 311, 18 to 19 (beside ``u_ring.message_cmd``)
+
+The last group came after the first bench run on the patched RTL, which failed all 12 runs: the
+ring half answered 0x0104 with status 2 before the access reached the core, because its list of
+core addresses (``core_listed``) still ended at 0x0103. The RTL patch now lists 0x0104 there.
+Synthesis left that decode without a name, so the round finds its net in the start netlist by
+its truth table over the 16 held address bits (``scripts/function_net.py``), which gives one
+net, ``_027645_``, and moves its three loads behind an OR gate with a decode of 0x0104.
+
+Round log of commit 6321e42 (the round with the ring term)::
+
+    flow: the ring half's decode _027645_ now also lists 0x0104, 3 loads moved
+    flow: eco_boundary_1 added 121 cells, 6 of them registers
+    flow: eco_boundary_1 before repair, 104 new or changed registers, setup WNS -17.4 ps, hold WNS 37.0 ps
+    flow: eco_boundary_1 after repair, 104 new or changed registers, setup WNS 39.7 ps, hold WNS 37.0 ps
+
+Repair found one slew violation on the keep net (64 loads) and added one buffer, which took the
+new paths from -17.4 to +39.7 ps in the router's view. The netlist is proved equivalent to the
+patched RTL (``make top-equiv-boundary``).
+
+A first build of the round named its new registers without the escaped brackets that the
+database gives every other register. Extraction then wrote their pins under names that the
+timer did not find, so their nets had no parasitics, and sign-off read setup -0.6 ps on
+``tile0_dec_tdata[24]`` into lane 0's skid register: the port budgets count from the register
+nearest the mean clock arrival, and that register moved from ``g_boundary[0].u_bse.delta[5][1]``
+(720.9 ps) to ``u_merge.g_word[13].word_q[229]`` (722.0 ps). With the names fixed, sign-off of the
+round (``--only frozen,parasitics,slack``, commit 2ccdc23) passed with setup +0.5 ps and hold
++1.8 ps.
+
+Route usage west of lane 1
+--------------------------
+
+Release 1.0 leaves the fullest gcell columns of the south strip west of lane 1 at 83.9% of M4
+and 73.6% of M6, with 70 edges one track over (review R14). On ``eco_boundary_1``,
+``make top-columns-boundary`` reads M4 83.9%, 70 edges, and M6 73.7%: one net more than release
+1.0 crosses the fullest M6 column at x = 200.64 um (393 nets against 392). It is the buffered
+keep net, because 22 of the 64 ``cross_bs`` registers lie west of that line and the keep gate
+beside ``u_bsbuf.read_done`` lies east of it. The check fails, and the miss is listed in
+``signoff/pending``. Gating the existing ``bs_done`` buffer tree at its root, east of the line,
+would add no crossing; it was not tried in this release.
