@@ -12,7 +12,11 @@ SCAN_FLOP = re.compile(r"^SDF([HL])x(\d)_(ASAP7_75t_\w+)$")
 
 
 def plain_flops(body, scan_enable):
-    """Swap scan flops for plain ones, after checking that scan_enable reaches every SE pin."""
+    """Swap scan flops for plain ones, after checking that scan_enable reaches every SE pin.
+
+    A scan flop whose QN drives nothing, such as a spare with its inputs tied, has no function
+    and is left out.
+    """
     # Map the nets that buffers and inverters drive
     stage = {}
     for match in INSTANCE.finditer(body):
@@ -36,14 +40,18 @@ def plain_flops(body, scan_enable):
 
     wrong = []
     swapped = 0
+    unloaded = 0
 
     def swap(match):
-        nonlocal swapped
+        nonlocal swapped, unloaded
         flop = SCAN_FLOP.match(match.group(2))
         if not flop:
             return match.group(0)
         edge, drive, flavour = flop.groups()
         pins = dict(PIN.findall(match.group(4)))
+        if not pins.get("QN"):
+            unloaded += 1
+            return ""
         if not follows_enable(pins.get("SE", "")):
             wrong.append(match.group(3).strip(" ("))
             return match.group(0)
@@ -56,7 +64,7 @@ def plain_flops(body, scan_enable):
     if wrong:
         sys.exit(f"netlist_copy: {len(wrong)} scan flops take SE from something else than {scan_enable}, "
                  f"such as {' '.join(wrong[:4])}")
-    return body, swapped
+    return body, swapped, unloaded
 
 
 def main():
@@ -113,13 +121,14 @@ def main():
         body, dropped = pattern.subn("", body)
 
     swapped = 0
+    unloaded = 0
     if args.plain_flops:
-        body, swapped = plain_flops(body, args.plain_flops)
+        body, swapped, unloaded = plain_flops(body, args.plain_flops)
 
     with open(args.output, "w") as target:
         target.write(text[:module.start(1)] + body + text[module.end(1):])
     print(f"netlist_copy: {args.output}: {len(args.tie_output)} outputs tied low, {dropped} cells left out, "
-          f"{swapped} scan flops made plain")
+          f"{swapped} scan flops made plain, {unloaded} unloaded scan flops left out")
 
 
 if __name__ == "__main__":
