@@ -166,3 +166,10 @@ this means:
 - Scan shift runs at 100 MHz in both revisions with the same chains, so the shift time is the
   same.
 - Resets, the ring and the supply are unchanged.
+
+The top of the 1.41 GHz revision also carries 62 islands of spare cells, named ``spare_*``, for
+fixes by metal alone (specification, section Spare cells). Their inputs are tied and their
+outputs open, so function and timing are those of the layout without them. The lanes get
+their spares at their next round. They are not reopened in this revision, because a change
+inside a lane needs a round of its own and new lane views (LEF, timing models and layout),
+which the top would then have to take up again.

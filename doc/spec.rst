@@ -441,3 +441,142 @@ buffers and threshold swaps. The cells touched are counted there as added plus r
 resized plus moved, which counts a cell both resized and moved twice, and the project's own
 check counts each such cell once. No clock cell and no register is changed by a round, so the
 clock tree and its sinks stay as signed off.
+
+Spare cells
+-----------
+
+The 1.41 GHz top carries islands of spare cells, so that a later fix can be made by a
+metal-only change. The spares are added by their own round, ``eco_spares_1``, on the routed
+database of the round before it. The round places each cell in a free site, moves no cell of
+its start layout, ties every spare input, leaves every spare output open and marks the spares
+and their tie nets ``dont_touch``. The lanes have no spares in this revision (integration
+notes, section The 1.41 GHz revision).
+
+Mix
+~~~
+
+Each island has nine cells in RVT, the flavour of most of the top's logic. They idle for the
+life of the part, so leakage matters more than speed, and they add nothing to the SLVT share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - inputs held by
+     - use
+   * - ``spare_<island>_tiehi``
+     - ``TIEHIx1``
+     -
+     - logic 1 for the NAND and for a change
+   * - ``spare_<island>_tielo``
+     - ``TIELOx1``
+     -
+     - logic 0 for every other input and for a change
+   * - ``spare_<island>_inv0``, ``_inv1``
+     - ``INVx1``
+     - tie low
+     - inversion, or the complement of a multiplexer select
+   * - ``spare_<island>_nand2``
+     - ``NAND2x1``
+     - tie high
+     - AND or OR with the inverters, or an inverter
+   * - ``spare_<island>_nor2``
+     - ``NOR2x1``
+     - tie low
+     - OR or AND with the inverters
+   * - ``spare_<island>_buf``
+     - ``BUFx2``
+     - tie low
+     - repeater on a longer change
+   * - ``spare_<island>_ao22``
+     - ``AO22x1``
+     - tie low
+     - 2:1 multiplexer, with an inverter on its select
+   * - ``spare_<island>_flop``
+     - ``SDFHx1``
+     - tie low, clock included
+     - register, with the inverted output ``QN`` only
+
+One island can therefore make a new two-input gate in either polarity, a 2:1 multiplexer or a
+register, and can drive a longer wire. The flop's clock pin is tied low with its other inputs,
+because a floating clock pin can toggle the flop and draws current through a half-open input
+stage. Its ``SI`` is tied too and its ``QN`` is open, so the spare flops stay off the scan
+chains and the shift time is unchanged.
+
+Places
+~~~~~~
+
+Every part of the top's standard-cell area must have a whole island within 50 um, counted as x
+plus y because a change is routed along x and y, to the farthest cell of that island. The
+area is the set of standard-cell rows, which the tap step cut round every macro and its halo.
+The channels between the lanes hold no rows and need no island. The places are planned with a
+reach of 47 um, because in the fullest rows the nearest free site can lie 3.4 um from a place.
+
+Along a strip of height h, an island at mid-height reaches 47 - h/2 along the strip at the
+strip's edges, so islands stand at most twice that apart. The west block above the south strip
+has SRAMs in it, so it is covered by a lattice of diamonds instead. Its columns stand 45 um
+apart, the first 22.5 um in from the block's west edge, and its points stand 90 um apart in a
+column, offset by 45 um in every other column, the first 22.5 um below the core's top edge.
+The diamonds of radius 45 um then tile the block. A lattice point is kept where its diamond
+reaches rows that the strip lines leave out, and is moved onto the nearest row. The pitch lies
+2 um under the planned reach to leave room for those moves, which reach 23 um for a point
+beyond the core's edge, and the reach check below confirms the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows
+     - islands
+     - places
+   * - south strip
+     - 1.08 to 54.00 um (52.92 um), the whole core width of 1,339.2 um
+     - 33, five of them under the west block
+     - a line at 27.54 um, 40.58 um apart (at most 2 x (47 - 26.46) = 41.08 um)
+   * - north strip
+     - 214.92 to 222.48 um (7.56 um), 1,143.4 um from lane 0's halo to the east edge
+     - 14
+     - a line at 218.70 um, 81.67 um apart (at most 2 x (47 - 3.78) = 86.44 um)
+   * - west block above the south strip
+     - the ring strip, the channel between the SRAM columns, the area east of them and the
+       rows under the boundary buffers
+     - 15
+     - the lattice points that reach rows outside the lines' reach
+   * - channels between the lanes
+     - none
+     - 0
+     -
+
+This gives 62 islands and 558 cells, 0.55% of the 102,323 standard cells of the start layout
+(434 cells, 0.42%, without the tie cells). The round stops if a row edge is left out of reach,
+and ``make top-spares`` checks the same on the round's DEF.
+
+The round's check and ``make top-spares`` test both long edges of every row exactly, by the
+stretch of the edge that each island reaches, because the distance to a cell is largest at
+one of a row's edges. The check also wants exactly 62 islands, each with the mix above. On the
+round's layout the farthest point of a row lies 48.22 um from an island.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix by metal alone places, moves and resizes nothing, so the base layers and the fill stay as
+they are. You write it as a round on the routed database, as the other rounds are written:
+
+1. Take the island nearest to the logic from the check's report, which lists each island's
+   centre, and find its cells as ``spare_<island>_<role>``.
+2. Open an incremental route (``global_route -start_incremental``).
+3. Clear ``dont_touch`` on the spare and on its tie net (``spare_<island>_zero`` or ``_one``),
+   because a connection to a ``dont_touch`` object is refused.
+4. Disconnect the inputs that you use from the tie net, connect them and the output to the
+   logic, and leave the unused inputs on the tie.
+5. Mark the spare ``dont_touch`` again, take the wires off every changed net
+   (``odb::dbWire_destroy``), close the incremental route and route in detail.
+
+A spare flop needs its clock pin moved from the tie to the leaf net of the nearest
+``core_clk`` buffer, which adds a sink to the frozen clock tree. Time that register against the
+tree's skew budget. Where the register must be scanned, connect ``SE`` to ``scan_en`` and put
+``SI`` and ``QN`` into a chain in the same change, and note the longer chain.
+
+A later round that clears the keep marks for repair (``eco_clear_marks``) must mark every
+``spare_*`` instance and its tie nets again before it repairs.

@@ -103,7 +103,8 @@ puts "flow: [llength $open] samples of the west block out of the lines' reach"
 # Cover the rest with a lattice from the north-west corner
 # Columns stand a pitch apart, points two pitches apart in a column and offset by a pitch in
 # every other column, so that the diamonds of radius one pitch tile the block. The pitch is 2 um
-# under the planned reach, because a point that falls on an SRAM moves to the nearest row.
+# under the planned reach, as a margin for the points that move onto a row from beyond the
+# core's edge, from a lane or from an SRAM.
 set spare_lattice 45.0
 set lattice {}
 for {set i -1} {$llx + ($i - 0.5) * $spare_lattice < $west_edge} {incr i} {
