@@ -557,6 +557,18 @@ stretch of the edge that each island reaches, because the distance to a cell is 
 one of a row's edges. The check also wants exactly 62 islands, each with the mix above. On the
 round's layout the farthest point of a row lies 48.22 um from an island.
 
+Checks
+~~~~~~
+
+The project's equivalence copy leaves out a scan flop whose output drives nothing, so a spare
+round's netlist is proved against the RTL as the other rounds' are. The spare flops are on no
+chain, so the scan shift check sees the chains of the round before. The 1.41 GHz sign-off
+compares the last round with the base layout, and its clock tree and logic items list each
+spare flop as an added register, while the spare gates pass. Once the spare round is the
+revision's last round, the ``[frozen]`` table of its configuration takes
+``except = ["spare*"]`` with a reason. OpenSTA's ``check_setup`` lists the 62 spare flops as
+registers without a clock, because their clock pins are on tie cells.
+
 Using a spare
 ~~~~~~~~~~~~~
 
