@@ -539,8 +539,8 @@ beyond the core's edge, and the reach check below confirms the result.
      - 14
      - a line at 218.70 um, 81.67 um apart (at most 2 x (47 - 3.78) = 86.44 um)
    * - west block above the south strip
-     - the ring strip, the channel between the SRAM columns, the area east of them and the
-       rows under the boundary buffers
+     - the ring strip, the channel between the SRAM columns, the area east of the SRAMs and
+       the rows between the SRAMs and the south strip
      - 15
      - the lattice points that reach rows outside the lines' reach
    * - channels between the lanes
@@ -549,13 +549,13 @@ beyond the core's edge, and the reach check below confirms the result.
      -
 
 This gives 62 islands and 558 cells, 0.55% of the 102,323 standard cells of the start layout
-(434 cells, 0.42%, without the tie cells). The round stops if a row edge is left out of reach,
-and ``make top-spares`` checks the same on the round's DEF.
+(434 cells, 0.42%, without the tie cells).
 
-The round's check and ``make top-spares`` test both long edges of every row exactly, by the
-stretch of the edge that each island reaches, because the distance to a cell is largest at
-one of a row's edges. The check also wants exactly 62 islands, each with the mix above. On the
-round's layout the farthest point of a row lies 48.22 um from an island.
+The round stops if a row is left out of reach, and ``make top-spares`` checks the same on the
+round's DEF, together with exactly 62 islands, each with the mix above. Both test the two long
+edges of every row exactly, by the stretch of the edge that each island reaches, because the
+distance to a cell is largest at one of a row's edges. On the round's layout the farthest point
+of a row lies 48.22 um from an island.
 
 Checks
 ~~~~~~
@@ -579,7 +579,8 @@ they are. You write it as a round on the routed database, as the other rounds ar
    centre, and find its cells as ``spare_<island>_<role>``.
 2. Open an incremental route (``global_route -start_incremental``).
 3. Clear ``dont_touch`` on the spare and on its tie net (``spare_<island>_zero`` or ``_one``),
-   because a connection to a ``dont_touch`` object is refused.
+   because the database refuses to change a connection of a ``dont_touch`` instance
+   (ODB-0370).
 4. Disconnect the inputs that you use from the tie net, connect them and the output to the
    logic, and leave the unused inputs on the tie.
 5. Mark the spare ``dont_touch`` again, take the wires off every changed net
