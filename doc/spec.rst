@@ -567,7 +567,8 @@ compares the last round with the base layout, and its clock tree and logic items
 spare flop as an added register, while the spare gates pass. Once the spare round is the
 revision's last round, the ``[frozen]`` table of its configuration takes
 ``except = ["spare*"]`` with a reason. OpenSTA's ``check_setup`` lists the 62 spare flops as
-registers without a clock, because their clock pins are on tie cells.
+registers without a clock, because their clock pins are on tie cells, and sign-off's
+constrained check passes with them.
 
 Using a spare
 ~~~~~~~~~~~~~

@@ -62,18 +62,38 @@ of row. The equivalence of the round's netlist with the RTL was proved once the 
 left the 62 unloaded spare flops out (the copy first stopped on them as flops whose ``SE`` does
 not follow ``scan_en``). The scan shift check passed on the round's netlist.
 
-Sign-off of the 1.41 GHz configuration on this layout (``-D round=../h_spare/tmc_top/eco_spares_1``):
+The 1.41 GHz configuration was run on this layout with ``-D round=../h_spare/tmc_top/eco_spares_1
+--only constrained,slack,electrical,frozen,structure,placement``::
+
+    PASS  structure    6 of 6 items passed, 67 s
+    PASS  placement    4 of 4 items passed, 91 s
+    FAIL  frozen       4 of 6 items passed, 223 s
+            fail clock_tree: 62 changes: spare_n00_flop (added), spare_n01_flop (added), ...
+            fail logic: 62 changes: spare_n00_flop (added), spare_n01_flop (added), ...
+    PASS  electrical   13 of 13 items passed, 370 s
+    PASS  slack        36 of 36 items passed, 373 s
+    PASS  constrained  19 of 19 items passed, 3226 s
+    figures: ... period_ns=0.70922 setup_slack_ns=0.000858 hold_slack_ns=0.002202
+
+A copy of the configuration with ``except = ["spare*"]`` and a reason in its ``[frozen]`` table
+passed frozen, 7 of 7 items, with the note that the exception allows 62 changes in each of
+clock_tree and logic. The spare gates were not listed as changes.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - result
-   * - structure, placement, slack, electrical
-     - pass
-   * - frozen
-     - fail on clock_tree and logic, 62 changes, each a spare flop added; the spare gates pass
-   * - frozen, with ``except = ["spare*"]`` in a copy of the configuration
-     - pass, 7 of 7 items
+   * - sign-off figure
+     - ``eco_141_2`` (release run)
+     - ``eco_spares_1``
+   * - setup slack at SS
+     - +0.526 ps
+     - +0.858 ps
+   * - hold slack at FF
+     - +2.202 ps
+     - +2.202 ps
+   * - timed endpoints
+     - 103,806
+     - 103,806
 
-Routing, antennas, DRC, LVS, the clocks and the power checks were not run on this layout.
+Routing, antennas, the clocks, the SDC, crossings, power, IR drop, DRC and LVS were not run on
+this layout, and no GDS was written for it.

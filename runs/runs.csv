@@ -85,3 +85,4 @@ release_tmc_top_141,tmc_top,signoff,2645c2d,0.0005,,0.0022,,0,14386,102323,"sign
 release_tmc_top,tmc_top,signoff,a7993ed,0.0063,,0.0103,,0,14362,101944,"signoff run --release of the 1.36 GHz top, third attempt, alone with 60 GB of swap, 3,777 s: SIGNOFF PASS, 30 checks; IR 1.74%, 517.1 mW, DRC and LVS clean, mutants 27 and 18"
 ir_split_release,tmc_top,signoff,a7993ed,,,,,,,,"make ir-split and make ir-split-141 on the four release runs' reports: 1.36 GHz 2.33% VDD and 2.27% VSS, 1.41 GHz 2.40% VDD and 2.34% VSS, against 3%"
 landing_test_release,both,ci,87a7e4c,,,,,,,,".ci/run with an empty HOME in a fresh clone and an empty build, alone: every step passed or is the listed top_columns miss, top mutants 27 and 18; exit 0 in 2,506 s"
+eco_spares_1_trial,tmc_top,eco_spares_1,86415a2,0.000858,,0.002202,0,0,14443,102881,"spare round on eco_141_2: 62 islands, 558 cells, router clean, round slack unchanged (4.8 and 9.0 ps); signoff --only structure,placement,slack,electrical,constrained pass, frozen fails on the 62 spare flops until except = [""spare*""]"
