@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/own.mk
 include flow/boundary.mk
 include scripts/boundary_checks.mk
+include scripts/spares.mk
 
 SIGNOFF = signoff run
 LEVELS = tmc_lane tmc_top

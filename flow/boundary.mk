@@ -40,12 +40,12 @@ $(BOUNDARY_ROOT)/tmc_top/stamps/1_synth.md5: boundary-src $(BOUNDARY_SDC) $(TOP_
 	@if cmp -s $@ $@.new; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of boundary 1_synth changed"; fi
 
 # Rounds on the routed top of the last 1.41 GHz round: the change itself, then spare cells
-BOUNDARY_ROUNDS = eco_boundary_1
+BOUNDARY_ROUNDS = eco_boundary_1 eco_spares_1
 BOUNDARY_LAST = $(lastword $(BOUNDARY_ROUNDS))
 BOUNDARY_START = $(TOP_ECO_LAST)
 BOUNDARY_STARTS = $(TOP_ECO_LAST) $(BOUNDARY_ROUNDS)
-BOUNDARY_INPUTS = flow/tmc_top/eco_141.tcl flow/tmc_top/eco_scan.tcl flow/lib/port_budgets.tcl \
-  $(LANE_ECO_VIEWS)
+BOUNDARY_INPUTS = flow/tmc_top/eco_141.tcl flow/tmc_top/eco_scan.tcl flow/tmc_top/floorplan.tcl \
+  flow/lib/port_budgets.tcl scripts/function_net.py $(LANE_ECO_VIEWS)
 boundary_round = $(eval $(call eco_round,tmc_top,$(word $(1),$(BOUNDARY_ROUNDS)),\
   $(word $(1),$(BOUNDARY_STARTS)),$(BOUNDARY_INPUTS),$(TOP_ECO_SDC),\
   $(TOP_ECO_MACRO_LEFS),$(LANE_ECO_VIEW_DIR)/6_final.gds,$(LANE_ECO_VIEW_DIR)))

@@ -34,8 +34,28 @@ except = [
   "u_merge.filter_across_q[0]$_DFF_P_",
   "u_merge.filter_across_q[1]$_DFF_P_",
   "u_merge.filter_across_q[2]$_DFF_P_",
+  "spare*",
 ]
-reason = "the clock pins of the six new registers of TOP_CFG (u_regs.filter_across) and of its copy beside the merge (u_merge.filter_across_q) join existing ungated core_clk leaves; no clock cell is added, moved or resized"
+reason = "the clock pins of the six new registers of TOP_CFG (u_regs.filter_across) and of its copy beside the merge (u_merge.filter_across_q) join existing ungated core_clk leaves, and the spare islands' flops (spare_*_flop) have their clock pins tied low until a change uses them; no clock cell is added, moved or resized"
+
+# Cells of the two rounds against eco_141_2, as the specification counts them: 122 in the
+# functional round and 62 islands of nine in the spare round; no start cell is removed, resized or
+# moved
+[[goal]]
+figure = "cells_added"
+max = 680
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Hardened tile lane, as its last 1.41 GHz round
 [[macro]]

@@ -1,7 +1,7 @@
 # Collector top spare cells, round 1
 
 set round eco_spares_1
-set start_stage eco_141_2
+set start_stage eco_boundary_1
 
 source $::env(FLOW_ROOT)/flow/lib/load.tcl
 source $flow_root/flow/lib/report.tcl
