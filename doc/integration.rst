@@ -120,10 +120,10 @@ ports stay as they are for both revisions, because the pins are frozen for the c
 Hand-off views
 --------------
 
-``make views`` builds both revisions and collects each level's views in
-``build/views/REVISION/LEVEL/`` (``1.36`` and ``1.41``), under names that do not depend on the
-flow's stage, with a ``MANIFEST`` that gives each file's SHA-256, what it is and where it came
-from in the build:
+``make views`` builds every revision and collects each level's views in
+``build/views/REVISION/LEVEL/`` (``1.36``, ``1.41`` and ``1.41-boundary``), under names that do
+not depend on the flow's stage, with a ``MANIFEST`` that gives each file's SHA-256, what it is
+and where it came from in the build:
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +224,43 @@ this means:
   same.
 - Resets, the ring and the supply are unchanged.
 
-The top of the 1.41 GHz revision also carries 62 islands of spare cells, named ``spare_*``, for
-fixes by metal alone (specification, section Spare cells). Their inputs are tied and their
-outputs open, so function and timing are those of the layout without them. The lanes get
-their spares at their next round. They are not reopened in this revision, because a change
-inside a lane needs a round of its own and new lane views (LEF, timing models and layout),
-which the top would then have to take up again.
+The boundary filter revision
+----------------------------
+
+Release 1.1 adds a third revision, the 1.41 GHz top with the register ``TOP_CFG`` (0x0104),
+whose bits turn off the deblocking strengths of each internal tile boundary (interface,
+sections Registers and Boundary filter control). It is made from the 1.41 GHz revision's last
+top round by two more rounds, and its lanes are the 1.41 GHz lanes unchanged. The 1.36 GHz
+revision, the A0 database, is not touched. ``make views`` collects its views in
+``build/views/1.41-boundary``.
+
+Against the 1.41 GHz revision of release 1.0:
+
+- Ports, pins, pin order, outline, macros, power grid and clock tree are the same, and so are
+  the LEFs. No start cell was moved, resized or removed.
+- The top gains 122 cells of logic, 6 of them registers, and 558 spare cells. The Liberty
+  files, netlist and SPEF of the top differ and must be taken from ``build/views/1.41-boundary``
+  together with its lanes.
+- 0x0104 answers as ``TOP_CFG`` (reset 0x7) instead of as an unlisted address. Software that
+  writes 0 to a bit must write it again after every core reset.
+- With ``TOP_CFG`` at 0x7 every output is that of release 1.0. Record order, latency,
+  throughput and the port budgets are unchanged.
+- The top's ``core_clk`` chains 32 and 33 are three registers longer, 6,435 and 6,436 flops, so
+  the shift of one pattern takes 6,436 cycles (64.4 us at 100 MHz). Chain 34 keeps 6,433 and
+  chain 35 keeps 192.
+
+Spare cells
+~~~~~~~~~~~
+
+The revision's top carries 62 islands of spare cells, named ``spare_<island>_<role>``, for fixes
+by metal alone (specification, section Spare cells). Each island holds two inverters, a
+two-input NAND and NOR, a buffer, an AO22 for a multiplexer and a scan flop, with a tie-high and
+a tie-low cell. Their inputs are tied and their outputs open, the spare flops' clock pins are
+tied low and they are on no chain, so function, timing and shift time are those of the layout
+without them. Every standard-cell row of the top has an island within 50 um (x plus y). A fix
+connects the nearest island's cells through the upper layers and leaves the base layers and
+the fill as they are; the specification lists the steps.
+
+The lanes get their spares at their next round. They are not reopened in this revision,
+because a change inside a lane needs a round of its own and new lane views (LEF, timing models
+and layout), which the top would then have to take up again.

@@ -523,12 +523,12 @@ registers.
 Spare cells
 -----------
 
-The 1.41 GHz top carries islands of spare cells, so that a later fix can be made by a
-metal-only change. The spares are added by their own round, ``eco_spares_1``, on the routed
-database of the round before it. The round places each cell in a free site, moves no cell of
-its start layout, ties every spare input, leaves every spare output open and marks the spares
-and their tie nets ``dont_touch``. The lanes have no spares in this revision (integration
-notes, section The 1.41 GHz revision).
+The top of the boundary filter revision carries islands of spare cells, so that a later fix
+can be made by a metal-only change. The spares are added by their own round, ``eco_spares_1``,
+on the routed database of the functional round ``eco_boundary_1``. The round places each cell
+in a free site, moves no cell of its start layout, ties every spare input, leaves every spare
+output open and marks the spares and their tie nets ``dont_touch``. The lanes have no spares in this revision (integration
+notes, section Spare cells).
 
 Mix
 ~~~
@@ -626,8 +626,8 @@ beyond the core's edge, and the reach check below confirms the result.
      - 0
      -
 
-This gives 62 islands and 558 cells, 0.55% of the 102,323 standard cells of the start layout
-(434 cells, 0.42%, without the tie cells).
+This gives 62 islands and 558 cells, 0.54% of the 102,445 standard cells of the start layout
+``eco_boundary_1`` (434 cells, 0.42%, without the tie cells).
 
 The round stops if a row is left out of reach, and ``make top-spares`` checks the same on the
 round's DEF, together with exactly 62 islands, each with the mix above. Both test the two long
@@ -638,13 +638,12 @@ of a row lies 48.22 um from an island.
 Checks
 ~~~~~~
 
-The project's equivalence copy leaves out a scan flop whose output drives nothing, so a spare
-round's netlist is proved against the RTL as the other rounds' are. The spare flops are on no
-chain, so the scan shift check sees the chains of the round before. The 1.41 GHz sign-off
-compares the last round with the base layout, and its clock tree and logic items list each
-spare flop as an added register, while the spare gates pass. Once the spare round is the
-revision's last round, the ``[frozen]`` table of its configuration takes
-``except = ["spare*"]`` with a reason. OpenSTA's ``check_setup`` lists the 62 spare flops as
+The project's equivalence copy leaves out a scan flop whose output drives nothing, so the spare
+round's netlist is proved against the patched RTL as the functional round's is. The spare flops
+are on no chain, so the scan shift check sees the chains of the functional round. The
+revision's sign-off compares the spare round with ``eco_141_2``, and its clock tree item counts
+each spare flop as an added register, so the ``[frozen]`` table excepts ``spare*`` with the new
+registers of the functional round. OpenSTA's ``check_setup`` lists the 62 spare flops as
 registers without a clock, because their clock pins are on tie cells, and sign-off's
 constrained check passes with them.
 
