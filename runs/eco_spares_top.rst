@@ -1,9 +1,10 @@
 Top spare cells, round 1
 ========================
 
-The round ``eco_spares_1`` (specification, section Spare cells) was run on the top's last
-1.41 GHz round, ``eco_141_2``, because the functional round that will precede it was not yet
-written. The build is ``/var/cache/floatstone-tmc/build/h_spare/tmc_top``, with links to the
+The round ``eco_spares_1`` (specification, section Spare cells) was first run on the top's
+last 1.41 GHz round, ``eco_141_2``, while the functional round that precedes it was being
+written. This record covers that trial. The round in its place after ``eco_boundary_1``, and
+the revision's sign-off, are in the record "Boundary filter control in the 1.41 GHz top". The build is ``/var/cache/floatstone-tmc/build/h_spare/tmc_top``, with links to the
 ``eco_141_2`` database, DEF, SPEF, constraints and netlist and to the base's ``6_final.def``.
 The router ran with 4 threads.
 

@@ -110,7 +110,7 @@ step "tmc_top_141_boundary design and bench" signoff run signoff/tmc_top_141_bou
 step "boundary four-state reset" make top-xprop-boundary
 step "boundary four-state reset on a bad input" make top-xprop-boundary-bad
 step "boundary rounds" make top-eco-boundary
-step "boundary equivalence of the patched synthesis" make top-equiv-boundary-synth
+step "boundary equivalence of the patched synthesis" bash -c 'make boundary-synth && make top-equiv-boundary-synth'
 step "boundary equivalence of the rounds" make top-equiv-boundary
 step "boundary equivalence on a bad netlist" make top-equiv-boundary-bad
 for check in boundary-frozen slvt-top-boundary boundary-skew flat-timing-boundary top-scan-boundary top-spares; do
