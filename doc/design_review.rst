@@ -325,15 +325,17 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
      - low
      - A new register on a frozen clock leaf delays that leaf's other registers by up to 1 ps,
        against the top's +0.5 ps.
-     - Measured. The port budgets count from the register nearest the mean clock arrival, and a
-       first build whose new registers had no parasitics moved that reference 1.1 ps later
-       (setup -0.6 ps). With the parasitics read, setup is +0.5 ps and hold +1.8 ps.
+     - Measured. The port budgets count from the register nearest the mean clock arrival, and
+       the change moved that reference up to 1.1 ps later, so the narrowest tile input paths
+       missed setup by 0.2 to 0.6 ps. The functional round now swaps 379 buffers on input paths
+       to SLVT, and the revision's setup is +6.2 ps and hold +1.8 ps.
      - Revision sign-off, slack and clocks checks.
    * - B11
      - low
      - The cells that the change adds were not counted.
-     - The functional round adds 115 cells and moves, resizes or removes none (*Specification*,
-       "Boundary filter control").
+     - The functional round adds 122 cells, swaps the threshold of 379 input buffers and moves
+       or removes none, and the spare round adds 558 (*Specification*, "Boundary filter
+       control").
      - Round log and ``make boundary-frozen``; sign-off frozen check against ``eco_141_2``.
    * - B12
      - low

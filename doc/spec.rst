@@ -510,7 +510,14 @@ since a leaf behind a clock gate would load the new registers only when that gat
 set. Each new register is stitched into the top core chain just ahead of the chained register
 nearest to it, which makes chains 32 and 33 three registers longer (6,435 and 6,436).
 Only the new nets are open to repair: every start cell and net is marked to be kept, so the
-router may size the new cells and buffer the new nets alone. The round adds 115 cells.
+router may size the new cells and buffer the new nets alone. The round adds 122 cells.
+
+The change also moves the register from which sign-off counts the port budgets, the one nearest
+the mean clock arrival, by about 1 ps, and the narrowest tile input paths of ``eco_141_2`` had
++0.5 ps. Before it marks the start cells, the round therefore swaps buffers on input paths to
+SLVT until each has 12 ps of setup in the router's view with input budgets 8 ps tighter than
+sign-off's, and keeps 16 ps of hold. It swaps 379 buffers, which change only their threshold, so
+no start cell moves and no wire changes.
 
 The spare-cell round (``eco_spares_1``) follows it and adds spare islands; it is described
 below.
@@ -518,7 +525,8 @@ below.
 Both rounds are signed off together by ``signoff/tmc_top_141_boundary.toml``, with the 1.41 GHz
 top's limits unchanged and a ``[frozen]`` table against ``eco_141_2``: ports, pins, pin order,
 outline and placement are kept, and the clock tree except the clock pins of the six new
-registers.
+registers and of the spare flops. Its goals hold the rounds to the counts above: 680 cells
+added (122 and 558), 379 resized, none removed or moved.
 
 Spare cells
 -----------

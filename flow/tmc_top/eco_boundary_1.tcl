@@ -320,6 +320,16 @@ foreach bit {0 1 2} {
 }
 report_scan_chains {32 33 34}
 
+# Speed up the tile input paths that the change left without margin. Sign-off counts the port
+# budgets from the register nearest the mean clock arrival, and the new registers and loads moved
+# that register by about 1 ps, while the narrowest input paths had +0.5 ps. On eco_spares_1 the
+# router, with sign-off's constraints, read 13.1 ps of setup and 53.9 ps of hold where sign-off
+# read -0.2 and 62.3 ps on tile0_dec_tdata[24]. Here the budgets are 8 ps tighter for setup and
+# 4 ps for hold, so a setup margin of 12 ps here leaves about 7 ps in sign-off, and a hold
+# margin of 16 ps stays far from sign-off's limit. Only buffer thresholds change; no start cell
+# moves.
+swap_input_buffers 12 16
+
 # Keep every start cell and net as it is, so that repair can only size the new cells and buffer
 # the new nets, and the clock tree as built
 set new_nets {}
@@ -364,15 +374,24 @@ eco_legalise $start {40 10}
 eco_report_slack "$round after repair"
 report_new_paths "$round after repair"
 
-# Check that no start cell moved or changed, and record the new cells
+# Check that no start cell moved or was removed, and that every resized one only changed its
+# threshold, and record the new cells
 set round_changes [eco_compare $start [eco_cells]]
-foreach kind {removed resized moved} {
+foreach kind {removed moved} {
   if {[llength [dict get $round_changes $kind]]} {
     error "flow: $round $kind start cells: [lrange [dict get $round_changes $kind] 0 9]"
   }
 }
+foreach name [dict get $round_changes resized] {
+  set before [lindex [dict get $start $name] 0]
+  set after [[[$block findInst $name] getMaster] getName]
+  if {[regsub {_ASAP7_75t_\w+$} $before {}] ne [regsub {_ASAP7_75t_\w+$} $after {}]} {
+    error "flow: $round resized $name from $before to $after"
+  }
+}
 set added [dict get $round_changes added]
-puts "flow: $round adds [llength $added] cells to the start layout, and moves, resizes or removes none"
+puts "flow: $round adds [llength $added] cells to the start layout, swaps the threshold of\
+  [llength [dict get $round_changes resized]] and moves or removes none"
 set record [open $report_dir/$round.cells.rpt w]
 foreach name [lsort $added] {
   set inst [$block findInst $name]
