@@ -11,9 +11,10 @@ Functional round
 ----------------
 
 The round reads ``eco_141_2`` with its parasitics and the 1.41 GHz constraints, adds the new
-logic, marks every start cell and net to be kept, places the new cells in free sites beside
-the registers they serve, lets the router size the new cells and buffer the new nets, and routes
-the changed nets incrementally. It stops if a start cell moved, was resized or was removed.
+logic, swaps buffers on the narrowest tile input paths to SLVT, marks every start cell and net to
+be kept, places the new cells in free sites beside the registers they serve, lets the router
+size the new cells and buffer the new nets, and routes the changed nets incrementally. It stops
+if a start cell moved or was removed, or was resized to anything but another threshold.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +50,8 @@ Round log of commit 6321e42 (the round with the ring term)::
     flow: eco_boundary_1 after repair, 104 new or changed registers, setup WNS 39.7 ps, hold WNS 37.0 ps
 
 Repair found one slew violation on the keep net (64 loads) and added one buffer, which took the
-new paths from -17.4 to +39.7 ps in the router's view. The netlist is proved equivalent to the
-patched RTL (``make top-equiv-boundary``).
+new paths from -17.4 to +39.7 ps in the router's view, and the round ends with 122 added cells.
+The netlist is proved equivalent to the patched RTL (``make top-equiv-boundary``).
 
 A first build of the round named its new registers without the escaped brackets that the
 database gives every other register. Extraction then wrote their pins under names that the
@@ -60,6 +61,53 @@ nearest the mean clock arrival, and that register moved from ``g_boundary[0].u_b
 (720.9 ps) to ``u_merge.g_word[13].word_q[229]`` (722.0 ps). With the names fixed, sign-off of the
 round (``--only frozen,parasitics,slack``, commit 2ccdc23) passed with setup +0.5 ps and hold
 +1.8 ps.
+
+Tile input margin
+-----------------
+
+The first release run of the revision (commit bbf6b4c, both rounds, the ring term included) was
+stopped after its slack check, which failed::
+
+    FAIL  slack        35 of 36 items passed, 358 s
+            fail setup/func/SS: -0.000177 ns (at least 0), tile0_dec_tdata[24] to
+            g_lane[0].u_dec_skid.capture_data[24]$_DFF_P_/D; 1 of 41297 endpoints miss
+
+Sixty tile input paths had less than 5 ps of setup at SS, and all of them more than 60 ps of
+hold at FF (62.3 ps on ``tile0_dec_tdata[24]``). Each sub-picosecond change of the mean clock
+arrival can move the budgets' reference register by a picosecond, so the margin of release 1.0
+(+0.5 ps) does not survive any change of the top. The router, with sign-off's constraints, read
+13.1 ps of setup and 53.9 ps of hold on the failing path, so the clock raise's rounds, which
+held 5 ps over budgets 8 ps tighter than sign-off's, had left these paths alone.
+
+The functional round now swaps buffers on every input path under 12 ps of setup in its own view
+(budgets 8 ps tighter) to SLVT, as long as 16 ps of hold remain: 639 paths were under the
+margin, 379 buffers were swapped, and 322 paths stayed under it where no buffer was left to swap
+or hold would have dropped below the margin::
+
+    flow: 639 input paths under the setup margin, 379 buffers swapped to SLVT, 322 paths still under it
+    flow: eco_boundary_1 adds 122 cells to the start layout, swaps the threshold of 379 and moves or removes none
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, func mode
+     - ``eco_141_2`` (release 1.0)
+     - both rounds, before the swaps
+     - both rounds, with the swaps
+   * - setup at SS
+     - +0.5 ps
+     - -0.2 ps
+     - +6.2 ps
+   * - hold at FF
+     - +2.2 ps
+     - +1.8 ps
+     - +1.8 ps
+   * - run
+     - release run, commit 2645c2d
+     - stopped release run, commit bbf6b4c
+     - ``--only frozen,slack``, commit 6a1c586
+
+The SLVT share of the top rises from 22.7% to 23.1% (limit 28%).
 
 Route usage west of lane 1
 --------------------------
@@ -72,3 +120,20 @@ keep net, because 22 of the 64 ``cross_bs`` registers lie west of that line and 
 beside ``u_bsbuf.read_done`` lies east of it. The check fails, and the miss is listed in
 ``signoff/pending``. Gating the existing ``bs_done`` buffer tree at its root, east of the line,
 would add no crossing; it was not tried in this release.
+
+Spare round
+-----------
+
+The spare round (record "Top spare cells, round 1" for its trial on ``eco_141_2``) runs on
+``eco_boundary_1`` as the revision's last round. It places the same 62 islands, 558 cells, 0.54%
+of the 102,445 standard cells of its start, routes the 124 tie nets without a router violation
+and leaves the router's slack where it was::
+
+    flow: 62 islands of 9 cells, 558 spare cells, each cell at most 3.42 um from its place
+    flow: every row of 1780 within 50 um of an island
+    flow: eco_spares_1 558 added, 0 removed, 0 resized, 0 moved
+    flow: eco_spares_1 setup WNS at slow 1.0 ps, start 1.0 ps
+    flow: eco_spares_1 hold WNS at fast 9.1 ps, start 9.1 ps
+
+``make top-spares`` passes on its DEF (every row within 48.22 um of an island), and both rounds'
+netlists are proved equivalent to the patched RTL.

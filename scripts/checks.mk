@@ -117,9 +117,9 @@ define scan_shift
 	@printf '%s\n' tb/scan/asap7_icg.sv $(VER_ROOT)/scan/$(2)/clock_gates.v $(SCAN_MODELS) $(SCAN_MACRO_MODELS) $(7) \
 	  $(VER_ROOT)/scan/$(2)/cone.v tb/scan/scan_chain_check.sv $(5) > $(VER_ROOT)/scan/$(2)/files.f
 	@echo "scan: chains of the flow's report $(6):"
-	@sed -n 's/^flow: scan chain \([0-9]*\) has \([0-9]*\) flops$$/  chain \1, \2 flops/p' $(6)
+	@sed -n 's/^flow: scan chain \([0-9]*\) \(on [a-z_]* \)\{0,1\}has \([0-9]*\) flops.*$$/  chain \1, \3 flops/p' $(6)
 	@{ $(call sim_run,$(VER_ROOT)/scan/$(2)/files.f,$(4),1) \
-	  $$(sed -n 's/^flow: scan chain \([0-9]*\) has \([0-9]*\) flops$$/+expect_\1=\2/p' $(6)) $(8) 2>&1; \
+	  $$(sed -n 's/^flow: scan chain \([0-9]*\) \(on [a-z_]* \)\{0,1\}has \([0-9]*\) flops.*$$/+expect_\1=\3/p' $(6)) $(8) 2>&1; \
 	  echo "exit $$?"; } | tee $(VER_ROOT)/scan/$(2)/run.log
 endef
 
