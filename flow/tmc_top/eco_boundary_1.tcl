@@ -345,8 +345,9 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# The supply nets stay open, or the fill placed at the end would not be connected to them
 foreach net [$block getNets] {
-  if {$net ni $new_nets} {
+  if {$net ni $new_nets && [$net getSigType] ni {POWER GROUND}} {
     $net setDoNotTouch 1
   }
 }

@@ -6,19 +6,46 @@ edge and band statistics and ALF block classes per CTU and assemble the CTU reco
 adds the deblocking strengths across the three internal tile boundaries, merges the records
 into frame order and sends the statistics as whole packets. The block is built at 1.36 GHz at
 the slow corner (SS, 0.63 V, 100 C, 5% OCV), and a second revision raises it to 1.41 GHz by
-ECO rounds on the routed layouts.
+ECO rounds on the routed layouts. A third revision, release 1.1, adds a register that turns off
+the deblocking strengths of each tile boundary to the 1.41 GHz top by a functional ECO, with
+spare cells for later fixes by metal alone.
 
 ![Routed collector top](doc/images/tmc_top.png)
 
 The picture shows the routed top, 1,341 x 224 um: the four lanes as their abstracts in a row
 under the tile cores, the skid registers in the thin north strip, the record chain, statistics
-links and boundary engines in the south strip, and the ring node, registers and the four top
-SRAMs in the west block. The routed lane of the 1.36 GHz revision is in
+links, boundary engines, ring node and core registers in the south strip, and the statistics
+reorder with the four top SRAMs in the west block. The routed lane of the 1.36 GHz revision is in
 [doc/images/tmc_lane.png](doc/images/tmc_lane.png).
+
+## Release 1.1
+
+This commit is **release 1.1** of FLOATSTONE-TMC. It adds a third revision, the 1.41 GHz top
+with the register `TOP_CFG` (0x0104), whose bit k turns off the cross-tile deblocking
+strengths of the boundary between tiles k and k+1, as H.265 and H.266 pictures ask when they
+do not filter across tiles (interface document, section Boundary filter control). The change is
+one patch (`eco/boundary_control.patch`) that make applies to a copy of the RTL and testbench,
+and two scripted rounds on the routed 1.41 GHz top: `eco_boundary_1` adds 122 cells and swaps
+the threshold of 379 input buffers, and `eco_spares_1` adds 62 islands of spare cells (558 cells).
+No start cell is moved or removed, the clock tree gains only the new registers' clock pins, and
+both rounds' netlists are proved equivalent to the patched RTL. The 1.36 GHz revision (the A0
+database), the 1.41 GHz revision of release 1.0 and the lanes are unchanged, and make still
+builds them exactly as they were signed off.
+
+`signoff run --release` ran once on the new configuration (`runs/eco_boundary.rst`, section
+Sign-off):
+
+| configuration | revision | release verdict | run |
+|---|---|---|---|
+| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | @@VERDICT@@ | commit 6a1c586 |
+
+An earlier release run of the configuration, at commit bbf6b4c, was stopped after its slack
+check had failed by 0.2 ps on a tile input; the functional round now swaps buffers on those
+paths (record, section Tile input margin).
 
 ## Release 1.0
 
-This commit is **release 1.0** of FLOATSTONE-TMC: the 1.36 GHz revision, signed off, and the
+Release 1.0 of FLOATSTONE-TMC is commit e7eeb2c: the 1.36 GHz revision, signed off, and the
 1.41 GHz revision made from it by ECO rounds, with the hand-off views of both (`make views`,
 integration notes). `signoff run --release` ran on each of the four configurations, on the
 layouts that `make views` builds from commit 69793ff (`runs/release_1_0.rst`), and all four
@@ -75,6 +102,26 @@ Each figure names its run; "release" is the `--release` run of that configuratio
 
 ## Open
 
+- Boundary revision, route usage west of lane 1 (`top_columns_boundary` in `signoff/pending`):
+  the rounds add one net across the fullest M6 column of the south strip at 200.64 um, the
+  buffered keep signal of the 64 `cross_bs` gates, so M6 reads 73.7% against release 1.0's
+  73.6% (M4 83.9% and 70 edges as before). Gating the existing `bs_done` buffer tree at its
+  root, east of the column, would add no crossing and was not tried (`runs/eco_boundary.rst`).
+- A whole `make signoff` needs the machine to itself and more memory than it has: one clean run
+  of the four release 1.0 configurations on a 15-core machine with 47 GB of memory used up to
+  36 GB of swap (its largest process 26 GB, in the top's mutant proofs) and took 5 h 10 min.
+  The fifth configuration adds its own sign-off run, @@BTIME@@ on this machine alone, with the
+  same mutant proofs.
+- The boundary revision's hold margin is +1.8 ps at FF, and its setup margin comes from the 379
+  input buffers that the functional round swaps to SLVT: the port budgets count from the
+  register nearest the mean clock arrival, which any change of the top moves by a picosecond or
+  so.
+- A fault inside the new logic of the functional round gives the equivalence tool no quick
+  counterexample: a changed gate in front of `cross_bs` used the whole proof budget and ended
+  without an answer (which fails the proof). The proof's bad case therefore changes a port
+  buffer (`make top-equiv-boundary-bad`).
+- The views' SPEF is the router's extraction, not sign-off's: on the 1.41 GHz top it reads
+  6.9 ps more hold at FF than sign-off (integration notes, section Constraints of the views).
 - R14: global route of the top leaves 70 gcell edges of the south strip west of lane 1 one
   track over the router's adjusted capacity, with free edges beside each, and detailed
   routing ends clean. Holding the merge's output queue over its ports left 16 edges and met
@@ -102,13 +149,15 @@ Each figure names its run; "release" is the `--release` run of that configuratio
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test: lock, design and benches, four-state runs, both levels to GDS with their equivalence, scan, utilisation, skew, SLVT, flat timing and route column checks, the 1.41 GHz rounds of both levels with their proofs and checks, early sign-off, coverage and mutants |
+| `make ci` | the landing test: lock, design and benches, four-state runs, both levels to GDS with their equivalence, scan, utilisation, skew, SLVT, flat timing and route column checks, the 1.41 GHz rounds of both levels with their proofs and checks, the boundary revision's patch, bench, rounds, proofs and checks, early sign-off, coverage and mutants |
 | `make bench` | both testbenches under the sign-off command |
 | `make lane-final`, `make top-final` | one level from synthesis to GDS; each stage saves a database in `build/<level>/` |
-| `make views` | the hand-off views of both revisions in `build/views/1.36` and `build/views/1.41`: routed databases, DEF, GDS, netlists, SPEF per corner, LEF and Liberty per corner, SDC per mode resolved on the routed layout (integration notes, sections Hand-off views and Constraints of the views) |
+| `make views` | the hand-off views of every revision in `build/views/1.36`, `build/views/1.41` and `build/views/1.41-boundary`: routed databases, DEF, GDS, netlists, SPEF per corner, LEF and Liberty per corner, SDC per mode resolved on the routed layout (integration notes, sections Hand-off views and Constraints of the views) |
 | `make lane-eco-141`, `make lane-abstract-141`, `make top-eco-141`, `make top-abstract-141` | the 1.41 GHz rounds on the routed levels (lane round 1, top rounds 1 and 2), and the 1.41 GHz abstracts |
 | `make own-checks-eco`, `make own-checks-top-eco`, `make lane-equiv-eco`, `make top-equiv-eco` | the rounds' own checks (move, cells touched, clock tree, SLVT, skew, flat timing) and their proofs |
-| `make signoff` | both revisions of both levels from a clean build to GDS and their views, the whole sign-off of `tmc_lane`, `tmc_top`, `tmc_lane_141` and `tmc_top_141`, and every own check of both revisions; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make boundary-src`, `make boundary-synth` | the patched RTL and testbench of the boundary revision in `build/boundary/src`, and the patched top's synthesis |
+| `make top-eco-boundary`, `make top-equiv-boundary`, `make own-checks-boundary`, `make top-spares` | the boundary revision's two rounds on the 1.41 GHz top, their proofs against the patched RTL, their own checks (frozen start, SLVT, skew, flat timing, scan shift, four-state reset, IR drop of both levels, route usage west of lane 1) and the spare islands' check |
+| `make signoff` | every revision of both levels from a clean build to GDS and their views, the whole sign-off of `tmc_lane`, `tmc_top`, `tmc_lane_141`, `tmc_top_141` and `tmc_top_141_boundary`, and every own check of every revision; its last line names each failed step and the open item that lists it; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views-check`, `make views-check-bad` | every view's SDC, netlist and SPEF timed in a fresh OpenSTA session at each mode and corner, against the sign-off run of the same layout; the check on a changed constraint and a missing SPEF |
 | `make checks`, `make own-checks`, `make own-bad` | equivalence, scan-shift and four-state checks; the own physical checks and flat timing; the own checks on their bad inputs |
 | `make lane-picture`, `make top-picture` | the layout pictures in `doc/images/` |
