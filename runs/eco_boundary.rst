@@ -137,3 +137,19 @@ and leaves the router's slack where it was::
 
 ``make top-spares`` passes on its DEF (every row within 48.22 um of an island), and both rounds'
 netlists are proved equivalent to the patched RTL.
+
+Fill supply
+-----------
+
+The second release run of the revision (commit 6a1c586) failed its grid check and was stopped::
+
+    FAIL  grid         6 of 7 items passed, 318 s
+            fail pins: 725476 supply pins are on no net of their kind (global_connect ties cells
+            that were added late): FILLER_0_10012/VDD, FILLER_0_10012/VSS, ...
+
+The functional round marked every start net to be kept, so that repair would touch only the new
+nets, and the supply nets were among them. The fill that the round places at its end then could
+not be connected: 724,244 of the round's 950,940 supply pins were open, all on fill cells, and
+the spare round, which reads that database, left its spare cells open as well. The round now
+leaves the supply nets unmarked, and both rounds' databases have no open supply pin (0 of
+952,172 after the spare round). The timing and the cells are those of the run before.

@@ -86,3 +86,10 @@ release_tmc_top,tmc_top,signoff,a7993ed,0.0063,,0.0103,,0,14362,101944,"signoff 
 ir_split_release,tmc_top,signoff,a7993ed,,,,,,,,"make ir-split and make ir-split-141 on the four release runs' reports: 1.36 GHz 2.33% VDD and 2.27% VSS, 1.41 GHz 2.40% VDD and 2.34% VSS, against 3%"
 landing_test_release,both,ci,87a7e4c,,,,,,,,".ci/run with an empty HOME in a fresh clone and an empty build, alone: every step passed or is the listed top_columns miss, top mutants 27 and 18; exit 0 in 2,506 s"
 eco_spares_1_trial,tmc_top,eco_spares_1,86415a2,0.000858,,0.002202,0,0,14443,102881,"spare round on eco_141_2: 62 islands, 558 cells, router clean, round slack unchanged (4.8 and 9.0 ps); signoff --only structure,placement,slack,electrical,constrained pass, frozen fails on the 62 spare flops until except = [""spare*""]"
+eco_boundary_1_unnamed,tmc_top,eco_boundary_1,087f4b7,-0.0006,,,,0,14398,102438,"functional round without the ring term, new registers named without escaped brackets; signoff --only slack: setup -0.6 ps on tile0_dec_tdata[24], the new registers' pins unannotated"
+eco_boundary_1_named,tmc_top,eco_boundary_1,2ccdc23,0.0005,,0.0018,,0,14398,102438,"functional round with the registers named as the database names them; signoff --only frozen,parasitics,slack pass; 115 cells added"
+bench_boundary,tmc_top,bench,6321e42,,,,,,,,"patched bench on the patched RTL with 0x0104 listed in the ring half's decode: 12 of 12 runs pass, 25.0 s of simulation, record latency 10"
+mutants_boundary,tmc_top,bench,6321e42,,,,,,,,"signoff --only coverage,mutants on the patched RTL and bench: lines 98.4%, branches 97.1%, mutants 27 of 30 and 18 of 20 (the five survivors of release 1.0)"
+release_boundary_attempt1,tmc_top,signoff,bbf6b4c,-0.0002,,,0,,,103003,"signoff run --release of tmc_top_141_boundary, both rounds: stopped after the slack check failed by 0.2 ps on tile0_dec_tdata[24]; no verdict"
+eco_boundary_swaps,tmc_top,eco_spares_1,6a1c586,0.0062,,0.0018,,0,14455,103003,"functional round swaps 379 input buffers to SLVT; signoff --only frozen,slack: pass, 680 cells added, 379 resized, none moved or removed"
+release_boundary_attempt2,tmc_top,signoff,6a1c586,0.0062,,0.0018,,,,103003,"signoff run --release of tmc_top_141_boundary: stopped after the grid check failed, 725,476 fill supply pins on no net (supply nets marked to be kept in the functional round); no verdict"

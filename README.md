@@ -37,11 +37,13 @@ Sign-off):
 
 | configuration | revision | release verdict | run |
 |---|---|---|---|
-| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | @@VERDICT@@ | commit 6a1c586 |
+| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | @@VERDICT@@ | commit 47f840d |
 
-An earlier release run of the configuration, at commit bbf6b4c, was stopped after its slack
-check had failed by 0.2 ps on a tile input; the functional round now swaps buffers on those
-paths (record, section Tile input margin).
+Two earlier release runs of the configuration were stopped once a check had failed, so they
+gave no verdict. The first (commit bbf6b4c) missed setup by 0.2 ps on a tile input, and the
+functional round now swaps buffers on those paths (record, section Tile input margin). The
+second (commit 6a1c586) found the fill's supply pins on no net, because the functional round
+had marked the supply nets to be kept, and it no longer does (record, section Fill supply).
 
 ## Release 1.0
 
