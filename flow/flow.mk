@@ -61,7 +61,8 @@ FLOW_COMMON = flow/lib/load.tcl flow/lib/report.tcl tools/tools.mk \
 .PHONY: FORCE
 
 # Rewrite a stage's stamp only when the content of its inputs changed, so that a fresh
-# checkout with new file dates reruns nothing
+# checkout with new file dates reruns nothing. The GDS merges have stamps too, because a GDS
+# written again differs in its time stamps, which the sign-off of a level above compares.
 define flow_stamp
 @mkdir -p $(@D)
 @{ echo "$(PNR) $(SYNTH)"; md5sum $(filter-out FORCE,$^); } > $@.new
@@ -118,12 +119,15 @@ $(FLOW_BUILD_ROOT)/$(1)/3_place.def: $(FLOW_BUILD_ROOT)/$(1)/3_place.odb
 	  FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD_ROOT)/$(1)) FLOW_SDC=$(abspath $($(2)_SDC)) \
 	  $(PNR) $(abspath flow/lib/def.tcl) > $(FLOW_BUILD_ROOT)/$(1)/logs/3_place_def.log 2>&1
 
-$(FLOW_BUILD_ROOT)/$(1)/6_final.gds: $(FLOW_BUILD_ROOT)/$(1)/6_final.odb flow/lib/gds.py $($(2)_MACRO_GDS)
+$(FLOW_BUILD_ROOT)/$(1)/6_final.gds: $(FLOW_BUILD_ROOT)/$(1)/stamps/6_final_gds.md5
 	@echo "flow: $(1) 6_final.gds"
 	@klayout -zz -rd def_file=$(FLOW_BUILD_ROOT)/$(1)/6_final.def -rd gds_file=$$@ \
 	  -rd lyt_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files="$(FLOW_CELL_LEFS) $($(2)_MACRO_LEFS)" \
 	  -rd cell_gds="$(FLOW_CELL_GDS) $($(2)_MACRO_GDS)" -r flow/lib/gds.py
+
+$(FLOW_BUILD_ROOT)/$(1)/stamps/6_final_gds.md5: $(FLOW_BUILD_ROOT)/$(1)/6_final.odb flow/lib/gds.py $($(2)_MACRO_GDS) FORCE
+	$$(flow_stamp)
 
 $(FLOW_BUILD_ROOT)/$(1)/$(1)_%.lib: $(FLOW_BUILD_ROOT)/$(1)/6_final.odb flow/lib/abstract.tcl
 	@echo "flow: $(1) abstract, $$* corner"
@@ -171,12 +175,15 @@ designs/%_141.json: designs/%.json constraints/%_func_141.sdc scripts/period_jso
 define eco_round
 $(call flow_stage,$(1),$(2).odb,$(strip $(3)).odb,flow/$(1)/$(2).tcl,$(ECO_INPUTS) $(4),$(5),$(8))
 
-$(FLOW_BUILD_ROOT)/$(1)/$(2).gds: $(FLOW_BUILD_ROOT)/$(1)/$(2).odb flow/lib/gds.py $(7)
+$(FLOW_BUILD_ROOT)/$(1)/$(2).gds: $(FLOW_BUILD_ROOT)/$(1)/stamps/$(2)_gds.md5
 	@echo "flow: $(1) $(2).gds"
 	@klayout -zz -rd def_file=$(FLOW_BUILD_ROOT)/$(1)/$(2).def -rd gds_file=$$@ \
 	  -rd lyt_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files="$(FLOW_CELL_LEFS) $(6)" \
 	  -rd cell_gds="$(FLOW_CELL_GDS) $(7)" -r flow/lib/gds.py
+
+$(FLOW_BUILD_ROOT)/$(1)/stamps/$(2)_gds.md5: $(FLOW_BUILD_ROOT)/$(1)/$(2).odb flow/lib/gds.py $(7) FORCE
+	$$(flow_stamp)
 endef
 
 # Each round starts from the one before it, the first from the signed-off base
