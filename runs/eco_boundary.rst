@@ -107,7 +107,7 @@ or hold would have dropped below the margin::
      - stopped release run, commit bbf6b4c
      - ``--only frozen,slack``, commit 6a1c586
 
-The SLVT share of the top rises from 22.7% to 23.1% (limit 28%).
+The SLVT share of the top rises from 22.84% to 23.05% (limit 28%, ``make slvt-top-boundary``).
 
 Route usage west of lane 1
 --------------------------
@@ -153,3 +153,29 @@ not be connected: 724,244 of the round's 950,940 supply pins were open, all on f
 the spare round, which reads that database, left its spare cells open as well. The round now
 leaves the supply nets unmarked, and both rounds' databases have no open supply pin (0 of
 952,172 after the spare round). The timing and the cells are those of the run before.
+
+Sign-off
+--------
+
+The third release run (commit 47f840d, 10:39 to 11:46 UTC, 4,004 s, alone on the machine)
+passed every check of the design and ended in SIGNOFF FAIL on two project checks::
+
+    PASS  ir           2 of 2 items passed, 2274 s
+    PASS  lvs          7 of 7 items passed, 2546 s
+    PASS  routing      6 of 6 items passed, 3349 s
+    PASS  mutants      2 of 2 items passed, 3382 s
+    PASS  drc          3 of 3 items passed, 3884 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tmc_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for tmc_top_141_boundary: run once with
+            --record, and commit it
+    SIGNOFF FAIL tmc_top_141_boundary (not signed off): 29 passed; failed: levels, record
+
+The lane's 1.41 GHz GDS had been written again after this session's fresh checkout, because the
+GDS merge was a date rule and its script had a new date. The new file differs from the one that
+the lane's release run judged only in its time stamps, but the levels check compares the files
+themselves, and without a lane run the top's power also left out the lanes (78.1 mW against
+529.9 mW in release 1.0). The merges now have content stamps (commit 17f4485), and the judged
+lane GDS was put back in the build. A release run compares its figures with the record and may
+not write it, and the configuration had none yet.

@@ -69,38 +69,40 @@ runs `make ci`) of commit 87a7e4c ran on this machine in a fresh clone, with an 
 folder and an empty `HOME`, alone: every step passed or is the listed route columns miss, the
 top's mutants included, and it ended with exit status 0 in 2,506 s.
 
-## Targets against both revisions
+## Targets against every revision
 
 Each figure names its run; "release" is the `--release` run of that configuration in
-`runs/release_1_0.rst`, "clean" the clean `make signoff` of commit 681b16d.
+`runs/release_1_0.rst`, "clean" the clean `make signoff` of commit 681b16d. The figures of the
+boundary revision come from its recorded sign-off run and its own checks
+(`runs/eco_boundary.rst`).
 
-| target | limit | 1.36 GHz revision | 1.41 GHz revision | from |
-|---|---|---|---|---|
-| `core_clk` at SS | 0.73529 ns; 0.70922 ns | 0.73529 ns | 0.70922 ns, setup uncertainty 21.3 ps | both revisions' limits |
-| whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 2,085 s | SIGNOFF PASS, 30 checks, 2,004 s | release runs |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, 3,777 s | SIGNOFF PASS, 31 checks, 4,161 s | release runs |
-| lane setup / hold at SS / FF | met | +24.6 / +4.5 ps | +11.4 / +7.7 ps | release runs |
-| top setup / hold at SS / FF | met | +6.3 / +10.3 ps | +0.5 / +2.2 ps | release runs |
-| `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | same netlist | lane runs |
-| top cells at synthesis | about 30,000 | 47,031 by the sign-off's count, 19,490 registers, lanes as black boxes | same netlist | top runs |
-| `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | benches of every run |
-| `record_latency_cycles` | at most 12 | 10 | 10 | top runs |
-| coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.4% and 97.1% | same RTL and benches | release runs |
-| mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | lane 26 and 20; top 27 and 18 | release runs |
-| port registers from the mean (R9) | 30 ps | lane 26.3 ps, top 29.8 ps | lane 26.3 ps, top 29.8 ps | release runs |
-| static IR drop, lane / top | 1% / 2% a rail, 3% together | 0.59% / 1.74% VDD, 1.70% VSS; together 2.33% and 2.27% (`make ir-split`) | 0.62% / 1.78% VDD, 1.74% VSS; together 2.40% and 2.34% (`make ir-split-141`) | release runs and their reports |
-| power in the sign-off workload | reported | lane 110.3 mW, top 517.1 mW | lane 113.0 mW, top 529.9 mW | release runs |
-| DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | clean, 8 of 8, 24 of 24 | clean, 8 of 8, 24 of 24 | release runs |
-| cells touched by the ECO, all rounds | at most 3% of the base's cells | none | lane 5 of 3,755 (one round); top 1,100 of 3,058 (two rounds), 1,116 by the sign-off's frozen count, which counts a cell both resized and moved twice | own check; release runs' goals |
-| farthest cell move | 5 um | none | lane 0 um, top 2.92 um | own check `make own-checks-eco own-checks-top-eco` |
-| clock tree | unchanged by the ECO | base | no difference in 5,256 lane and 1,360 top clock nets | frozen check and own check |
-| SLVT share | at most 28% a level | lane 12.4%, top 22.7% | lane 12.43%, top 22.84% | clean; own checks |
-| skew within a lane, across the hierarchy (R10) | 60 ps, 120 ps | 38.3 ps; 93.2 ps at SS, 48.5 ps at FF | 38.3 ps; 93.2 ps at SS, 48.5 ps at FF | own checks |
-| flat timing of the top with four lanes, setup / hold | met | func +1.7 / +4.7 ps, shift +199.7 / +4.7 ps | func +5.7 / +7.8 ps, shift +199.7 / +7.8 ps | own checks (`make flat-timing`, `make flat-timing-141`) |
-| equivalence with the RTL | proved | both levels | each round of both levels | `make checks`, `make lane-equiv-eco top-equiv-eco` |
-| scan shift, four-state reset | every chain, none unknown | pass at both levels | every chain shifts in the rounds' netlists (`make lane-scan LANE_CHECK_STAGE=eco_141_1`, `make top-scan TOP_CHECK_STAGE=eco_141_2`); same RTL for the reset | clean; run by hand on commit e4d66f0 |
-| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | 70 gcell edges one track over; M4 83.9%, M6 73.6% of the adjusted tracks; detailed route clean | not measured: the rounds reroute only their own nets on the base's routing | `make top-columns`, `runs/top_columns.rst` |
-| merge protocol model | no error, no deadlock | passes, 28.4 million states | same RTL | `make model` |
+| target | limit | 1.36 GHz revision | 1.41 GHz revision | 1.41 GHz with `TOP_CFG` (1.1) | from |
+|---|---|---|---|---|---|
+| `core_clk` at SS | 0.73529 ns; 0.70922 ns | 0.73529 ns | 0.70922 ns, setup uncertainty 21.3 ps | 0.70922 ns, setup uncertainty 21.3 ps | both revisions' limits |
+| whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 2,085 s | SIGNOFF PASS, 30 checks, 2,004 s | the 1.41 GHz lane, unchanged | release runs |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, 3,777 s | SIGNOFF PASS, 31 checks, 4,161 s | @@B_WHOLE@@ | release runs |
+| lane setup / hold at SS / FF | met | +24.6 / +4.5 ps | +11.4 / +7.7 ps | +11.4 / +7.7 ps (same lane) | release runs |
+| top setup / hold at SS / FF | met | +6.3 / +10.3 ps | +0.5 / +2.2 ps | @@B_SLACK@@ | release runs |
+| `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | same netlist | same lane | lane runs |
+| top cells at synthesis | about 30,000 | 47,031 by the sign-off's count, 19,490 registers, lanes as black boxes | same netlist | @@B_SYNTH@@ | top runs |
+| `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | benches of every run |
+| `record_latency_cycles` | at most 12 | 10 | 10 | 10 | top runs |
+| coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.4% and 97.1% | same RTL and benches | top 98.4% and 97.1% on the patched RTL and bench | release runs |
+| mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | lane 26 and 20; top 27 and 18 | top 27 and 18 on the patched RTL and bench | release runs |
+| port registers from the mean (R9) | 30 ps | lane 26.3 ps, top 29.8 ps | lane 26.3 ps, top 29.8 ps | @@B_PORT@@ | release runs |
+| static IR drop, lane / top | 1% / 2% a rail, 3% together | 0.59% / 1.74% VDD, 1.70% VSS; together 2.33% and 2.27% (`make ir-split`) | 0.62% / 1.78% VDD, 1.74% VSS; together 2.40% and 2.34% (`make ir-split-141`) | @@B_IR@@ | release runs and their reports |
+| power in the sign-off workload | reported | lane 110.3 mW, top 517.1 mW | lane 113.0 mW, top 529.9 mW | @@B_POWER@@ | release runs |
+| DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | clean, 8 of 8, 24 of 24 | clean, 8 of 8, 24 of 24 | @@B_DECKS@@ | release runs |
+| cells touched by the ECO, all rounds | at most 3% of the base's cells | none | lane 5 of 3,755 (one round); top 1,100 of 3,058 (two rounds), 1,116 by the sign-off's frozen count, which counts a cell both resized and moved twice | against `eco_141_2`: 680 added (122 and 558 spares) and 379 resized, none moved or removed | own check; release runs' goals |
+| farthest cell move | 5 um | none | lane 0 um, top 2.92 um | 0 um | own check `make own-checks-eco own-checks-top-eco` |
+| clock tree | unchanged by the ECO | base | no difference in 5,256 lane and 1,360 top clock nets | unchanged, but for the clock pins of the 6 new registers; the 62 spare flops' clocks are tied | frozen check and own check |
+| SLVT share | at most 28% a level | lane 12.4%, top 22.7% | lane 12.43%, top 22.84% | top 23.05% | clean; own checks |
+| skew within a lane, across the hierarchy (R10) | 60 ps, 120 ps | 38.3 ps; 93.2 ps at SS, 48.5 ps at FF | 38.3 ps; 93.2 ps at SS, 48.5 ps at FF | 38.3 ps; 93.2 ps at SS, 48.5 ps at FF | own checks |
+| flat timing of the top with four lanes, setup / hold | met | func +1.7 / +4.7 ps, shift +199.7 / +4.7 ps | func +5.7 / +7.8 ps, shift +199.7 / +7.8 ps | func +1.0 / +7.8 ps, shift +199.3 / +7.8 ps | own checks (`make flat-timing`, `make flat-timing-141`) |
+| equivalence with the RTL | proved | both levels | each round of both levels | both rounds and the patched synthesis against the patched RTL | `make checks`, `make lane-equiv-eco top-equiv-eco` |
+| scan shift, four-state reset | every chain, none unknown | pass at both levels | every chain shifts in the rounds' netlists (`make lane-scan LANE_CHECK_STAGE=eco_141_1`, `make top-scan TOP_CHECK_STAGE=eco_141_2`); same RTL for the reset | every chain shifts (32 and 33 three flops longer, the spare flops off the chains); none unknown on the patched RTL, new bits included | clean; run by hand on commit e4d66f0 |
+| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | 70 gcell edges one track over; M4 83.9%, M6 73.6% of the adjusted tracks; detailed route clean | not measured: the rounds reroute only their own nets on the base's routing | M4 83.9%, M6 73.7% (one net over release 1.0), 70 edges; open item `top_columns_boundary` | `make top-columns`, `runs/top_columns.rst` |
+| merge protocol model | no error, no deadlock | passes, 28.4 million states | same RTL | same protocol | `make model` |
 
 ## Open
 
