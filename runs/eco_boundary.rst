@@ -179,3 +179,64 @@ themselves, and without a lane run the top's power also left out the lanes (78.1
 529.9 mW in release 1.0). The merges now have content stamps (commit 17f4485), and the judged
 lane GDS was put back in the build. A release run compares its figures with the record and may
 not write it, and the configuration had none yet.
+
+The configuration then ran whole with ``--record`` (commit 17f4485, 12:00 to 13:14 UTC, 4,389 s,
+alone), which wrote its figures to ``runs/signoff.csv``::
+
+    PASS  ir           2 of 2 items passed, 2673 s
+    PASS  lvs          7 of 7 items passed, 2765 s
+    PASS  routing      6 of 6 items passed, 3487 s
+    PASS  mutants      2 of 2 items passed, 3524 s
+    PASS  drc          3 of 3 items passed, 4046 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    figures: ... synth_cells=46896 ... power_mw=529.99 period_ns=0.70922 setup_slack_ns=0.006185
+      hold_slack_ns=0.001763 timed_endpoints=1.0384e+05 ... cells_touched=1059
+    SIGNOFF PASS tmc_top_141_boundary: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tmc_top_141`` (release 1.0)
+     - ``tmc_top_141_boundary``
+   * - setup at SS, hold at FF
+     - +0.5 ps, +2.2 ps
+     - +6.2 ps, +1.8 ps
+   * - port registers from the mean
+     - 29.8 ps
+     - 29.9 ps
+   * - IR drop, VDD and VSS
+     - 1.78%, 1.74%
+     - 1.78%, 1.74%
+   * - power in the workload
+     - 529.9 mW
+     - 530.0 mW
+   * - cells at synthesis, registers
+     - 47,031, 19,490
+     - 46,896, 19,496
+   * - coverage, lines and branches
+     - 98.4%, 97.1%
+     - 98.4%, 97.1%
+   * - mutants, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - bench simulation
+     - 41 s
+     - 28.5 s
+
+The mutants' five survivors are those of release 1.0, in released code (``runs/top_mutants.rst``);
+none lies in the new logic. The own checks of the revision on the same layouts: the IR drop of
+both levels together is 2.40% on VDD and 2.34% on VSS (``make ir-split-boundary`` with the
+1.41 GHz lane's release run), flat timing of the top with its four lanes meets setup by 1.0 ps
+and hold by 7.8 ps in the func mode (shift +199.3 and +7.8 ps), skew is 38.3 ps inside a lane
+and 93.2 ps across the hierarchy at SS, every scan chain shifts with chains 32 and 33 at 6,435
+and 6,436 flops and the 62 spare flops off the chains, the four-state reset leaves no control
+output or new bit unknown, and the route usage west of lane 1 is the listed miss above.
+
+The revision's hand-off views (``make views``, ``build/views/1.41-boundary``) pass their
+constraints check against this run (``make views-check-1.41-boundary-tmc_top``): with sign-off's
+parasitics every slack lies within 5 ps of sign-off's, and with the view's own SPEF within 2% of
+the period.
+
+A ``--release`` run of this configuration on these layouts is still to come.

@@ -93,3 +93,6 @@ mutants_boundary,tmc_top,bench,6321e42,,,,,,,,"signoff --only coverage,mutants o
 release_boundary_attempt1,tmc_top,signoff,bbf6b4c,-0.0002,,,0,,,103003,"signoff run --release of tmc_top_141_boundary, both rounds: stopped after the slack check failed by 0.2 ps on tile0_dec_tdata[24]; no verdict"
 eco_boundary_swaps,tmc_top,eco_spares_1,6a1c586,0.0062,,0.0018,,0,14455,103003,"functional round swaps 379 input buffers to SLVT; signoff --only frozen,slack: pass, 680 cells added, 379 resized, none moved or removed"
 release_boundary_attempt2,tmc_top,signoff,6a1c586,0.0062,,0.0018,,,,103003,"signoff run --release of tmc_top_141_boundary: stopped after the grid check failed, 725,476 fill supply pins on no net (supply nets marked to be kept in the functional round); no verdict"
+release_boundary_attempt3,tmc_top,signoff,47f840d,0.0062,,0.0018,,0,14455,103003,"signoff run --release of tmc_top_141_boundary, alone, 4,004 s: SIGNOFF FAIL on levels (the lane GDS written again with new time stamps, no lane run judged it) and record (no recorded figures); the other 29 checks passed"
+record_tmc_top_141_boundary,tmc_top,signoff,17f4485,0.0062,,0.0018,,0,14455,103003,"signoff run --record of tmc_top_141_boundary, alone, 4,389 s: SIGNOFF PASS, 30 checks; IR 1.78%, 530.0 mW, DRC and LVS clean, mutants 27 and 18, 680 cells added and 379 resized against eco_141_2"
+own_checks_boundary,tmc_top,signoff,17f4485,0.0010,,0.0078,,,,,"own checks of the boundary revision: frozen start, SLVT 23.05%, skew 38.3 and 93.2 ps, flat timing func +1.0 / +7.8 ps, scan shift, four-state reset, spares, IR of both levels 2.40% and 2.34%; route usage west of lane 1 M6 73.7% against 73.6% (listed miss)"

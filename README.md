@@ -18,32 +18,35 @@ links, boundary engines, ring node and core registers in the south strip, and th
 reorder with the four top SRAMs in the west block. The routed lane of the 1.36 GHz revision is in
 [doc/images/tmc_lane.png](doc/images/tmc_lane.png).
 
-## Release 1.1
+## Release 1.1, candidate
 
-This commit is **release 1.1** of FLOATSTONE-TMC. It adds a third revision, the 1.41 GHz top
-with the register `TOP_CFG` (0x0104), whose bit k turns off the cross-tile deblocking
-strengths of the boundary between tiles k and k+1, as H.265 and H.266 pictures ask when they
-do not filter across tiles (interface document, section Boundary filter control). The change is
-one patch (`eco/boundary_control.patch`) that make applies to a copy of the RTL and testbench,
-and two scripted rounds on the routed 1.41 GHz top: `eco_boundary_1` adds 122 cells and swaps
-the threshold of 379 input buffers, and `eco_spares_1` adds 62 islands of spare cells (558 cells).
-No start cell is moved or removed, the clock tree gains only the new registers' clock pins, and
-both rounds' netlists are proved equivalent to the patched RTL. The 1.36 GHz revision (the A0
-database), the 1.41 GHz revision of release 1.0 and the lanes are unchanged, and make still
-builds them exactly as they were signed off.
+This commit is the **candidate for release 1.1** of FLOATSTONE-TMC. It adds a third revision,
+the 1.41 GHz top with the register `TOP_CFG` (0x0104), whose bit k turns off the cross-tile
+deblocking strengths of the boundary between tiles k and k+1, as H.265 and H.266 pictures ask
+when they do not filter across tiles (interface document, section Boundary filter control). The
+change is one patch (`eco/boundary_control.patch`) that make applies to a copy of the RTL and
+testbench, and two scripted rounds on the routed 1.41 GHz top: `eco_boundary_1` adds 122 cells
+and swaps the threshold of 379 input buffers, and `eco_spares_1` adds 62 islands of spare cells
+(558 cells). No start cell is moved or removed, the clock tree gains only the new registers'
+clock pins, and both rounds' netlists are proved equivalent to the patched RTL. The 1.36 GHz
+revision (the A0 database), the 1.41 GHz revision of release 1.0 and the lanes are unchanged,
+and make still builds them exactly as they were signed off.
 
-`signoff run --release` ran once on the new configuration (`runs/eco_boundary.rst`, section
-Sign-off):
+The revision is signed off by a whole run, and its release run is open:
 
-| configuration | revision | release verdict | run |
+| configuration | revision | verdict | run |
 |---|---|---|---|
-| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | @@VERDICT@@ | commit 47f840d |
+| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF PASS, 30 checks passed, 4,389 s | `signoff run --record`, commit 17f4485 |
+| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF FAIL: every design check passed, `levels` and `record` failed | `signoff run --release`, commit 47f840d |
 
-Two earlier release runs of the configuration were stopped once a check had failed, so they
-gave no verdict. The first (commit bbf6b4c) missed setup by 0.2 ps on a tile input, and the
-functional round now swaps buffers on those paths (record, section Tile input margin). The
-second (commit 6a1c586) found the fill's supply pins on no net, because the functional round
-had marked the supply nets to be kept, and it no longer does (record, section Fill supply).
+The release run failed on two project checks. The lane's GDS had been written again after a
+fresh checkout with new time stamps, so no lane run had judged that file, and the configuration
+had no recorded figures yet, which a release run compares with but may not write. The GDS
+merges now have content stamps, the judged lane GDS is back in the build, and the recorded run
+above wrote the figures (`runs/signoff.csv`). Two release runs before it were stopped when a
+check had failed (a tile input 0.2 ps short of setup, and the fill's supply pins on no net),
+and both causes are fixed (`runs/eco_boundary.rst`). Release 1.1 needs one more
+`signoff run --release` of the configuration on this commit's layouts.
 
 ## Release 1.0
 
@@ -80,19 +83,19 @@ boundary revision come from its recorded sign-off run and its own checks
 |---|---|---|---|---|---|
 | `core_clk` at SS | 0.73529 ns; 0.70922 ns | 0.73529 ns | 0.70922 ns, setup uncertainty 21.3 ps | 0.70922 ns, setup uncertainty 21.3 ps | both revisions' limits |
 | whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 2,085 s | SIGNOFF PASS, 30 checks, 2,004 s | the 1.41 GHz lane, unchanged | release runs |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, 3,777 s | SIGNOFF PASS, 31 checks, 4,161 s | @@B_WHOLE@@ | release runs |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, 3,777 s | SIGNOFF PASS, 31 checks, 4,161 s | SIGNOFF PASS, 30 checks, 4,389 s (whole run with `--record`, commit 17f4485); the `--release` run is still to come | release runs |
 | lane setup / hold at SS / FF | met | +24.6 / +4.5 ps | +11.4 / +7.7 ps | +11.4 / +7.7 ps (same lane) | release runs |
-| top setup / hold at SS / FF | met | +6.3 / +10.3 ps | +0.5 / +2.2 ps | @@B_SLACK@@ | release runs |
+| top setup / hold at SS / FF | met | +6.3 / +10.3 ps | +0.5 / +2.2 ps | +6.2 / +1.8 ps | release runs |
 | `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | same netlist | same lane | lane runs |
-| top cells at synthesis | about 30,000 | 47,031 by the sign-off's count, 19,490 registers, lanes as black boxes | same netlist | @@B_SYNTH@@ | top runs |
+| top cells at synthesis | about 30,000 | 47,031 by the sign-off's count, 19,490 registers, lanes as black boxes | same netlist | 46,896 by the sign-off's count, 19,496 registers (patched synthesis) | top runs |
 | `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | benches of every run |
 | `record_latency_cycles` | at most 12 | 10 | 10 | 10 | top runs |
 | coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.4% and 97.1% | same RTL and benches | top 98.4% and 97.1% on the patched RTL and bench | release runs |
 | mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | lane 26 and 20; top 27 and 18 | top 27 and 18 on the patched RTL and bench | release runs |
-| port registers from the mean (R9) | 30 ps | lane 26.3 ps, top 29.8 ps | lane 26.3 ps, top 29.8 ps | @@B_PORT@@ | release runs |
-| static IR drop, lane / top | 1% / 2% a rail, 3% together | 0.59% / 1.74% VDD, 1.70% VSS; together 2.33% and 2.27% (`make ir-split`) | 0.62% / 1.78% VDD, 1.74% VSS; together 2.40% and 2.34% (`make ir-split-141`) | @@B_IR@@ | release runs and their reports |
-| power in the sign-off workload | reported | lane 110.3 mW, top 517.1 mW | lane 113.0 mW, top 529.9 mW | @@B_POWER@@ | release runs |
-| DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | clean, 8 of 8, 24 of 24 | clean, 8 of 8, 24 of 24 | @@B_DECKS@@ | release runs |
+| port registers from the mean (R9) | 30 ps | lane 26.3 ps, top 29.8 ps | lane 26.3 ps, top 29.8 ps | top 29.9 ps | release runs |
+| static IR drop, lane / top | 1% / 2% a rail, 3% together | 0.59% / 1.74% VDD, 1.70% VSS; together 2.33% and 2.27% (`make ir-split`) | 0.62% / 1.78% VDD, 1.74% VSS; together 2.40% and 2.34% (`make ir-split-141`) | top 1.78% VDD, 1.74% VSS; with the 1.41 GHz lane 2.40% and 2.34% (`make ir-split-boundary`) | release runs and their reports |
+| power in the sign-off workload | reported | lane 110.3 mW, top 517.1 mW | lane 113.0 mW, top 529.9 mW | top 530.0 mW | release runs |
+| DRC, LVS, crossings, gate-level runs | clean, 8 crossings, every run | clean, 8 of 8, 24 of 24 | clean, 8 of 8, 24 of 24 | clean, 8 of 8, 24 of 24 | release runs |
 | cells touched by the ECO, all rounds | at most 3% of the base's cells | none | lane 5 of 3,755 (one round); top 1,100 of 3,058 (two rounds), 1,116 by the sign-off's frozen count, which counts a cell both resized and moved twice | against `eco_141_2`: 680 added (122 and 558 spares) and 379 resized, none moved or removed | own check; release runs' goals |
 | farthest cell move | 5 um | none | lane 0 um, top 2.92 um | 0 um | own check `make own-checks-eco own-checks-top-eco` |
 | clock tree | unchanged by the ECO | base | no difference in 5,256 lane and 1,360 top clock nets | unchanged, but for the clock pins of the 6 new registers; the 62 spare flops' clocks are tied | frozen check and own check |
@@ -106,6 +109,9 @@ boundary revision come from its recorded sign-off run and its own checks
 
 ## Open
 
+- Release 1.1: the boundary revision passed a whole sign-off (`--record`, commit 17f4485), but
+  its `--release` run has not passed yet. The one at commit 47f840d failed the levels and
+  record checks only (section Release 1.1, candidate), and both causes are fixed since.
 - Boundary revision, route usage west of lane 1 (`top_columns_boundary` in `signoff/pending`):
   the rounds add one net across the fullest M6 column of the south strip at 200.64 um, the
   buffered keep signal of the 64 `cross_bs` gates, so M6 reads 73.7% against release 1.0's
@@ -114,7 +120,7 @@ boundary revision come from its recorded sign-off run and its own checks
 - A whole `make signoff` needs the machine to itself and more memory than it has: one clean run
   of the four release 1.0 configurations on a 15-core machine with 47 GB of memory used up to
   36 GB of swap (its largest process 26 GB, in the top's mutant proofs) and took 5 h 10 min.
-  The fifth configuration adds its own sign-off run, @@BTIME@@ on this machine alone, with the
+  The fifth configuration adds its own sign-off run, 1 h 13 min (4,389 s) on this machine alone, with the
   same mutant proofs.
 - The boundary revision's hold margin is +1.8 ps at FF, and its setup margin comes from the 379
   input buffers that the functional round swaps to SLVT: the port budgets count from the
