@@ -240,3 +240,21 @@ parasitics every slack lies within 5 ps of sign-off's, and with the view's own S
 the period.
 
 A ``--release`` run of this configuration on these layouts is still to come.
+
+Weaknesses
+----------
+
+- Two breaks of the copy in the merge were not caught by the testbench: a copy that loads only
+  while the merge is idle stayed within the switch-point rules on the bench's traffic, and a
+  register file that returns its value instead of the write data is hidden because the ring
+  node returns a write's own data flit.
+- A write at a picture boundary while traffic flows is held only to the general rules (one
+  switch point, at most one old record after the response); the strict check that the next
+  record carries the new setting runs only where the bench has drained.
+- A fault inside the new logic gives the equivalence tool no quick counterexample (the proof
+  used its whole budget and ended without an answer, which fails it), so the proof's bad case
+  changes a port buffer instead.
+- The spare check expects exactly 62 islands, the count of the specification, and must follow
+  any change of the plan.
+- The round's own move check covers standard cells; macros and lanes are left to sign-off's
+  frozen check.

@@ -126,6 +126,9 @@ boundary revision come from its recorded sign-off run and its own checks
   input buffers that the functional round swaps to SLVT: the port budgets count from the
   register nearest the mean clock arrival, which any change of the top moves by a picosecond or
   so.
+- The boundary revision's checks have known gaps, listed in `runs/eco_boundary.rst` (section
+  Weaknesses): two breaks of the merge's copy that the testbench does not catch, and a strict
+  picture-boundary check only where the bench has drained.
 - A fault inside the new logic of the functional round gives the equivalence tool no quick
   counterexample: a changed gate in front of `cross_bs` used the whole proof budget and ended
   without an answer (which fails the proof). The proof's bad case therefore changes a port
