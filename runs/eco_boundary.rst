@@ -258,3 +258,7 @@ Weaknesses
   any change of the plan.
 - The round's own move check covers standard cells; macros and lanes are left to sign-off's
   frozen check.
+- A stage's stamp records the synthesis command with the checkout's absolute path, so a second
+  checkout that shares one build folder reruns every stage. A landing test tried that way in a
+  second checkout was stopped once it had rerun the lane's first stages; the landing test in
+  its own empty build is unaffected.
