@@ -239,7 +239,8 @@ constraints check against this run (``make views-check-1.41-boundary-tmc_top``):
 parasitics every slack lies within 5 ps of sign-off's, and with the view's own SPEF within 2% of
 the period.
 
-A ``--release`` run of this configuration on these layouts is still to come.
+The ``--release`` run of this configuration on these layouts, at commit be32d4c, ended in
+SIGNOFF PASS with 31 checks passed and the same figures (``runs/release_1_1.rst``).
 
 Weaknesses
 ----------

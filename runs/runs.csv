@@ -96,3 +96,4 @@ release_boundary_attempt2,tmc_top,signoff,6a1c586,0.0062,,0.0018,,,,103003,"sign
 release_boundary_attempt3,tmc_top,signoff,47f840d,0.0062,,0.0018,,0,14455,103003,"signoff run --release of tmc_top_141_boundary, alone, 4,004 s: SIGNOFF FAIL on levels (the lane GDS written again with new time stamps, no lane run judged it) and record (no recorded figures); the other 29 checks passed"
 record_tmc_top_141_boundary,tmc_top,signoff,17f4485,0.0062,,0.0018,,0,14455,103003,"signoff run --record of tmc_top_141_boundary, alone, 4,389 s: SIGNOFF PASS, 30 checks; IR 1.78%, 530.0 mW, DRC and LVS clean, mutants 27 and 18, 680 cells added and 379 resized against eco_141_2"
 own_checks_boundary,tmc_top,signoff,17f4485,0.0010,,0.0078,,,,,"own checks of the boundary revision: frozen start, SLVT 23.05%, skew 38.3 and 93.2 ps, flat timing func +1.0 / +7.8 ps, scan shift, four-state reset, spares, IR of both levels 2.40% and 2.34%; route usage west of lane 1 M6 73.7% against 73.6% (listed miss)"
+release_tmc_top_141_boundary,tmc_top,signoff,be32d4c,0.0062,,0.0018,,0,14455,103003,"signoff run --release of tmc_top_141_boundary, alone, 4,023 s: SIGNOFF PASS, 31 checks; levels found the lane 1.41 GHz release run, record equal to the recorded row; 680 cells added, 379 resized, none moved or removed"

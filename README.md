@@ -18,35 +18,34 @@ links, boundary engines, ring node and core registers in the south strip, and th
 reorder with the four top SRAMs in the west block. The routed lane of the 1.36 GHz revision is in
 [doc/images/tmc_lane.png](doc/images/tmc_lane.png).
 
-## Release 1.1, candidate
+## Release 1.1
 
-This commit is the **candidate for release 1.1** of FLOATSTONE-TMC. It adds a third revision,
-the 1.41 GHz top with the register `TOP_CFG` (0x0104), whose bit k turns off the cross-tile
-deblocking strengths of the boundary between tiles k and k+1, as H.265 and H.266 pictures ask
-when they do not filter across tiles (interface document, section Boundary filter control). The
-change is one patch (`eco/boundary_control.patch`) that make applies to a copy of the RTL and
-testbench, and two scripted rounds on the routed 1.41 GHz top: `eco_boundary_1` adds 122 cells
-and swaps the threshold of 379 input buffers, and `eco_spares_1` adds 62 islands of spare cells
-(558 cells). No start cell is moved or removed, the clock tree gains only the new registers'
-clock pins, and both rounds' netlists are proved equivalent to the patched RTL. The 1.36 GHz
-revision (the A0 database), the 1.41 GHz revision of release 1.0 and the lanes are unchanged,
-and make still builds them exactly as they were signed off.
+This commit is **release 1.1** of FLOATSTONE-TMC. It adds a third revision, the 1.41 GHz top
+with the register `TOP_CFG` (0x0104), whose bit k turns off the cross-tile deblocking strengths
+of the boundary between tiles k and k+1, as H.265 and H.266 pictures ask when they do not filter
+across tiles (interface document, section Boundary filter control). The change is one patch
+(`eco/boundary_control.patch`) that make applies to a copy of the RTL and testbench, and two
+scripted rounds on the routed 1.41 GHz top: `eco_boundary_1` adds 122 cells and swaps the
+threshold of 379 input buffers, and `eco_spares_1` adds 62 islands of spare cells (558 cells).
+No start cell is moved or removed, the clock tree gains only the new registers' clock pins, and
+both rounds' netlists are proved equivalent to the patched RTL. The 1.36 GHz revision (the A0
+database), the 1.41 GHz revision of release 1.0 and the lanes are unchanged, and make still
+builds them exactly as they were signed off.
 
-The revision is signed off by a whole run, and its release run is open:
+`signoff run --release` of the revision's configuration ended in SIGNOFF PASS
+(`runs/release_1_1.rst`):
 
 | configuration | revision | verdict | run |
 |---|---|---|---|
-| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF PASS, 30 checks passed, 4,389 s | `signoff run --record`, commit 17f4485 |
-| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF FAIL: every design check passed, `levels` and `record` failed | `signoff run --release`, commit 47f840d |
+| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF PASS, 31 checks passed, 4,023 s | `signoff run --release`, commit be32d4c |
+| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF PASS, 30 checks passed, 4,389 s | `signoff run --record`, commit 17f4485, which wrote `runs/signoff.csv` |
 
-The release run failed on two project checks. The lane's GDS had been written again after a
-fresh checkout with new time stamps, so no lane run had judged that file, and the configuration
-had no recorded figures yet, which a release run compares with but may not write. The GDS
-merges now have content stamps, the judged lane GDS is back in the build, and the recorded run
-above wrote the figures (`runs/signoff.csv`). Two release runs before it were stopped when a
-check had failed (a tile input 0.2 ps short of setup, and the fill's supply pins on no net),
-and both causes are fixed (`runs/eco_boundary.rst`). Release 1.1 needs one more
-`signoff run --release` of the configuration on this commit's layouts.
+Both runs judged the same layouts (the 60 input files that the recorded run hashed were
+unchanged), and the lane is the 1.41 GHz lane of release 1.0 with the GDS that its own release
+run judged. Three release runs before the passing one gave no pass, and each cause was fixed:
+two were stopped on a failed check (a tile input 0.2 ps short of setup; the fill's supply pins
+on no net), and one failed the levels check (the lane's GDS written again with new time stamps)
+and the record check (no recorded figures yet) (`runs/eco_boundary.rst`).
 
 ## Release 1.0
 
@@ -76,14 +75,14 @@ top's mutants included, and it ended with exit status 0 in 2,506 s.
 
 Each figure names its run; "release" is the `--release` run of that configuration in
 `runs/release_1_0.rst`, "clean" the clean `make signoff` of commit 681b16d. The figures of the
-boundary revision come from its recorded sign-off run and its own checks
-(`runs/eco_boundary.rst`).
+boundary revision come from its release run (`runs/release_1_1.rst`, commit be32d4c), which
+equal those of its recorded run, and from its own checks (`runs/eco_boundary.rst`).
 
 | target | limit | 1.36 GHz revision | 1.41 GHz revision | 1.41 GHz with `TOP_CFG` (1.1) | from |
 |---|---|---|---|---|---|
 | `core_clk` at SS | 0.73529 ns; 0.70922 ns | 0.73529 ns | 0.70922 ns, setup uncertainty 21.3 ps | 0.70922 ns, setup uncertainty 21.3 ps | both revisions' limits |
 | whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 2,085 s | SIGNOFF PASS, 30 checks, 2,004 s | the 1.41 GHz lane, unchanged | release runs |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, 3,777 s | SIGNOFF PASS, 31 checks, 4,161 s | SIGNOFF PASS, 30 checks, 4,389 s (whole run with `--record`, commit 17f4485); the `--release` run is still to come | release runs |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, 3,777 s | SIGNOFF PASS, 31 checks, 4,161 s | SIGNOFF PASS, 31 checks, 4,023 s (release run, commit be32d4c) | release runs |
 | lane setup / hold at SS / FF | met | +24.6 / +4.5 ps | +11.4 / +7.7 ps | +11.4 / +7.7 ps (same lane) | release runs |
 | top setup / hold at SS / FF | met | +6.3 / +10.3 ps | +0.5 / +2.2 ps | +6.2 / +1.8 ps | release runs |
 | `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,387 cells, 34,397 registers | same netlist | same lane | lane runs |
@@ -109,9 +108,6 @@ boundary revision come from its recorded sign-off run and its own checks
 
 ## Open
 
-- Release 1.1: the boundary revision passed a whole sign-off (`--record`, commit 17f4485), but
-  its `--release` run has not passed yet. The one at commit 47f840d failed the levels and
-  record checks only (section Release 1.1, candidate), and both causes are fixed since.
 - Boundary revision, route usage west of lane 1 (`top_columns_boundary` in `signoff/pending`):
   the rounds add one net across the fullest M6 column of the south strip at 200.64 um, the
   buffered keep signal of the 64 `cross_bs` gates, so M6 reads 73.7% against release 1.0's
