@@ -36,7 +36,7 @@ $(BOUNDARY_SYNTH): $(BOUNDARY_ROOT)/tmc_top/stamps/1_synth.md5
 
 $(BOUNDARY_ROOT)/tmc_top/stamps/1_synth.md5: boundary-src $(BOUNDARY_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl tools/tools.mk FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(PNR) $(SYNTH)"; md5sum $(BOUNDARY_RTL) $(filter-out boundary-src FORCE,$^); } > $@.new
+	@{ echo "$(subst $(CURDIR)/,,$(PNR) $(SYNTH))"; md5sum $(BOUNDARY_RTL) $(filter-out boundary-src FORCE,$^); } > $@.new
 	@if cmp -s $@ $@.new; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of boundary 1_synth changed"; fi
 
 # Rounds on the routed top of the last 1.41 GHz round: the change itself, then spare cells

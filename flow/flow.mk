@@ -63,9 +63,11 @@ FLOW_COMMON = flow/lib/load.tcl flow/lib/report.tcl tools/tools.mk \
 # Rewrite a stage's stamp only when the content of its inputs changed, so that a fresh
 # checkout with new file dates reruns nothing. The GDS merges have stamps too, because a GDS
 # written again differs in its time stamps, which the sign-off of a level above compares.
+# The tool commands are written without the checkout's path, so that another checkout of the
+# same commit that shares the build folder reruns nothing either.
 define flow_stamp
 @mkdir -p $(@D)
-@{ echo "$(PNR) $(SYNTH)"; md5sum $(filter-out FORCE,$^); } > $@.new
+@{ echo "$(subst $(CURDIR)/,,$(PNR) $(SYNTH))"; md5sum $(filter-out FORCE,$^); } > $@.new
 @if cmp -s $@ $@.new; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
