@@ -259,7 +259,9 @@ Weaknesses
   any change of the plan.
 - The round's own move check covers standard cells; macros and lanes are left to sign-off's
   frozen check.
-- A stage's stamp records the synthesis command with the checkout's absolute path, so a second
-  checkout that shares one build folder reruns every stage. A landing test tried that way in a
+- A stage's stamp recorded the synthesis command with the checkout's absolute path, so a second
+  checkout that shared one build folder reran every stage. A landing test tried that way in a
   second checkout was stopped once it had rerun the lane's first stages; the landing test in
-  its own empty build is unaffected.
+  its own empty build is unaffected. Since commit 9146a31 the stamps name the script relative
+  to the checkout: a second checkout's stamp of the lane's synthesis then equalled the first's,
+  and no stage reran.

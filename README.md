@@ -125,8 +125,9 @@ equal those of its recorded run, and from its own checks (`runs/eco_boundary.rst
 - The boundary revision's checks have known gaps, listed in `runs/eco_boundary.rst` (section
   Weaknesses): two breaks of the merge's copy that the testbench does not catch, and a strict
   picture-boundary check only where the bench has drained.
-- A flow stage's stamp records the synthesis command with the checkout's absolute path, so a
-  second checkout that shares one build folder reruns every stage.
+- Targets without a content stamp (the abstracts, views and own checks) follow file dates, so a
+  fresh checkout that shares a build folder writes them again, with the same content. The flow
+  stages and GDS merges have content stamps, which since commit 9146a31 hold no checkout path.
 - A fault inside the new logic of the functional round gives the equivalence tool no quick
   counterexample: a changed gate in front of `cross_bs` used the whole proof budget and ended
   without an answer (which fails the proof). The proof's bad case therefore changes a port
