@@ -4,6 +4,10 @@ FLOW_ROOT ?= $(CURDIR)
 include $(FLOW_ROOT)/tools/tools.mk
 
 FLOW_BUILD_ROOT ?= build
+# The flow scripts' platform files, from the OpenROAD flow scripts' installation on this machine
+# unless the environment names another
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_LIB_DIR = $(FLOW_PLATFORM)/lib/NLDM
 

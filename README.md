@@ -176,7 +176,8 @@ equal those of its recorded run, and from its own checks (`runs/eco_boundary.rst
 | `make model` | the Murphi model of the merge protocol (outside CI; needs the Debian package rumur) |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout, Verilator and the ASAP7
-platform of OpenROAD-flow-scripts. The synthesis, place-and-route, simulation and equivalence
+platform of OpenROAD-flow-scripts, which the flow reads from `FLOW_HOME` (by default
+`/opt/orfs/flow`). The synthesis, place-and-route, simulation and equivalence
 tools and their versions are listed in [tools/README.rst](tools/README.rst). `build/` holds
 every generated file and is never committed.
 
