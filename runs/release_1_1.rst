@@ -60,3 +60,27 @@ been written again with new time stamps) and record (no recorded figures yet). E
 fixed before this run: the functional round swaps the input buffers of the short inputs, the
 fill's supply pins are connected, the GDS merges have content stamps and the judged lane GDS is
 back in the build, and the recorded run of commit 17f4485 wrote the figures.
+
+Landing test
+------------
+
+``.ci/run`` of commit 43c9942 ran in a fresh clone (``/work/dryrun2``) with an empty build
+folder, ``HOME`` set to an empty folder and no environment but ``PATH``, alone on the machine,
+from 15:27 to 16:31 UTC on 26 December: 3,847 s, exit status 0, last lines::
+
+    ci: tmc_top_141_boundary mutants passed in 872 s
+    ci: open items in signoff/pending: 2
+    ci: every step passed or is a listed open item
+
+The two open items are the route columns west of lane 1 of release 1.0 (``top_columns``) and of
+the boundary revision (``top_columns_boundary``). The build folder grew to 12.3 GB. The mutants
+steps took 297 s (lane), 858 s (top) and 872 s (boundary revision); each of the three
+configurations caught 26 and 20, 27 and 18, and 27 and 18 mutants, as in the release runs.
+
+Two attempts before it in this clone gave no verdict on the project: a start without
+``FLOW_HOME`` in the environment stopped at the lane's synthesis stamp, which led to the
+default of commit 43c9942, and a start before the stamp fix of commit 9146a31 was stopped by
+hand to test that commit instead. The landing test of the commits before be32d4c, run by the
+landing system, failed after 1,361 s when the machine's disk was full (``No space left on
+device`` in the lane's coverage step); 30 GB of scratch runs were removed from the build
+folder since, and 33 GB were free before this run.

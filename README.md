@@ -47,6 +47,13 @@ two were stopped on a failed check (a tile input 0.2 ps short of setup; the fill
 on no net), and one failed the levels check (the lane's GDS written again with new time stamps)
 and the record check (no recorded figures yet) (`runs/eco_boundary.rst`).
 
+The landing test (`.ci/run`, which runs `make ci`) of commit 43c9942 ran on this machine in a
+fresh clone with an empty build folder, an empty `HOME` and no environment but `PATH`, alone:
+every step passed or is one of the two listed route columns misses, the mutants of the lane,
+top and boundary revision included, and it ended with exit status 0 in 3,847 s, with a build
+folder of 12.3 GB at its largest. A landing test of an earlier commit had failed for want of
+disk space on the machine, not on a check (`runs/release_1_1.rst`).
+
 ## Release 1.0
 
 Release 1.0 of FLOATSTONE-TMC is commit e7eeb2c: the 1.36 GHz revision, signed off, and the
