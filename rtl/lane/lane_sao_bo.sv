@@ -53,13 +53,16 @@ module lane_sao_bo
   endfunction
 
   // Gate the datapath clock
+  // Keep the clock on for a cycle after a step leaves, so that the output registers load the
+  // zero sums and first flags of an empty step, which the accumulators add without an enable
   logic gclk;
   logic a_luma_valid;
   logic a_chroma_valid;
 
   tmc_cg u_cg (
     .clk     (core_clk),
-    .enable  (~cg_enable | luma_valid | chroma_valid | a_luma_valid | a_chroma_valid),
+    .enable  (~cg_enable | luma_valid | chroma_valid | a_luma_valid | a_chroma_valid | bo_luma_valid
+              | bo_chroma_valid),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -101,13 +101,17 @@ module lane_sao_eo
   endfunction
 
   // Gate the datapath clock
+  // Keep the clock on for a cycle after a step leaves, so that the output registers load the
+  // zero sums and first flags of an empty step. The accumulators add them without an enable,
+  // and with gating off they would add a held step twice.
   logic gclk;
   logic a_luma_valid;
   logic a_chroma_valid;
 
   tmc_cg u_cg (
     .clk     (core_clk),
-    .enable  (~cg_enable | luma_valid | chroma_valid | a_luma_valid | a_chroma_valid),
+    .enable  (~cg_enable | luma_valid | chroma_valid | a_luma_valid | a_chroma_valid | eo_luma_valid
+              | eo_chroma_valid),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -140,8 +140,9 @@ module lane_stats
   );
 
   // Add up the step sums
-  // The units upstream send zero sums in steps without samples, so the accumulators run
-  // without an enable.
+  // The units upstream hold zero sums and clear their first flags whenever their valids are
+  // low, from their first step after reset on, so the accumulators run without an enable.
+  // Whatever they add before that step is cleared by it.
   logic [LUMA_SUM_BITS-1:0]     luma_add_sum [48];
   logic [LUMA_COUNT_BITS-1:0]   luma_add_count [48];
   logic [CHROMA_SUM_BITS-1:0]   chroma_add_sum [96];
