@@ -75,7 +75,10 @@ module lane_px (
   // Drop a CTU without a picture start while resynchronising or where a start is due, and leave a later picture's start for its own position
   assign beat_ahead  = smp_beat_data[248:241] - frame_pic_num;
   assign beat_drop   = ~beat_start & (resync | (frame_valid & frame_start));
-  assign beat_future = frame_check & beat_start & (beat_ahead != 8'd0) & ~beat_ahead[7];
+
+  // A verdict that starts a picture carries a number one past the last picture, so a start 127
+  // past it is no jump
+  assign beat_future = frame_check & beat_start & (beat_ahead != 8'd0) & ~beat_ahead[7] & ~(frame_start & (&beat_ahead[6:0]));
 
   // Present the first beat with the geometry of the waiting verdict
   always_comb begin
