@@ -702,14 +702,16 @@ package tmc_ref_pkg;
       step();
     endfunction
 
-    // Tell whether a stream's head starts a picture 1 to 127 ahead of the expected one
-    function bit ahead_of(ctu_framer framer, logic [7:0] expected_pic);
+    // Tell whether a stream's head starts a later picture early
+    // Count from the last picture's number: 1 to 127 ahead inside a picture, 2 to 127 ahead where
+    // a start is due, because one ahead is then the normal next picture.
+    function bit ahead_of(ctu_framer framer);
       logic [7:0] distance;
       if (!have_picture || !framer.head_start()) begin
         return 1'b0;
       end
-      distance = framer.head_pic_num() - expected_pic;
-      return distance != 0 && !distance[7];
+      distance = framer.head_pic_num() - pic_number;
+      return distance != 0 && !distance[7] && !(at_picture_start && distance == 8'd1);
     endfunction
 
     // Drop a CTU without pic_start where a picture start is due
@@ -757,8 +759,8 @@ package tmc_ref_pkg;
 
         // A later picture that starts early ends the expected one
         expected_pic = at_picture_start ? pic_number + 8'd1 : pic_number;
-        dec_ahead = ahead_of(decision_framer, expected_pic);
-        smp_ahead = ahead_of(sample_framer, expected_pic);
+        dec_ahead = ahead_of(decision_framer);
+        smp_ahead = ahead_of(sample_framer);
         if (dec_ahead || smp_ahead) begin
           if ((!dec_ahead && !decision_framer.complete()) || (!smp_ahead && !sample_framer.complete())) begin
             break;
