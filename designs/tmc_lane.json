@@ -30,10 +30,8 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=hd +seed=2",
-      "+test=p720 +seed=3",
-      "+test=w1000 +seed=4",
-      "+test=wide1024 +seed=5",
-      "+test=wide960 +seed=6",
+      "+test=p720,w1000 +seed=3",
+      "+test=wide1024,wide960 +seed=5",
       "+test=malformed +seed=7",
       "+test=backpressure +seed=8",
       "+test=reset +seed=9",

@@ -119,8 +119,11 @@ module tmc_lane_tb;
   );
 
   // Run settings
+  string       test_list;
+  string       test_names[$];
   string       test_name;
   real         period_ns;
+  int unsigned first_seed;
   int unsigned seed;
   int          max_cycles;
   int          errors;
@@ -241,6 +244,19 @@ module tmc_lane_tb;
 
   function automatic int pick(int low, int high);
     return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // Split a comma-separated list of test names
+  function automatic void split_list(string text, ref string names[$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int n = 0; n <= text.len(); n++) begin
+      if (n == text.len() || text[n] == ",") begin
+        names.push_back(text.substr(start, n - 1));
+        start = n + 1;
+      end
+    end
   endfunction
 
   // Report a failure, printing the first few
@@ -878,7 +894,7 @@ module tmc_lane_tb;
   // Print the result and stop
   function automatic void end_run();
     $display("run %s: %0d cycles, %0d records (%0d with exact timing), %0d packets, %0d left and %0d right columns, %0d chain messages",
-             test_name, cycle, records_checked, exact_timings, packets_checked, edgel_checked,
+             test_list, cycle, records_checked, exact_timings, packets_checked, edgel_checked,
              edger_checked, reg_responses);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1355,59 +1371,67 @@ module tmc_lane_tb;
     edger_ready = 1'b0;
     reg_in_valid = 1'b0;
     reg_in_data = '0;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    if (!$value$plusargs("seed=%d", first_seed)) begin
+      first_seed = 1;
     end
-    random_state = 32'h1F2E_3D4C ^ (seed * 32'h9E37_79B1);
-    max_cycles = 60000;
+    split_list(test_list, test_names);
     model = new();
     flush_state();
-    set_traffic(0, 0, 100, 100, 0);
-    reg_gap_pct = 0;
-    $display("run %s, seed %0d, clock period %0.5f ns, LUMA_PER_CYCLE %0d", test_name, seed, period_ns,
-             LUMA_PER_CYCLE);
 
-    case (test_name)
-      "workload": run_workload();
-      "hd": begin
-        set_traffic(10, 0, 90, 90, 0);
-        chain_message(LANE_CFG, 1'b1, 0, 1'b0, 32'h0);
-        run_pictures(1920, 120, 3, 1, CONTENT_MIXED);
-      end
-      "p720": begin
-        set_traffic(5, 1, 95, 95, 3);
-        run_pictures(1280, 80, 1, 1, CONTENT_EXTREME);
-      end
-      "w1000": begin
-        set_traffic(15, 0, 85, 85, 8);
-        run_pictures(1000, 104, 3, 1, CONTENT_SMOOTH);
-      end
-      "wide1024": begin
-        set_traffic(0, 0, 100, 100, 0);
-        run_pictures(4096, 72, 2, 1, CONTENT_MIXED);
-      end
-      "wide960": begin
-        set_traffic(2, 0, 98, 98, 0);
-        run_pictures(3840, 72, 0, 1, CONTENT_MIXED);
-      end
-      "malformed": run_malformed();
-      "backpressure": run_backpressure();
-      "reset": run_reset();
-      "registers": run_registers();
-      "grants": run_grants();
-      "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the listed tests in turn, each with the next seed
+    foreach (test_names[index]) begin
+      test_name = test_names[index];
+      seed = first_seed + index;
+      random_state = 32'h1F2E_3D4C ^ (seed * 32'h9E37_79B1);
+      max_cycles = cycle + 60000;
+      set_traffic(0, 0, 100, 100, 0);
+      reg_gap_pct = 0;
+      $display("run %s, seed %0d, clock period %0.5f ns, LUMA_PER_CYCLE %0d", test_name, seed, period_ns,
+               LUMA_PER_CYCLE);
 
-    // Quiet tail, then the register view
-    repeat (100) @(negedge core_clk);
-    read_registers();
-    repeat (10) @(negedge core_clk);
-    if (!drained()) begin
-      fail("outputs still expected at the end of the run");
+      case (test_name)
+        "workload": run_workload();
+        "hd": begin
+          set_traffic(10, 0, 90, 90, 0);
+          chain_message(LANE_CFG, 1'b1, 0, 1'b0, 32'h0);
+          run_pictures(1920, 120, 3, 1, CONTENT_MIXED);
+        end
+        "p720": begin
+          set_traffic(5, 1, 95, 95, 3);
+          run_pictures(1280, 80, 1, 1, CONTENT_EXTREME);
+        end
+        "w1000": begin
+          set_traffic(15, 0, 85, 85, 8);
+          run_pictures(1000, 104, 3, 1, CONTENT_SMOOTH);
+        end
+        "wide1024": begin
+          set_traffic(0, 0, 100, 100, 0);
+          run_pictures(4096, 72, 2, 1, CONTENT_MIXED);
+        end
+        "wide960": begin
+          set_traffic(2, 0, 98, 98, 0);
+          run_pictures(3840, 72, 0, 1, CONTENT_MIXED);
+        end
+        "malformed": run_malformed();
+        "backpressure": run_backpressure();
+        "reset": run_reset();
+        "registers": run_registers();
+        "grants": run_grants();
+        "random": run_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      // Quiet tail, then the register view
+      repeat (100) @(negedge core_clk);
+      read_registers();
+      repeat (10) @(negedge core_clk);
+      if (!drained()) begin
+        fail($sformatf("%s: outputs still expected at the end of the test", test_name));
+      end
+      $display("cycle %0d: test %s done, %0d errors so far", cycle, test_name, errors);
     end
     print_coverage();
     end_run();
