@@ -37,7 +37,8 @@
       "+test=reset +seed=9",
       "+test=registers +seed=10",
       "+test=grants +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=gating +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

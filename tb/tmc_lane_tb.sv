@@ -140,6 +140,8 @@ module tmc_lane_tb;
   int    long_gap_pct;
   int    dec_gap_left;
   int    smp_gap_left;
+  int    smp_gap_max;
+  int    smp_gap_requests;
   int    st_ready_pct;
   int    edge_ready_pct;
   int    st_stall_until;
@@ -160,6 +162,9 @@ module tmc_lane_tb;
   int last_transfer_cycle;
   int smp_ctu_starts[$];
   bit smp_in_ctu;
+  int smp_ctu_beats;
+  int smp_ctus_taken;
+  int smp_beats_taken;
   int smp_stall_cycles;
   int smp_previous_transfer;
   int smp_widest_gap;
@@ -294,6 +299,10 @@ module tmc_lane_tb;
     packets_received = 0;
     records_mirrored = 0;
     smp_in_ctu = 1'b0;
+    smp_ctu_beats = 0;
+    smp_ctus_taken = 0;
+    smp_beats_taken = 0;
+    smp_gap_requests = 0;
     smp_previous_transfer = -1;
     smp_widest_gap = 0;
     rec_beat = 0;
@@ -378,6 +387,17 @@ module tmc_lane_tb;
       end
       smp_previous_transfer = cycle;
       smp_in_ctu = !beat.last;
+      smp_ctu_beats = beat.last ? 0 : smp_ctu_beats + 1;
+      smp_ctus_taken += beat.last;
+      smp_beats_taken++;
+
+      // Draw the idle cycles ahead of the next sample beat
+      if (smp_gap_requests > 0) begin
+        smp_gap_left = smp_gap_max + 1;
+        smp_gap_requests--;
+      end else if (smp_gap_max > 0 && chance(30)) begin
+        smp_gap_left = pick(2, smp_gap_max + 1);
+      end
       model.push_sample(beat.data, beat.last);
       mirror_records();
     end
@@ -1328,6 +1348,114 @@ module tmc_lane_tb;
     wait_drained("pictures with late and stray grants");
   endtask
 
+  // Land a LANE_CFG write in the gap after a lone sample beat, offset cycles after that beat
+  // The beat has a full gap on each side, so that the classification clocks stop around it and
+  // the write can land while a stage still holds the last step.
+  task automatic land_in_gap(int ctu, bit value, int offset);
+    int gap_start;
+    smp_gap_requests = 2;
+    while (smp_gap_requests > 0) begin
+      @(negedge core_clk);
+    end
+    gap_start = cycle;
+    repeat (offset - 2) @(negedge core_clk);
+    chain_message(LANE_CFG, 1'b1, 0, 1'b0, {31'b0, value});
+    repeat (2) @(negedge core_clk);
+    $display("cycle %0d: CTU %0d beat %0d: LANE_CFG %0d -> %0d in idle cycle %0d of a %0d-cycle sample gap",
+             cycle, ctu, smp_ctu_beats, !value, value, offset, smp_gap_max);
+    if (smp_previous_transfer != gap_start) begin
+      fail($sformatf("LANE_CFG write of CTU %0d missed its sample gap (beat at cycle %0d, gap from %0d)", ctu,
+                     smp_previous_transfer, gap_start));
+    end
+  endtask
+
+  // Wait for a number of sample beats
+  task automatic wait_beats(int count);
+    repeat (count) begin
+      @(negedge core_clk);
+      while (smp_previous_transfer != cycle) begin
+        @(negedge core_clk);
+      end
+    end
+  endtask
+
+  // Land a LANE_CFG write between two beats of a gap-free stretch
+  task automatic land_without_gap(int ctu, bit value);
+    int gap_max;
+    gap_max = smp_gap_max;
+    smp_gap_max = 0;
+    wait_beats(8);
+    chain_message(LANE_CFG, 1'b1, 0, 1'b0, {31'b0, value});
+    repeat (2) @(negedge core_clk);
+    $display("cycle %0d: CTU %0d beat %0d: LANE_CFG %0d -> %0d between gap-free beats", cycle, ctu,
+             smp_ctu_beats, !value, value);
+    wait_beats(8);
+    smp_gap_max = gap_max;
+  endtask
+
+  // Classification clock gating switched on and off in mid-CTU
+  task automatic run_gating();
+    picture_t picture;
+    int first_cycle;
+    int first_beats;
+    set_traffic(10, 0, 100, 100, 0);
+    smp_gap_pct = 0;
+    smp_gap_max = 6;
+    begin_reset();
+    for (int n = 0; n < 2; n++) begin
+      picture = new_picture(seed + n, 512, 128, 90 + n);
+      add_picture(picture, 1);
+    end
+    end_reset();
+    $display("2 pictures 512x128, tile 1 of 2 CTUs by 2 rows, sample gaps of up to %0d cycles", smp_gap_max);
+
+    // CTUs 0, 4 and 6 switch gating off in gaps, at the first beat and five times more
+    // The other CTUs switch it on in a gap, or change it once between gap-free beats.
+    first_cycle = -1;
+    first_beats = 0;
+    for (int ctu = 0; ctu < 8; ctu++) begin
+      if (ctu > 0) begin
+        while (!(smp_ctus_taken == ctu - 1 && smp_ctu_beats == 511)) begin
+          @(negedge core_clk);
+        end
+      end
+      if (ctu == 1) begin
+        first_cycle = cycle;
+        first_beats = smp_beats_taken;
+      end
+      case (ctu)
+        0, 4, 6: begin
+          land_in_gap(ctu, 1'b0, 3 + ctu / 3);
+          for (int offset = 2; offset <= smp_gap_max; offset++) begin
+            wait_beats(pick(12, 30));
+            land_in_gap(ctu, 1'b1, pick(2, smp_gap_max));
+            wait_beats(pick(12, 30));
+            land_in_gap(ctu, 1'b0, offset);
+          end
+        end
+        2: begin
+          wait_beats(pick(100, 400));
+          land_without_gap(ctu, 1'b0);
+        end
+        3: begin
+          wait_beats(pick(100, 400));
+          land_without_gap(ctu, 1'b1);
+        end
+        default: begin
+          wait_beats(pick(100, 400));
+          land_in_gap(ctu, 1'b1, pick(2, smp_gap_max));
+        end
+      endcase
+      if (smp_ctus_taken != ctu) begin
+        fail($sformatf("sample CTU %0d ended before its LANE_CFG writes", ctu));
+      end
+    end
+    $display("cycle %0d: sample beats in %0d%% of the cycles of CTUs 1 to 7", cycle,
+             100 * (smp_beats_taken - first_beats) / (cycle - first_cycle));
+    wait_drained("CTUs with LANE_CFG writes");
+    read_registers();
+  endtask
+
   // Random geometry and traffic
   task automatic run_random();
     picture_t picture;
@@ -1421,6 +1549,7 @@ module tmc_lane_tb;
         "registers": run_registers();
         "grants": run_grants();
         "random": run_random();
+        "gating": run_gating();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
