@@ -38,7 +38,8 @@
       "+test=registers +seed=10",
       "+test=grants +seed=11",
       "+test=random +seed=12",
-      "+test=gating +seed=13"
+      "+test=gating +seed=13",
+      "+test=start_ahead +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

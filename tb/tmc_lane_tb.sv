@@ -44,6 +44,7 @@ module tmc_lane_tb;
   localparam int BREAK_GEOMETRY = 12;
   localparam int BREAK_HEIGHT = 13;
   localparam int BREAK_ONE_SAMPLE = 14;
+  localparam int BREAK_SAMPLE_PIC_NUM = 15;
 
   // Lane ports
   logic         core_clk;
@@ -967,6 +968,7 @@ module tmc_lane_tb;
             BREAK_GEOMETRY: decision[0][35:32] = 4'd0;
             BREAK_HEIGHT: decision[0][39:36] = 4'd9;
             BREAK_ONE_SAMPLE: sample = sample[0:0];
+            BREAK_SAMPLE_PIC_NUM: sample[0][255:248] = decision[0][7:0] + 8'd127;
             default: ;
           endcase
         end
@@ -1011,12 +1013,19 @@ module tmc_lane_tb;
   endfunction
 
   // Wait until the lane has sent everything, failing if it stops
-  task automatic wait_drained(string what);
+  // With keep_going set, a stall or a passed deadline fails the run but returns, so that the
+  // next case can start from a core reset.
+  task automatic wait_drained(string what, bit keep_going = 1'b0, int deadline = 0);
     int quiet;
     int last_seen;
     quiet = 0;
     last_seen = -1;
     while (!drained()) begin
+      if (keep_going && deadline > 0 && cycle > deadline) begin
+        fail($sformatf("%s: not drained by cycle %0d (%0d records, %0d packets still expected, %0d packets received unmatched)",
+                       what, deadline, model.records.size(), model.packets.size(), st_received.size()));
+        return;
+      end
       @(negedge core_clk);
       if (records_checked + packets_checked + edgel_checked + edger_checked + dec_queue.size() +
           smp_queue.size() != last_seen) begin
@@ -1031,6 +1040,9 @@ module tmc_lane_tb;
                        what, IDLE_LIMIT, dec_queue.size(), smp_queue.size(), model.records.size(),
                        model.packets.size(), model.left_columns.size(), model.right_columns.size(),
                        st_received.size(), edgel_received.size(), edger_received.size()));
+        if (keep_going) begin
+          return;
+        end
         end_run();
       end
     end
@@ -1456,6 +1468,65 @@ module tmc_lane_tb;
     read_registers();
   endtask
 
+  // Queue a one-row picture of tile 1 with the given number
+  function automatic void add_numbered(int width, int pic_num, int broken = BREAK_NONE);
+    picture_t picture;
+    picture = new_picture(seed + 32'(pic_num), width, 8, pic_num);
+    add_picture(picture, 1, broken, 0, 0);
+  endfunction
+
+  // Picture starts 127, 128 and 129 pictures ahead of the previous one
+  task automatic run_start_ahead();
+    int first;
+    max_cycles = cycle + 120000;
+    set_traffic(5, 0, 100, 100, 2);
+
+    // 128 ahead in both streams: malformed, and the next start must follow it
+    first = pick(0, 255);
+    begin_reset();
+    add_numbered(512, first);
+    add_numbered(512, first + 128);
+    add_numbered(512, first + 129);
+    $display("pictures %0d, %0d and %0d, two CTUs each", first, (first + 128) % 256, (first + 129) % 256);
+    end_reset();
+    wait_drained("start 128 ahead", 1'b1, cycle + 8000);
+    read_registers();
+
+    // First sample beat 128 ahead of the previous picture, decisions in step: a pairing fault
+    first = pick(0, 255);
+    begin_reset();
+    add_numbered(512, first);
+    add_numbered(512, first + 1, BREAK_SAMPLE_PIC_NUM);
+    add_numbered(512, first + 2);
+    add_numbered(512, first + 3);
+    $display("pictures %0d to %0d, the first sample beat of %0d numbered %0d", first, (first + 3) % 256,
+             (first + 1) % 256, (first + 128) % 256);
+    end_reset();
+    wait_drained("sample start 128 ahead", 1'b1, cycle + 8000);
+    read_registers();
+
+    // 129 ahead: malformed
+    first = pick(0, 255);
+    begin_reset();
+    add_numbered(512, first);
+    add_numbered(512, first + 129);
+    add_numbered(512, first + 130);
+    $display("pictures %0d, %0d and %0d", first, (first + 129) % 256, (first + 130) % 256);
+    end_reset();
+    wait_drained("start 129 ahead", 1'b1, cycle + 8000);
+    read_registers();
+
+    // 127 ahead: a jump over 126 pictures of one CTU
+    first = pick(0, 255);
+    begin_reset();
+    add_numbered(256, first);
+    add_numbered(256, first + 127);
+    add_numbered(256, first + 128);
+    $display("pictures %0d, %0d and %0d, one CTU each", first, (first + 127) % 256, (first + 128) % 256);
+    end_reset();
+    wait_drained("start 127 ahead", 1'b1, cycle + 60000);
+  endtask
+
   // Random geometry and traffic
   task automatic run_random();
     picture_t picture;
@@ -1550,6 +1621,7 @@ module tmc_lane_tb;
         "grants": run_grants();
         "random": run_random();
         "gating": run_gating();
+        "start_ahead": run_start_ahead();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
