@@ -1587,6 +1587,7 @@ module tmc_lane_tb;
       random_state = 32'h1F2E_3D4C ^ (seed * 32'h9E37_79B1);
       max_cycles = cycle + 60000;
       set_traffic(0, 0, 100, 100, 0);
+      smp_gap_max = 0;
       reg_gap_pct = 0;
       $display("run %s, seed %0d, clock period %0.5f ns, LUMA_PER_CYCLE %0d", test_name, seed, period_ns,
                LUMA_PER_CYCLE);
