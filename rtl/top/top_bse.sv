@@ -29,9 +29,9 @@ module top_bse #(
 
   // Column entries
   logic        p_head_valid;
-  logic [83:0] p_entry;
+  logic [82:0] p_entry;
   logic        q_head_valid;
-  logic [82:0] q_entry;
+  logic [83:0] q_entry;
   logic        take;
 
   // Row control
@@ -108,7 +108,7 @@ module top_bse #(
 
   // Queue each column's entries as they arrive
   top_column_queue #(
-    .WIDTH (84)
+    .WIDTH (83)
   ) u_p_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -116,14 +116,14 @@ module top_bse #(
     .entry_load (p_load),
     .in_valid   (p_valid),
     .in_ready   (p_ready),
-    .in_data    (p_data[83:0]),
+    .in_data    (p_data[82:0]),
     .head_valid (p_head_valid),
     .head_pop   (take),
     .head_data  (p_entry)
   );
 
   top_column_queue #(
-    .WIDTH (83)
+    .WIDTH (84)
   ) u_q_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -131,7 +131,7 @@ module top_bse #(
     .entry_load (q_load),
     .in_valid   (q_valid),
     .in_ready   (q_ready),
-    .in_data    (q_data[82:0]),
+    .in_data    (q_data[83:0]),
     .head_valid (q_head_valid),
     .head_pop   (take),
     .head_data  (q_entry)
@@ -141,7 +141,9 @@ module top_bse #(
   // The first pair of a row then waits at the queue heads and both edge ports stall, so a
   // result is never overwritten before the merge reads it. The last pair of a row also waits
   // while an earlier result is still held for the chain.
-  assign slot_free = ~slot_busy[p_entry[83]];
+  // The slot follows the Q column's ctu_y, because the merge looks the result up by the ctu_y
+  // of the east tile's record, and the two tiles can be at rows of different parity.
+  assign slot_free = ~slot_busy[q_entry[83]];
   assign take = p_head_valid & q_head_valid & (row_active | slot_free) & ((pair_index != 4'd15) | ~hold_valid);
 
   // Track rows and results in flight
@@ -159,12 +161,12 @@ module top_bse #(
       end
       if (take & ~row_active) begin
         row_active <= 1'b1;
-        row_slot <= p_entry[83];
+        row_slot <= q_entry[83];
       end else if (take & (pair_index == 4'd15)) begin
         row_active <= 1'b0;
       end
       for (int slot = 0; slot < 2; slot++) begin
-        if (take & ~row_active & (p_entry[83] == 1'(slot))) begin
+        if (take & ~row_active & (q_entry[83] == 1'(slot))) begin
           slot_busy[slot] <= 1'b1;
         end else if (ack_mine[slot]) begin
           slot_busy[slot] <= 1'b0;
@@ -190,7 +192,7 @@ module top_bse #(
   always_ff @(posedge clk) begin
     compare_index <= pair_index;
     compare_last <= (pair_index == 4'd15);
-    compare_row <= row_active ? row_slot : p_entry[83];
+    compare_row <= row_active ? row_slot : q_entry[83];
     both_valid <= p_entry[82] & q_entry[82];
     any_intra <= p_entry[0] | q_entry[0];
     any_cbf_y <= p_entry[3] | q_entry[3];
