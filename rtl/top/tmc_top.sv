@@ -60,6 +60,7 @@ module tmc_top
 );
 
   // Resets
+  logic         port_rst_n;
   logic [3:0]   lane_rst_n;
   logic [3:0]   north_rst_n;
   logic [3:0]   south_rst_n;
@@ -206,6 +207,7 @@ module tmc_top
     .core_rst_n      (core_rst_n),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
+    .port_rst_n      (port_rst_n),
     .lane_rst_n      (lane_rst_n),
     .north_rst_n     (north_rst_n),
     .south_rst_n     (south_rst_n),
@@ -235,6 +237,7 @@ module tmc_top
     top_skid u_dec_skid (
       .clk        (core_clk),
       .rst_n      (north_rst_n[k]),
+      .port_rst_n (port_rst_n),
       .entry_gclk (north_gclk[4*k+1:4*k]),
       .entry_load (north_load[4*k+1:4*k]),
       .in_valid   (port_dec_tvalid[k]),
@@ -250,6 +253,7 @@ module tmc_top
     top_skid u_smp_skid (
       .clk        (core_clk),
       .rst_n      (north_rst_n[k]),
+      .port_rst_n (port_rst_n),
       .entry_gclk (north_gclk[4*k+3:4*k+2]),
       .entry_load (north_load[4*k+3:4*k+2]),
       .in_valid   (port_smp_tvalid[k]),
@@ -505,6 +509,7 @@ module tmc_top
   top_srq u_srq (
     .clk         (core_clk),
     .rst_n       (srq_rst_n),
+    .port_rst_n  (port_rst_n),
     .scan_en     (scan_en),
     .shift_gclk  (srq_gclk),
     .shift_load  (srq_load),
@@ -579,6 +584,7 @@ module tmc_top
   top_merge u_merge (
     .clk          (core_clk),
     .rst_n        (merge_rst_n),
+    .port_rst_n   (port_rst_n),
     .landing_gclk (landing_gclk),
     .landing_load (landing_load),
     .chain_valid  (chain1_valid),

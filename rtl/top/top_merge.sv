@@ -3,6 +3,7 @@
 module top_merge (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic [15:0]  landing_gclk,
   output logic [15:0]  landing_load,
   input  logic         chain_valid,
@@ -269,14 +270,15 @@ module top_merge (
     .WIDTH (513),
     .DEPTH (2)
   ) u_out (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (issue),
-    .push_data ({beat == 2'd3, word_high, word_low}),
-    .filled    (queue_filled),
-    .out_valid (mrg_tvalid),
-    .out_ready (mrg_tready),
-    .out_data  ({mrg_tlast, mrg_tdata})
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
+    .push       (issue),
+    .push_data  ({beat == 2'd3, word_high, word_low}),
+    .filled     (queue_filled),
+    .out_valid  (mrg_tvalid),
+    .out_ready  (mrg_tready),
+    .out_data   ({mrg_tlast, mrg_tdata})
   );
 
   // Report records and errors as they leave

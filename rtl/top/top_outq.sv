@@ -6,6 +6,7 @@ module top_outq #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic [DEPTH-1:0] filled,
@@ -39,6 +40,7 @@ module top_outq #(
   logic [COUNT_BITS:0]   total;
   logic [SPARES-1:0]     pick [GROUPS];
   logic [GROUPS-1:0]     valid_copy;
+  logic                  clear;
 
   // The head register drives the port. Each 64-bit group of the head has its own copy of the
   // valid bit and of the spare select, so no select net fans out to the whole word.
@@ -56,6 +58,10 @@ module top_outq #(
   assign pick_if_load = (count_if_load != '0) ? head_if_load : '0;
   assign pick_if_hold = (count_if_hold != '0) ? spare_head : '0;
   assign valid_if_load = spare_any | push;
+
+  // Clear the queue from the landed core reset as well, so that tvalid is low by the third edge
+  // of a reset
+  assign clear = ~rst_n | ~port_rst_n;
 
   // Report the fill level from the registers, so that the port's ready reaches no more of them
   assign total = (COUNT_BITS + 1)'(out_valid) + {1'b0, spare_count};
@@ -77,7 +83,7 @@ module top_outq #(
     assign spare_tail_turned = {spare_tail[SPARES-2:0], spare_tail[SPARES-1]};
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (clear) begin
         spare_head <= SPARES'(1);
         spare_tail <= SPARES'(1);
       end else begin
@@ -101,7 +107,7 @@ module top_outq #(
   // Update the spare count and the head valid, with a copy of the valid bit and the select for
   // every group
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       spare_count <= '0;
       out_valid <= 1'b0;
       valid_copy <= '0;
@@ -142,7 +148,7 @@ module top_outq #(
 
     if (g == DATA_GROUPS) begin : g_last
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (clear) begin
           out_data[HIGH] <= 1'b0;
         end else if (group_load) begin
           out_data[HIGH] <= group_next[HIGH];

@@ -5,6 +5,7 @@ module top_rst (
   input  logic       core_rst_n,
   input  logic       ring_clk,
   input  logic       ring_rst_n,
+  output logic       port_rst_n,
   output logic [3:0] lane_rst_n,
   output logic [3:0] north_rst_n,
   output logic [3:0] south_rst_n,
@@ -22,6 +23,11 @@ module top_rst (
   always_ff @(posedge core_clk) begin
     core_rst_q <= core_rst_n;
   end
+
+  // Clear the port handshakes from the landed reset
+  // The copies below reach their units a cycle later, and a tready or tvalid that waited for
+  // them would still be high at the third edge of the reset.
+  assign port_rst_n = core_rst_q;
 
   // Copy it for each lane and unit
   always_ff @(posedge core_clk) begin

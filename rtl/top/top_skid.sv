@@ -3,6 +3,7 @@
 module top_skid (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic [1:0]   entry_gclk,
   output logic [1:0]   entry_load,
   input  logic         in_valid,
@@ -101,6 +102,11 @@ module top_skid (
         write_index <= ~write_index;
       end
       ready_seen <= in_ready;
+    end
+
+    // Drop tready at the second edge of a core reset, an edge ahead of the rest of the buffer
+    if (!port_rst_n) begin
+      in_ready <= 1'b0;
     end
   end
 

@@ -5,6 +5,7 @@ module top_srq
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic [3:0]   shift_gclk,
   output logic [3:0]   shift_load,
@@ -315,14 +316,15 @@ module top_srq
     .WIDTH (257),
     .DEPTH (3)
   ) u_out (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (data_valid),
-    .push_data (queue_word),
-    .filled    (queue_filled),
-    .out_valid (sts_tvalid),
-    .out_ready (sts_tready),
-    .out_data  ({sts_tlast, sts_tdata})
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
+    .push       (data_valid),
+    .push_data  (queue_word),
+    .filled     (queue_filled),
+    .out_valid  (sts_tvalid),
+    .out_ready  (sts_tready),
+    .out_data   ({sts_tlast, sts_tdata})
   );
 
   // Count packets on the port
