@@ -33,6 +33,8 @@ module top_merge (
   logic         width_known;
   logic [3:0]   last_col;
   logic         row_closing;
+  logic         early_handover;
+  logic         handover;
   logic [1:0]   outstanding;
   logic [1:0]   occupied;
   logic         grant_go;
@@ -103,6 +105,13 @@ module top_merge (
   assign header_arrive = arrive & (write_word == 3'd0);
   assign record_end = arrive & (write_word == 3'd7);
 
+  // Hand the grant on during the row's last record
+  // A grant for lane 2 or 3 goes out when word 4 of that record lands, three cycles before word
+  // 7. It turns the select of a chain stage only after the last word has passed the stage, and
+  // the new lane's first word lands seven cycles after word 7. Grants for lanes 1 and 0 wait
+  // for word 7, because chain_select must turn at the record end.
+  assign handover = row_closing & arrive & (early_handover ? (write_word == 3'd4) : (write_word == 3'd7));
+
   for (genvar i = 0; i < 16; i++) begin : g_word
     logic [255:0] word_q;
 
@@ -126,6 +135,7 @@ module top_merge (
       width_known <= 1'b0;
       last_col <= 4'd0;
       row_closing <= 1'b0;
+      early_handover <= 1'b0;
       outstanding <= 2'd0;
       write_slot <= 1'b0;
       write_word <= 3'd0;
@@ -136,8 +146,9 @@ module top_merge (
       if (record_end) begin
         write_slot <= ~write_slot;
       end
-      if (record_end & row_closing) begin
+      if (handover) begin
         grant_lane <= grant_lane + 2'd1;
+        early_handover <= (grant_lane == 2'd0) | (grant_lane == 2'd1);
         chain_select <= {4{grant_lane != 2'd3}};
         row_parity <= row_parity ^ (grant_lane == 2'd3);
         granted <= 5'd0;

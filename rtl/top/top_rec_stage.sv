@@ -22,10 +22,11 @@ module top_rec_stage #(
   logic [3:0] select_up;
 
   // Steer the data by the lane that holds the grants
-  // Only one lane holds permissions at a time, and the merge grants the next lane only after
-  // the last record of the current one has landed. A select register set by the grants passing
-  // east therefore tells the two sources apart before the first word arrives, and the late lane
-  // pins reach the data registers through one multiplexer. Each copy of the select drives 64 bits.
+  // Only one lane holds permissions at a time, and the merge grants the next lane only so late
+  // in the current lane's last record that its last word has passed this stage when the first
+  // grant arrives. A select register set by the grants passing east therefore tells the two
+  // sources apart before the first word arrives, and the late lane pins reach the data
+  // registers through one multiplexer. Each copy of the select drives 64 bits.
   assign grant_up = (grant_in[3:LOCAL_LANE+1] != '0);
   assign grant_local = grant_in[LOCAL_LANE];
 
