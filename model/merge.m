@@ -413,15 +413,16 @@ endruleset;
 
 ruleset b: boundary_t do
   -- Take no edge columns while the result slot of their row is unread
+  -- The slot follows the east tile's column, whose record carries the result.
   rule "boundary engine pairs edge columns"
     lanes[b].right_count > 0 & lanes[b + 1].left_count > 0
-    & isundefined(results[b][lanes[b].right[0].y % 2].y)
+    & isundefined(results[b][lanes[b + 1].left[0].y % 2].y)
   ==>
   var
     slot: parity_t;
   begin
     assert lanes[b].right[0] = lanes[b + 1].left[0] "edge columns of different rows";
-    slot := lanes[b].right[0].y % 2;
+    slot := lanes[b + 1].left[0].y % 2;
     assert isundefined(results[b][slot].y) "boundary result overwritten unread";
     results[b][slot] := lanes[b].right[0];
     pop_right(b);
