@@ -23,8 +23,10 @@ Parameters
    * - ``LUMA_PER_CYCLE``
      - 4
      - luma samples classified per lane cycle. The plan allows 4 to 8, and the
-       datapath is built for 4. A sample beat is accepted every
-       ``8 / LUMA_PER_CYCLE`` cycles at most, so every second cycle.
+       datapath is built for 4. A lane's input buffers take up to 5 sample beats on
+       consecutive cycles, and over longer stretches the lane accepts one every
+       ``8 / LUMA_PER_CYCLE`` cycles at most, so every second cycle. Beats that it drops
+       while it waits for a picture start are taken every cycle.
    * - ``RING_NODE_ID``
      - 0x20
      - node identifier of the block on the register ring
@@ -74,7 +76,8 @@ Streams
 Every stream port is an AXI4-Stream subset: ``tvalid``, ``tready``, ``tlast`` and ``tdata``. A
 beat is transferred in a cycle in which ``tvalid`` and ``tready`` are both high. A source
 never withdraws a beat or changes its data while ``tvalid`` is high and ``tready`` is low.
-Every output of the block keeps ``tdata`` and ``tlast`` unchanged while ``tvalid`` is low.
+Every output of the block keeps ``tdata`` and ``tlast`` unchanged while ``tvalid`` is low,
+outside a core reset, which can clear them.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +289,7 @@ A record is 2,048 bits, words 0 to 7 of 256 bits. Merged beat ``j`` (0 to 3) car
      - the CTU was malformed or is a substitute
    * - 0 ``[65]``
      - ``substitute``
-     - no data of this CTU was received
+     - the record is a substitute (see "Malformed CTUs")
    * - 0 ``[67:66]``
      - ``tile``
      - tile (lane) number
@@ -438,18 +441,24 @@ Record and statistics timing
 A lane pairs the n-th decision CTU with the n-th sample CTU. At the top's ports, the record of
 a CTU is complete 4 cycles after the later of the two streams' last beats of that CTU is
 transferred at the top's ports (at the lane's ports it is the lane's own 4 cycles, see
-"Records"). Without
-contention (the merge idle, ``mrg_tready`` high and the record's cross-tile strengths final)
-the first merged beat leaves at most 12 cycles after the record is complete, and the other
-three beats follow in the next three cycles. The cross-tile strengths of a record of tile k+1
-count as final once the record of tile k's last CTU of that row is complete. Until that
-record's last merged beat has left, the merge is busy with it, so for a record of tile k+1 the
-12 cycles run from the later of its own completion and the cycle after that last beat. This is
-the figure ``record_latency_cycles``.
+"Records"). Without contention (the merge idle, ``mrg_tready`` high and the record's cross-tile
+strengths final) the first merged beat leaves at most 12 cycles after the record is complete.
+``mrg_tvalid`` stays high from the first beat of a record to its last, so while ``mrg_tready``
+is high the other three beats follow in the next three cycles. The cross-tile strengths of a
+record of tile k+1 count as final once the record of tile k's last CTU of that row is
+complete. Until that record's last merged beat has left, the merge is busy with it, so for a
+record of tile k+1 the 12 cycles run from the later of its own completion and the cycle after
+that last beat. This is the figure ``record_latency_cycles``.
 
 With ``mrg_tready`` and ``sts_tready`` held high and both input streams of every tile offered
 without gaps, each lane accepts one sample beat every ``8 / LUMA_PER_CYCLE`` cycles, with no
-gap between CTUs, as long as the four tiles keep pace with each other. A lane whose tile is
+gap between CTUs, as long as the four tiles keep pace with each other and every CTU has at
+least 160 sample beats and the width of the CTU before it in its tile. Smaller CTUs are held
+back by their statistics packets, which take 282 cycles each on the lane's link (280 beats). A
+run of equal CTUs of up to 128 sample beats then takes 282 cycles a CTU, except that 64x16
+CTUs take 282 and 293 cycles in turn, and 144-beat CTUs take 288 and up to 312 cycles in turn.
+A change of width costs ``(W / 4 + 1) * 8 / LUMA_PER_CYCLE`` cycles, where ``W`` is the width of
+the earlier CTU, because the classifier first finishes that CTU's last row. A lane whose tile is
 narrower than the others runs ahead until its record queue is full and is then held back by
 the merge. The decision stream of a CTU is taken in no more time than its sample
 stream, but a lane can hold ``tready`` of the decision stream low for long stretches while it
@@ -461,9 +470,10 @@ Merge order
 Records leave in frame order: CTU row by CTU row, and inside a row tile 0's CTUs of that row,
 then tile 1's, tile 2's and tile 3's. Exactly one record leaves for every CTU position, valid,
 malformed or substituted. The merge learns the tile widths from the record headers, so all
-four tiles must be sent with the same picture geometry. It does not check the positions in
-the headers. It grants one lane at a time, and moves to the next lane when the last record of
-the current lane's tile row has landed. The row parity of its grant pulses for a lane is the
+four tiles must be sent with the same picture geometry, with the same ``tile_cols_m1`` and
+``pic_rows_m1`` in every CTU of a picture. It does not check the positions in the headers. It
+grants one lane at a time, and moves to the next lane when the last record of the current
+lane's tile row has landed. The row parity of its grant pulses for a lane is the
 parity of the number of that lane's tile rows since the core reset, counted across pictures.
 
 The cross-tile strengths of the boundary between tiles k and k+1 in a CTU row are placed in
@@ -549,9 +559,9 @@ A message whose ``node`` is not ``RING_NODE_ID``, or whose ``response`` is set, 
 ``ring_out`` unchanged exactly 2 ``ring_clk`` cycles after it arrived. A message for this node
 is executed once and then leaves as its response: ``response`` set, ``status`` filled in, and
 for a read the register's value in the data flit (a write's data flit is returned unchanged).
-The response leaves within 64 ``ring_clk`` cycles. Only one access may be in flight on the
-whole ring: the ring master sends the next message only after the previous response has come
-back. ``ring_out_valid`` is low between messages.
+The response leaves within 64 ``ring_clk`` cycles after the message's data flit arrived. Only
+one access may be in flight on the whole ring: the ring master sends the next message only
+after the previous response has come back. ``ring_out_valid`` is low between messages.
 
 Registers
 ~~~~~~~~~
@@ -587,7 +597,7 @@ cleared in the same cycle, the new event wins.
      - ``RING_STATUS``
      - RO
      - 0
-     - bit 0: core domain ready, as seen by the ring side
+     - bit 0: core domain ready, as seen by the ring side. A ring reset does not clear it.
    * - 0x0100
      - ``TOP_SCRATCH``
      - RW
@@ -634,7 +644,9 @@ cleared in the same cycle, the new event wins.
      - ``LANE_STATUS``
      - RW1C
      - 0
-     - bits ``[3:0]``: sticky ``cause`` bits of every malformed CTU; write 1 to clear
+     - bits ``[3:0]``: sticky ``cause`` bits of every malformed CTU; write 1 to clear.
+       Beats dropped after a malformed CTU or after a core reset, up to the next picture
+       start, set no bit.
    * - 1
      - ``LANE_ERR_CTUS``
      - RO
@@ -644,7 +656,7 @@ cleared in the same cycle, the new event wins.
      - ``LANE_CTUS``
      - RO
      - 0
-     - CTU records completed, 32 bits, wrapping
+     - CTU records completed, error and substitute records included, 32 bits, wrapping
    * - 3
      - ``LANE_CFG``
      - RW
@@ -712,7 +724,9 @@ intact (``RING_SCRATCH`` keeps its value).
 A ring reset clears ``RING_SCRATCH`` and the ring side of the crossing. A message inside the
 node when ``ring_rst_n`` falls is dropped without a response; the ring master, which is reset
 with the ring, starts afresh after the reset. The core domain, its
-registers and the streams are left intact. ``ring_out_valid`` is low during ring reset.
+registers and the streams are left intact. From the third rising edge of ``ring_clk`` after
+``ring_rst_n`` falls until the reset ends, ``ring_out_valid`` is low. A message cut by the reset
+can leave in part before then.
 
 An access that is in flight when either reset is asserted is either executed once or not at
 all: a write lands at most once, and a read returns its own register's value or status 1.
@@ -723,18 +737,27 @@ before the ring side has seen it leave reset, returns status 1.
 Malformed CTUs
 --------------
 
-A lane checks each CTU: the header's position must follow the previous one (``tile_col`` one
-more, or 0 with ``ctu_y`` one more after ``tile_cols - 1``, and ``tile_col = 0``,
-``ctu_y = 0`` with ``pic_start`` at a picture start), ``pic_num`` must stay the same inside a
-picture, the decision CTU must have ``1 + (W/4)(H/4)`` beats, the sample CTU ``H * W / 8``
-beats, and the two streams' first beats must agree on ``pic_start`` and ``pic_num``. At a
-picture start ``pic_num`` must be the previous picture's number plus one (any number is taken
-at the first picture after a core reset). A CTU that fails any check closes with ``error`` and
-its ``cause`` bits, and its record and packet carry no data. The lane then emits substitute
-records, packets and edge columns for every remaining position of the picture, drops the beats
-of each stream up to the next beat that follows a ``tlast`` and has ``pic_start`` set, and
-starts again from there. A malformed CTU therefore affects at most the rest of its picture,
-and every CTU position still gets one record and one packet.
+A lane checks each CTU. The position check covers ``tile_col``, ``ctu_y``, ``pic_start``,
+``pic_num``, and ``width8`` and ``height8`` from 1 to 8. ``ctu_x`` is not checked. The position
+must follow the previous one (``tile_col`` one more, or 0 with ``ctu_y`` one more after
+``tile_cols - 1``, and ``tile_col = 0``, ``ctu_y = 0`` with ``pic_start`` at a picture start),
+and ``pic_num`` must stay the same inside a picture. At a picture start ``pic_num`` must be the
+previous picture's number plus one (any number is taken at the first picture after a core
+reset). The decision CTU must also have ``1 + (W/4)(H/4)`` beats, the sample CTU ``H * W / 8``
+beats, and the two streams' first beats must agree on ``pic_start`` and ``pic_num``. A CTU that
+fails any check closes with ``error`` and its ``cause`` bits, and its record and packet carry
+no data. The lane then emits substitute records, packets and edge columns for every remaining
+position of the picture, drops the beats of each stream up to the next beat that follows a
+``tlast`` and has ``pic_start`` set, and starts again from there. A substitute record has
+``error`` and ``substitute`` set and ``cause`` 0. A position that closes with ``error``,
+including one closed by an early or jumping picture start, has ``substitute`` 0.
+
+A malformed CTU therefore affects at most the rest of its picture, and every CTU position still
+gets one record and one packet. The exception is a skipped picture whose number of CTU rows
+differs from the last picture's. Its substitutes take the last picture's geometry, so that
+tile's rows no longer line up with the other tiles'. The merge still combines the records row
+by row and sets bit 4 of ``TOP_ERRORS``, and software must reset the core domain and the tile
+cores.
 
 Two cases at a picture boundary keep a stream from falling a whole picture behind. Each stream
 is judged on its own.
@@ -751,14 +774,14 @@ is judged on its own.
   The lane drops it and every beat up to the next picture start, sets cause bit 0 in
   ``LANE_STATUS``, and makes no record or packet for it.
 
-A header whose ``width8`` or ``height8`` is 0 or above 8 fails the position check, and the
-lane takes the value clamped to 1 to 8 for the beat counts.
+For the beat counts, the lane clamps ``width8`` and ``height8`` to 1 to 8.
 
 The header in an error record stands for the position that the record fills:
 
 * A CTU that passes the position check keeps its own header.
 * A malformed CTU at a picture start keeps its own header, with ``pic_start`` set and
-  ``tile_col`` and ``ctu_y`` 0. The picture's geometry is taken from it.
+  ``tile_col`` and ``ctu_y`` 0. The picture's geometry and ``pic_num`` are taken from it, so
+  the next picture start must carry its ``pic_num`` plus one.
 * Any other malformed CTU gets the expected ``tile_col`` and ``ctu_y``, and ``ctu_x`` equal to
   the first header's ``ctu_x`` plus ``tile_col``. ``pic_num``, ``tile_cols_m1`` and
   ``pic_rows_m1`` come from the picture's first header, ``width8``, ``height8`` and ``qp`` from
@@ -768,10 +791,12 @@ The header in an error record stands for the position that the record fills:
 * The substitutes of a picture that was skipped over take the geometry of the last picture's
   first header, and their ``pic_num`` counts up by one from that picture's number.
 
-The position that an early picture start ends takes the header of a malformed CTU if its
-decision CTU has arrived, and the header of a substitute otherwise. When the two streams of a
-lane move ahead to different pictures, which picture the lane resumes at is not specified; a
-core reset restores the pairing.
+The position that an early or jumping picture start closes takes its header from the decision
+CTU that the lane received for that position, by the rules above. Where the decision stream
+carries the picture start in place of that CTU, the position gets the header of a substitute,
+which at a picture start is that of the first skipped picture, with ``pic_start`` 0. When the
+two streams of a lane move ahead to different pictures, which picture the lane resumes at is not
+specified; a core reset restores the pairing.
 
 Reserved header bits are 0 in every record and packet.
 
