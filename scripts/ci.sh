@@ -66,7 +66,7 @@ step "tmc_lane flow" make lane-final lane-abstract build/tmc_lane/3_place.def
 step "tmc_lane early sign-off" signoff run signoff/tmc_lane.toml --early build/tmc_lane/3_place.def --out build/ci/tmc_lane.early
 open_step lane-check "tmc_lane floorplan and scan targets" make lane-check
 step "tmc_lane floorplan check on a bad floorplan" make lane-check-bad
-open_step lane-route-drc "tmc_lane router violations" bash -c '[ ! -s build/tmc_lane/reports/5_route.drc.rpt ]'
+open_step lane-route-drc "tmc_lane router violations" make lane-route-drc
 step "tmc_lane equivalence of synthesis" make lane-equiv-synth
 step "tmc_lane equivalence of the routed netlist" make lane-equiv LANE_CHECK_STAGE=6_final
 step "tmc_lane equivalence on a bad netlist" make lane-equiv-bad
@@ -84,6 +84,7 @@ step "tmc_lane 1.41 GHz round checks" make own-checks-eco
 
 # Top flow to GDS against the lane's views, and the checks on it
 step "tmc_top flow" make top-final
+open_step top-route-drc "tmc_top router violations" make top-route-drc
 open_step top-equiv "tmc_top equivalence" bash -c 'make top-equiv-synth && make top-equiv TOP_CHECK_STAGE=6_final'
 open_step top-scan "tmc_top scan shift" make top-scan TOP_CHECK_STAGE=6_final
 open_step slvt-top "SLVT share of the top" make slvt-top

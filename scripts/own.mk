@@ -38,7 +38,7 @@ own_all = failed=""; \
 
 OWN_CHECKS = lane-util slvt-lane slvt-top lane-skew ir-split flat-timing top-columns
 OWN_BAD = lane-util-bad slvt-bad lane-skew-bad ir-split-bad flat-timing-bad top-columns-bad \
-  eco-move-bad eco-touched-bad eco-clock-bad
+  eco-move-bad eco-touched-bad eco-clock-bad route-drc-bad
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD) ir-split-141 top-skew top-columns-case \
   slvt-lane slvt-top slvt-lane-eco slvt-top-eco flat-timing-func flat-timing-shift
@@ -160,6 +160,25 @@ top-columns-bad:
 	if ! grep -q "^result *FAIL, M4 at .* of its adjusted tracks" $(COLUMNS_CASE_REPORT); then \
 	  echo "own: top-columns failed the crowded strip for another reason"; exit 1; fi; \
 	echo "own: top-columns failed the crowded strip, as it must"
+
+# Router violations of a level's detailed route. The router writes its report on every run and
+# leaves it empty when clean, so a missing report fails as well as a violation: 1 report
+route_drc = bash -c 'test -f $(1) || { echo "own: no router report $(1)"; exit 1; }; \
+  if [ -s $(1) ]; then echo "own: router violations in $(1), $$(grep -c . $(1)) lines"; exit 1; fi; \
+  echo "own: no router violations in $(1)"'
+
+.PHONY: lane-route-drc top-route-drc route-drc-bad
+
+lane-route-drc:
+	@$(call route_drc,$(OWN_LANE_DIR)/reports/5_route.drc.rpt)
+
+top-route-drc:
+	@$(call route_drc,$(OWN_TOP_DIR)/reports/5_route.drc.rpt)
+
+# A report with one short, and no report at all
+route-drc-bad:
+	@$(call own_bad,route-drc,$(call route_drc,$(OWN_CASES)/route_drc_short.rpt))
+	@$(call own_bad,route-drc without a report,$(call route_drc,$(OWN_SCRATCH)/cases/absent.drc.rpt))
 
 # IR drop of the two levels added per rail, from their sign-off reports
 ir-split:
