@@ -47,13 +47,13 @@ views: views-136 views-141 views-141-boundary
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS = tmc_lane tmc_top tmc_lane_141 tmc_top_141 tmc_top_141_boundary
 SIGNOFF_OWN = lane-check lane-equiv-synth lane-equiv lane-scan lane-xprop \
-  top-equiv-synth top-equiv top-scan top-xprop $(OWN_CHECKS) top-skew
+  top-check top-equiv-synth top-equiv top-scan top-xprop $(OWN_CHECKS) top-skew
 SIGNOFF_OWN_141 = lane-equiv-eco top-equiv-eco $(OWN_ECO_CHECKS) $(OWN_TOP_ECO_CHECKS) ir-split-141 \
   $(VIEWS_CHECKS) views-check-bad
 SIGNOFF_OWN_BOUNDARY = top-equiv-boundary-synth top-equiv-boundary $(OWN_BOUNDARY_CHECKS) top-spares \
   views-check-1.41-boundary-tmc_top
 
-signoff: views
+signoff: views $(FLOW_BUILD_ROOT)/tmc_top/3_place.def
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \

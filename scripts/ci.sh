@@ -83,7 +83,9 @@ step "tmc_lane 1.41 GHz round equivalence" make lane-equiv-eco
 step "tmc_lane 1.41 GHz round checks" make own-checks-eco
 
 # Top flow to GDS against the lane's views, and the checks on it
-step "tmc_top flow" make top-final
+step "tmc_top flow" make top-final build/tmc_top/3_place.def
+open_step top-check "tmc_top floorplan and scan targets" make top-check
+step "tmc_top floorplan check on a bad floorplan" make top-check-bad
 open_step top-route-drc "tmc_top router violations" make top-route-drc
 open_step top-equiv "tmc_top equivalence" bash -c 'make top-equiv-synth && make top-equiv TOP_CHECK_STAGE=6_final'
 open_step top-scan "tmc_top scan shift" make top-scan TOP_CHECK_STAGE=6_final

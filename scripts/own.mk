@@ -161,6 +161,33 @@ top-columns-bad:
 	  echo "own: top-columns failed the crowded strip for another reason"; exit 1; fi; \
 	echo "own: top-columns failed the crowded strip, as it must"
 
+# Floorplan and scan targets of the top, on its placed layout and the flow's settings
+TOP_CHECK_DEF ?= $(OWN_TOP_DIR)/3_place.def
+TOP_CHECK_CASE_LOG = $(OWN_SCRATCH)/logs/top_check_bad.log
+
+# Run the check: 1 log name, 2 settings
+top_check = FLOW_ROOT=$(abspath $(FLOW_ROOT)) FLOW_LEVEL=tmc_top FLOW_STAGE=check \
+  FLOW_BUILD_DIR=$(abspath $(OWN_SCRATCH)) LANE_DIR=$(abspath $(LANE_VIEW_DIR)) \
+  FLOW_CHECK_LIMITS=$(abspath signoff/tmc_top.limits.toml) $(2) \
+  bash -c 'set -o pipefail; mkdir -p $(OWN_SCRATCH)/logs; \
+  $(PNR) $(abspath scripts/check_floorplan_top.tcl) 2>&1 | tee $(OWN_SCRATCH)/logs/$(1).log | \
+  grep --line-buffered -E "^check: |ERROR|^Error"'
+
+.PHONY: top-check top-check-bad
+
+top-check:
+	@$(call top_check,top_check,FLOW_CHECK_DEF=$(abspath $(TOP_CHECK_DEF)))
+
+# A floorplan and settings off every target must fail each check, and none may stop the run
+top-check-bad:
+	@rm -f $(TOP_CHECK_CASE_LOG)
+	@if $(call top_check,top_check_bad,FLOW_CHECK_DEF=$(abspath $(OWN_CASES)/top_bad_floorplan.def) \
+	  FLOW_CHECK_SETTINGS=$(abspath $(OWN_CASES)/top_bad_settings.tcl)); then \
+	  echo "own: top-check passed a bad floorplan"; exit 1; fi; \
+	if ! grep -q "^check: 0 passed, [0-9][0-9]* failed$$" $(TOP_CHECK_CASE_LOG); then \
+	  echo "own: top-check did not fail every check on the bad floorplan"; exit 1; fi; \
+	echo "own: top-check failed every check on the bad floorplan, as it must"
+
 # Router violations of a level's detailed route. The router writes its report on every run and
 # leaves it empty when clean, so a missing report fails as well as a violation: 1 report
 route_drc = bash -c 'test -f $(1) || { echo "own: no router report $(1)"; exit 1; }; \

@@ -7,6 +7,7 @@ case ${1:-} in
   lane-check) echo check_tmc_lane_floorplan ;;
   lane-route-drc) echo flow_tmc_lane_drc ;;
   lane-skew) echo skew_tmc_lane ;;
+  top-check) echo check_tmc_top_floorplan ;;
   top-route-drc) echo flow_tmc_top_drc ;;
   top-equiv-synth | top-equiv) echo equiv_tmc_top ;;
   top-scan) echo scan_tmc_top ;;

@@ -1,0 +1,4 @@
+# Top settings off the targets
+
+set signal_layers M2-M8
+set scan_chains 5
