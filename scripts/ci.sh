@@ -84,6 +84,7 @@ step "tmc_lane 1.41 GHz round checks" make own-checks-eco
 
 # Top flow to GDS against the lane's views, and the checks on it
 step "tmc_top flow" make top-final build/tmc_top/3_place.def
+step "tmc_top early sign-off" signoff run signoff/tmc_top.toml --early build/tmc_top/3_place.def --out build/ci/tmc_top.early
 open_step top-check "tmc_top floorplan and scan targets" make top-check
 step "tmc_top floorplan check on a bad floorplan" make top-check-bad
 open_step top-route-drc "tmc_top router violations" make top-route-drc
@@ -100,6 +101,14 @@ step "tmc_top 1.41 GHz round" make top-eco-141
 step "tmc_top 1.41 GHz round equivalence" make top-equiv-eco
 step "tmc_top 1.41 GHz round checks" make own-checks-top-eco
 
+# Early sign-off of the 1.41 GHz revisions on the base's placed layouts. The base is placed
+# against the raised period, and the rounds only change the routed layouts, so the revisions
+# have no placed layout of their own.
+step "tmc_lane_141 early sign-off" signoff run signoff/tmc_lane_141.toml --early build/tmc_lane/3_place.def \
+  --out build/ci/tmc_lane_141.early
+step "tmc_top_141 early sign-off" signoff run signoff/tmc_top_141.toml --early build/tmc_top/3_place.def \
+  --out build/ci/tmc_top_141.early
+
 # Timing of both routed levels at the 1.41 GHz period, against the ECO's 3% of cells
 step "tmc_lane cells on paths failing at 1.41 GHz" make lane-timing-141
 open_step top-timing-141 "tmc_top cells on paths failing at 1.41 GHz" make top-timing-141
@@ -114,6 +123,11 @@ step "boundary four-state reset" make top-xprop-boundary
 step "boundary four-state reset on a bad input" make top-xprop-boundary-bad
 step "boundary rounds" make top-eco-boundary
 step "boundary equivalence of the patched synthesis" bash -c 'make boundary-synth && make top-equiv-boundary-synth'
+# The patched top has no placed layout of its own, because its rounds change the routed layout,
+# so its early sign-off reads its synthesis
+step "tmc_top_141_boundary early sign-off" bash -c 'make boundary-synth && \
+  signoff run signoff/tmc_top_141_boundary.toml --early build/boundary/tmc_top/1_synth.v \
+  --out build/ci/tmc_top_141_boundary.early'
 step "boundary equivalence of the rounds" make top-equiv-boundary
 step "boundary equivalence on a bad netlist" make top-equiv-boundary-bad
 for check in boundary-frozen slvt-top-boundary boundary-skew flat-timing-boundary top-scan-boundary top-spares; do
