@@ -388,8 +388,7 @@ check "scan settings" [expr {$scan_first_chain == $first_top_chain && $scan_chai
   "top chains $scan_first_chain to [expr {$scan_first_chain + $scan_chains - 1}], [expr {$core_chains + $ring_chains}] from $first_top_chain wanted"
 
 # Follow a net through buffers and inverters to the first scan input, lane scan input or scan
-# output.
-# Repair may hang a link a dozen levels down the buffer tree of a busy register.
+# output. Repair may hang a link a dozen levels down the buffer tree of a busy register.
 proc next_on_chain {net} {
   set pending [list $net]
   set seen [dict create $net 1]
