@@ -194,10 +194,11 @@ module lane_seq (
     geom_legal = (head_hdr[35:32] != 4'd0) && (head_hdr[35:32] <= 4'd8) && (head_hdr[39:36] != 4'd0) && (head_hdr[39:36] <= 4'd8);
     pos_ok     = geom_legal && (head_hdr[27:24] == want_col) && (head_hdr[23:16] == want_row) && (head_hdr[46] == want_start) && ((head_hdr[7:0] == want_pic) || !have_pic);
 
-    // Count a picture start ahead of the current picture, 1 to 127 inside a picture and 2 to 127
-    // where a start is due, and flag a CTU without a start where one is due
-    head_ahead  = head_hdr[7:0] - pic_hdr[7:0];
-    head_future = have_pic && !mode_sub && head_hdr[46] && (head_ahead != 8'd0) && !head_ahead[7] && !(want_start && (head_ahead == 8'd1));
+    // Count a picture start ahead of the expected number, 1 to 127 inside a picture and 1 to 126
+    // where a start is due (2 to 127 past the last picture), and flag a CTU without a start where
+    // one is due
+    head_ahead  = head_hdr[7:0] - want_pic;
+    head_future = have_pic && !mode_sub && head_hdr[46] && (head_ahead != 8'd0) && !head_ahead[7] && !(want_start && (&head_ahead[6:0]));
     head_stray  = !mode_sub && want_start && !head_hdr[46];
 
     // Force the expected position into a header that missed it, so that one record stands for each position
