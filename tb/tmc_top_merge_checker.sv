@@ -16,7 +16,6 @@ module tmc_top_merge_checker (
 
   localparam int RESET_GRACE = 4;
   localparam int LATENCY_LIMIT = 12;
-  localparam int COMPLETE_DELAY = 4;
 
   merge_order  order;
   bit          trace;
@@ -32,6 +31,8 @@ module tmc_top_merge_checker (
   int          latency_at[int];
   int          worst_latency;
   int          worst_plain_latency;
+  int          switches_measured[LANES];
+  int          worst_switch[LANES];
   bit          any_record;
 
   record_t     received;
@@ -60,6 +61,8 @@ module tmc_top_merge_checker (
     measured_tile = '{default: 0};
     worst_latency = -1;
     worst_plain_latency = -1;
+    switches_measured = '{default: 0};
+    worst_switch = '{default: -1};
     any_record = 1'b0;
     beat_index = 0;
     previous_end = 0;
@@ -199,9 +202,9 @@ module tmc_top_merge_checker (
   // Open a record at its first beat
   function automatic void open_record();
     string       problem;
-    int unsigned inputs_cycle;
-    int unsigned complete;
+    int          start;
     int          latency;
+    bit          switch_record;
 
     current_known = 1'b0;
     if (order == null) begin
@@ -215,24 +218,24 @@ module tmc_top_merge_checker (
     current_known = 1'b1;
 
     // Measure the latency
-    // Only a record that met an idle merge, a ready sink and a departed predecessor counts. A
-    // record with cross-tile strengths counts as well, because both edge columns were complete
-    // at the ports before its predecessor left.
-    if (!order.inputs_done(current.tile, current.lane_index, inputs_cycle)) begin
+    // The merge is busy until the cycle after the previous record's last beat, so the count
+    // starts there if the record was complete earlier. A record that met mrg_tready low after it
+    // was complete is left out, because the sink held it back.
+    if (!current.timed) begin
       return;
     end
-    complete = inputs_cycle + COMPLETE_DELAY;
+    start = current.complete;
+    if (any_record && int'(previous_end) + 1 > start) begin
+      start = int'(previous_end) + 1;
+    end
     if (trace) begin
-      $display("merge: record %s complete at %0d, first beat at %0d, previous record ended at %0d",
-               position(current.record[255:0]), complete, cycle, previous_end);
+      $display("merge: record %s complete at %0d, previous record ended at %0d, first beat at %0d",
+               position(current.record[255:0]), current.complete, previous_end, cycle);
     end
-    if (any_record && previous_end >= complete) begin
+    if (int'(ready_low_cycle) >= current.complete) begin
       return;
     end
-    if (ready_low_cycle >= complete) begin
-      return;
-    end
-    latency = int'(cycle) - int'(complete);
+    latency = int'(cycle) - start;
     measured++;
     measured_tile[current.tile]++;
     latency_at[int'(current.record[23:0])] = latency;
@@ -240,12 +243,22 @@ module tmc_top_merge_checker (
     if (latency > worst_latency) begin
       worst_latency = latency;
     end
-    if ((current.tile == 0 || current.record[27:24] != 0) && latency > worst_plain_latency) begin
-      worst_plain_latency = latency;
+    switch_record = (current.record[27:24] == 0);
+    if (!switch_record || current.tile == 0) begin
+      if (latency > worst_plain_latency) begin
+        worst_plain_latency = latency;
+      end
+    end
+    if (switch_record) begin
+      switches_measured[current.tile]++;
+      if (latency > worst_switch[current.tile]) begin
+        worst_switch[current.tile] = latency;
+      end
     end
     if (latency > LATENCY_LIMIT) begin
-      fail($sformatf("record %s left %0d cycles after it was complete, limit %0d",
-                     position(current.record[255:0]), latency, LATENCY_LIMIT));
+      fail($sformatf("record %s left %0d cycles after cycle %0d (complete at %0d, previous record ended at %0d), limit %0d",
+                     position(current.record[255:0]), latency, start, current.complete, previous_end,
+                     LATENCY_LIMIT));
     end
   endfunction
 

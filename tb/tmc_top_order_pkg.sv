@@ -10,6 +10,8 @@ package tmc_top_order_pkg;
     int      tile;
     int      lane_index;
     bit      pic_mismatch;
+    bit      timed;
+    int      complete;
   } merged_t;
 
   class merge_order;
@@ -28,9 +30,8 @@ package tmc_top_order_pkg;
     int           motion_pairs;
     int           swapped_pairs;
 
-    // Cycles of the last decision and sample beats of each CTU, by lane and CTU number
-    int unsigned  decision_end[LANES][int];
-    int unsigned  sample_end[LANES][int];
+    // Cycle in which each expected record is complete, -1 where it has no last input beats
+    int           complete_at[LANES][$];
 
     function new();
       reset();
@@ -46,21 +47,19 @@ package tmc_top_order_pkg;
         right_known[k] = 1'b0;
         right_error[k] = 1'b0;
         right_column[k] = '0;
-        decision_end[k].delete();
-        sample_end[k].delete();
+        complete_at[k].delete();
       end
     endfunction
 
-    // Return 1 once both last input beats of a lane's CTU are known, with the later cycle
-    function bit inputs_done(int lane, int index, output int unsigned at_cycle);
-      if (!decision_end[lane].exists(index) || !sample_end[lane].exists(index)) begin
-        return 1'b0;
+    // Note the records that a lane model made in this cycle
+    // A record is complete a fixed delay after the input beat that closed it. Substitutes and
+    // positions ended by an early picture start have no last input beats and are not timed.
+    function void note_records(int lane, int made, int unsigned at_cycle, int delay);
+      int first;
+      first = lanes[lane].record_timed.size() - made;
+      for (int n = 0; n < made; n++) begin
+        complete_at[lane].push_back(lanes[lane].record_timed[first + n] ? int'(at_cycle) + delay : -1);
       end
-      at_cycle = decision_end[lane][index];
-      if (sample_end[lane][index] > at_cycle) begin
-        at_cycle = sample_end[lane][index];
-      end
-      return 1'b1;
     endfunction
 
     // Count what the lanes have made and the merge has not taken
@@ -155,6 +154,8 @@ package tmc_top_order_pkg;
       // Take the record and compare its picture with tile 0's in the row
       void'(lane.records.pop_front());
       void'(lane.record_timed.pop_front());
+      item.complete = (complete_at[tile].size() != 0) ? complete_at[tile].pop_front() : -1;
+      item.timed = (item.complete >= 0);
       if (tile == 0 && first) begin
         row_pic_num = header.pic_num;
       end

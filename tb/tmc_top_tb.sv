@@ -15,6 +15,7 @@ module tmc_top_tb;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int RING_RESET_CYCLES = 4;
   localparam int HANG_CYCLES = 40000;
+  localparam int COMPLETE_DELAY = 4;
 
   localparam logic [15:0] RING_ID = 16'h0000;
   localparam logic [15:0] RING_SCRATCH = 16'h0001;
@@ -31,7 +32,10 @@ module tmc_top_tb;
 
   // Run settings
   string       test_name;
+  string       test_list[$];
   int unsigned seed;
+  int unsigned seed_list[$];
+  bit          latency_figure;
   real         period_ns;
   real         ring_period_ns;
   int unsigned cycle_limit;
@@ -207,14 +211,37 @@ module tmc_top_tb;
     end
   endfunction
 
+  // Split a comma-separated plusarg
+  function automatic void split_list(input string text, output string items[$]);
+    int from;
+    items.delete();
+    from = 0;
+    for (int n = 0; n <= text.len(); n++) begin
+      if (n == text.len() || text[n] == ",") begin
+        items.push_back(text.substr(from, n - 1));
+        from = n + 1;
+      end
+    end
+  endfunction
+
   // Read the run settings
+  // A run may chain several tests, each with its own seed, such as +test=latency,tile_switch +seed=2,13.
   initial begin
+    string seed_text;
+    string seed_items[$];
+
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    split_list(test_name, test_list);
+    if (!$value$plusargs("seed=%s", seed_text)) begin
+      seed_text = "1";
     end
+    split_list(seed_text, seed_items);
+    foreach (seed_items[n]) begin
+      seed_list.push_back(seed_items[n].atoi());
+    end
+    seed = seed_list[0];
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.73529;
     end
@@ -312,12 +339,15 @@ module tmc_top_tb;
     endfunction
 
     always @(posedge core_clk) begin
+      int made;
+
       // Take a decision beat
       if (core_rst_n && dec_tvalid[k] === 1'b1 && dec_tready[k] === 1'b1) begin
+        made = models[k].records_made;
         models[k].push_decision(dec_offered[k].data, dec_offered[k].last);
+        order.note_records(k, models[k].records_made - made, cycle, COMPLETE_DELAY);
         last_progress = cycle;
         if (dec_offered[k].last) begin
-          order.decision_end[k][dec_ctu_count[k]] = cycle;
           dec_ctu_count[k]++;
           dec_beat_in_ctu[k] = 0;
         end else begin
@@ -349,16 +379,19 @@ module tmc_top_tb;
     end
 
     always @(posedge core_clk) begin
+      int made;
+
       // Take a sample beat
       if (core_rst_n && smp_tvalid[k] === 1'b1 && smp_tready[k] === 1'b1) begin
+        made = models[k].records_made;
         models[k].push_sample(smp_offered[k].data, smp_offered[k].last);
+        order.note_records(k, models[k].records_made - made, cycle, COMPLETE_DELAY);
         last_progress = cycle;
         if (smp_beat_in_ctu[k] == 0) begin
           smp_ctu_start[k].push_back(cycle);
           smp_hold_drawn[k] = 1'b0;
         end
         if (smp_offered[k].last) begin
-          order.sample_end[k][smp_ctu_count[k]] = cycle;
           smp_ctu_count[k]++;
           smp_beat_in_ctu[k] = 0;
         end else begin
@@ -668,6 +701,12 @@ module tmc_top_tb;
              order.boundary_pairs, order.motion_pairs, order.swapped_pairs);
     $display("bench: errors bench %0d ring %0d merge %0d stats %0d", errors, ring.errors,
              merge_check.errors, stats_check.errors);
+
+    // Give the worst latency of every record timed in the run
+    $display("bench: %0d records timed, worst latency %0d", merge_check.measured, merge_check.worst_latency);
+    if (latency_figure && merge_check.worst_latency >= 0) begin
+      $display("FIGURE record_latency_cycles %0d", merge_check.worst_latency);
+    end
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -709,9 +748,9 @@ module tmc_top_tb;
     end
 
     worst = merge_check.worst_latency;
-    $display("bench: %0d records measured without contention, worst %0d, worst without cross-tile strengths %0d",
+    $display("bench: %0d records timed, worst %0d, worst without cross-tile strengths %0d",
              merge_check.measured, worst, merge_check.worst_plain_latency);
-    $display("FIGURE record_latency_cycles %0d", worst);
+    latency_figure = 1'b1;
     check_registers("after the latency run");
   endtask
 
@@ -747,6 +786,54 @@ module tmc_top_tb;
     end
     pace_decisions = 1'b0;
     check_registers("after the 16-CTU rows");
+  endtask
+
+  // Tile switches with the next tile's first record complete ahead of its turn
+  // Tiles are 2 CTUs wide and every CTU takes longer to classify than its statistics packet takes
+  // to leave, so the statistics links stay idle and each record closes at the fixed delay.
+  task automatic test_tile_switch();
+    picture_t pictures[2];
+    int       worst;
+
+    latency_figure = 1'b1;
+
+    // Run the lanes in step, so that every tile-first record waits for the tile before it
+    pictures[0] = make_picture(512, 128);
+    queue_picture(pictures[0]);
+    wait_drained("tile switches with the lanes in step");
+
+    // Start each lane about a CTU after its west neighbour, so that tile-first records complete
+    // around the time the tile before them ends its row
+    pictures[1] = make_picture(512, 64);
+    for (int k = 0; k < LANES; k++) begin
+      start_cycle[k] = cycle + k * (4096 / LUMA_PER_CYCLE + $urandom_range(24));
+    end
+    queue_picture(pictures[1]);
+    wait_drained("tile switches with the lanes staggered");
+
+    // Report the latency of every tile-first record
+    foreach (pictures[n]) begin
+      for (int row = 0; row < picture_ctu_rows(pictures[n]); row++) begin
+        string line;
+        line = "";
+        for (int k = 0; k < LANES; k++) begin
+          int key;
+          key = merge_check.position_key(pictures[n].pic_num, tile_first_column(pictures[n], k), row);
+          line = {line, merge_check.latency_at.exists(key) ? $sformatf(" %0d", merge_check.latency_at[key]) : " -"};
+        end
+        $display("bench: picture %0d row %0d, latency of the first record of tiles 0 to 3:%s",
+                 pictures[n].pic_num, row, line);
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      worst = merge_check.worst_switch[k];
+      $display("bench: switch to tile %0d, %0d records timed, worst %0d", k, merge_check.switches_measured[k],
+               worst);
+      if (merge_check.switches_measured[k] == 0) begin
+        fail($sformatf("no first record of tile %0d was timed", k));
+      end
+    end
+    check_registers("after the tile switches");
   endtask
 
   // Picture sizes with cut CTUs, each reduced to the rows that show its cuts
@@ -1452,6 +1539,7 @@ module tmc_top_tb;
     mrg_tready = 1'b0;
     sts_tready = 1'b0;
     source_gap_percent = 0;
+    latency_figure = 1'b0;
     first_beat_delay = 0;
     pace_decisions = 1'b0;
     last_progress = 0;
@@ -1502,21 +1590,33 @@ module tmc_top_tb;
     join
     wait_core_ready();
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "long_rows": test_long_rows();
-      "pictures": test_pictures();
-      "backpressure": test_backpressure();
-      "malformed": test_malformed();
-      "late_tile": test_late_tile();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "both_resets": test_both_resets();
-      "registers": test_registers();
-      "restart_skew": test_restart_skew();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (seed_list.size() > 1 && seed_list.size() != test_list.size()) begin
+      fail($sformatf("%0d tests but %0d seeds", test_list.size(), seed_list.size()));
+      finish_run();
+    end
+    foreach (test_list[n]) begin
+      if (seed_list.size() > 1) begin
+        seed = seed_list[n];
+        void'($urandom(seed));
+      end
+      $display("bench: test %s, seed %0d, cycle %0d", test_list[n], seed, cycle);
+      case (test_list[n])
+        "workload": test_workload();
+        "latency": test_latency();
+        "long_rows": test_long_rows();
+        "pictures": test_pictures();
+        "backpressure": test_backpressure();
+        "malformed": test_malformed();
+        "late_tile": test_late_tile();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "both_resets": test_both_resets();
+        "registers": test_registers();
+        "restart_skew": test_restart_skew();
+        "tile_switch": test_tile_switch();
+        default: fail($sformatf("unknown test %s", test_list[n]));
+      endcase
+    end
     finish_run();
   end
 
