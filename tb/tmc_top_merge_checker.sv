@@ -14,7 +14,7 @@ module tmc_top_merge_checker (
   import tmc_ref_pkg::*;
   import tmc_top_order_pkg::*;
 
-  localparam int RESET_GRACE = 4;
+  localparam int RESET_GRACE = 2;
   localparam int LATENCY_LIMIT = 12;
 
   merge_order  order;
@@ -285,7 +285,7 @@ module tmc_top_merge_checker (
     if (!core_rst_n) begin
       reset_age++;
       if (reset_age > RESET_GRACE && mrg_tvalid !== 1'b0) begin
-        fail("mrg_tvalid is not low during core reset");
+        fail($sformatf("mrg_tvalid is not low at edge n+%0d of a core reset", reset_age));
       end
       hold_armed = 1'b0;
       beat_index = 0;

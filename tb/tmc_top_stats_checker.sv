@@ -13,7 +13,7 @@ module tmc_top_stats_checker (
   import tmc_pkg::*;
   import tmc_ref_pkg::*;
 
-  localparam int RESET_GRACE = 4;
+  localparam int RESET_GRACE = 2;
 
   lane_model   lanes[LANES];
   int unsigned detail_left;
@@ -183,7 +183,7 @@ module tmc_top_stats_checker (
     if (!core_rst_n) begin
       reset_age++;
       if (reset_age > RESET_GRACE && sts_tvalid !== 1'b0) begin
-        fail("sts_tvalid is not low during core reset");
+        fail($sformatf("sts_tvalid is not low at edge n+%0d of a core reset", reset_age));
       end
       hold_armed = 1'b0;
       word_index = 0;

@@ -10,12 +10,13 @@ module tmc_top_tb;
   import tmc_top_order_pkg::*;
   import tmc_top_stream_pkg::*;
 
-  localparam int RESET_GRACE = 4;
+  localparam int RESET_GRACE = 2;
   localparam int READY_AFTER_RESET = 16;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int RING_RESET_CYCLES = 4;
   localparam int HANG_CYCLES = 40000;
   localparam int COMPLETE_DELAY = 4;
+  localparam int RESET_WATCH = 4;
 
   localparam logic [15:0] RING_ID = 16'h0000;
   localparam logic [15:0] RING_SCRATCH = 16'h0001;
@@ -99,6 +100,7 @@ module tmc_top_tb;
   bit          smp_hold_drawn[LANES];
   bit          pace_decisions;
   int unsigned last_progress;
+  int unsigned reset_offer_end;
 
   // Sink state
   int unsigned mrg_mode;
@@ -120,6 +122,9 @@ module tmc_top_tb;
   int unsigned core_reset_age;
   int unsigned core_release_age;
   bit          tready_seen[2*LANES];
+  int unsigned reset_edge;
+  int unsigned reset_transfers[1:RESET_WATCH];
+  string       reset_raised[1:RESET_WATCH];
 
   tmc_top dut (
     .core_clk         (core_clk),
@@ -356,7 +361,7 @@ module tmc_top_tb;
       end
 
       // Offer the next decision beat
-      if (!core_rst_request_n) begin
+      if (!core_rst_request_n && cycle >= reset_offer_end) begin
         dec_tvalid[k] <= 1'b0;
         dec_ctu_count[k] = 0;
         dec_beat_in_ctu[k] = 0;
@@ -400,7 +405,7 @@ module tmc_top_tb;
       end
 
       // Offer the next sample beat
-      if (!core_rst_request_n) begin
+      if (!core_rst_request_n && cycle >= reset_offer_end) begin
         smp_tvalid[k] <= 1'b0;
         smp_ctu_count[k] = 0;
         smp_beat_in_ctu[k] = 0;
@@ -471,7 +476,7 @@ module tmc_top_tb;
       if (core_reset_age > RESET_GRACE) begin
         for (int k = 0; k < LANES; k++) begin
           if (dec_tready[k] !== 1'b0 || smp_tready[k] !== 1'b0) begin
-            fail($sformatf("tile %0d tready is not low during core reset", k));
+            fail($sformatf("tile %0d tready is not low at edge n+%0d of a core reset", k, core_reset_age));
           end
         end
       end
@@ -501,6 +506,45 @@ module tmc_top_tb;
           fail($sformatf("tile %0d tready is unknown", k));
         end
       end
+    end
+  end
+
+  // Note the transfers and raised ports at the first edges of each core reset
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (reset_edge < RESET_WATCH) begin
+        reset_edge++;
+        reset_transfers[reset_edge] = 0;
+        reset_raised[reset_edge] = "";
+        for (int k = 0; k < LANES; k++) begin
+          if (dec_tvalid[k] === 1'b1 && dec_tready[k] === 1'b1) begin
+            reset_transfers[reset_edge]++;
+          end
+          if (smp_tvalid[k] === 1'b1 && smp_tready[k] === 1'b1) begin
+            reset_transfers[reset_edge]++;
+          end
+          if (dec_tready[k] !== 1'b0) begin
+            reset_raised[reset_edge] = {reset_raised[reset_edge], $sformatf(" tile%0d_dec_tready", k)};
+          end
+          if (smp_tready[k] !== 1'b0) begin
+            reset_raised[reset_edge] = {reset_raised[reset_edge], $sformatf(" tile%0d_smp_tready", k)};
+          end
+        end
+        if (mrg_tvalid === 1'b1 && mrg_tready === 1'b1) begin
+          reset_transfers[reset_edge]++;
+        end
+        if (sts_tvalid === 1'b1 && sts_tready === 1'b1) begin
+          reset_transfers[reset_edge]++;
+        end
+        if (mrg_tvalid !== 1'b0) begin
+          reset_raised[reset_edge] = {reset_raised[reset_edge], " mrg_tvalid"};
+        end
+        if (sts_tvalid !== 1'b0) begin
+          reset_raised[reset_edge] = {reset_raised[reset_edge], " sts_tvalid"};
+        end
+      end
+    end else begin
+      reset_edge = 0;
     end
   end
 
@@ -1380,6 +1424,67 @@ module tmc_top_tb;
     end
   endtask
 
+  // Reset the core with the tile cores still offering beats, and report the first edges
+  // The sources keep their beats up for a few edges into the reset, so a port that is still ready
+  // at the third edge transfers a beat there.
+  task automatic reset_with_offers(input string what);
+    bit live;
+
+    reset_offer_end = cycle + RESET_WATCH + 3;
+    $display("bench: core reset %s at cycle %0d", what, cycle + 1);
+    begin_core_reset();
+    reset_offer_end = 0;
+    live = 1'b0;
+    for (int n = 1; n <= RESET_WATCH; n++) begin
+      $display("bench:   edge n+%0d: %0d transfers, raised:%s", n, reset_transfers[n],
+               reset_raised[n] == "" ? " none" : reset_raised[n]);
+      if (n < 3 && (reset_transfers[n] != 0 || reset_raised[n] != "")) begin
+        live = 1'b1;
+      end
+      if (n >= 3 && reset_transfers[n] != 0) begin
+        fail($sformatf("%0d beats transferred at edge n+%0d of a core reset %s", reset_transfers[n], n, what));
+      end
+    end
+    if (!live) begin
+      fail($sformatf("core reset %s met no ready or valid port", what));
+    end
+  endtask
+
+  // Ports in the first cycles of a core reset, in several phases of the traffic
+  task automatic test_reset_ports();
+    // Reset at random points of the traffic
+    for (int round = 0; round < 2; round++) begin
+      queue_picture(make_picture(512, 128));
+      repeat ($urandom_range(2500, 400)) @(posedge core_clk);
+      reset_with_offers($sformatf("at a random point, round %0d", round));
+      queue_picture(make_picture(512, 64));
+      core_rst_request_n = 1'b1;
+    end
+
+    // Reset just after a merged beat and just after a statistics word
+    do @(posedge core_clk); while (mrg_tvalid !== 1'b1 || mrg_tready !== 1'b1);
+    reset_with_offers("after a merged beat");
+    queue_picture(make_picture(512, 64));
+    core_rst_request_n = 1'b1;
+    do @(posedge core_clk); while (sts_tvalid !== 1'b1 || sts_tready !== 1'b1);
+    reset_with_offers("after a statistics word");
+    queue_picture(make_picture(512, 64));
+    core_rst_request_n = 1'b1;
+
+    // Reset with both outputs held, so that both tvalid are up
+    mrg_mode = 3;
+    sts_mode = 3;
+    do @(posedge core_clk); while (mrg_tvalid !== 1'b1 || sts_tvalid !== 1'b1);
+    repeat ($urandom_range(5)) @(posedge core_clk);
+    reset_with_offers("with both outputs held");
+    mrg_mode = 0;
+    sts_mode = 0;
+    queue_picture(make_picture(512, 64));
+    core_rst_request_n = 1'b1;
+    wait_drained("traffic after the resets");
+    check_registers("after the resets in traffic");
+  endtask
+
   // One tile core restarts a picture later than the others after a core reset
   task automatic test_restart_skew();
     picture_t first;
@@ -1539,6 +1644,8 @@ module tmc_top_tb;
     mrg_tready = 1'b0;
     sts_tready = 1'b0;
     source_gap_percent = 0;
+    reset_offer_end = 0;
+    reset_edge = 0;
     latency_figure = 1'b0;
     first_beat_delay = 0;
     pace_decisions = 1'b0;
@@ -1614,6 +1721,7 @@ module tmc_top_tb;
         "registers": test_registers();
         "restart_skew": test_restart_skew();
         "tile_switch": test_tile_switch();
+        "reset_ports": test_reset_ports();
         default: fail($sformatf("unknown test %s", test_list[n]));
       endcase
     end
