@@ -15,6 +15,7 @@ module tmc_top_tb;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int RING_RESET_CYCLES = 4;
   localparam int HANG_CYCLES = 40000;
+  localparam int PARITY_HANG_CYCLES = 6000;
   localparam int COMPLETE_DELAY = 4;
   localparam int RESET_WATCH = 4;
 
@@ -587,18 +588,29 @@ module tmc_top_tb;
 
   // Wait until the streams are drained
   task automatic wait_drained(input string what);
+    bit hung;
+    wait_until_drained(what, HANG_CYCLES, hung);
+    if (hung) begin
+      finish_run();
+    end
+  endtask
+
+  // Wait until the streams are drained or nothing has moved for a number of cycles
+  task automatic wait_until_drained(input string what, input int unsigned limit, output bit hung);
     int unsigned started;
     started = cycle;
     last_progress = cycle;
+    hung = 1'b0;
     while (!drained()) begin
       @(posedge core_clk);
       if (mrg_tvalid === 1'b1 && mrg_tready === 1'b1 || sts_tvalid === 1'b1 && sts_tready === 1'b1) begin
         last_progress = cycle;
       end
-      if (cycle - last_progress > HANG_CYCLES) begin
+      if (cycle - last_progress > limit) begin
         fail($sformatf("%s: no progress for %0d cycles, %0d records and %0d packets outstanding", what,
-                       HANG_CYCLES, order.pending_records(), pending_packets()));
-        finish_run();
+                       limit, order.pending_records(), pending_packets()));
+        hung = 1'b1;
+        return;
       end
     end
 
@@ -1485,6 +1497,68 @@ module tmc_top_tb;
     check_registers("after the resets in traffic");
   endtask
 
+  // Tiles at CTU rows of different parity
+  task automatic test_row_parity();
+    logic [LANES-1:0] late_mask;
+    picture_t         first;
+    picture_t         second;
+    picture_t         third;
+    bit               hung;
+
+    // Let tile 2 leave out a two-row picture
+    // Lane 2 substitutes the skipped picture with the single row of the picture before it and then
+    // runs a row ahead of the other lanes. A last one-row picture in tile 2 alone lines the rows up
+    // again, so that the block can drain.
+    late_mask = 4'b0100;
+    queue_picture(make_picture(320, 64));
+    queue_picture(make_picture(320, 128), FAULT_NONE, 0, 0, ~late_mask);
+    $display("bench: tile 2 leaves out picture %0d", (pic_counter - 1) % 256);
+    queue_picture(make_picture(320, 64));
+    queue_picture(make_picture(320, 128));
+    queue_picture(make_picture(320, 64), FAULT_NONE, 0, 0, late_mask);
+    wait_until_drained("tile 2 a row ahead", PARITY_HANG_CYCLES, hung);
+    judge_row_parity(hung, 5'b10100);
+
+    // Restart tile 2 a picture late after a core reset, on pictures of one and two rows
+    begin_core_reset();
+    first = make_picture(256, 64);
+    second = make_picture(256, 128);
+    third = make_picture(256, 64);
+    queue_picture(first, FAULT_NONE, 0, 0, ~late_mask);
+    queue_picture(second);
+    queue_picture(third, FAULT_NONE, 0, 0, late_mask);
+    core_rst_request_n = 1'b1;
+    wait_until_drained("tile 2 restarted a picture late", PARITY_HANG_CYCLES, hung);
+    judge_row_parity(hung, 5'b10000);
+
+    // Reset again with the tiles aligned
+    core_reset_restart(make_picture(256, 64));
+    wait_drained("aligned restart");
+    check_registers("after the aligned restart");
+  endtask
+
+  // Judge the outcome of a run with tiles on different rows, and recover from a hang
+  task automatic judge_row_parity(input bit hung, input logic [4:0] expected_errors);
+    if (hung) begin
+      $display("bench: merge stopped, %0d records merged, recovering by a core reset", merge_check.records);
+      begin_core_reset();
+      core_rst_request_n = 1'b1;
+      wait_core_ready();
+      return;
+    end
+    if (merge_check.error_tiles !== expected_errors) begin
+      fail($sformatf("TOP_ERRORS bits %b expected from the records, bench has %b", expected_errors,
+                     merge_check.error_tiles));
+    end
+    check_registers("after tiles on different rows");
+    check_write(TOP_ERRORS, 32'h1F, "TOP_ERRORS");
+    merge_check.error_tiles = '0;
+    for (int k = 0; k < LANES; k++) begin
+      check_write(lane_address(k, LANE_STATUS), 32'hF, $sformatf("lane %0d LANE_STATUS", k));
+      models[k].status_bits = '0;
+    end
+  endtask
+
   // One tile core restarts a picture later than the others after a core reset
   task automatic test_restart_skew();
     picture_t first;
@@ -1722,6 +1796,7 @@ module tmc_top_tb;
         "restart_skew": test_restart_skew();
         "tile_switch": test_tile_switch();
         "reset_ports": test_reset_ports();
+        "row_parity": test_row_parity();
         default: fail($sformatf("unknown test %s", test_list[n]));
       endcase
     end
