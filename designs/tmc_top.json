@@ -47,17 +47,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency,tile_switch +seed=2,13",
       "+test=long_rows +seed=3",
       "+test=pictures +seed=4",
       "+test=backpressure +seed=5",
       "+test=malformed +seed=6",
       "+test=late_tile +seed=7",
-      "+test=core_reset +seed=8",
+      "+test=core_reset,reset_ports +seed=8,14",
       "+test=ring_reset +seed=9",
       "+test=both_resets +seed=10",
       "+test=registers +seed=11",
-      "+test=restart_skew +seed=12"
+      "+test=restart_skew,row_parity +seed=12,15"
     ],
     "timescale": "1ns/1ps"
   },
