@@ -165,10 +165,10 @@ index ba461b1..f84ce66 100644
    function automatic record_t merged_record(record_t record, int tile, logic [63:0] cross_bs);
      record[67:66] = 2'(tile);
 diff --git a/tb/tmc_top_merge_checker.sv b/tb/tmc_top_merge_checker.sv
-index 7cd5be3..bf106b5 100644
+index 4c3c24b..268bf4f 100644
 --- a/tb/tmc_top_merge_checker.sv
 +++ b/tb/tmc_top_merge_checker.sv
-@@ -37,6 +37,7 @@ module tmc_top_merge_checker (
+@@ -38,6 +38,7 @@ module tmc_top_merge_checker (
    record_t     received;
    merged_t     current;
    bit          current_known;
@@ -176,15 +176,15 @@ index 7cd5be3..bf106b5 100644
    int unsigned beat_index;
    int unsigned previous_end;
    int unsigned ready_low_cycle;
-@@ -213,6 +214,7 @@ module tmc_top_merge_checker (
+@@ -216,6 +217,7 @@ module tmc_top_merge_checker (
        return;
      end
      current_known = 1'b1;
 +    opened_at = $realtime;
  
      // Measure the latency
-     // Only a record that met an idle merge, a ready sink and a departed predecessor counts. A
-@@ -251,13 +253,25 @@ module tmc_top_merge_checker (
+     // The merge is busy until the cycle after the previous record's last beat, so the count
+@@ -264,13 +266,25 @@ module tmc_top_merge_checker (
  
    // Close a received record
    function automatic void close_record();
@@ -212,7 +212,7 @@ index 7cd5be3..bf106b5 100644
        error_tiles[current.tile] = 1'b1;
      end
 diff --git a/tb/tmc_top_order_pkg.sv b/tb/tmc_top_order_pkg.sv
-index a28cb53..3b59a2d 100644
+index 01f63b1..7a3192d 100644
 --- a/tb/tmc_top_order_pkg.sv
 +++ b/tb/tmc_top_order_pkg.sv
 @@ -1,4 +1,4 @@
@@ -221,7 +221,7 @@ index a28cb53..3b59a2d 100644
  
  package tmc_top_order_pkg;
  
-@@ -6,12 +6,23 @@ package tmc_top_order_pkg;
+@@ -6,14 +6,25 @@ package tmc_top_order_pkg;
    import tmc_ref_pkg::*;
  
    typedef struct {
@@ -229,10 +229,14 @@ index a28cb53..3b59a2d 100644
 -    int      tile;
 -    int      lane_index;
 -    bit      pic_mismatch;
+-    bit      timed;
+-    int      complete;
 +    record_t     record;
 +    int          tile;
 +    int          lane_index;
 +    bit          pic_mismatch;
++    bit          timed;
++    int          complete;
 +    bit          tile_first;
 +    logic [63:0] full_cross;
    } merged_t;
@@ -249,7 +253,7 @@ index a28cb53..3b59a2d 100644
    class merge_order;
  
      lane_model    lanes[LANES];
-@@ -28,11 +39,29 @@ package tmc_top_order_pkg;
+@@ -30,10 +41,28 @@ package tmc_top_order_pkg;
      int           motion_pairs;
      int           swapped_pairs;
  
@@ -265,9 +269,8 @@ index a28cb53..3b59a2d 100644
 +    int            switch_points;
 +    int            late_records;
 +
-     // Cycles of the last decision and sample beats of each CTU, by lane and CTU number
-     int unsigned  decision_end[LANES][int];
-     int unsigned  sample_end[LANES][int];
+     // Cycle in which each expected record is complete, -1 where it has no last input beats
+     int           complete_at[LANES][$];
  
      function new();
 +      tile_first_records = 0;
@@ -279,7 +282,7 @@ index a28cb53..3b59a2d 100644
        reset();
      endfunction
  
-@@ -41,6 +70,9 @@ package tmc_top_order_pkg;
+@@ -42,6 +71,9 @@ package tmc_top_order_pkg;
        tile = 0;
        remaining = 0;
        row_pic_num = '0;
@@ -289,7 +292,7 @@ index a28cb53..3b59a2d 100644
        for (int k = 0; k < LANES; k++) begin
          taken[k] = 0;
          right_known[k] = 1'b0;
-@@ -96,6 +128,121 @@ package tmc_top_order_pkg;
+@@ -95,6 +127,121 @@ package tmc_top_order_pkg;
        end
      endfunction
  
@@ -411,7 +414,7 @@ index a28cb53..3b59a2d 100644
      // Take the next record in frame order, if its lane has made it
      // A tile's share of a row is counted from the tile_cols_m1 of its first record there, so a
      // malformed record with a wrong tile_col still stands for exactly one position.
-@@ -159,7 +306,9 @@ package tmc_top_order_pkg;
+@@ -160,7 +307,9 @@ package tmc_top_order_pkg;
          row_pic_num = header.pic_num;
        end
        item.pic_mismatch = (header.pic_num != row_pic_num);
@@ -518,10 +521,10 @@ index 574a7ec..b90c407 100644
  
  endmodule
 diff --git a/tb/tmc_top_tb.sv b/tb/tmc_top_tb.sv
-index 5ca84c3..f22129b 100644
+index ac476cf..8082373 100644
 --- a/tb/tmc_top_tb.sv
 +++ b/tb/tmc_top_tb.sv
-@@ -23,6 +23,7 @@ module tmc_top_tb;
+@@ -26,6 +26,7 @@ module tmc_top_tb;
    localparam logic [15:0] TOP_RECORDS = 16'h0101;
    localparam logic [15:0] TOP_PACKETS = 16'h0102;
    localparam logic [15:0] TOP_ERRORS = 16'h0103;
@@ -529,7 +532,7 @@ index 5ca84c3..f22129b 100644
    localparam int LANE_STATUS = 0;
    localparam int LANE_ERR_CTUS = 1;
    localparam int LANE_CTUS = 2;
-@@ -105,11 +106,13 @@ module tmc_top_tb;
+@@ -112,11 +113,13 @@ module tmc_top_tb;
    // Register view
    logic [31:0] ring_scratch_value;
    logic [31:0] top_scratch_value;
@@ -543,7 +546,7 @@ index 5ca84c3..f22129b 100644
    logic [31:0] background_top_data;
  
    // Reset bookkeeping
-@@ -428,6 +431,7 @@ module tmc_top_tb;
+@@ -467,6 +470,7 @@ module tmc_top_tb;
          merge_check.flush();
          stats_check.flush();
          top_scratch_value = '0;
@@ -551,7 +554,7 @@ index 5ca84c3..f22129b 100644
          for (int k = 0; k < LANES; k++) begin
            lane_scratch_value[k] = '0;
            lane_cfg_value[k] = 1'b1;
-@@ -611,6 +615,7 @@ module tmc_top_tb;
+@@ -700,6 +704,7 @@ module tmc_top_tb;
      check_read(TOP_RECORDS, merge_check.records_since_reset, "TOP_RECORDS");
      check_read(TOP_PACKETS, stats_check.packets_since_reset, "TOP_PACKETS");
      check_read(TOP_ERRORS, {27'd0, merge_check.error_tiles}, "TOP_ERRORS");
@@ -559,7 +562,7 @@ index 5ca84c3..f22129b 100644
      for (int k = 0; k < LANES; k++) begin
        check_read(lane_address(k, LANE_STATUS), {28'd0, models[k].status_bits},
                   $sformatf("lane %0d LANE_STATUS", k));
-@@ -622,6 +627,46 @@ module tmc_top_tb;
+@@ -711,6 +716,46 @@ module tmc_top_tb;
      end
    endtask
  
@@ -606,9 +609,9 @@ index 5ca84c3..f22129b 100644
    // Pulse the ring reset for a number of ring cycles
    // Requests change at the falling edge and reach the port at the next rising edge.
    task automatic pulse_ring_reset(input int unsigned length);
-@@ -713,6 +758,82 @@ module tmc_top_tb;
+@@ -808,6 +853,82 @@ module tmc_top_tb;
               merge_check.measured, worst, merge_check.worst_plain_latency);
-     $display("FIGURE record_latency_cycles %0d", worst);
+     latency_figure = 1'b1;
      check_registers("after the latency run");
 +    filter_in_traffic();
 +    check_registers("after TOP_CFG writes in traffic");
@@ -689,7 +692,7 @@ index 5ca84c3..f22129b 100644
    endtask
  
    // Full tile rows with the longest decision streams
-@@ -1072,6 +1193,64 @@ module tmc_top_tb;
+@@ -1215,6 +1336,64 @@ module tmc_top_tb;
      queue_picture(make_picture(512, 72));
      wait_drained("traffic after the sweep");
      check_registers("after the core reset sweep");
@@ -754,7 +757,7 @@ index 5ca84c3..f22129b 100644
    endtask
  
    // Ring reset during a ring access, at one ring-cycle offset
-@@ -1202,6 +1381,39 @@ module tmc_top_tb;
+@@ -1345,6 +1524,39 @@ module tmc_top_tb;
      queue_picture(make_picture(512, 72));
      wait_drained("traffic after the sweep");
      check_registers("after the ring reset sweep");
@@ -794,7 +797,7 @@ index 5ca84c3..f22129b 100644
    endtask
  
    // Random ring traffic until told to stop
-@@ -1337,6 +1549,7 @@ module tmc_top_tb;
+@@ -1603,6 +1815,7 @@ module tmc_top_tb;
    // Register map, pass-through and clock-gate settings
    task automatic test_registers();
      logic [15:0] unlisted[$];
@@ -802,7 +805,7 @@ index 5ca84c3..f22129b 100644
      logic [31:0] command;
      logic [7:0]  node;
  
-@@ -1379,7 +1592,7 @@ module tmc_top_tb;
+@@ -1645,7 +1858,7 @@ module tmc_top_tb;
      check_registers("after writing the read-only registers");
  
      // Unlisted addresses in both domains
@@ -811,7 +814,7 @@ index 5ca84c3..f22129b 100644
                   16'h0240, 16'h0280, 16'h0300, 16'h1100, 16'h8100, 16'hFFFF};
      foreach (unlisted[n]) begin
        check_read(unlisted[n], 32'h0, $sformatf("unlisted %04h", unlisted[n]), 2'd2);
-@@ -1419,6 +1632,37 @@ module tmc_top_tb;
+@@ -1685,6 +1898,37 @@ module tmc_top_tb;
      wait_drained("traffic with gating on");
      source_gap_percent = 0;
      check_registers("after traffic with gating on");
@@ -849,7 +852,7 @@ index 5ca84c3..f22129b 100644
    endtask
  
  
-@@ -1457,6 +1701,7 @@ module tmc_top_tb;
+@@ -1726,6 +1970,7 @@ module tmc_top_tb;
      last_progress = 0;
      ring_scratch_value = '0;
      top_scratch_value = '0;
