@@ -1462,6 +1462,28 @@ module tmc_top_tb;
     end
   endtask
 
+  // Wait for a merged beat (0), a statistics word (1) or both output valids up (2)
+  task automatic wait_output(input int which, input string what);
+    int unsigned started;
+    bit          seen;
+    started = cycle;
+    forever begin
+      @(posedge core_clk);
+      case (which)
+        0: seen = (mrg_tvalid === 1'b1 && mrg_tready === 1'b1);
+        1: seen = (sts_tvalid === 1'b1 && sts_tready === 1'b1);
+        default: seen = (mrg_tvalid === 1'b1 && sts_tvalid === 1'b1);
+      endcase
+      if (seen) begin
+        return;
+      end
+      if (cycle - started > 20000) begin
+        fail($sformatf("no %s within 20000 cycles", what));
+        return;
+      end
+    end
+  endtask
+
   // Ports in the first cycles of a core reset, in several phases of the traffic
   task automatic test_reset_ports();
     // Reset at random points of the traffic
@@ -1474,11 +1496,11 @@ module tmc_top_tb;
     end
 
     // Reset just after a merged beat and just after a statistics word
-    do @(posedge core_clk); while (mrg_tvalid !== 1'b1 || mrg_tready !== 1'b1);
+    wait_output(0, "merged beat");
     reset_with_offers("after a merged beat");
     queue_picture(make_picture(512, 64));
     core_rst_request_n = 1'b1;
-    do @(posedge core_clk); while (sts_tvalid !== 1'b1 || sts_tready !== 1'b1);
+    wait_output(1, "statistics word");
     reset_with_offers("after a statistics word");
     queue_picture(make_picture(512, 64));
     core_rst_request_n = 1'b1;
@@ -1486,7 +1508,7 @@ module tmc_top_tb;
     // Reset with both outputs held, so that both tvalid are up
     mrg_mode = 3;
     sts_mode = 3;
-    do @(posedge core_clk); while (mrg_tvalid !== 1'b1 || sts_tvalid !== 1'b1);
+    wait_output(2, "pair of held output beats");
     repeat ($urandom_range(5)) @(posedge core_clk);
     reset_with_offers("with both outputs held");
     mrg_mode = 0;
