@@ -883,8 +883,8 @@ module tmc_top_tb;
     end
     for (int k = 0; k < LANES; k++) begin
       worst = merge_check.worst_switch[k];
-      $display("bench: switch to tile %0d, %0d records timed, worst %0d", k, merge_check.switches_measured[k],
-               worst);
+      $display("bench: switch to tile %0d, %0d first records timed in the run, worst %0d", k,
+               merge_check.switches_measured[k], worst);
       if (merge_check.switches_measured[k] == 0) begin
         fail($sformatf("no first record of tile %0d was timed", k));
       end
