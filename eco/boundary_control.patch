@@ -165,10 +165,10 @@ index ba461b1..f84ce66 100644
    function automatic record_t merged_record(record_t record, int tile, logic [63:0] cross_bs);
      record[67:66] = 2'(tile);
 diff --git a/tb/tmc_top_merge_checker.sv b/tb/tmc_top_merge_checker.sv
-index 4c3c24b..268bf4f 100644
+index b14b989..eda70d0 100644
 --- a/tb/tmc_top_merge_checker.sv
 +++ b/tb/tmc_top_merge_checker.sv
-@@ -38,6 +38,7 @@ module tmc_top_merge_checker (
+@@ -39,6 +39,7 @@ module tmc_top_merge_checker (
    record_t     received;
    merged_t     current;
    bit          current_known;
@@ -176,7 +176,7 @@ index 4c3c24b..268bf4f 100644
    int unsigned beat_index;
    int unsigned previous_end;
    int unsigned ready_low_cycle;
-@@ -216,6 +217,7 @@ module tmc_top_merge_checker (
+@@ -218,6 +219,7 @@ module tmc_top_merge_checker (
        return;
      end
      current_known = 1'b1;
@@ -184,7 +184,7 @@ index 4c3c24b..268bf4f 100644
  
      // Measure the latency
      // The merge is busy until the cycle after the previous record's last beat, so the count
-@@ -264,13 +266,25 @@ module tmc_top_merge_checker (
+@@ -269,13 +271,25 @@ module tmc_top_merge_checker (
  
    // Close a received record
    function automatic void close_record();
@@ -521,7 +521,7 @@ index 574a7ec..b90c407 100644
  
  endmodule
 diff --git a/tb/tmc_top_tb.sv b/tb/tmc_top_tb.sv
-index ac476cf..8082373 100644
+index 92ff0c4..ad37bec 100644
 --- a/tb/tmc_top_tb.sv
 +++ b/tb/tmc_top_tb.sv
 @@ -26,6 +26,7 @@ module tmc_top_tb;
@@ -692,7 +692,7 @@ index ac476cf..8082373 100644
    endtask
  
    // Full tile rows with the longest decision streams
-@@ -1215,6 +1336,64 @@ module tmc_top_tb;
+@@ -1217,6 +1338,64 @@ module tmc_top_tb;
      queue_picture(make_picture(512, 72));
      wait_drained("traffic after the sweep");
      check_registers("after the core reset sweep");
@@ -757,7 +757,7 @@ index ac476cf..8082373 100644
    endtask
  
    // Ring reset during a ring access, at one ring-cycle offset
-@@ -1345,6 +1524,39 @@ module tmc_top_tb;
+@@ -1347,6 +1526,39 @@ module tmc_top_tb;
      queue_picture(make_picture(512, 72));
      wait_drained("traffic after the sweep");
      check_registers("after the ring reset sweep");
@@ -797,7 +797,7 @@ index ac476cf..8082373 100644
    endtask
  
    // Random ring traffic until told to stop
-@@ -1603,6 +1815,7 @@ module tmc_top_tb;
+@@ -1627,6 +1839,7 @@ module tmc_top_tb;
    // Register map, pass-through and clock-gate settings
    task automatic test_registers();
      logic [15:0] unlisted[$];
@@ -805,7 +805,7 @@ index ac476cf..8082373 100644
      logic [31:0] command;
      logic [7:0]  node;
  
-@@ -1645,7 +1858,7 @@ module tmc_top_tb;
+@@ -1669,7 +1882,7 @@ module tmc_top_tb;
      check_registers("after writing the read-only registers");
  
      // Unlisted addresses in both domains
@@ -814,7 +814,7 @@ index ac476cf..8082373 100644
                   16'h0240, 16'h0280, 16'h0300, 16'h1100, 16'h8100, 16'hFFFF};
      foreach (unlisted[n]) begin
        check_read(unlisted[n], 32'h0, $sformatf("unlisted %04h", unlisted[n]), 2'd2);
-@@ -1685,6 +1898,37 @@ module tmc_top_tb;
+@@ -1709,6 +1922,37 @@ module tmc_top_tb;
      wait_drained("traffic with gating on");
      source_gap_percent = 0;
      check_registers("after traffic with gating on");
@@ -852,7 +852,7 @@ index ac476cf..8082373 100644
    endtask
  
  
-@@ -1726,6 +1970,7 @@ module tmc_top_tb;
+@@ -1750,6 +1994,7 @@ module tmc_top_tb;
      last_progress = 0;
      ring_scratch_value = '0;
      top_scratch_value = '0;

@@ -32,6 +32,7 @@ module tmc_top_merge_checker (
   int          worst_latency;
   int          worst_plain_latency;
   int          switches_measured[LANES];
+  int          switches_waiting[LANES];
   int          worst_switch[LANES];
   bit          any_record;
 
@@ -62,6 +63,7 @@ module tmc_top_merge_checker (
     worst_latency = -1;
     worst_plain_latency = -1;
     switches_measured = '{default: 0};
+    switches_waiting = '{default: 0};
     worst_switch = '{default: -1};
     any_record = 1'b0;
     beat_index = 0;
@@ -251,6 +253,9 @@ module tmc_top_merge_checker (
     end
     if (switch_record) begin
       switches_measured[current.tile]++;
+      if (start > current.complete) begin
+        switches_waiting[current.tile]++;
+      end
       if (latency > worst_switch[current.tile]) begin
         worst_switch[current.tile] = latency;
       end

@@ -883,10 +883,12 @@ module tmc_top_tb;
     end
     for (int k = 0; k < LANES; k++) begin
       worst = merge_check.worst_switch[k];
-      $display("bench: switch to tile %0d, %0d first records timed in the run, worst %0d", k,
-               merge_check.switches_measured[k], worst);
+      $display("bench: switch to tile %0d, %0d first records timed in the run, %0d of them complete before their turn, worst %0d",
+               k, merge_check.switches_measured[k], merge_check.switches_waiting[k], worst);
       if (merge_check.switches_measured[k] == 0) begin
         fail($sformatf("no first record of tile %0d was timed", k));
+      end else if (k > 0 && merge_check.switches_waiting[k] == 0) begin
+        fail($sformatf("no first record of tile %0d was timed after waiting for the tile before it", k));
       end
     end
     check_registers("after the tile switches");
