@@ -28,8 +28,10 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        pushes each record as soon as it is complete. Credits count only the landing buffer,
        and the planned path for lane 3 is 9 cycles. *Interface*, "Record and statistics
        timing", states the 12-cycle bound. The grant and credit protocol is model-checked.
-     - Model run (passes). Top bench ``latency`` (seed 2), lane 3 finishing last, gives
-       ``record_latency_cycles`` 10, and ``long_rows`` (seed 3) measures every row end.
+     - Model run (passes). Top bench ``latency`` (seed 2), lane 3 finishing last, and
+       ``tile_switch`` (seed 13), which times every tile's first record of a row, give
+       ``record_latency_cycles`` 11 over every timed record, and ``long_rows`` (seed 3)
+       measures every row end.
    * - R2
      - high
      - CTUs cut short at the bottom and right picture edges (56 lines in the last CTU row of

@@ -472,8 +472,9 @@ then tile 1's, tile 2's and tile 3's. Exactly one record leaves for every CTU po
 malformed or substituted. The merge learns the tile widths from the record headers, so all
 four tiles must be sent with the same picture geometry, with the same ``tile_cols_m1`` and
 ``pic_rows_m1`` in every CTU of a picture. It does not check the positions in the headers. It
-grants one lane at a time, and moves to the next lane when the last record of the current
-lane's tile row has landed. The row parity of its grant pulses for a lane is the
+grants one lane at a time. It moves the grant from lane 0 to lane 1, and from lane 3 to lane 0,
+when the last word of the current lane's last record of the tile row has landed, and to lanes 2
+and 3 when word 4 of that record has landed. The row parity of its grant pulses for a lane is the
 parity of the number of that lane's tile rows since the core reset, counted across pictures.
 
 The cross-tile strengths of the boundary between tiles k and k+1 in a CTU row are placed in

@@ -180,6 +180,14 @@ contention) is spent as follows for the farthest lane.
    * - total
      - 9
 
+At a tile switch the grant must first reach the next lane. The merge hands it to lanes 2 and 3
+when word 4 of the previous lane's last record of the row lands, so that it travels east while
+the last words of that record are still on the chain, and their first record leaves 10 cycles
+after the cycle that follows the previous record's last beat. An earlier hand-over would reach
+a chain stage before it has taken word 7. The grant to lane 1 waits for word 7, because lane 1's
+first word would otherwise reach the chain before its select turns, so that switch takes 11
+cycles, the largest figure of any record.
+
 Statistics path
 ~~~~~~~~~~~~~~~
 
@@ -461,8 +469,8 @@ costs one cycle of write latency and no margin is needed for the wire. The merge
 a record's strengths from the boundary buffer: on ``bs_done`` it loads ``cross_bs`` with the
 buffer's strengths when the boundary in front of the record is enabled, and with 0 when it is
 not. The engines still compute every boundary, and the merge still waits for them, so order,
-credits, latency (10 cycles against the limit of 12), throughput and the edge-column traffic are
-those of release 1.0. With ``TOP_CFG`` at 0x7 every output is that of release 1.0.
+credits, latency, throughput and the edge-column traffic are those of the 1.41 GHz revision. With
+``TOP_CFG`` at 0x7 every output is that of the 1.41 GHz revision.
 
 A write that executes in core cycle t is in ``TOP_CFG`` from t+1 and in the copy from t+2. A
 record takes the setting of the cycle in which the merge loads its strengths. Both registers are
