@@ -29,6 +29,19 @@ set hold_margin 10
 # input core_rst_n had no setup room for a hold buffer, and sign-off then read -2.4 ps at FF.
 set repair_hold_at_signoff 1
 
+# Input budgets of the repair stages
+# The router takes the port budgets' reference register from its own clock arrivals, which at the
+# slow corner put the tile inputs' reference 11.3 ps earlier than sign-off's on this layout and
+# up to 12.9 ps on release 1.0's, so placement, tree and route repair against input budgets
+# 13 ps later than the constraints. The final stage, the views and the rounds read the
+# constraints as written.
+set repair_input_setup 13
+if {$::env(FLOW_STAGE) in {3_place 4_cts 5_1_grt 5_route}} {
+  source $flow_root/flow/lib/port_budgets.tcl
+  set ::env(FLOW_SDC) [tightened_input_constraints $::env(FLOW_SDC) \
+    $build_dir/$::env(FLOW_STAGE)_repair.sdc $repair_input_setup 0]
+}
+
 # Floorplan regions
 # The lane outline and pin positions are read from the lane abstract when the die is sized.
 set site_width 0.054
