@@ -38,12 +38,12 @@ except = [
 ]
 reason = "the clock pins of the six new registers of TOP_CFG (u_regs.filter_across) and of its copy beside the merge (u_merge.filter_across_q) join existing ungated core_clk leaves, and the spare islands' flops (spare_*_flop) have their clock pins tied low until a change uses them; no clock cell is added, moved or resized"
 
-# Cells of the two rounds against eco_141_2, as the specification counts them: 122 added in the
+# Cells of the two rounds against eco_141_2, as the specification counts them: 125 added in the
 # functional round and 62 islands of nine in the spare round; no start cell is removed or moved,
-# and the functional round swaps the threshold of 379 buffers on tile input paths
+# and the functional round swaps the threshold of 48 buffers on tile input paths
 [[goal]]
 figure = "cells_added"
-max = 680
+max = 683
 
 [[goal]]
 figure = "cells_removed"
@@ -51,7 +51,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 379
+max = 48
 
 [[goal]]
 figure = "cells_moved"
