@@ -21,10 +21,10 @@ def plain_flops(body, scan_enable):
     stage = {}
     for match in INSTANCE.finditer(body):
         cell = match.group(2)
-        if re.match(r"^(BUF|INV|HB)", cell):
+        if re.match(r"^(BUF|INV|HB|CKINV)", cell):
             pins = dict(PIN.findall(match.group(4)))
             if "A" in pins and "Y" in pins:
-                stage[pins["Y"]] = (pins["A"], cell.startswith("INV"))
+                stage[pins["Y"]] = (pins["A"], cell.startswith(("INV", "CKINV")))
 
     # Follow an SE pin back to the scan enable through buffers and inverters
     def follows_enable(net):
