@@ -226,10 +226,11 @@ ir-split-boundary:
 	  --level tmc_lane $(BOUNDARY_LANE_SIGNOFF)/report.json $(OWN_LANE_DIR)/$(LANE_ECO_LAST).def \
 	  --level tmc_top $(BOUNDARY_SIGNOFF)/report.json $(OWN_TOP_DIR)/$(BOUNDARY_LAST).def
 
-# Route usage west of lane 1 on each round's stored global route, against the release's route
-# (commit 4beae29): no judged layer fuller and no more overflow in the strip
-BOUNDARY_COLUMNS_REFERENCE = M4 83.9 M6 73.6
-BOUNDARY_COLUMNS_OVERFLOW = 70 70
+# Route usage west of lane 1 on each round's stored global route, against the route of the top
+# that the rounds start from (commit 925dfdf): no judged layer fuller and no more overflow in the
+# strip
+BOUNDARY_COLUMNS_REFERENCE = M4 80.2 M6 69.5
+BOUNDARY_COLUMNS_OVERFLOW = 50 50
 BOUNDARY_COLUMNS = $(addprefix top-columns-boundary-,$(BOUNDARY_ROUNDS))
 boundary_columns = $(call route_columns,$(1),OWN_COLUMN_REFERENCE="$(BOUNDARY_COLUMNS_REFERENCE)" \
   OWN_COLUMN_REFERENCE_OVERFLOW="$(BOUNDARY_COLUMNS_OVERFLOW)" $(2))
@@ -253,6 +254,6 @@ top-columns-boundary-bad:
 	@rm -f $(BOUNDARY_COLUMNS_CASE_REPORT)
 	@if $(MAKE) --no-print-directory top-columns-boundary-case; then \
 	  echo "own: top-columns-boundary passed a crowded strip"; exit 1; fi; \
-	if ! grep -q "^result *FAIL, M4 at .* of its adjusted tracks (reference 83.9%)" $(BOUNDARY_COLUMNS_CASE_REPORT); then \
+	if ! grep -q "^result *FAIL, M4 at .* of its adjusted tracks (reference 80.2%)" $(BOUNDARY_COLUMNS_CASE_REPORT); then \
 	  echo "own: top-columns-boundary failed the crowded strip for another reason"; exit 1; fi; \
 	echo "own: top-columns-boundary failed the crowded strip, as it must"
