@@ -97,3 +97,10 @@ release_boundary_attempt3,tmc_top,signoff,47f840d,0.0062,,0.0018,,0,14455,103003
 record_tmc_top_141_boundary,tmc_top,signoff,17f4485,0.0062,,0.0018,,0,14455,103003,"signoff run --record of tmc_top_141_boundary, alone, 4,389 s: SIGNOFF PASS, 30 checks; IR 1.78%, 530.0 mW, DRC and LVS clean, mutants 27 and 18, 680 cells added and 379 resized against eco_141_2"
 own_checks_boundary,tmc_top,signoff,17f4485,0.0010,,0.0078,,,,,"own checks of the boundary revision: frozen start, SLVT 23.05%, skew 38.3 and 93.2 ps, flat timing func +1.0 / +7.8 ps, scan shift, four-state reset, spares, IR of both levels 2.40% and 2.34%; route usage west of lane 1 M6 73.7% against 73.6% (listed miss)"
 release_tmc_top_141_boundary,tmc_top,signoff,be32d4c,0.0062,,0.0018,,0,14455,103003,"signoff run --release of tmc_top_141_boundary, alone, 4,023 s: SIGNOFF PASS, 31 checks; levels found the lane 1.41 GHz release run, record equal to the recorded row; 680 cells added, 379 resized, none moved or removed"
+corrected_lane_flow,tmc_lane,6_final,6a1bd9c,0.0060,0,0.0066,,0,21998,119562,"lane laid out from the corrected RTL (flow report, repair at 1.41 GHz): synthesis 19,337 um2 with scan flops, 61.8% of the frozen core; the first form of the picture-number check gave 62.2% and stopped the floorplan"
+corrected_top_first,tmc_top,signoff,6a1bd9c,-0.0009,-0.0022,,,,14674,103618,"top laid out from the corrected RTL, signoff --only slack at 1.36 GHz: 5 tile inputs into the skid registers miss setup; its 1.41 GHz round 1 touched 4,392 cells (4.24%) and stopped"
+corrected_top_base,tmc_top,signoff,925dfdf,0.0195,,0.0093,,,14168,99074,"top with the repair stages reading input budgets 13 ps later, signoff --only slack at 1.36 GHz: setup +19.5 ps, hold +9.3 ps"
+corrected_top_eco_141,tmc_top,eco_141_2,925dfdf,-0.0010,-0.001,0.0116,,0,14189,99337,"1.41 GHz rounds on the corrected top: 405 then 471 of 99,074 cells touched (0.48%), no move; router reading with inputs 8 ps later"
+corrected_boundary_rounds,tmc_top,eco_spares_1,ef463a4,-0.0010,-0.001,0.0130,,,14258,100020,"boundary rounds on the corrected 1.41 GHz top: 125 cells added and 48 input buffers swapped to SLVT, then 62 spare islands (558 cells); own checks pass but route usage west of lane 1 (M4 80.3% against 80.2%)"
+record_tmc_lane_corrected,tmc_lane,signoff,d473063,0.0223,,0.0068,,0,21998,119562,"signoff run --record of tmc_lane on the corrected RTL: SIGNOFF PASS, 28 checks, 3,601 s; IR 0.57%, 109.4 mW, mutants 26 and 20, port registers 34.9 ps"
+record_tmc_lane_141_corrected,tmc_lane,signoff,ef463a4,0.0113,,0.0068,,0,21998,119567,"signoff run --record of tmc_lane_141 on the corrected RTL: SIGNOFF PASS, 29 checks, 2,963 s; round of 6 cells; IR 0.57%, 112.0 mW"

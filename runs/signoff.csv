@@ -1,35 +1,35 @@
 name,figure,value
 tmc_lane,bench_ctu_cycles,1024
 tmc_lane,bench_luma_per_cycle,4
-tmc_lane,cell_area_um2,22682.2
+tmc_lane,cell_area_um2,21997.7
 tmc_lane,core_area_um2,43127.6
 tmc_lane,die_area_um2,44065.4
 tmc_lane,excepted_endpoints,0
 tmc_lane,exceptions,1
-tmc_lane,hold_slack_ns,0.004472
+tmc_lane,hold_slack_ns,0.006798
 tmc_lane,lane_ctu_sample_slots,4096
 tmc_lane,period_ns,0.73529
-tmc_lane,power_mw,110.287
-tmc_lane,setup_slack_ns,0.024559
-tmc_lane,synth_cells,94387
+tmc_lane,power_mw,109.389
+tmc_lane,setup_slack_ns,0.022257
+tmc_lane,synth_cells,94587
 tmc_lane,timed_endpoints,181497
-tmc_lane,wire_length_um,775283
+tmc_lane,wire_length_um,763030
 tmc_lane_141,bench_ctu_cycles,1024
 tmc_lane_141,bench_luma_per_cycle,4
-tmc_lane_141,cell_area_um2,22682.5
-tmc_lane_141,cells_touched,5
+tmc_lane_141,cell_area_um2,21998.1
+tmc_lane_141,cells_touched,6
 tmc_lane_141,core_area_um2,43127.6
 tmc_lane_141,die_area_um2,44065.4
 tmc_lane_141,excepted_endpoints,0
 tmc_lane_141,exceptions,1
-tmc_lane_141,hold_slack_ns,0.007729
+tmc_lane_141,hold_slack_ns,0.006787
 tmc_lane_141,lane_ctu_sample_slots,4096
 tmc_lane_141,period_ns,0.70922
-tmc_lane_141,power_mw,112.969
-tmc_lane_141,setup_slack_ns,0.011382
-tmc_lane_141,synth_cells,94387
+tmc_lane_141,power_mw,112.039
+tmc_lane_141,setup_slack_ns,0.011308
+tmc_lane_141,synth_cells,94587
 tmc_lane_141,timed_endpoints,181497
-tmc_lane_141,wire_length_um,775288
+tmc_lane_141,wire_length_um,763037
 tmc_top,bench_ctu_cycles,1024
 tmc_top,bench_luma_per_cycle,4
 tmc_top,bench_record_latency_cycles,10

@@ -1,0 +1,188 @@
+RTL corrections and the new layouts
+===================================
+
+Simulation of the top against the interface document found four faults in the RTL of every
+revision, and the merge checker was found to leave out the records whose latency the interface
+defines at a tile switch. The RTL was corrected once, and every revision was laid out again
+from it by the same flow and rounds: the lane and the top at 1.36 GHz, the 1.41 GHz rounds of
+both levels, and the boundary revision's two rounds on the 1.41 GHz top. This record covers the
+faults, their tests and the runs of that layout. The build is ``/var/cache/floatstone-tmc/build``.
+
+Faults and tests
+----------------
+
+Each test fails on the RTL of release 1.1 and passes on the corrected RTL. The bench checks
+allow twelve runs a level, and every run was taken, so a run may now hold a list of tests with
+a seed each (for example ``+test=latency,tile_switch +seed=2,13``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - correction
+     - test, and its first failing line on the release 1.1 RTL
+   * - Statistics counted twice when ``LANE_CFG`` bit 0 falls in a gap of the sample stream
+     - ``lane_sao_eo`` and ``lane_sao_bo`` held the last step's sums on their gated clock, and
+       the accumulators of ``lane_stats``, on clocks that gating no longer stopped, added them
+       again
+     - the two units keep their clock on for the cycle after each step, so their outputs load
+       the zero sums and clear first flags of an empty step; no other gated unit of the lane or
+       the top holds a value that another clock reads unqualified
+     - lane ``gating`` (seed 13): ``ERROR cycle 1669: packet (ctu_x 2, ctu_y 0, pic 90)
+       expected/got: | EO comp 0 class 0 cat 3 sum 692/697 count 334/335``
+   * - A picture start 128 ahead taken as a jump over 127 pictures
+     - ``head_future`` and ``smp_future_q`` in ``lane_seq`` and ``beat_future`` in ``lane_px``
+       counted 1 to 127 ahead of the expected number, 2 to 128 past the last picture
+     - 127 ahead of the expected number is no jump at a picture start, in all three
+     - lane ``start_ahead`` (seed 14), cases 128 ahead in both streams and in the sample stream
+       alone: a record with cause 1 where cause bit 0 (or bit 3) was expected, then
+       ``not drained by cycle 8065``
+   * - Merge hang with the two tiles of a boundary at rows of different parity
+     - ``top_bse`` wrote a row's result into the slot of the P column's ``ctu_y[0]``, while the
+       merge read the slot of the Q column's record
+     - the engine keys its slot by the Q column's ``ctu_y[0]``; the merge model keys it by the
+       east column
+     - top ``row_parity`` (seed 15): ``tile 2 a row ahead: no progress for 6000 cycles,
+       19 records and 0 packets outstanding``
+   * - Ports still transfer in the third cycle of a core reset
+     - the skid's ``in_ready`` and the output queues' ``out_valid`` were cleared by the copies of
+       the landed reset, one edge too late
+     - the landed reset itself (``port_rst_n``) clears them
+     - top ``reset_ports`` (seed 14): ``ERROR bench: tile 0 tready is not low at edge n+3 of a
+       core reset``
+   * - Record latency of 13 cycles at a switch to tile 2 or 3, not timed by the checker
+     - the merge handed the grant to the next lane only when word 7 of the previous lane's last
+       record of the row had landed; the checker returned without timing a record that met a
+       busy merge
+     - the grant goes to lanes 2 and 3 at word 4 of that record; the checker times every record
+       from the later of its completion and the cycle after the previous record's last beat
+     - top ``tile_switch`` (seed 13): ``ERROR merge: record pic 0 ctu (4,0) tile 2 left 13
+       cycles after cycle 2323 ... limit 12``
+
+Lane layout
+-----------
+
+The first synthesis of the corrected lane took 24,146 um2 against 23,966 for release 1.1, and
+the floorplan stopped: the cells with scan flops took 62.2% of the frozen core, over the 62%
+starting utilisation. The RTL change is a few gates; the rest is synthesis mapping the whole
+lane differently. Written as the other two compares write it (from the expected number rather
+than from the last picture's), the decision stream's check gives 23,992 um2 and 19,337 um2 with
+scan flops, 61.8% of the core, and the same function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow reports)
+     - release 1.1 RTL
+     - corrected RTL
+   * - cells at synthesis, with scan flops
+     - 94,387, 19,311 um2, 61.8%
+     - 94,587, 19,337 um2, 61.8%
+   * - cells at ``6_final``, SLVT
+     - 125,179, 12.4%
+     - 119,562, 12.3%
+   * - router setup and hold at ``6_final`` (repair aims at 1.41 GHz)
+     - +10.7 ps, -0.4 ps
+     - +6.0 ps, +6.6 ps
+   * - 1.41 GHz round ``eco_141_1``
+     - 5 added, 0 resized
+     - 5 added, 1 resized, 6 of 119,562 cells touched, no move
+
+Top layout
+----------
+
+The first layout of the corrected top missed sign-off at 1.36 GHz::
+
+    FAIL  slack        35 of 36 items passed, 470 s
+            fail setup/func/SS: -0.000945 ns (at least 0), tile3_smp_tdata[227] to
+            g_lane[3].u_smp_skid.capture_data[227]$_DFF_P_/D; 5 of 41287 endpoints miss
+
+and its first 1.41 GHz round stopped on the limit of cells touched::
+
+    flow: eco_141_1_start ... setup WNS -20.9 ps TNS -20614 ps at slow, hold WNS 12.8 ps at fast
+    flow: eco_141_1 146 added, 0 removed, 4243 resized, 32 moved
+    flow: eco_141_1 leaves 4392 of 103618 base cells touched (4.24%), farthest move 3.89 um
+
+Every failing end ran from a tile input through a chain of hold buffers into a skid register.
+Sign-off takes the input budgets' reference register (``at_mean_arrival``) on extracted wires in
+a session for each corner, and chose ``u_srq.bank_wdata[156]``, clocked at 674.6 ps at SS. The
+router's session of the round, on the same layout and parasitics, chose a register clocked at
+663.3 ps, so it read every tile input 11.3 ps better than sign-off. The rounds of release 1.0
+correct for this by reading the input budgets 8 ps later, while the base stages repaired against
+the budgets as written.
+
+The top's placement, tree and route stages now repair against input budgets 13 ps later than
+the constraints (``repair_input_setup`` in the top's settings), which covers the 11.3 ps of this
+layout and the 12.9 ps measured on release 1.0's base. The final stage, the views and the rounds
+read the constraints as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first layout
+     - input budgets 13 ps later in repair
+   * - cells at ``6_final``, SLVT
+     - 103,618, 15.4%
+     - 99,074, 19.1%
+   * - sign-off slack at 1.36 GHz, setup SS / hold FF (``--only slack``)
+     - -0.9 ps (5 ends) / not read
+     - +19.5 ps / +9.3 ps
+   * - 1.41 GHz rounds, cells touched of the base
+     - 4,392 (4.24%) in round 1, stopped
+     - 405 in round 1 (257 added, 148 resized), 471 (0.48%) after round 2, no move
+   * - router setup after round 2 at 1.41 GHz, inputs read 8 ps later
+     - not reached
+     - -1.0 ps, one end
+   * - boundary rounds
+     - not reached
+     - ``eco_boundary_1`` adds 125 cells and swaps 48 input buffers to SLVT; ``eco_spares_1``
+       adds 62 islands, 558 cells
+
+Checks of the landing test
+--------------------------
+
+The landing test's steps, less coverage and mutants (which the whole sign-offs run), ran on the
+same build after the rounds. Every step passed or is a listed miss, but for two that were then
+mended:
+
+- The equivalence of the routed lane stopped before its proof: the netlist copy found 29 scan
+  flops whose scan enable came through a ``CKINVDCx20`` that the router's repair had put on the
+  enable's tree, a cell that the copy did not follow. It now follows ``CKINV`` cells as
+  inverters, and the routed lane proves equivalent.
+- The boundary rounds' route usage check passed, because it still compared with release 1.0's
+  route (M4 83.9%, M6 73.6%, 70 edges). It now compares with the route of the new top that the
+  rounds start from (80.2%, 69.5%, 50 edges), and reads 80.3% on M4 for both rounds, three more
+  nets in that column after their incremental reroute, so ``top_columns_boundary`` stays open.
+
+The new top-level steps (early sign-off of the top and of both 1.41 GHz configurations, the
+top's floorplan and scan targets, its router violations) passed, and each new check failed on
+its bad input.
+
+Weaknesses
+----------
+
+- The lane's ``gating`` test catches the double count only where the write of ``LANE_CFG``
+  lands about 3 to 4 cycles after a lone sample beat. It tries 2 to 6 cycles in three CTUs,
+  but an RTL with another pipeline delay could move the window outside that range.
+- ``start_ahead`` tries one-row pictures in one tile, and no start 128 ahead in the middle of a
+  picture.
+- The merge checker takes a record as complete 4 cycles after its last input beats. Where more
+  than one statistics packet waits in a lane, completion comes later, which the top bench does
+  not see; with short CTUs and the statistics link blocked this could read as a latency miss.
+  Substitutes and positions that a picture start closes have no completion and are not timed.
+- The top bench reaches a random power-up state only through the simulator's own option
+  (``+verilator+rand+reset+2``, 20 seeds run by hand, all passing); sign-off's gate-level runs
+  start from random states.
+- A run of the bench that holds a list of tests ends at the first hang, and prints at most 30
+  errors, so a later test's lines can be hidden.
+- The lane's port registers lie within 34.9 ps of their mean arrival (sign-off's bar 36.8 ps),
+  over the 30 ps that the design review planned.
+
+Not run
+-------
+
+The whole sign-off of ``tmc_top_141`` and ``tmc_top_141_boundary``, the boundary revision's
+coverage and mutants, ``make views`` and ``make views-check``, and the IR sums of both levels
+(``make ir-split``, ``ir-split-141``, ``ir-split-boundary``) were not run on the new layouts.
