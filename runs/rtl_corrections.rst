@@ -140,6 +140,43 @@ read the constraints as written.
      - ``eco_boundary_1`` adds 125 cells and swaps 48 input buffers to SLVT; ``eco_spares_1``
        adds 62 islands, 558 cells
 
+Whole sign-offs
+---------------
+
+Three configurations ran ``signoff run --record`` on the new layouts, one at a time, each beside
+other work of the build (the landing test's steps, or a mutants check of the boundary revision):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - commit
+     - verdict
+     - setup / hold
+     - other figures
+   * - ``tmc_lane``
+     - d473063
+     - SIGNOFF PASS, 28 checks, 3,601 s
+     - +22.3 / +6.8 ps
+     - IR 0.57%, 109.4 mW, mutants 26 and 20, coverage 99.8% and 99.0%, port registers 34.9 ps
+   * - ``tmc_lane_141``
+     - ef463a4
+     - SIGNOFF PASS, 29 checks, 2,963 s
+     - +11.3 / +6.8 ps
+     - round of 5 added and 1 resized cells, IR 0.57%, 112.0 mW
+   * - ``tmc_top``
+     - b973898
+     - SIGNOFF PASS, 29 checks, 6,925 s
+     - +19.5 / +9.3 ps
+     - IR 1.72%, 512.3 mW, mutants 27 and 18, coverage 98.9% and 97.5%, port registers
+       35.9 ps, ``record_latency_cycles`` 11, 46,865 cells and 19,491 registers at synthesis
+
+The top's mutants check left the same five survivors as on release 1.0 (17, 19, 28, 90 and 91,
+analysed in ``runs/top_mutants.rst``); its proofs of the survivors did not finish within their
+time-out, so the counts come from simulation. ``signoff run --only coverage`` and ``--only
+mutants`` of ``tmc_top_141_boundary`` read 98.9% and 97.5%, and 27 and 18 with the same
+survivors.
+
 Checks of the landing test
 --------------------------
 
@@ -177,12 +214,12 @@ Weaknesses
   start from random states.
 - A run of the bench that holds a list of tests ends at the first hang, and prints at most 30
   errors, so a later test's lines can be hidden.
-- The lane's port registers lie within 34.9 ps of their mean arrival (sign-off's bar 36.8 ps),
-  over the 30 ps that the design review planned.
+- The port registers lie within 34.9 ps (lane) and 35.9 ps (top) of their mean arrival
+  (sign-off's bar 36.8 ps), over the 30 ps that the design review planned.
 
 Not run
 -------
 
-The whole sign-off of ``tmc_top_141`` and ``tmc_top_141_boundary``, the boundary revision's
-coverage and mutants, ``make views`` and ``make views-check``, and the IR sums of both levels
-(``make ir-split``, ``ir-split-141``, ``ir-split-boundary``) were not run on the new layouts.
+The whole sign-off of ``tmc_top_141`` and ``tmc_top_141_boundary``, ``make views`` and
+``make views-check``, and the IR sums of both levels (``make ir-split``, ``ir-split-141``,
+``ir-split-boundary``) were not run on the new layouts.

@@ -104,3 +104,4 @@ corrected_top_eco_141,tmc_top,eco_141_2,925dfdf,-0.0010,-0.001,0.0116,,0,14189,9
 corrected_boundary_rounds,tmc_top,eco_spares_1,ef463a4,-0.0010,-0.001,0.0130,,,14258,100020,"boundary rounds on the corrected 1.41 GHz top: 125 cells added and 48 input buffers swapped to SLVT, then 62 spare islands (558 cells); own checks pass but route usage west of lane 1 (M4 80.3% against 80.2%)"
 record_tmc_lane_corrected,tmc_lane,signoff,d473063,0.0223,,0.0068,,0,21998,119562,"signoff run --record of tmc_lane on the corrected RTL: SIGNOFF PASS, 28 checks, 3,601 s; IR 0.57%, 109.4 mW, mutants 26 and 20, port registers 34.9 ps"
 record_tmc_lane_141_corrected,tmc_lane,signoff,ef463a4,0.0113,,0.0068,,0,21998,119567,"signoff run --record of tmc_lane_141 on the corrected RTL: SIGNOFF PASS, 29 checks, 2,963 s; round of 6 cells; IR 0.57%, 112.0 mW"
+record_tmc_top_corrected,tmc_top,signoff,b973898,0.0195,,0.0093,,0,14168,99074,"signoff run --record of tmc_top on the corrected RTL: SIGNOFF PASS, 29 checks, 6,925 s; IR 1.72%, 512.3 mW, mutants 27 and 18, coverage 98.9% and 97.5%, port registers 35.9 ps, record latency 11"
