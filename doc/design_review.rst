@@ -111,9 +111,11 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        plan's skew budget, failed it.
      - Registers on port paths stay within 30 ps of their clock's mean arrival at every
        corner and at each level.
-     - Clocks check of both whole sign-offs of the clean ``make signoff`` of commit 681b16d:
-       lane 26.3 ps, top 29.8 ps (``runs/signoff_clean.rst``). The lane's port registers came
-       within the 30 ps by a step after the tree (``runs/lane_port_registers.rst``).
+     - Clocks check of the whole sign-offs of the layouts of the corrected RTL (commits
+       d473063 and b973898): lane 34.9 ps, top 35.9 ps, inside sign-off's 36.8 ps but over
+       the planned 30 ps, which release 1.0's layouts met (lane 26.3 ps, top 29.8 ps,
+       ``runs/signoff_clean.rst``) with a step after the tree
+       (``runs/lane_port_registers.rst``). Open.
    * - R10
      - high
      - The top trunk was balanced at the lane clock pins, so lane registers were clocked a
@@ -122,9 +124,9 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
      - The trunk reaches each lane clock pin earlier than the top's registers by the lane's
        insertion delay, taken from the lane's timing model.
      - The top's tree leads each lane pin by the lane's insertion delay. Flat timing of the
-       routed top with its four lanes (``make flat-timing``) in the clean run of commit
-       681b16d: skew over all 156,886 registers 93.2 ps at SS and 48.5 ps at FF, hold +4.7 ps
-       at FF and setup +1.7 ps at SS in the functional mode (``runs/signoff_clean.rst``).
+       routed top with its four lanes (``make flat-timing``) on the layouts of the corrected
+       RTL: skew over all 156,887 registers 101.8 ps at SS and 44.5 ps at FF, hold +6.8 ps at
+       FF and setup +14.4 ps at SS in the functional mode (``runs/rtl_corrections.rst``).
    * - R11
      - medium
      - The 1.41 GHz ECO takes 25 ps from every path. A Vt swap gives 3 to 5 ps a cell, and
