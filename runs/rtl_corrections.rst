@@ -177,6 +177,11 @@ time-out, so the counts come from simulation. ``signoff run --only coverage`` an
 mutants`` of ``tmc_top_141_boundary`` read 98.9% and 97.5%, and 27 and 18 with the same
 survivors.
 
+On commit 7619786, ``signoff run --only slack`` of ``tmc_top_141`` passed with setup +1.1 ps and
+hold +12.6 ps at 0.70922 ns, and ``--only slack,frozen,goals`` of ``tmc_top_141_boundary`` read
+the same slacks, passed frozen and the four cell goals (731 cells touched against
+``eco_141_2``), and failed only the goals whose figures come from checks that it left out.
+
 Checks of the landing test
 --------------------------
 

@@ -105,3 +105,5 @@ corrected_boundary_rounds,tmc_top,eco_spares_1,ef463a4,-0.0010,-0.001,0.0130,,,1
 record_tmc_lane_corrected,tmc_lane,signoff,d473063,0.0223,,0.0068,,0,21998,119562,"signoff run --record of tmc_lane on the corrected RTL: SIGNOFF PASS, 28 checks, 3,601 s; IR 0.57%, 109.4 mW, mutants 26 and 20, port registers 34.9 ps"
 record_tmc_lane_141_corrected,tmc_lane,signoff,ef463a4,0.0113,,0.0068,,0,21998,119567,"signoff run --record of tmc_lane_141 on the corrected RTL: SIGNOFF PASS, 29 checks, 2,963 s; round of 6 cells; IR 0.57%, 112.0 mW"
 record_tmc_top_corrected,tmc_top,signoff,b973898,0.0195,,0.0093,,0,14168,99074,"signoff run --record of tmc_top on the corrected RTL: SIGNOFF PASS, 29 checks, 6,925 s; IR 1.72%, 512.3 mW, mutants 27 and 18, coverage 98.9% and 97.5%, port registers 35.9 ps, record latency 11"
+slack_tmc_top_141_corrected,tmc_top,signoff,7619786,0.0011,,0.0126,,,14189,99337,"signoff run --only slack of tmc_top_141 on the corrected top's two rounds: setup +1.1 ps, hold +12.6 ps; whole sign-off not run"
+slack_tmc_top_141_boundary_corrected,tmc_top,signoff,7619786,0.0011,,0.0126,,,14258,100020,"signoff run --only slack,frozen,goals of tmc_top_141_boundary: slack and frozen pass, 731 cells touched against eco_141_2 (683 added, 48 resized); whole sign-off not run"

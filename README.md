@@ -64,7 +64,7 @@ flow's own reports (`runs/rtl_corrections.rst`).
 | whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 3,601 s | SIGNOFF PASS, 29 checks, 2,963 s | the 1.41 GHz lane | record runs |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 6,925 s | not run yet | not run yet | record runs |
 | lane setup / hold at SS / FF | met | +22.3 / +6.8 ps | +11.3 / +6.8 ps | the 1.41 GHz lane | record runs |
-| top setup / hold at SS / FF | met | +19.5 / +9.3 ps | router after round 2, inputs read 8 ps later: -1.0 / +11.6 ps; not signed off | not signed off | record run; flow |
+| top setup / hold at SS / FF | met | +19.5 / +9.3 ps | +1.1 / +12.6 ps (`signoff run --only slack`, commit 7619786) | +1.1 / +12.6 ps (`signoff run --only slack,frozen,goals`: frozen and the four cell goals pass) | record run; slack checks |
 | `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,587 cells, 34,397 registers | same netlist | same lane | record run |
 | top cells at synthesis | about 30,000 | 46,865 by the sign-off's count, 19,491 registers, lanes as black boxes | same netlist | patched synthesis, not counted by sign-off yet | record run |
 | `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | benches |
@@ -90,9 +90,8 @@ flow's own reports (`runs/rtl_corrections.rst`).
 
 - The whole sign-off of `tmc_top_141` and `tmc_top_141_boundary` has not run on the new
   layouts. Their rounds pass their own checks (cells touched, moves, clock tree, SLVT, skew, flat
-  timing, scan, equivalence), and the router reads the 1.41 GHz top at -1.0 ps of setup on one
-  end with the input budgets read 8 ps later than the constraints, so sign-off may find
-  setup misses at the input ends that a further round would mend. No release has been made
+  timing, scan, equivalence), and sign-off's slack check alone passes on both (setup +1.1 ps
+  and hold +12.6 ps at 0.70922 ns, commit 7619786), a thin setup margin. No release has been made
   from the corrected RTL, and the hand-off views (`make views`, `make views-check`) and the IR
   sums of both levels (`make ir-split*`) were not run on the new layouts. The integration notes'
   figures of the views' timing are those of release 1.0's layouts, which they name.
