@@ -45,8 +45,8 @@ layouts stands as follows.
 | `tmc_lane` | 1.36 GHz | SIGNOFF PASS, 28 checks passed, 3,601 s | `signoff run --record`, commit d473063 |
 | `tmc_lane_141` | 1.41 GHz | SIGNOFF PASS, 29 checks passed, 2,963 s | `signoff run --record`, commit ef463a4 |
 | `tmc_top` | 1.36 GHz | SIGNOFF PASS, 29 checks passed, 6,925 s | `signoff run --record`, commit b973898 |
-| `tmc_top_141` | 1.41 GHz | not run yet | |
-| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | not run yet | |
+| `tmc_top_141` | 1.41 GHz | whole sign-off not run yet; slack alone passes, +1.1 / +12.6 ps | `signoff run --only slack`, commit 7619786 |
+| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | whole sign-off not run yet; slack, frozen and the cell goals pass | `signoff run --only slack,frozen,goals`, commit 7619786 |
 
 The design is signed off at a revision once its configurations pass on the same layouts, and a
 release then needs `signoff run --release` of each.
