@@ -114,6 +114,19 @@ foreach clock [all_clocks] {
 
 repair_clock_nets
 
+# The wire repair puts the default buffer, a regular-Vt BUFx6f, on long clock nets, a slower stage
+# than the tree's own low-Vt buffers; one such buffer left its branch 43 to 50 ps late. Give
+# each the tree's largest buffer.
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUF} $master] && [regexp {^wire} [$inst getName]] && $master ne [lindex $clock_buffers 0]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+    puts "flow: clock wire buffer [$inst getName] from $master to [lindex $clock_buffers 0]"
+  }
+}
+
 # Lane insertion delay at the slow corner: the mean of the shortest and longest clock tree paths
 # that the lane's timing model gives for its clock pin, at the smallest input slew
 proc lane_insertion {} {
@@ -230,3 +243,110 @@ foreach {buffer sram} $sram_buffers {
     $sram [$best getName] $arrival $mean]
 }
 estimate_parasitics -placement
+
+# Registers on port paths must stay within 5% of the period of the mean arrival at sign-off, and
+# a branch that the wire repair deepened clocked the tile input registers of two lanes up to 36 ps
+# after the mean there (the layout of commit 1cfc9e4). Hang the driver of each leaf
+# net whose port registers are late by more than port_leaf_late on the net one or two buffers
+# further up, whichever brings their mean arrival nearest the mean of the top's registers without
+# leaving them earlier than port_leaf_late before it.
+proc port_register_leaves {} {
+  set registers {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {[regexp {^(.*)/D$} [get_full_name $pin] -> name]} {
+      lappend registers $name
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[regexp {^(.*)/CLK$} [get_full_name $pin] -> name]} {
+      lappend registers $name
+    }
+  }
+  set core [dict create]
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    dict set core [get_full_name $pin] 1
+  }
+  set leaves [dict create]
+  foreach name [lsort -unique $registers] {
+    if {![dict exists $core $name/CLK]} continue
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL"} {
+      error "flow: no instance $name"
+    }
+    dict lappend leaves [[$inst findITerm CLK] getNet] $name/CLK
+  }
+  return $leaves
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+set mean [top_register_mean]
+set raised 0
+dict for {leaf pins} [port_register_leaves] {
+  set late [expr {[mean_arrival $pins] - $mean}]
+  if {$late <= $port_leaf_late} continue
+  set driver [net_driver $leaf]
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  set input [$driver findITerm A]
+  set start [$input getNet]
+  set best $start
+  set best_late $late
+  set net $start
+  for {set level 1} {$level <= 2} {incr level} {
+    set upper [net_driver $net]
+    if {$upper eq "" || ![regexp {^BUF} [[$upper getMaster] getName]]} break
+    set net [[$upper findITerm A] getNet]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $pins] - [top_register_mean]}]
+    puts [format "flow: %s from %s: %+.1f ps" [$leaf getName] [$net getName] $offset]
+    if {abs($offset) < abs($best_late) && $offset >= -$port_leaf_late} {
+      set best $net
+      set best_late $offset
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  puts [format "flow: %s, %d port registers %+.1f ps from the mean, driven from %s: %+.1f ps" \
+    [$leaf getName] [llength $pins] $late [$best getName] $best_late]
+  if {$best ne $start} {
+    incr raised
+  }
+}
+
+# Remove the clock buffers that the moves left without a load
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1
+      || [llength [$net getBTerms]] > 0} continue
+    puts "flow: [$inst getName] drives no load and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set removed 1
+  }
+}
+estimate_parasitics -placement
+puts [format "flow: %d leaf nets of port registers hung higher, top registers' mean at %.1f ps" \
+  $raised [top_register_mean]]

@@ -129,6 +129,10 @@ set lane_delay_step 25.0
 set lane_delay_buffers_max 6
 # Aim the top SRAMs' clock pins this far ahead of the top's registers at the slow corner
 set sram_clock_lead 10.0
+# Leaf nets whose port registers arrive later than this after the top registers' mean, in ps at
+# the slow corner, are hung higher in the tree (sign-off's bar is 5% of the period, 35.5 ps at
+# 1.41 GHz)
+set port_leaf_late 15.0
 
 # Routing
 # The lanes use M1 to M6 under their outline, so long horizontal nets of the top run in the
