@@ -31,16 +31,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=hd +seed=2",
-      "+test=p720 +seed=3",
-      "+test=w1000 +seed=4",
-      "+test=wide1024 +seed=5",
-      "+test=wide960 +seed=6",
+      "+test=p720,w1000 +seed=3",
+      "+test=wide1024,wide960 +seed=5",
       "+test=malformed +seed=7",
       "+test=backpressure +seed=8",
       "+test=reset +seed=9",
       "+test=registers +seed=10",
       "+test=grants +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=gating +seed=13",
+      "+test=start_ahead +seed=14"
     ],
     "timescale": "1ns/1ps"
   },
