@@ -227,10 +227,10 @@ ir-split-boundary:
 	  --level tmc_top $(BOUNDARY_SIGNOFF)/report.json $(OWN_TOP_DIR)/$(BOUNDARY_LAST).def
 
 # Route usage west of lane 1 on each round's stored global route, against the route of the top
-# that the rounds start from (commit 925dfdf): no judged layer fuller and no more overflow in the
+# that the rounds start from (commit 98bba6b): no judged layer fuller and no more overflow in the
 # strip
-BOUNDARY_COLUMNS_REFERENCE = M4 80.2 M6 69.5
-BOUNDARY_COLUMNS_OVERFLOW = 50 50
+BOUNDARY_COLUMNS_REFERENCE = M4 79.2 M6 69.3
+BOUNDARY_COLUMNS_OVERFLOW = 43 44
 BOUNDARY_COLUMNS = $(addprefix top-columns-boundary-,$(BOUNDARY_ROUNDS))
 boundary_columns = $(call route_columns,$(1),OWN_COLUMN_REFERENCE="$(BOUNDARY_COLUMNS_REFERENCE)" \
   OWN_COLUMN_REFERENCE_OVERFLOW="$(BOUNDARY_COLUMNS_OVERFLOW)" $(2))

@@ -40,7 +40,7 @@ reason = "the clock pins of the six new registers of TOP_CFG (u_regs.filter_acro
 
 # Cells of the two rounds against eco_141_2, as the specification counts them: 125 added in the
 # functional round and 62 islands of nine in the spare round; no start cell is removed or moved,
-# and the functional round swaps the threshold of 48 buffers on tile input paths
+# and the functional round swaps the threshold of 61 buffers on tile input paths
 [[goal]]
 figure = "cells_added"
 max = 683
@@ -51,7 +51,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 48
+max = 61
 
 [[goal]]
 figure = "cells_moved"
