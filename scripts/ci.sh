@@ -51,6 +51,8 @@ open_step() {
 
 # Lock, design and bench of each level
 step "lock" signoff lock
+step "generated copies of the 1.41 GHz constraints and design descriptions" make generated-check
+step "generated copies on a stale copy" make generated-check-bad
 for level in tmc_lane tmc_top; do
   step "${level} design and bench" signoff run signoff/${level}.toml --only lock,design,bench --out build/ci/${level}.function
 done

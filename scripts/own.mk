@@ -414,3 +414,36 @@ views-check-bad:
 	  --view $(VIEWS_CASE_DIR) --signoff $(VIEWS_SIGNOFF_DIR)/$(VIEWS_SIGNOFF_PREFIX)tmc_lane_141/report.json \
 	  --platform $(FLOW_PLATFORM) --macros "$(LANE_MACROS)" --modes func --corners SS --parasitics view \
 	  --tolerance $(VIEWS_EXACT_TOLERANCE) --work $(VIEWS_CASE_DIR)/absent --report $(VIEWS_CASE_DIR)/absent.rpt)
+
+# Committed copies that make writes from other files: the 1.41 GHz constraints and design
+# descriptions must equal what their generators write now from the committed sources, since a
+# fresh checkout gives every file the same date and make then keeps a stale copy
+GENERATED_DIR = $(OWN_SCRATCH)/generated
+GENERATED_COMMITTED ?= .
+.PHONY: generated-check generated-check-bad
+generated-check:
+	@work=$(GENERATED_DIR)/written; rm -rf $$work; mkdir -p $$work; stale=""; \
+	for level in tmc_lane tmc_top; do \
+	  tclsh scripts/period_sdc.tcl constraints/$${level}_func.sdc $$work/$${level}_func_141.sdc $(ECO_PERIOD) \
+	    > $$work/$${level}_sdc.log || { echo "own: generated: period_sdc.tcl failed for $$level"; exit 1; }; \
+	  python3 scripts/period_json.py designs/$${level}.json $$work/$${level}_141.json $(ECO_PERIOD_NS) \
+	    --sdc constraints/$${level}_func.sdc=constraints/$${level}_func_141.sdc > $$work/$${level}_json.log \
+	    || { echo "own: generated: period_json.py failed for $$level"; exit 1; }; \
+	  cmp -s $$work/$${level}_func_141.sdc $(GENERATED_COMMITTED)/constraints/$${level}_func_141.sdc \
+	    || stale="$$stale constraints/$${level}_func_141.sdc"; \
+	  cmp -s $$work/$${level}_141.json $(GENERATED_COMMITTED)/designs/$${level}_141.json \
+	    || stale="$$stale designs/$${level}_141.json"; \
+	done; \
+	if [ -n "$$stale" ]; then echo "own: generated: committed copies differ from their generators' output:$$stale"; exit 1; fi; \
+	echo "own: generated: the 1.41 GHz constraints and design descriptions of both levels are current"
+
+# A committed design description that misses one run of the bench must fail
+generated-check-bad:
+	@rm -rf $(GENERATED_DIR)/cases; mkdir -p $(GENERATED_DIR)/cases/designs $(GENERATED_DIR)/cases/constraints
+	@cp constraints/tmc_lane_func_141.sdc constraints/tmc_top_func_141.sdc $(GENERATED_DIR)/cases/constraints/
+	@cp designs/tmc_top_141.json $(GENERATED_DIR)/cases/designs/
+	@grep -v '"+test=start_ahead +seed=14"' designs/tmc_lane_141.json | sed 's/"+test=gating +seed=13",/"+test=gating +seed=13"/' \
+	  > $(GENERATED_DIR)/cases/designs/tmc_lane_141.json
+	@if cmp -s designs/tmc_lane_141.json $(GENERATED_DIR)/cases/designs/tmc_lane_141.json; then \
+	  echo "own: generated-check case changed nothing"; exit 1; fi
+	@$(call own_bad,generated-check,$(MAKE) --no-print-directory generated-check GENERATED_COMMITTED=$(GENERATED_DIR)/cases)

@@ -145,7 +145,8 @@ those commits rebuild their layouts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test: lock, design and benches, four-state runs, both levels to GDS with the early sign-off of their placed layouts, their floorplan and scan targets, router violations, equivalence, scan, utilisation, skew, SLVT, flat timing and route column checks, the 1.41 GHz rounds of both levels with their proofs and checks and the early sign-off of both 1.41 GHz configurations, the boundary revision's patch, bench, rounds, proofs and checks and the early sign-off of its synthesis, coverage and mutants |
+| `make ci` | the landing test: lock, the generated copies of the 1.41 GHz constraints and design descriptions against their generators, design and benches, four-state runs, both levels to GDS with the early sign-off of their placed layouts, their floorplan and scan targets, router violations, equivalence, scan, utilisation, skew, SLVT, flat timing and route column checks, the 1.41 GHz rounds of both levels with their proofs and checks and the early sign-off of both 1.41 GHz configurations, the boundary revision's patch, bench, rounds, proofs and checks and the early sign-off of its synthesis, coverage and mutants |
+| `make generated-check`, `make generated-check-bad` | the committed 1.41 GHz constraints and design descriptions against what their generators write from the committed sources; the check on a design description that misses a run |
 | `make lane-check`, `make top-check`, `make lane-route-drc`, `make top-route-drc` | each level's placed layout and flow settings against its floorplan and scan targets, and each level's router report, which must exist and be empty; `make lane-check-bad`, `make top-check-bad` and `make own-bad` run them on bad inputs |
 | `make bench` | both testbenches under the sign-off command |
 | `make lane-final`, `make top-final` | one level from synthesis to GDS; each stage saves a database in `build/<level>/` |
