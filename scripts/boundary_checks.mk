@@ -254,6 +254,6 @@ top-columns-boundary-bad:
 	@rm -f $(BOUNDARY_COLUMNS_CASE_REPORT)
 	@if $(MAKE) --no-print-directory top-columns-boundary-case; then \
 	  echo "own: top-columns-boundary passed a crowded strip"; exit 1; fi; \
-	if ! grep -q "^result *FAIL, M4 at .* of its adjusted tracks (reference 80.2%)" $(BOUNDARY_COLUMNS_CASE_REPORT); then \
+	if ! grep -q "^result *FAIL, M4 at .* of its adjusted tracks (reference $(word 2,$(BOUNDARY_COLUMNS_REFERENCE))%)" $(BOUNDARY_COLUMNS_CASE_REPORT); then \
 	  echo "own: top-columns-boundary failed the crowded strip for another reason"; exit 1; fi; \
 	echo "own: top-columns-boundary failed the crowded strip, as it must"
