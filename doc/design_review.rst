@@ -111,11 +111,13 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        plan's skew budget, failed it.
      - Registers on port paths stay within 30 ps of their clock's mean arrival at every
        corner and at each level.
-     - Clocks check of the whole sign-offs of the layouts of the corrected RTL (commits
-       d473063 and b973898): lane 34.9 ps, top 35.9 ps, inside sign-off's 36.8 ps but over
-       the planned 30 ps, which release 1.0's layouts met (lane 26.3 ps, top 29.8 ps,
-       ``runs/signoff_clean.rst``) with a step after the tree
-       (``runs/lane_port_registers.rst``). Open.
+     - Clocks check of the whole sign-offs of the layouts of the corrected RTL: lane 34.9 ps
+       (commit d473063), inside sign-off's bar at both clocks (36.8 ps and 35.5 ps) but over
+       the planned 30 ps, which release 1.0's lane met (26.3 ps, ``runs/signoff_clean.rst``)
+       with a step after the tree (``runs/lane_port_registers.rst``); open for the lane. Top
+       19.1 ps at SS, 16.1 ps at TT and 17.5 ps at FF (``tmc_top_141``, commit 98bba6b), after
+       the top's clock stage began to hang late leaves of port registers higher: the layout
+       before it read 35.9 ps and failed the 1.41 GHz bar (``runs/rtl_corrections.rst``).
    * - R10
      - high
      - The top trunk was balanced at the lane clock pins, so lane registers were clocked a
@@ -125,8 +127,9 @@ seed (``make bench`` runs them all). The protocol model runs with ``make model``
        insertion delay, taken from the lane's timing model.
      - The top's tree leads each lane pin by the lane's insertion delay. Flat timing of the
        routed top with its four lanes (``make flat-timing``) on the layouts of the corrected
-       RTL: skew over all 156,887 registers 101.8 ps at SS and 44.5 ps at FF, hold +6.8 ps at
-       FF and setup +14.4 ps at SS in the functional mode (``runs/rtl_corrections.rst``).
+       RTL (top of commit 98bba6b): skew over all 156,887 registers 95.2 ps at SS and 38.7 ps
+       at FF, hold +6.8 ps at FF and setup +24.1 ps at SS in the functional mode
+       (``runs/rtl_corrections.rst``).
    * - R11
      - medium
      - The 1.41 GHz ECO takes 25 ps from every path. A Vt swap gives 3 to 5 ps a cell, and

@@ -57,17 +57,17 @@ Clocks and resets
 input registers are timed against 40% of the period outside the block, the south stage against
 45%, and every port counts from the mean clock arrival at the block's port registers.
 
-The block's clock tree reaches its registers with a mean insertion of 602.1 ps at the slow
-corner, 467.7 ps at the typical and 391.6 ps at the fast one (whole sign-off of the 1.36 GHz
-top of the corrected RTL, commit b973898). Give the block's ``core_clk`` pin a latency at which that arrival matches the
-neighbours' registers: the port budgets assume it.
+The block's clock tree reaches its registers with a mean insertion of 596.9 ps at the slow
+corner, 462.7 ps at the typical and 386.9 ps at the fast one (whole sign-off of the 1.41 GHz top,
+commit 98bba6b, whose clock tree is the 1.36 GHz top's). Give the block's ``core_clk`` pin a
+latency at which that arrival matches the neighbours' registers: the port budgets assume it.
 
 Inside the block, the top's trunk drives each lane's ``core_clk`` pin earlier than the top's own
-registers by the lane's insertion delay. The lane's registers are clocked, on their mean, 303.7 ps
-after its clock pin at the slow corner, 221.3 ps at the typical and 175.1 ps at the fast one
-(whole sign-off of the lane, commit d473063). The skew across the hierarchy, from the flat timing of the
-top with its four lanes, is 101.8 ps at the slow corner and 44.5 ps at the fast one, against a
-budget of 120 ps, and 53.1 ps inside a lane, against 60 ps.
+registers by the lane's insertion delay. The lane's registers are clocked, on their mean, 303.7
+ps after its clock pin at the slow corner, 221.3 ps at the typical and 175.1 ps at the fast one
+(whole sign-off of the lane, commit d473063). The skew across the hierarchy, from the flat
+timing of the top with its four lanes, is 95.2 ps at the slow corner and 38.7 ps at the fast
+one, against a budget of 120 ps, and 53.1 ps inside a lane, against 60 ps.
 
 ``ring_clk`` is asynchronous to ``core_clk``. The only paths between the two clocks are the ring
 node's request and acknowledge handshake, each through a two-stage synchroniser, with the

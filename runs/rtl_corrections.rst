@@ -182,6 +182,94 @@ hold +12.6 ps at 0.70922 ns, and ``--only slack,frozen,goals`` of ``tmc_top_141_
 the same slacks, passed frozen and the four cell goals (731 cells touched against
 ``eco_141_2``), and failed only the goals whose figures come from checks that it left out.
 
+Port registers of the 1.41 GHz top
+----------------------------------
+
+``signoff run signoff/tmc_top_141.toml --record`` on the layout above (commit 1cfc9e4, 09:33 to
+10:58 UTC on 27 December, 5,075 s, alone but for ``make views`` and its checks in its first 15
+minutes) failed one check::
+
+    FAIL  clocks       15 of 16 items passed, 5047 s
+            fail port_skew/func/SS/core_clk: 0.035941 ns (at most 0.035461),
+            g_lane[1].u_smp_skid.capture_data[190]$_DFF_P_/CLK at 0.638, mean 0.6021;
+            16 of 2888 port registers over
+    SIGNOFF FAIL tmc_top_141 (not signed off): 29 passed; failed: clocks
+
+Its other figures: setup +1.1 ps, hold +12.6 ps, 524.8 mW, 471 cells touched. The bar is 5% of
+the period, 36.8 ps at 1.36 GHz and 35.5 ps at 1.41 GHz, so the same tree passed at 1.36 GHz
+(35.9 ps) and missed at 1.41 GHz, where the rounds may not touch the clock tree. The base layout
+had to change.
+
+Cause. All 87 registers more than 20 ps from the mean were tile input registers of lane 1's
+sample skid and lane 2's decision skid, on the three leaf nets ``clknet_leaf_189`` to ``191``.
+Their branch ran through ``wire18644``, a ``BUFx6f_ASAP7_75t_R`` that the wire repair after the
+tree (``repair_clock_nets``) had put on a long clock net: a regular-Vt stage in a tree of
+low-Vt buffers, and the only wire repair buffer on the top's clock nets. At the flow's estimate
+after the tree the three leaves clocked their port registers 42.9 to 50.0 ps after the mean of
+the top's registers.
+
+Change (commit 98bba6b, ``flow/tmc_top/clock.tcl``). The top's clock stage gives each wire repair
+buffer on a clock net the tree's largest buffer (``BUFx16f_ASAP7_75t_L``), then hangs the
+driver of any leaf net whose port registers are more than 15 ps late (``port_leaf_late``) one
+or two buffers higher, at the level nearest the mean that leaves them no more than 15 ps early,
+and removes a buffer left without a load. A first form without the buffer swap took the three
+leaves only to +22.0, +25.1 and +39.4 ps, and one that allowed any early level put a leaf at
+-34.9 ps; both were stopped at the tree. With the swap the three leaves read +20.1, +22.3 and
++25.0 ps before the move and -2.3, +0.2 and +12.2 ps after it, and ``clkbuf_15_11__f`` was
+removed. On the routed layout no leaf of port registers lies more than 12 ps late or 22 ps early
+(the flow's extraction, func mode at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout of commit 1cfc9e4
+     - layout of commit 98bba6b
+   * - cells at ``6_final``, SLVT share
+     - 99,074, 19.1%
+     - 97,277, 16.2%
+   * - flow at ``6_final``, setup SS / hold FF
+     - not kept
+     - +15.3 / +12.9 ps
+   * - sign-off slack of ``tmc_top`` at 1.36 GHz (``--only slack``)
+     - +19.5 / +9.3 ps
+     - +25.9 / +12.2 ps (the slack check's tables of a partial run that was stopped in its
+       clocks check)
+   * - 1.41 GHz rounds, cells touched
+     - 471 (0.48%)
+     - 174 in round 1 (156 added, 18 resized), 244 (0.25%) after round 2, none moved
+   * - clock nets of the top
+     - 1,082
+     - 1,081
+   * - boundary rounds
+     - 125 added, 48 input buffers swapped to SLVT, 558 spare cells
+     - 125 added, 61 input buffers swapped to SLVT, 558 spare cells
+   * - route west of lane 1, fullest M4 / M6 column, strip overflow
+     - 80.2% / 69.5%, 50 edges
+     - 79.2% / 69.3%, 43 edges over by 44 tracks
+
+The boundary revision's goal for resized cells and its route-usage reference follow the new
+layout (commit 5dc06ea). The lane did not change.
+
+Whole sign-off of the 1.41 GHz top on the new layout, ``signoff run signoff/tmc_top_141.toml
+--record`` at commit 98bba6b, 11:33 to 13:07 UTC, 5,621 s, beside the landing test's steps less
+coverage and mutants for its first 75 minutes::
+
+    PASS  clocks       16 of 16 items passed, 5585 s
+    PASS  mutants      2 of 2 items passed, 3828 s
+    PASS  ir           2 of 2 items passed, 3774 s
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed, 3489 s
+    figures: ... power_mw=524.55 period_ns=0.70922 setup_slack_ns=0.007987
+      hold_slack_ns=0.012723 ... cells_touched=244
+    SIGNOFF PASS tmc_top_141: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The excerpt above is shortened; every check passed. Port registers lie within 19.1 ps of their
+mean at SS (mean 596.9 ps), 16.1 ps at TT (462.7 ps) and 17.5 ps at FF (386.9 ps), under the
+design review's 30 ps as well as the bar; IR drop 1.77% on ``VDD`` and 1.72% on ``VSS``;
+coverage 98.9% of lines and 97.5% of branches; mutants 27 of 30 and 18 of 20, with the five
+survivors named above.
+
 Checks of the landing test
 --------------------------
 

@@ -107,3 +107,7 @@ record_tmc_lane_141_corrected,tmc_lane,signoff,ef463a4,0.0113,,0.0068,,0,21998,1
 record_tmc_top_corrected,tmc_top,signoff,b973898,0.0195,,0.0093,,0,14168,99074,"signoff run --record of tmc_top on the corrected RTL: SIGNOFF PASS, 29 checks, 6,925 s; IR 1.72%, 512.3 mW, mutants 27 and 18, coverage 98.9% and 97.5%, port registers 35.9 ps, record latency 11"
 slack_tmc_top_141_corrected,tmc_top,signoff,7619786,0.0011,,0.0126,,,14189,99337,"signoff run --only slack of tmc_top_141 on the corrected top's two rounds: setup +1.1 ps, hold +12.6 ps; whole sign-off not run"
 slack_tmc_top_141_boundary_corrected,tmc_top,signoff,7619786,0.0011,,0.0126,,,14258,100020,"signoff run --only slack,frozen,goals of tmc_top_141_boundary: slack and frozen pass, 731 cells touched against eco_141_2 (683 added, 48 resized); whole sign-off not run"
+record_tmc_top_141_port_skew,tmc_top,signoff,1cfc9e4,0.0011,,0.0126,,0,14189,99337,"signoff run --record of tmc_top_141 on the top of the corrected RTL: SIGNOFF FAIL on clocks, port registers 35.9 ps from the mean against 35.5 ps (16 of 2,888 over, tile inputs of lane 1 and lane 2 behind a regular-Vt wire repair buffer); 5,075 s"
+top_port_leaves,tmc_top,6_final,98bba6b,0.0153,,0.0129,,0,14115,97277,"flow with the wire repair buffers on clock nets swapped to BUFx16f and late port-register leaves hung higher: three leaves moved, one buffer removed; rounds touch 244 cells (0.25%)"
+slack_tmc_top_port_leaves,tmc_top,signoff,98bba6b,0.0259,,0.0122,,,14115,97277,"signoff run --only clocks,slack of tmc_top on the new top: slack passes; stopped in its clocks check"
+record_tmc_top_141_port_leaves,tmc_top,signoff,98bba6b,0.0080,,0.0127,,0,14127,97435,"signoff run --record of tmc_top_141 on the new top: SIGNOFF PASS, 30 checks, 5,621 s; port registers 19.1 ps, IR 1.77%, 524.5 mW, mutants 27 and 18, coverage 98.9% and 97.5%, 244 cells touched"

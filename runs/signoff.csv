@@ -49,22 +49,22 @@ tmc_top,timed_endpoints,103811
 tmc_top,wire_length_um,1.10939e+06
 tmc_top_141,bench_ctu_cycles,1024
 tmc_top_141,bench_luma_per_cycle,4
-tmc_top_141,bench_record_latency_cycles,10
-tmc_top_141,cell_area_um2,14386.3
-tmc_top_141,cells_touched,1116
+tmc_top_141,bench_record_latency_cycles,11
+tmc_top_141,cell_area_um2,14126.5
+tmc_top_141,cells_touched,244
 tmc_top_141,core_area_um2,296499
 tmc_top_141,die_area_um2,299874
-tmc_top_141,excepted_endpoints,19702
+tmc_top_141,excepted_endpoints,19703
 tmc_top_141,exceptions,10
-tmc_top_141,hold_slack_ns,0.002202
+tmc_top_141,hold_slack_ns,0.012723
 tmc_top_141,lane_ctu_sample_slots,4096
 tmc_top_141,max_delays_ns,0.7
 tmc_top_141,period_ns,0.70922
-tmc_top_141,power_mw,529.873
-tmc_top_141,setup_slack_ns,0.000526
-tmc_top_141,synth_cells,47031
-tmc_top_141,timed_endpoints,103806
-tmc_top_141,wire_length_um,1.12407e+06
+tmc_top_141,power_mw,524.547
+tmc_top_141,setup_slack_ns,0.007987
+tmc_top_141,synth_cells,46865
+tmc_top_141,timed_endpoints,103811
+tmc_top_141,wire_length_um,1.10336e+06
 tmc_top_141_boundary,bench_ctu_cycles,1024
 tmc_top_141_boundary,bench_luma_per_cycle,4
 tmc_top_141_boundary,bench_record_latency_cycles,10

@@ -30,23 +30,27 @@ testbench did not time (`runs/rtl_corrections.rst`):
 - the merge hung when the two tiles of a boundary were at CTU rows of different parity;
 - the ports still took transfers in the third cycle of a core reset.
 
-Each has a test in the project's testbenches that fails on the RTL of release 1.1 and passes now.
-Every revision was laid out again from the corrected RTL by the same flow and rounds: the lane
-and the top at 1.36 GHz, the 1.41 GHz rounds of both levels, and the two rounds of the boundary
-revision on the new 1.41 GHz top. One setting changed: the top's repair stages read the input
-budgets 13 ps later than the constraints, because the router reads the tile inputs 11.3 ps
-better than sign-off, and the first layout missed sign-off setup by 0.9 ps at 1.36 GHz.
+Each has a test in the project's testbenches that fails on the RTL of release 1.1 and passes
+now. Every revision was laid out again from the corrected RTL by the same flow and rounds: the
+lane and the top at 1.36 GHz, the 1.41 GHz rounds of both levels, and the two rounds of the
+boundary revision on the new 1.41 GHz top. Two settings of the top changed. Its repair stages
+read the input budgets 13 ps later than the constraints, because the router reads the tile
+inputs 11.3 ps better than sign-off, and the first layout missed sign-off setup by 0.9 ps at
+1.36 GHz. Its clock stage gives the wire repair buffers on clock nets the tree's largest buffer
+and hangs late leaves of port registers higher, because the second layout's port registers lay
+35.9 ps from their mean arrival, which passed sign-off at 1.36 GHz (bar 36.8 ps) and failed it
+at 1.41 GHz (35.5 ps), where the rounds may not touch the tree; they now lie within 19.1 ps.
 Releases 1.0 and 1.1 were signed off on the RTL before the corrections, so they carry the
-faults. This commit is not a release: the whole sign-off of each configuration on the new
-layouts stands as follows.
+faults. This commit is not a release: the whole sign-off of each configuration on the present
+layouts (the lane of commit d473063, the top of commit 98bba6b) stands as follows.
 
-| configuration | revision | verdict on the new layouts | run |
+| configuration | revision | verdict on the present layouts | run |
 |---|---|---|---|
 | `tmc_lane` | 1.36 GHz | SIGNOFF PASS, 28 checks passed, 3,601 s | `signoff run --record`, commit d473063 |
-| `tmc_lane_141` | 1.41 GHz | SIGNOFF PASS, 29 checks passed, 2,963 s | `signoff run --record`, commit ef463a4 |
-| `tmc_top` | 1.36 GHz | SIGNOFF PASS, 29 checks passed, 6,925 s | `signoff run --record`, commit b973898 |
-| `tmc_top_141` | 1.41 GHz | whole sign-off not run yet; slack alone passes, +1.1 / +12.6 ps | `signoff run --only slack`, commit 7619786 |
-| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | whole sign-off not run yet; slack, frozen and the cell goals pass | `signoff run --only slack,frozen,goals`, commit 7619786 |
+| `tmc_lane_141` | 1.41 GHz | SIGNOFF PASS, 29 checks passed, 2,963 s, but its bench and gate-level runs left out the lane's two new tests: the committed 1.41 GHz design description was stale (now regenerated, and checked in the landing test); to run again | `signoff run --record`, commit ef463a4 |
+| `tmc_top` | 1.36 GHz | whole sign-off not run on this layout; its slack check passes, setup +25.9 ps, hold +12.2 ps (SIGNOFF PASS, 29 checks, 6,925 s on the previous layout, commit b973898) | `signoff run --only clocks,slack`, stopped after slack, on this layout |
+| `tmc_top_141` | 1.41 GHz | SIGNOFF PASS, 30 checks passed, 5,621 s | `signoff run --record`, commit 98bba6b |
+| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | whole sign-off not run on this layout | |
 
 The design is signed off at a revision once its configurations pass on the same layouts, and a
 release then needs `signoff run --release` of each.
@@ -62,49 +66,52 @@ flow's own reports (`runs/rtl_corrections.rst`).
 |---|---|---|---|---|---|
 | `core_clk` at SS | 0.73529 ns; 0.70922 ns | 0.73529 ns | 0.70922 ns, setup uncertainty 21.3 ps | 0.70922 ns, setup uncertainty 21.3 ps | both revisions' limits |
 | whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 3,601 s | SIGNOFF PASS, 29 checks, 2,963 s | the 1.41 GHz lane | record runs |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 6,925 s | not run yet | not run yet | record runs |
+| whole sign-off, top | SIGNOFF PASS | not run on this layout (SIGNOFF PASS, 29 checks, 6,925 s on the previous one) | SIGNOFF PASS, 30 checks, 5,621 s | not run on this layout | record runs |
 | lane setup / hold at SS / FF | met | +22.3 / +6.8 ps | +11.3 / +6.8 ps | the 1.41 GHz lane | record runs |
-| top setup / hold at SS / FF | met | +19.5 / +9.3 ps | +1.1 / +12.6 ps (`signoff run --only slack`, commit 7619786) | +1.1 / +12.6 ps (`signoff run --only slack,frozen,goals`: frozen and the four cell goals pass) | record run; slack checks |
+| top setup / hold at SS / FF | met | +25.9 / +12.2 ps (`signoff run --only clocks,slack`, slack check) | +8.0 / +12.7 ps | not run on this layout | record run; slack check |
 | `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,587 cells, 34,397 registers | same netlist | same lane | record run |
 | top cells at synthesis | about 30,000 | 46,865 by the sign-off's count, 19,491 registers, lanes as black boxes | same netlist | patched synthesis, not counted by sign-off yet | record run |
 | `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | benches |
 | `record_latency_cycles`, over every timed record | at most 12 | 11 (10 at a switch to tile 2 or 3) | same RTL | same merge | top bench |
 | coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.9% and 97.5% | same RTL and benches | top 98.9% and 97.5% on the patched RTL and bench | record runs; `signoff run --only coverage` of the boundary revision |
 | mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | same RTL and benches | top 27 and 18 on the patched RTL and bench | record runs; `signoff run --only mutants` of the boundary revision |
-| port registers from the mean (R9) | 30 ps planned; sign-off's bar 36.8 ps | lane 34.9 ps, top 35.9 ps | lane 34.9 ps | not run yet | record runs |
-| static IR drop, lane / top | 1% / 2% a rail, 3% together | lane 0.57%, top 1.72%; the sum of both levels not taken | lane 0.57% | not run yet | record runs |
-| power in the sign-off workload | reported | lane 109.4 mW, top 512.3 mW | lane 112.0 mW | not run yet | record runs |
-| DRC, LVS, router violations | clean | lane clean, top clean | lane clean | router clean | record runs; own checks |
-| cells touched by the ECO, all rounds | at most 3% of the base's cells | none | lane 6 of 119,562 (one round); top 471 of 99,074, 0.48% (two rounds) | against `eco_141_2`: 683 added (125 and 558 spares) and 48 resized, none moved or removed | own checks |
+| port registers from the mean (R9) | 30 ps planned; sign-off's bar 5% of the period, 36.8 ps and 35.5 ps | lane 34.9 ps; top 19.1 ps on the same tree | lane 34.9 ps; top 19.1 ps at SS, 16.1 ps at TT, 17.5 ps at FF | not run on this layout | record runs |
+| static IR drop, lane / top | 1% / 2% a rail, 3% together | lane 0.57%; top not run on this layout | lane 0.57%, top 1.77% | not run on this layout | record runs |
+| power in the sign-off workload | reported | lane 109.4 mW; top not run on this layout | lane 112.0 mW, top 524.5 mW | not run on this layout | record runs |
+| DRC, LVS, router violations | clean | lane clean, top router clean | lane clean, top clean | router clean | record runs; own checks |
+| cells touched by the ECO, all rounds | at most 3% of the base's cells | none | lane 6 of 119,562 (one round); top 244 of 97,277, 0.25% (two rounds) | against `eco_141_2`: 683 added (125 and 558 spares) and 61 resized, none moved or removed | own checks |
 | farthest cell move | 5 um | none | lane 0 um, top 0 um | 0 um | own checks |
-| clock tree | unchanged by the ECO | base | no difference in 5,247 lane and 1,082 top clock nets | no difference in 1,082 clock nets; the 6 new registers join existing leaves, the 62 spare flops' clocks are tied | own checks |
-| SLVT share | at most 28% a level | lane 12.25%, top 19.08% | lane 12.25%, top 18.96% | top 18.88% | own checks |
-| skew within a lane, across the hierarchy (R10) | 60 ps, 120 ps | 53.1 ps at SS, 27.5 ps at FF; 101.8 ps at SS, 44.5 ps at FF | same trees | same trees | own checks (flat timing) |
-| flat timing of the top with four lanes, setup / hold | met | func +14.4 / +6.8 ps, shift +196.2 / +6.8 ps | func +2.1 / +6.8 ps, shift +196.2 / +6.8 ps | func +2.2 / +6.8 ps, shift +196.2 / +6.8 ps | own checks |
+| clock tree | unchanged by the ECO | base | no difference in 5,247 lane and 1,081 top clock nets | no difference in 1,081 clock nets; the 6 new registers join existing leaves, the 62 spare flops' clocks are tied | own checks |
+| SLVT share | at most 28% a level | lane 12.25%, top 16.20% | lane 12.25%, top 16.10% | top 16.06% | own checks |
+| skew within a lane, across the hierarchy (R10) | 60 ps, 120 ps | 53.1 ps at SS, 27.5 ps at FF; 95.2 ps at SS, 38.7 ps at FF | same trees | same trees | own checks (flat timing) |
+| flat timing of the top with four lanes, setup / hold | met | func +24.1 / +6.8 ps, shift +314.9 / +6.8 ps | func +6.0 / +6.8 ps, shift +314.9 / +6.8 ps | func +6.0 / +6.8 ps, shift +314.9 / +6.8 ps | own checks |
 | equivalence with the RTL | proved | synthesis and routed netlist of both levels | each round of both levels | both rounds and the patched synthesis against the patched RTL | own checks |
 | scan shift, four-state reset | every chain, none unknown | pass at both levels | every chain shifts in the rounds' netlists; same RTL for the reset | every chain shifts (32 and 33 three flops longer, 6,436 flops); none unknown on the patched RTL | own checks |
-| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | M4 80.2%, M6 69.5% of the adjusted tracks, 50 gcell edges one track over; detailed route clean; open item `top_columns` | the rounds reroute only their own nets | M4 80.3%, M6 69.4%, 50 edges; open item `top_columns_boundary` | own checks |
+| top global route west of lane 1 (R14) | no overflow, M4 and M6 under 70% | M4 79.2%, M6 69.3% of the adjusted tracks, 43 gcell edges over by 44 tracks; detailed route clean; open item `top_columns` | the rounds reroute only their own nets | M4 79.2%, M6 69.4%, 43 edges; open item `top_columns_boundary` | own checks |
 | merge protocol model | no error, no deadlock | passes, 28.4 million states | same RTL | same protocol | `make model` |
 
 ## Open
 
-- The whole sign-off of `tmc_top_141` and `tmc_top_141_boundary` has not run on the new
-  layouts. Their rounds pass their own checks (cells touched, moves, clock tree, SLVT, skew, flat
-  timing, scan, equivalence), and sign-off's slack check alone passes on both (setup +1.1 ps
-  and hold +12.6 ps at 0.70922 ns, commit 7619786), a thin setup margin. No release has been made
-  from the corrected RTL, and the hand-off views (`make views`, `make views-check`) and the IR
-  sums of both levels (`make ir-split*`) were not run on the new layouts. The integration notes'
-  figures of the views' timing are those of release 1.0's layouts, which they name.
+- The whole sign-off of `tmc_top` and `tmc_top_141_boundary` has not run on the top of commit
+  98bba6b, and `tmc_lane_141` needs a run whose bench holds the lane's new tests. The top's
+  layout passes sign-off's slack check at 1.36 GHz, and the whole sign-off of `tmc_top_141`,
+  whose clock tree is the 1.36 GHz top's, passes; the boundary rounds pass their own checks
+  (cells touched, moves, clock tree, SLVT, skew, flat timing, scan, equivalence). No release
+  has been made from the corrected RTL, so `signoff run --release` of each configuration is
+  still to run. The hand-off views of the present layouts, their check against the sign-off
+  runs of the same layouts and the IR sums of both levels stand as `runs/rtl_corrections.rst`
+  (section Views and IR sums) gives them; the integration notes' figures of the views' timing
+  are those of release 1.0's layouts, which they name.
 - R14, route usage west of lane 1 (`top_columns` and `top_columns_boundary` in
-  `signoff/pending`): on the new top the fullest M4 column of the south strip reads 80.2% of the
-  adjusted tracks, M6 69.5%, with 50 gcell edges one track over, and detailed routing ends
-  clean. The boundary rounds read 80.3% on M4 (three more nets in that column after their
+  `signoff/pending`): on the present top the fullest M4 column of the south strip reads 79.2%
+  of the adjusted tracks, M6 69.3%, with 43 gcell edges over by 44 tracks, and detailed routing
+  ends clean. The boundary rounds read 69.4% on M6 (two more nets in that column after their
   incremental reroute). Holding the merge's output queue over its ports met 70% on release
   1.0's layout but missed sign-off setup by 3.2 ps on lane 3's tile inputs, so it is not in the
   flow (`runs/top_columns.rst`).
-- The port registers lie within 34.9 ps (lane) and 35.9 ps (top) of their mean clock arrival:
-  inside sign-off's bar (5% of the period, 36.8 ps) but over the 30 ps that the design review
-  planned (R9).
+- The lane's port registers lie within 34.9 ps of their mean clock arrival: inside sign-off's
+  bar at both clocks (36.8 ps and 35.5 ps) but over the 30 ps that the design review planned
+  (R9). The top's lie within 19.1 ps.
 - The new tests have known limits (`runs/rtl_corrections.rst`, section Weaknesses): the gating
   test catches the double count only where the write lands 2 to 6 cycles after a lone beat, a
   start 128 ahead in the middle of a picture is not tried, the record latency is timed from a
@@ -118,7 +125,8 @@ flow's own reports (`runs/rtl_corrections.rst`).
   configurations used up to 36 GB of swap and took 5 h 10 min (`runs/release_1_0.rst`,
   section Memory). On this machine with the new layouts, the lane's whole sign-off took
   3,601 s beside the landing test's steps, and the top's 6,925 s, with a mutants check of the
-  boundary revision beside it for its last 37 minutes.
+  boundary revision beside it for its last 37 minutes, and the 1.41 GHz top's 5,621 s on the
+  present top, beside the landing test's steps for its first 75 minutes.
 - Targets without a content stamp (the abstracts, views and own checks) follow file dates, so a
   fresh checkout that shares a build folder writes them again, with the same content.
 - A fault inside the new logic of the functional round gives the equivalence tool no quick
