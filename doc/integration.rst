@@ -162,8 +162,8 @@ propagated and the port drivers name no library, so that each corner takes its o
 
 One reference register serves all three corners. It is the register nearest the mean arrival
 at every corner together, while sign-off picks one for each corner alone, so a port budget can
-count from a clock arrival a few ps away from sign-off's (3.1 ps at most on the layouts of
-release 1.0).
+count from a clock arrival a few ps away from sign-off's (2.8 ps at most on the 1.41 GHz
+layouts of commit 98bba6b, 3.1 ps on those of release 1.0).
 
 To time a view, read in one session:
 
@@ -200,9 +200,11 @@ twice:
 The check fails beyond these limits, and also where a session stops, cannot read a file or
 reports a message while it reads the SDC. ``make views-check-bad`` gives it a lane view whose
 setup uncertainty is 30 ps larger, and an empty view folder, and both must fail. Note that
-the view's SPEF is not the one that sign-off timed. With it, the 1.41 GHz top reads 6.9 ps more
-hold slack at the fast corner than sign-off, so take the sign-off figures of the README for
-margins (run record "Hand-off constraints read in a fresh timer").
+the view's SPEF is not the one that sign-off timed. With it, the 1.41 GHz top of commit 98bba6b
+reads up to 8.2 ps more setup slack at the typical corner than sign-off, and the top of release
+1.0 read 6.9 ps more hold slack at the fast corner, so take the sign-off figures of the README
+for margins (run records "Hand-off constraints read in a fresh timer" and "RTL corrections and
+the new layouts", section Views and IR sums).
 
 The 1.41 GHz revision
 ---------------------

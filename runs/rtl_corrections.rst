@@ -270,6 +270,49 @@ design review's 30 ps as well as the bar; IR drop 1.77% on ``VDD`` and 1.72% on 
 coverage 98.9% of lines and 97.5% of branches; mutants 27 of 30 and 18 of 20, with the five
 survivors named above.
 
+Views and IR sums
+-----------------
+
+``make views`` collected the hand-off views of every revision from the present layouts (the lane
+of commit d473063, the top of commit 98bba6b), each timing model in a session of its own corner.
+``make views-check`` reads a view in a fresh OpenSTA session at both modes and three corners and
+compares it with the sign-off run of the same layout; only a run of the same layout serves, so
+the check ran where one exists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - sign-off run compared
+     - sign-off's extraction, largest difference
+     - the view's SPEF, largest difference in the functional mode
+   * - 1.41 GHz lane
+     - ``tmc_lane_141``, commit ef463a4
+     - 1.3 ps (limit 5 ps)
+     - 3.0 ps, setup at SS (limit 14.2 ps)
+   * - 1.41 GHz top
+     - ``tmc_top_141``, commit 98bba6b
+     - 2.8 ps, setup at SS (limit 5 ps)
+     - 8.2 ps more setup slack at TT, hold within 0.3 ps (limit 14.2 ps)
+   * - 1.36 GHz lane
+     - ``tmc_lane``, commit d473063
+     - 1.1 ps
+     - 1.7 ps
+   * - 1.36 GHz top, previous layout
+     - ``tmc_top``, commit b973898
+     - 1.9 ps
+     - 3.8 ps more hold slack at FF
+
+All passed, and ``make views-check-bad`` failed its changed constraint and its empty folder, as
+it must. The 1.36 GHz top's check ran on the layout of commit 1cfc9e4 before the top changed; the
+present 1.36 GHz top has no sign-off run yet, so its view is not checked, and neither is the
+boundary revision's.
+
+The IR sums of both levels (``make ir-split-141``, from the sign-off runs of ``tmc_lane_141`` and
+``tmc_top_141``): ``VDD`` 0.574% + 1.767% = 2.341%, ``VSS`` 0.563% + 1.722% = 2.285%, against 3%.
+``make ir-split`` read 2.291% and 2.237% from ``tmc_top`` on the previous top, which no longer
+stands; the 1.36 GHz sum of the present top needs its whole sign-off.
+
 Checks of the landing test
 --------------------------
 
@@ -307,8 +350,14 @@ Weaknesses
   start from random states.
 - A run of the bench that holds a list of tests ends at the first hang, and prints at most 30
   errors, so a later test's lines can be hidden.
-- The port registers lie within 34.9 ps (lane) and 35.9 ps (top) of their mean arrival
-  (sign-off's bar 36.8 ps), over the 30 ps that the design review planned.
+- The lane's port registers lie within 34.9 ps of their mean arrival: inside sign-off's bar at
+  both clocks (36.8 ps and 35.5 ps), 0.6 ps under it at 1.41 GHz, and over the 30 ps that the
+  design review planned. The top's lie within 19.1 ps on the layout of commit 98bba6b.
+- The whole sign-off of ``tmc_lane_141`` at commit ef463a4 ran its bench and gate-level runs
+  without the ``gating`` and ``start_ahead`` tests: the committed 1.41 GHz design description
+  had not been written again after the lane's design description gained them (commit a07edc4
+  writes it again, and the landing test now compares every such copy with its generator's
+  output, ``make generated-check``).
 
 Not run
 -------
