@@ -270,6 +270,27 @@ design review's 30 ps as well as the bar; IR drop 1.77% on ``VDD`` and 1.72% on 
 coverage 98.9% of lines and 97.5% of branches; mutants 27 of 30 and 18 of 20, with the five
 survivors named above.
 
+Whole sign-off of the boundary revision on the new top, ``signoff run
+signoff/tmc_top_141_boundary.toml --record`` at commit 1177e64 (the top of commit 98bba6b),
+13:10 to 14:46 UTC, 5,746 s, alone but for a partial run of ``tmc_lane_141`` in its last
+17 minutes::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  clocks       16 of 16 items passed, 5721 s
+    PASS  goals        10 of 10 items passed, 0 s
+    figures: ... synth_cells=47349 ... power_mw=524.63 period_ns=0.70922
+      setup_slack_ns=0.011135 hold_slack_ns=0.012723 ... cells_touched=744
+    SIGNOFF PASS tmc_top_141_boundary: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The excerpt is shortened; every check passed. Goals: 683 cells added (at most 683), 61 resized
+(at most 61), none removed or moved, 744 touched against ``eco_141_2``; port registers within
+19.1 ps of the mean; IR drop 1.77% and 1.72%; coverage 98.9% of lines and 97.5% of branches on
+the patched RTL and bench; mutants 27 of 30 and 18 of 20, the same five survivors.
+
+The 1.41 GHz lane's bench with its full list of runs, ``signoff run signoff/tmc_lane_141.toml
+--only lock,design,bench,gatesim`` at commit 6737e08 (partial, not a sign-off): bench 15 of 15
+items and gate-level runs 24 of 24 pass, with ``gating`` and ``start_ahead`` among them.
+
 Views and IR sums
 -----------------
 
@@ -305,13 +326,15 @@ the check ran where one exists:
 
 All passed, and ``make views-check-bad`` failed its changed constraint and its empty folder, as
 it must. The 1.36 GHz top's check ran on the layout of commit 1cfc9e4 before the top changed; the
-present 1.36 GHz top has no sign-off run yet, so its view is not checked, and neither is the
-boundary revision's.
+present 1.36 GHz top has no sign-off run yet, so its view is not checked. The boundary
+revision's top view, against its record run: 2.2 ps from sign-off with its extraction and 4.4 ps
+with the view's SPEF in the functional mode, within the limits.
 
 The IR sums of both levels (``make ir-split-141``, from the sign-off runs of ``tmc_lane_141`` and
 ``tmc_top_141``): ``VDD`` 0.574% + 1.767% = 2.341%, ``VSS`` 0.563% + 1.722% = 2.285%, against 3%.
-``make ir-split`` read 2.291% and 2.237% from ``tmc_top`` on the previous top, which no longer
-stands; the 1.36 GHz sum of the present top needs its whole sign-off.
+``make ir-split-boundary`` gives the same sums from the boundary revision's run. ``make ir-split``
+read 2.291% and 2.237% from ``tmc_top`` on the previous top, which no longer stands; the
+1.36 GHz sum of the present top needs its whole sign-off.
 
 Checks of the landing test
 --------------------------
@@ -362,6 +385,6 @@ Weaknesses
 Not run
 -------
 
-The whole sign-off of ``tmc_top_141`` and ``tmc_top_141_boundary``, ``make views`` and
-``make views-check``, and the IR sums of both levels (``make ir-split``, ``ir-split-141``,
-``ir-split-boundary``) were not run on the new layouts.
+The whole sign-off of ``tmc_top`` on the top of commit 98bba6b, with the IR sum and the view
+check of the 1.36 GHz top that need it; a whole sign-off of ``tmc_lane_141`` with its full
+bench; and the ``--release`` runs of every configuration.

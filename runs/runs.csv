@@ -111,3 +111,5 @@ record_tmc_top_141_port_skew,tmc_top,signoff,1cfc9e4,0.0011,,0.0126,,0,14189,993
 top_port_leaves,tmc_top,6_final,98bba6b,0.0153,,0.0129,,0,14115,97277,"flow with the wire repair buffers on clock nets swapped to BUFx16f and late port-register leaves hung higher: three leaves moved, one buffer removed; rounds touch 244 cells (0.25%)"
 slack_tmc_top_port_leaves,tmc_top,signoff,98bba6b,0.0259,,0.0122,,,14115,97277,"signoff run --only clocks,slack of tmc_top on the new top: slack passes; stopped in its clocks check"
 record_tmc_top_141_port_leaves,tmc_top,signoff,98bba6b,0.0080,,0.0127,,0,14127,97435,"signoff run --record of tmc_top_141 on the new top: SIGNOFF PASS, 30 checks, 5,621 s; port registers 19.1 ps, IR 1.77%, 524.5 mW, mutants 27 and 18, coverage 98.9% and 97.5%, 244 cells touched"
+record_tmc_top_141_boundary_port_leaves,tmc_top,signoff,1177e64,0.0111,,0.0127,,0,14196,98118,"signoff run --record of tmc_top_141_boundary on the new top: SIGNOFF PASS, 30 checks, 5,746 s; 683 added, 61 resized, 744 touched; port registers 19.1 ps, IR 1.77%, 524.6 mW, mutants 27 and 18, coverage 98.9% and 97.5%"
+bench_tmc_lane_141_full,tmc_lane,signoff,6737e08,,,,,,,,"signoff run --only lock,design,bench,gatesim of tmc_lane_141 with the regenerated design description: bench 15 of 15, gate-level runs 24 of 24"

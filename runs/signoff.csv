@@ -67,19 +67,19 @@ tmc_top_141,timed_endpoints,103811
 tmc_top_141,wire_length_um,1.10336e+06
 tmc_top_141_boundary,bench_ctu_cycles,1024
 tmc_top_141_boundary,bench_luma_per_cycle,4
-tmc_top_141_boundary,bench_record_latency_cycles,10
-tmc_top_141_boundary,cell_area_um2,14455.3
-tmc_top_141_boundary,cells_touched,1059
+tmc_top_141_boundary,bench_record_latency_cycles,11
+tmc_top_141_boundary,cell_area_um2,14195.7
+tmc_top_141_boundary,cells_touched,744
 tmc_top_141_boundary,core_area_um2,296499
 tmc_top_141_boundary,die_area_um2,299874
-tmc_top_141_boundary,excepted_endpoints,19708
+tmc_top_141_boundary,excepted_endpoints,19709
 tmc_top_141_boundary,exceptions,10
-tmc_top_141_boundary,hold_slack_ns,0.001763
+tmc_top_141_boundary,hold_slack_ns,0.012723
 tmc_top_141_boundary,lane_ctu_sample_slots,4096
 tmc_top_141_boundary,max_delays_ns,0.7
 tmc_top_141_boundary,period_ns,0.70922
-tmc_top_141_boundary,power_mw,529.985
-tmc_top_141_boundary,setup_slack_ns,0.006185
-tmc_top_141_boundary,synth_cells,46896
-tmc_top_141_boundary,timed_endpoints,103836
-tmc_top_141_boundary,wire_length_um,1.12507e+06
+tmc_top_141_boundary,power_mw,524.63
+tmc_top_141_boundary,setup_slack_ns,0.011135
+tmc_top_141_boundary,synth_cells,47349
+tmc_top_141_boundary,timed_endpoints,103841
+tmc_top_141_boundary,wire_length_um,1.10442e+06
