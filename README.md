@@ -95,12 +95,12 @@ flow's own reports (`runs/rtl_corrections.rst`).
 - The whole sign-off of `tmc_top` has not run on the top of commit 98bba6b, and `tmc_lane_141`
   needs a whole run whose bench holds the lane's new tests (its bench and gate-level runs with
   them pass). The top's layout passes sign-off's slack check at 1.36 GHz, and the whole
-  sign-offs of `tmc_top_141` and `tmc_top_141_boundary`, whose clock tree is the 1.36 GHz
-  top's, pass. No release has been made from the corrected RTL, so `signoff run --release` of
-  each configuration is still to run. The hand-off views of the present layouts, their check against the sign-off
-  runs of the same layouts and the IR sums of both levels stand as `runs/rtl_corrections.rst`
-  (section Views and IR sums) gives them; the integration notes' figures of the views' timing
-  are those of release 1.0's layouts, which they name.
+  sign-offs of `tmc_top_141` and `tmc_top_141_boundary`, whose clock tree is the 1.36 GHz top's,
+  pass. No release has been made from the corrected RTL, so `signoff run --release` of each
+  configuration is still to run. The hand-off views of the present layouts, their check against
+  the sign-off runs of the same layouts and the IR sums of both levels stand as
+  `runs/rtl_corrections.rst` (section Views and IR sums) gives them, and the integration notes
+  take their figures of the views' timing from the 1.41 GHz views of these layouts.
 - R14, route usage west of lane 1 (`top_columns` and `top_columns_boundary` in
   `signoff/pending`): on the present top the fullest M4 column of the south strip reads 79.2%
   of the adjusted tracks, M6 69.3%, with 43 gcell edges over by 44 tracks, and detailed routing
