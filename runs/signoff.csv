@@ -33,20 +33,20 @@ tmc_lane_141,wire_length_um,763037
 tmc_top,bench_ctu_cycles,1024
 tmc_top,bench_luma_per_cycle,4
 tmc_top,bench_record_latency_cycles,11
-tmc_top,cell_area_um2,14167.8
+tmc_top,cell_area_um2,14115.1
 tmc_top,core_area_um2,296499
 tmc_top,die_area_um2,299874
 tmc_top,excepted_endpoints,19703
 tmc_top,exceptions,10
-tmc_top,hold_slack_ns,0.009253
+tmc_top,hold_slack_ns,0.012229
 tmc_top,lane_ctu_sample_slots,4096
 tmc_top,max_delays_ns,0.7
 tmc_top,period_ns,0.73529
-tmc_top,power_mw,512.266
-tmc_top,setup_slack_ns,0.01946
+tmc_top,power_mw,512.045
+tmc_top,setup_slack_ns,0.025898
 tmc_top,synth_cells,46865
 tmc_top,timed_endpoints,103811
-tmc_top,wire_length_um,1.10939e+06
+tmc_top,wire_length_um,1.10305e+06
 tmc_top_141,bench_ctu_cycles,1024
 tmc_top_141,bench_luma_per_cycle,4
 tmc_top_141,bench_record_latency_cycles,11
