@@ -40,15 +40,17 @@ Supply and IR drop
 The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal (0.63 V at the slow corner).
 Its grid ends on M9 in columns of seven 2 um straps, one column of each rail every 50 um, and
 the chip's bumps land on them with 16 um pads. The static drop is shared between the levels:
-1% in a lane and 2% at the top, against 3% for each rail. The clean sign-off run of commit
-681b16d (``runs/signoff_clean.rst``) measured 0.59% in the lane alone and 1.74% on ``VDD``
-and 1.70% on ``VSS`` at the top with the bumps as the sources. ``make ir-split`` adds the top's
-drop at each lane's supply pins to the lane's own: 2.33% on ``VDD`` and 2.27% on ``VSS``, under
-the 3%. The top's sign-off power analysis, at its typical corner and over its workload, gave
-517 mW, 480 mW of it in the macros (the four lanes and the top's SRAMs). In the 1.41 GHz
-revision the release runs measured 0.62% in the lane and 1.78% on ``VDD`` and 1.74% on ``VSS``
-at the top, 2.40% and 2.34% together (``make ir-split-141``), and 529.9 mW
-(``runs/release_1_0.rst``).
+1% in a lane and 2% at the top, against 3% for each rail. The whole sign-off runs of the present
+layouts measured 0.57% in the lane alone (``tmc_lane``, commit d473063) and 1.73% on ``VDD``
+and 1.68% on ``VSS`` at the top with the bumps as the sources (``tmc_top``, commit 350f504).
+``make ir-split`` adds the top's drop at each lane's supply pins to the lane's own: 2.29% on
+``VDD`` and 2.24% on ``VSS``, under the 3%. The top's sign-off power analysis, at its typical
+corner and over its workload, gave 512 mW, 477 mW of it in the macros (the four lanes and the
+top's SRAMs). In the 1.41 GHz revision the whole sign-off runs measured 0.57% in the lane
+(``tmc_lane_141``, commit ef463a4) and 1.77% on ``VDD`` and 1.72% on ``VSS`` at the top
+(``tmc_top_141``, commit 98bba6b), 2.34% and 2.29% together (``make ir-split-141``), and
+524.5 mW (run record "RTL corrections and the new layouts", sections Whole sign-offs, Port
+registers of the 1.41 GHz top, and Views and IR sums).
 
 Clocks and resets
 -----------------
@@ -58,8 +60,8 @@ input registers are timed against 40% of the period outside the block, the south
 45%, and every port counts from the mean clock arrival at the block's port registers.
 
 The block's clock tree reaches its registers with a mean insertion of 596.9 ps at the slow
-corner, 462.7 ps at the typical and 386.9 ps at the fast one (whole sign-off of the 1.41 GHz top,
-commit 98bba6b, whose clock tree is the 1.36 GHz top's). Give the block's ``core_clk`` pin a
+corner, 462.7 ps at the typical and 386.9 ps at the fast one (whole sign-off of the 1.36 GHz top,
+commit 350f504; the 1.41 GHz top has the same tree). Give the block's ``core_clk`` pin a
 latency at which that arrival matches the neighbours' registers: the port budgets assume it.
 
 Inside the block, the top's trunk drives each lane's ``core_clk`` pin earlier than the top's own

@@ -164,7 +164,7 @@ other work of the build (the landing test's steps, or a mutants check of the bou
      - SIGNOFF PASS, 29 checks, 2,963 s
      - +11.3 / +6.8 ps
      - round of 5 added and 1 resized cells, IR 0.57%, 112.0 mW
-   * - ``tmc_top``
+   * - ``tmc_top``, the top of commit 1cfc9e4
      - b973898
      - SIGNOFF PASS, 29 checks, 6,925 s
      - +19.5 / +9.3 ps
@@ -291,6 +291,28 @@ The 1.41 GHz lane's bench with its full list of runs, ``signoff run signoff/tmc_
 --only lock,design,bench,gatesim`` at commit 6737e08 (partial, not a sign-off): bench 15 of 15
 items and gate-level runs 24 of 24 pass, with ``gating`` and ``start_ahead`` among them.
 
+Whole sign-off of the 1.36 GHz top on the new layout, ``signoff run signoff/tmc_top.toml
+--record`` at commit 350f504 (the top of commit 98bba6b), 16:47 to 17:56 UTC on 27 December,
+4,117 s, alone on the machine::
+
+    PASS  bench        16 of 16 items passed, 131 s
+    PASS  slack        36 of 36 items passed, 1090 s
+    PASS  power        4 of 4 items passed, 1658 s
+    PASS  lvs          7 of 7 items passed, 2440 s
+    PASS  ir           2 of 2 items passed, 2716 s
+    PASS  constrained  19 of 19 items passed, 4101 s
+    PASS  sdc          23 of 23 items passed, 4103 s
+    figures: ... synth_cells=46865 ... power_mw=512.05 period_ns=0.73529
+      setup_slack_ns=0.025898 hold_slack_ns=0.012229 ...
+    SIGNOFF PASS tmc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The excerpt is shortened; every check passed. Setup +25.9 ps at SS, hold +12.2 ps at FF, shift
+setup +323.1 ps; port registers within 19.2 ps of their mean at SS, 16.2 ps at TT and 17.5 ps
+at FF (bar 36.8 ps); clock slew 39.2 ps; IR drop 1.73% on ``VDD`` at ``u_lane2`` and 1.68% on
+``VSS`` at ``u_lane3``; 512.0 mW, 476.7 mW of it in the macros; DRC and LVS clean; gate-level
+runs 24 of 24; coverage 98.9% of lines and 97.5% of branches; mutants 27 of 30 and 18 of 20,
+the same five survivors.
+
 Views and IR sums
 -----------------
 
@@ -319,22 +341,22 @@ the check ran where one exists:
      - ``tmc_lane``, commit d473063
      - 1.1 ps
      - 1.7 ps
-   * - 1.36 GHz top, previous layout
-     - ``tmc_top``, commit b973898
-     - 1.9 ps
-     - 3.8 ps more hold slack at FF
+   * - 1.36 GHz top
+     - ``tmc_top``, commit 350f504
+     - 3.1 ps, setup at SS
+     - 4.6 ps more setup slack at FF
 
 All passed, and ``make views-check-bad`` failed its changed constraint and its empty folder, as
-it must. The 1.36 GHz top's check ran on the layout of commit 1cfc9e4 before the top changed; the
-present 1.36 GHz top has no sign-off run yet, so its view is not checked. The boundary
+it must. The 1.36 GHz top's view was checked once its whole sign-off on the present layout had
+run (commit 392834f). The boundary
 revision's top view, against its record run: 2.2 ps from sign-off with its extraction and 4.4 ps
 with the view's SPEF in the functional mode, within the limits.
 
 The IR sums of both levels (``make ir-split-141``, from the sign-off runs of ``tmc_lane_141`` and
 ``tmc_top_141``): ``VDD`` 0.574% + 1.767% = 2.341%, ``VSS`` 0.563% + 1.722% = 2.285%, against 3%.
-``make ir-split-boundary`` gives the same sums from the boundary revision's run. ``make ir-split``
-read 2.291% and 2.237% from ``tmc_top`` on the previous top, which no longer stands; the
-1.36 GHz sum of the present top needs its whole sign-off.
+``make ir-split-boundary`` gives the same sums from the boundary revision's run. The 1.36 GHz
+revision (``make ir-split``, from the runs of ``tmc_lane`` and ``tmc_top`` on the present
+layouts, commit 392834f): ``VDD`` 0.566% + 1.725% = 2.291%, ``VSS`` 0.556% + 1.681% = 2.237%.
 
 Checks of the landing test
 --------------------------
@@ -385,6 +407,5 @@ Weaknesses
 Not run
 -------
 
-The whole sign-off of ``tmc_top`` on the top of commit 98bba6b, with the IR sum and the view
-check of the 1.36 GHz top that need it; a whole sign-off of ``tmc_lane_141`` with its full
-bench; and the ``--release`` runs of every configuration.
+A whole sign-off of ``tmc_lane_141`` with its full bench, and the ``--release`` runs of every
+configuration.

@@ -113,3 +113,5 @@ slack_tmc_top_port_leaves,tmc_top,signoff,98bba6b,0.0259,,0.0122,,,14115,97277,"
 record_tmc_top_141_port_leaves,tmc_top,signoff,98bba6b,0.0080,,0.0127,,0,14127,97435,"signoff run --record of tmc_top_141 on the new top: SIGNOFF PASS, 30 checks, 5,621 s; port registers 19.1 ps, IR 1.77%, 524.5 mW, mutants 27 and 18, coverage 98.9% and 97.5%, 244 cells touched"
 record_tmc_top_141_boundary_port_leaves,tmc_top,signoff,1177e64,0.0111,,0.0127,,0,14196,98118,"signoff run --record of tmc_top_141_boundary on the new top: SIGNOFF PASS, 30 checks, 5,746 s; 683 added, 61 resized, 744 touched; port registers 19.1 ps, IR 1.77%, 524.6 mW, mutants 27 and 18, coverage 98.9% and 97.5%"
 bench_tmc_lane_141_full,tmc_lane,signoff,6737e08,,,,,,,,"signoff run --only lock,design,bench,gatesim of tmc_lane_141 with the regenerated design description: bench 15 of 15, gate-level runs 24 of 24"
+record_tmc_top_port_leaves,tmc_top,signoff,350f504,0.0259,,0.0122,,0,14115,97277,"signoff run --record of tmc_top on the top of commit 98bba6b: SIGNOFF PASS, 29 checks, 4,117 s; port registers 19.2 ps, IR 1.73% and 1.68% (sum with the lane 2.29%), 512.0 mW, mutants 27 and 18, coverage 98.9% and 97.5%"
+views_check_136_port_leaves,tmc_top,views,392834f,,,,,,,,"make views-check-1.36-tmc_top and -tmc_lane against the record runs of the present layouts: top within 3.1 ps of sign-off with its extraction and 4.6 ps with the view's SPEF, lane 1.1 ps and 1.7 ps; all pass"

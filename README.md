@@ -48,7 +48,7 @@ layouts (the lane of commit d473063, the top of commit 98bba6b) stands as follow
 |---|---|---|---|
 | `tmc_lane` | 1.36 GHz | SIGNOFF PASS, 28 checks passed, 3,601 s | `signoff run --record`, commit d473063 |
 | `tmc_lane_141` | 1.41 GHz | SIGNOFF PASS, 29 checks passed, 2,963 s, but its bench and gate-level runs left out the lane's two new tests: the committed 1.41 GHz design description was stale (now regenerated, and checked in the landing test). With the full list, bench 15 of 15 and gate-level runs 24 of 24 pass (`signoff run --only lock,design,bench,gatesim`, commit 6737e08); a whole run is still to come | `signoff run --record`, commit ef463a4 |
-| `tmc_top` | 1.36 GHz | whole sign-off not run on this layout; its slack check passes, setup +25.9 ps, hold +12.2 ps (SIGNOFF PASS, 29 checks, 6,925 s on the previous layout, commit b973898) | `signoff run --only clocks,slack`, stopped after slack, on this layout |
+| `tmc_top` | 1.36 GHz | SIGNOFF PASS, 29 checks passed, 4,117 s | `signoff run --record`, commit 350f504 |
 | `tmc_top_141` | 1.41 GHz | SIGNOFF PASS, 30 checks passed, 5,621 s | `signoff run --record`, commit 98bba6b |
 | `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF PASS, 30 checks passed, 5,746 s | `signoff run --record`, commit 1177e64 |
 
@@ -66,19 +66,19 @@ flow's own reports (`runs/rtl_corrections.rst`).
 |---|---|---|---|---|---|
 | `core_clk` at SS | 0.73529 ns; 0.70922 ns | 0.73529 ns | 0.70922 ns, setup uncertainty 21.3 ps | 0.70922 ns, setup uncertainty 21.3 ps | both revisions' limits |
 | whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 3,601 s | SIGNOFF PASS, 29 checks, 2,963 s | the 1.41 GHz lane | record runs |
-| whole sign-off, top | SIGNOFF PASS | not run on this layout (SIGNOFF PASS, 29 checks, 6,925 s on the previous one) | SIGNOFF PASS, 30 checks, 5,621 s | SIGNOFF PASS, 30 checks, 5,746 s | record runs |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 4,117 s | SIGNOFF PASS, 30 checks, 5,621 s | SIGNOFF PASS, 30 checks, 5,746 s | record runs |
 | lane setup / hold at SS / FF | met | +22.3 / +6.8 ps | +11.3 / +6.8 ps | the 1.41 GHz lane | record runs |
-| top setup / hold at SS / FF | met | +25.9 / +12.2 ps (`signoff run --only clocks,slack`, slack check) | +8.0 / +12.7 ps | +11.1 / +12.7 ps | record run; slack check |
+| top setup / hold at SS / FF | met | +25.9 / +12.2 ps | +8.0 / +12.7 ps | +11.1 / +12.7 ps | record runs |
 | `LUMA_PER_CYCLE`, lane cells at synthesis | nearest 65,000 within 4 to 8 | 4; 94,587 cells, 34,397 registers | same netlist | same lane | record run |
 | top cells at synthesis | about 30,000 | 46,865 by the sign-off's count, 19,491 registers, lanes as black boxes | same netlist | 47,349 on the patched synthesis | record run |
 | `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | benches |
 | `record_latency_cycles`, over every timed record | at most 12 | 11 (10 at a switch to tile 2 or 3) | same RTL | same merge | top bench |
 | coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.9% and 97.5% | same RTL and benches | top 98.9% and 97.5% on the patched RTL and bench | record runs |
 | mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | same RTL and benches | top 27 and 18 on the patched RTL and bench | record runs |
-| port registers from the mean (R9) | 30 ps planned; sign-off's bar 5% of the period, 36.8 ps and 35.5 ps | lane 34.9 ps; top 19.1 ps on the same tree | lane 34.9 ps; top 19.1 ps at SS, 16.1 ps at TT, 17.5 ps at FF | top 19.1 ps | record runs |
-| static IR drop, lane / top | 1% / 2% a rail, 3% together | lane 0.57%; top not run on this layout | lane 0.57%, top 1.77%; together 2.34% | lane 0.57%, top 1.77%; together 2.34% | record runs |
-| power in the sign-off workload | reported | lane 109.4 mW; top not run on this layout | lane 112.0 mW, top 524.5 mW | top 524.6 mW | record runs |
-| DRC, LVS, router violations | clean | lane clean, top router clean | lane clean, top clean | clean | record runs; own checks |
+| port registers from the mean (R9) | 30 ps planned; sign-off's bar 5% of the period, 36.8 ps and 35.5 ps | lane 34.9 ps; top 19.2 ps at SS, 16.2 ps at TT, 17.5 ps at FF | lane 34.9 ps; top 19.1 ps at SS, 16.1 ps at TT, 17.5 ps at FF | top 19.1 ps | record runs |
+| static IR drop, lane / top | 1% / 2% a rail, 3% together | lane 0.57%, top 1.73%; together 2.29% | lane 0.57%, top 1.77%; together 2.34% | lane 0.57%, top 1.77%; together 2.34% | record runs |
+| power in the sign-off workload | reported | lane 109.4 mW, top 512.0 mW | lane 112.0 mW, top 524.5 mW | top 524.6 mW | record runs |
+| DRC, LVS, router violations | clean | lane clean, top clean | lane clean, top clean | clean | record runs; own checks |
 | cells touched by the ECO, all rounds | at most 3% of the base's cells | none | lane 6 of 119,562 (one round); top 244 of 97,277, 0.25% (two rounds) | against `eco_141_2`: 683 added (125 and 558 spares) and 61 resized, none moved or removed | own checks |
 | farthest cell move | 5 um | none | lane 0 um, top 0 um | 0 um | own checks |
 | clock tree | unchanged by the ECO | base | no difference in 5,247 lane and 1,081 top clock nets | no difference in 1,081 clock nets; the 6 new registers join existing leaves, the 62 spare flops' clocks are tied | own checks |
@@ -92,15 +92,11 @@ flow's own reports (`runs/rtl_corrections.rst`).
 
 ## Open
 
-- The whole sign-off of `tmc_top` has not run on the top of commit 98bba6b, and `tmc_lane_141`
-  needs a whole run whose bench holds the lane's new tests (its bench and gate-level runs with
-  them pass). The top's layout passes sign-off's slack check at 1.36 GHz, and the whole
-  sign-offs of `tmc_top_141` and `tmc_top_141_boundary`, whose clock tree is the 1.36 GHz top's,
-  pass. No release has been made from the corrected RTL, so `signoff run --release` of each
-  configuration is still to run. The hand-off views of the present layouts, their check against
-  the sign-off runs of the same layouts and the IR sums of both levels stand as
-  `runs/rtl_corrections.rst` (section Views and IR sums) gives them, and the integration notes
-  take their figures of the views' timing from the 1.41 GHz views of these layouts.
+- `tmc_lane_141` needs a whole run whose bench holds the lane's new tests (its bench and
+  gate-level runs with them pass). No release has been made from the corrected RTL, so
+  `signoff run --release` of each configuration is still to run. The hand-off views of the
+  present layouts, their check against the sign-off runs of the same layouts and the IR sums
+  of both levels stand as `runs/rtl_corrections.rst` (section Views and IR sums) gives them.
 - R14, route usage west of lane 1 (`top_columns` and `top_columns_boundary` in
   `signoff/pending`): on the present top the fullest M4 column of the south strip reads 79.2%
   of the adjusted tracks, M6 69.3%, with 43 gcell edges over by 44 tracks, and detailed routing
