@@ -29,12 +29,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=hd +seed=2",
-      "+test=p720,w1000 +seed=3",
+      "+test=hd,start_flags +seed=2",
+      "+test=p720,w1000,w480 +seed=3",
       "+test=wide1024,wide960 +seed=5",
       "+test=malformed +seed=7",
       "+test=backpressure +seed=8",
-      "+test=reset +seed=9",
+      "+test=reset,cut_stream +seed=9",
       "+test=registers +seed=10",
       "+test=grants +seed=11",
       "+test=random +seed=12",

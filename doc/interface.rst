@@ -255,7 +255,7 @@ A sample beat holds 8 luma samples and 4 chroma samples, each reconstructed and 
    * - ``[229:220]``, ``[239:230]``
      - original ``Cr[0]``, ``Cr[1]``
    * - ``[240]``
-     - ``pic_start``, in the first beat of the CTU only
+     - ``pic_start``, read in the first beat of the CTU only
    * - ``[247:241]``
      - reserved
    * - ``[255:248]``

@@ -150,6 +150,8 @@ module tmc_lane_tb;
   int    edger_stall_until;
   int    grant_stall_until;
   bit    grant_games;
+  bit    late_start_flags;
+  int    drop_beats_left;
   int    grant_delay_max;
   int    grant_delay_left;
 
@@ -322,6 +324,7 @@ module tmc_lane_tb;
     lane_scratch = '0;
     dec_ready_seen = 1'b0;
     smp_ready_seen = 1'b0;
+    drop_beats_left = 0;
   endfunction
 
   // Check the outputs while reset is low
@@ -381,6 +384,15 @@ module tmc_lane_tb;
       last_transfer_cycle = cycle;
       if (!smp_in_ctu) begin
         smp_ctu_starts.push_back(cycle);
+      end
+
+      // Dropped beats offered without gaps must be taken in consecutive cycles
+      if (drop_beats_left > 0) begin
+        if (smp_previous_transfer >= 0 && cycle - smp_previous_transfer != 1) begin
+          fail($sformatf("dropped sample beat taken %0d cycles after the one before it, expected 1",
+                         cycle - smp_previous_transfer));
+        end
+        drop_beats_left--;
       end
       if (smp_ctu_starts.size() >= 2 && smp_previous_transfer >= 0 &&
           cycle - smp_previous_transfer > smp_widest_gap) begin
@@ -945,6 +957,13 @@ module tmc_lane_tb;
         decision.delete();
         sample.delete();
         ctu_streams(picture, tile, col, row, decision, sample);
+
+        // Set pic_start in the later sample beats too, where the lane must ignore it
+        if (late_start_flags) begin
+          for (int n = 1; n < sample.size(); n++) begin
+            sample[n][SAMPLE_PIC_START_BIT] = 1'b1;
+          end
+        end
         if (broken == BREAK_TRUNCATE && row * int'(picture.tile_cols[tile]) + col >=
                                         broken_row * int'(picture.tile_cols[tile]) + broken_col) begin
           return;
@@ -1527,6 +1546,47 @@ module tmc_lane_tb;
     wait_drained("start 127 ahead", 1'b1, cycle + 60000);
   endtask
 
+  // Start flags in every sample beat after the first
+  // The pictures are numbered 200 and 201, so that the zero pic_num of a later beat reads as a
+  // picture up to 127 ahead of the current one.
+  task automatic run_start_flags();
+    set_traffic(0, 0, 100, 100, 0);
+    late_start_flags = 1'b1;
+    run_pictures(512, 128, 1, 2, CONTENT_MIXED);
+    late_start_flags = 1'b0;
+  endtask
+
+  // A sample stream cut in mid-picture at a core reset, offered without gaps
+  // The lane drops every sample CTU up to the next picture start, and must take those beats
+  // every cycle.
+  task automatic run_cut_stream();
+    picture_t picture;
+    word_t decision[$];
+    word_t sample[$];
+    set_traffic(0, 0, 100, 100, 0);
+    picture = new_picture(seed, 512, 128, 30);
+    begin_reset();
+    for (int row = 0; row < picture_ctu_rows(picture); row++) begin
+      for (int col = 0; col < int'(picture.tile_cols[1]); col++) begin
+        decision.delete();
+        sample.delete();
+        ctu_streams(picture, 1, col, row, decision, sample);
+        if (row > 0 || col > 0) begin
+          append_ctu(smp_queue, sample);
+        end
+      end
+    end
+    drop_beats_left = smp_queue.size();
+    $display("%0d sample beats of a cut picture ahead of picture 31", drop_beats_left);
+    picture = new_picture(seed + 1, 512, 128, 31);
+    add_picture(picture, 1);
+    end_reset();
+    wait_drained("cut stream");
+    if (drop_beats_left != 0) begin
+      fail($sformatf("%0d beats of the cut picture not taken", drop_beats_left));
+    end
+  endtask
+
   // Random geometry and traffic
   task automatic run_random();
     picture_t picture;
@@ -1611,6 +1671,13 @@ module tmc_lane_tb;
           set_traffic(0, 0, 100, 100, 0);
           run_pictures(4096, 72, 2, 1, CONTENT_MIXED);
         end
+        "w480": begin
+          // Tile 3 ends each CTU row with a CTU 32 samples wide
+          set_traffic(5, 0, 95, 95, 4);
+          run_pictures(480, 128, 3, 2, CONTENT_MIXED);
+        end
+        "start_flags": run_start_flags();
+        "cut_stream": run_cut_stream();
         "wide960": begin
           set_traffic(2, 0, 98, 98, 0);
           run_pictures(3840, 72, 0, 1, CONTENT_MIXED);
