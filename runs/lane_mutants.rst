@@ -53,7 +53,15 @@ has a test that fails on it and passes on the RTL with seeds 1, 2 and 3.
        9) class 0/2 transpose 0/0``
 
 The three tests join existing runs (``hd,start_flags``, ``p720,w1000,w480`` and
-``reset,cut_stream``), so the list stays at twelve runs. The interface's sample beat table now
+``reset,cut_stream``), so the list stays at twelve runs. With them, the whole sign-off of
+``tmc_lane`` (``--release`` at commit c071e0f) caught 29 of 30 over all modules and 20 of 20 in
+control logic, with survivor 16 alone left, and its coverage stayed at 99.8% of lines and 99.0%
+of branches::
+
+    PASS  mutants      2 of 2 items passed, 1319 s
+    all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+    control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+ The interface's sample beat table now
 says that ``pic_start`` is read in the first beat only, which is how the RTL and the reference
 model already treat it.
 

@@ -402,10 +402,10 @@ Weaknesses
   without the ``gating`` and ``start_ahead`` tests: the committed 1.41 GHz design description
   had not been written again after the lane's design description gained them (commit a07edc4
   writes it again, and the landing test now compares every such copy with its generator's
-  output, ``make generated-check``).
+  output, ``make generated-check``). Its release runs hold the full bench.
 
 Not run
 -------
 
-A whole sign-off of ``tmc_lane_141`` with its full bench, and the ``--release`` runs of every
-configuration.
+The ``--release`` run of ``tmc_top_141_boundary``. The other four configurations' release runs
+are in ``runs/release_1_2.rst``.

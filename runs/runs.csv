@@ -115,3 +115,7 @@ record_tmc_top_141_boundary_port_leaves,tmc_top,signoff,1177e64,0.0111,,0.0127,,
 bench_tmc_lane_141_full,tmc_lane,signoff,6737e08,,,,,,,,"signoff run --only lock,design,bench,gatesim of tmc_lane_141 with the regenerated design description: bench 15 of 15, gate-level runs 24 of 24"
 record_tmc_top_port_leaves,tmc_top,signoff,350f504,0.0259,,0.0122,,0,14115,97277,"signoff run --record of tmc_top on the top of commit 98bba6b: SIGNOFF PASS, 29 checks, 4,117 s; port registers 19.2 ps, IR 1.73% and 1.68% (sum with the lane 2.29%), 512.0 mW, mutants 27 and 18, coverage 98.9% and 97.5%"
 views_check_136_port_leaves,tmc_top,views,392834f,,,,,,,,"make views-check-1.36-tmc_top and -tmc_lane against the record runs of the present layouts: top within 3.1 ps of sign-off with its extraction and 4.6 ps with the view's SPEF, lane 1.1 ps and 1.7 ps; all pass"
+release_tmc_top_12,tmc_top,signoff,671eee6,0.0259,,0.0122,,0,14115,97277,"signoff run --release of tmc_top on the top of commit 98bba6b: SIGNOFF PASS, 30 checks, 3,581 s; record check equal to the run of commit 350f504"
+release_tmc_lane_12,tmc_lane,signoff,c071e0f,0.0223,,0.0068,,0,21998,,"signoff run --release of tmc_lane with the three new bench tests: SIGNOFF PASS, 29 checks, 2,544 s; mutants 29 of 30 and 20 of 20"
+release_tmc_top_141_12,tmc_top,signoff,c071e0f,0.0080,,0.0127,,0,14127,97435,"signoff run --release of tmc_top_141: SIGNOFF PASS, 31 checks, 3,879 s; record check equal to the run of commit 98bba6b"
+release_tmc_lane_141_12,tmc_lane,signoff,c071e0f,0.0113,,0.0068,,0,21998,,"signoff run --release of tmc_lane_141 with the full bench (gating, start_ahead and the three new tests): SIGNOFF PASS, 30 checks, 2,223 s; mutants 29 of 30 and 20 of 20"

@@ -41,16 +41,22 @@ and hangs late leaves of port registers higher, because the second layout's port
 35.9 ps from their mean arrival, which passed sign-off at 1.36 GHz (bar 36.8 ps) and failed it
 at 1.41 GHz (35.5 ps), where the rounds may not touch the tree; they now lie within 19.1 ps.
 Releases 1.0 and 1.1 were signed off on the RTL before the corrections, so they carry the
-faults. This commit is not a release: the whole sign-off of each configuration on the present
-layouts (the lane of commit d473063, the top of commit 98bba6b) stands as follows.
+faults. This commit is not a release yet. Every configuration passes its whole sign-off on the
+present layouts (the lane of commit d473063, the top of commit 98bba6b), and four of the five
+have passed `signoff run --release` on them. The boundary revision's release run is still to
+come (`runs/release_1_2.rst`).
 
-| configuration | revision | verdict on the present layouts | run |
+| configuration | revision | `signoff run --record` | `signoff run --release` |
 |---|---|---|---|
-| `tmc_lane` | 1.36 GHz | SIGNOFF PASS, 28 checks passed, 3,601 s | `signoff run --record`, commit d473063 |
-| `tmc_lane_141` | 1.41 GHz | SIGNOFF PASS, 29 checks passed, 2,963 s, but its bench and gate-level runs left out the lane's two new tests: the committed 1.41 GHz design description was stale (now regenerated, and checked in the landing test). With the full list, bench 15 of 15 and gate-level runs 24 of 24 pass (`signoff run --only lock,design,bench,gatesim`, commit 6737e08); a whole run is still to come | `signoff run --record`, commit ef463a4 |
-| `tmc_top` | 1.36 GHz | SIGNOFF PASS, 29 checks passed, 4,117 s | `signoff run --record`, commit 350f504 |
-| `tmc_top_141` | 1.41 GHz | SIGNOFF PASS, 30 checks passed, 5,621 s | `signoff run --record`, commit 98bba6b |
-| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF PASS, 30 checks passed, 5,746 s | `signoff run --record`, commit 1177e64 |
+| `tmc_lane` | 1.36 GHz | SIGNOFF PASS, 28 checks passed, 3,601 s, commit d473063 | SIGNOFF PASS, 29 checks passed, 2,544 s, commit c071e0f |
+| `tmc_lane_141` | 1.41 GHz | SIGNOFF PASS, 29 checks passed, 2,963 s, commit ef463a4, with a stale design description that left out two of the bench's tests | SIGNOFF PASS, 30 checks passed, 2,223 s, commit c071e0f |
+| `tmc_top` | 1.36 GHz | SIGNOFF PASS, 29 checks passed, 4,117 s, commit 350f504 | SIGNOFF PASS, 30 checks passed, 3,581 s, commit 671eee6 |
+| `tmc_top_141` | 1.41 GHz | SIGNOFF PASS, 30 checks passed, 5,621 s, commit 98bba6b | SIGNOFF PASS, 31 checks passed, 3,879 s, commit c071e0f |
+| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF PASS, 30 checks passed, 5,746 s, commit 1177e64 | not run yet |
+
+The lane's bench gained three tests after its record runs (`runs/lane_mutants.rst`), which its
+release runs hold: they catch three mutants that had survived since release 1.0, and the lane's
+mutants check now catches 29 of 30.
 
 The design is signed off at a revision once its configurations pass on the same layouts, and a
 release then needs `signoff run --release` of each.
@@ -60,12 +66,14 @@ release then needs `signoff run --release` of each.
 The figures come from the layouts of the corrected RTL. Each names its run: "record" is the
 `signoff run --record` of that configuration (the runs table and `runs/signoff.csv`), "own
 checks" the project's own scripts in the landing test's steps on the same build, "flow" the
-flow's own reports (`runs/rtl_corrections.rst`).
+flow's own reports (`runs/rtl_corrections.rst`). The release runs of the same layouts gave the
+same sign-off figures, which their record check compares, and the lane's mutant counts come
+from its release runs (`runs/release_1_2.rst`).
 
 | target | limit | 1.36 GHz revision | 1.41 GHz revision | 1.41 GHz with `TOP_CFG` | from |
 |---|---|---|---|---|---|
 | `core_clk` at SS | 0.73529 ns; 0.70922 ns | 0.73529 ns | 0.70922 ns, setup uncertainty 21.3 ps | 0.70922 ns, setup uncertainty 21.3 ps | both revisions' limits |
-| whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 3,601 s | SIGNOFF PASS, 29 checks, 2,963 s | the 1.41 GHz lane | record runs |
+| whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 3,601 s | SIGNOFF PASS, 30 checks, 2,223 s (release run) | the 1.41 GHz lane | record runs |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 4,117 s | SIGNOFF PASS, 30 checks, 5,621 s | SIGNOFF PASS, 30 checks, 5,746 s | record runs |
 | lane setup / hold at SS / FF | met | +22.3 / +6.8 ps | +11.3 / +6.8 ps | the 1.41 GHz lane | record runs |
 | top setup / hold at SS / FF | met | +25.9 / +12.2 ps | +8.0 / +12.7 ps | +11.1 / +12.7 ps | record runs |
@@ -74,7 +82,7 @@ flow's own reports (`runs/rtl_corrections.rst`).
 | `ctu_cycles` x `luma_per_cycle` | at most 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | 1,024 x 4 = 4,096 | benches |
 | `record_latency_cycles`, over every timed record | at most 12 | 11 (10 at a switch to tile 2 or 3) | same RTL | same merge | top bench |
 | coverage, lines and branches | at least 90% | lane 99.8% and 99.0%, top 98.9% and 97.5% | same RTL and benches | top 98.9% and 97.5% on the patched RTL and bench | record runs |
-| mutants, all and control logic | 85% of 30, 70% of 20 | lane 26 and 20; top 27 and 18 | same RTL and benches | top 27 and 18 on the patched RTL and bench | record runs |
+| mutants, all and control logic | 85% of 30, 70% of 20 | lane 29 and 20; top 27 and 18 | same RTL and benches | top 27 and 18 on the patched RTL and bench | record runs |
 | port registers from the mean (R9) | 30 ps planned; sign-off's bar 5% of the period, 36.8 ps and 35.5 ps | lane 34.9 ps; top 19.2 ps at SS, 16.2 ps at TT, 17.5 ps at FF | lane 34.9 ps; top 19.1 ps at SS, 16.1 ps at TT, 17.5 ps at FF | top 19.1 ps | record runs |
 | static IR drop, lane / top | 1% / 2% a rail, 3% together | lane 0.57%, top 1.73%; together 2.29% | lane 0.57%, top 1.77%; together 2.34% | lane 0.57%, top 1.77%; together 2.34% | record runs |
 | power in the sign-off workload | reported | lane 109.4 mW, top 512.0 mW | lane 112.0 mW, top 524.5 mW | top 524.6 mW | record runs |
@@ -92,11 +100,14 @@ flow's own reports (`runs/rtl_corrections.rst`).
 
 ## Open
 
-- `tmc_lane_141` needs a whole run whose bench holds the lane's new tests (its bench and
-  gate-level runs with them pass). No release has been made from the corrected RTL, so
-  `signoff run --release` of each configuration is still to run. The hand-off views of the
-  present layouts, their check against the sign-off runs of the same layouts and the IR sums
-  of both levels stand as `runs/rtl_corrections.rst` (section Views and IR sums) gives them.
+- No release has been made from the corrected RTL yet, because `signoff run --release` of
+  `tmc_top_141_boundary` is still to run. The hand-off views of the present layouts, their
+  check against the sign-off runs of the same layouts and the IR sums of both levels stand as
+  `runs/rtl_corrections.rst` (section Views and IR sums) gives them.
+- The lane's mutants check leaves one survivor, the ALF unit's clock gate held open, which is
+  argued to change no port but not proved (`runs/lane_mutants.rst`). The lane bench does not
+  check that the input buffers take up to five sample beats on consecutive cycles, nor the
+  acceptance rate while the source pauses.
 - R14, route usage west of lane 1 (`top_columns` and `top_columns_boundary` in
   `signoff/pending`): on the present top the fullest M4 column of the south strip reads 79.2%
   of the adjusted tracks, M6 69.3%, with 43 gcell edges over by 44 tracks, and detailed routing
