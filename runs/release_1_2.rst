@@ -7,8 +7,11 @@ The layouts are those of the corrected RTL (run record "RTL corrections and the 
 the lane of commit d473063 with its 1.41 GHz round, and the top of commit 98bba6b with its two
 1.41 GHz rounds and the two rounds of the boundary revision. Each release run compares its main
 figures with the row that the configuration's ``--record`` run on the same layout wrote to
-``runs/signoff.csv``. The runs below are of 27 December. Four of the five configurations have passed. The boundary revision's run
-is still to come, so the release is not yet made.
+``runs/signoff.csv``. The runs below are of 27 and 28 December, and all five passed. After the
+last of them, at commit 3ca8c24, every input file that each of the five runs hashed (33 and 34
+for the lanes, 59 and 60 for the tops, 60 for the boundary revision) had the same sha256 in the
+checkout and the build as in that run, so the five runs hold for the commit that records them,
+release 1.2.
 
 tmc_lane, 1.36 GHz
 ------------------
@@ -129,7 +132,35 @@ rounds.
 tmc_top_141_boundary, 1.41 GHz with TOP_CFG
 -------------------------------------------
 
-Not run yet.
+Commit 3ca8c24 (its record from the run of commit 1177e64), 00:17 to 01:41 UTC on 28 December,
+5,008 s (the checks' own clock ends at 4,981 s), alone on the machine with 47 GB of memory and
+64 GB of swap::
+
+    PASS  frozen       7 of 7 items passed, 723 s
+    PASS  gatesim      24 of 24 items passed, 846 s
+    PASS  power        4 of 4 items passed, 1740 s
+    PASS  ir           2 of 2 items passed, 2971 s
+    PASS  lvs          7 of 7 items passed, 3081 s
+    PASS  mutants      2 of 2 items passed, 3533 s
+    PASS  routing      6 of 6 items passed, 3787 s
+    PASS  drc          3 of 3 items passed, 4674 s
+    PASS  clocks       16 of 16 items passed, 4978 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... synth_cells=47349 ... power_mw=524.63 period_ns=0.70922
+      setup_slack_ns=0.011135 hold_slack_ns=0.012723 ... cells_touched=744
+    SIGNOFF PASS tmc_top_141_boundary: 31 passed; not applicable: antenna, rebuilt, faults
+
+The excerpt is shortened; every check passed, and the 60 input files had the sha256 of the
+recorded run. Its levels check read the ``tmc_lane_141`` release run above. Setup +11.1 ps at SS
+(``u_rec_stage2.out_data[90]`` into ``u_rec_stage1.out_data[90]``), hold +12.7 ps at FF, shift
+setup +323 ps, port registers within 19.1 ps of the mean at SS, 16.2 ps at TT and 17.5 ps at
+FF (at most 35.5 ps), clock slew 39.2 ps, IR drop 1.77% on ``VDD`` and 1.72% on ``VSS``,
+524.6 mW, DRC and LVS clean, 24 of 24 gate-level runs, coverage 98.9% of lines and 97.5% of
+branches on the patched RTL and bench, mutants 27 of 30 and 18 of 20 with the same five
+survivors (their proofs had not finished within 45 minutes, so the counts come from simulation),
+683 cells added and 61 resized, 744 touched against ``eco_141_2``, none removed or moved.
 
 Earlier run of tmc_lane_141
 ---------------------------

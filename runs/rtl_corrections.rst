@@ -404,8 +404,8 @@ Weaknesses
   writes it again, and the landing test now compares every such copy with its generator's
   output, ``make generated-check``). Its release runs hold the full bench.
 
-Not run
--------
+Release runs
+------------
 
-The ``--release`` run of ``tmc_top_141_boundary``. The other four configurations' release runs
-are in ``runs/release_1_2.rst``.
+``signoff run --release`` of all five configurations passed on these layouts; the runs are in
+``runs/release_1_2.rst``.

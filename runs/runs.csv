@@ -119,3 +119,4 @@ release_tmc_top_12,tmc_top,signoff,671eee6,0.0259,,0.0122,,0,14115,97277,"signof
 release_tmc_lane_12,tmc_lane,signoff,c071e0f,0.0223,,0.0068,,0,21998,,"signoff run --release of tmc_lane with the three new bench tests: SIGNOFF PASS, 29 checks, 2,544 s; mutants 29 of 30 and 20 of 20"
 release_tmc_top_141_12,tmc_top,signoff,c071e0f,0.0080,,0.0127,,0,14127,97435,"signoff run --release of tmc_top_141: SIGNOFF PASS, 31 checks, 3,879 s; record check equal to the run of commit 98bba6b"
 release_tmc_lane_141_12,tmc_lane,signoff,c071e0f,0.0113,,0.0068,,0,21998,,"signoff run --release of tmc_lane_141 with the full bench (gating, start_ahead and the three new tests): SIGNOFF PASS, 30 checks, 2,223 s; mutants 29 of 30 and 20 of 20"
+release_tmc_top_141_boundary_12,tmc_top,signoff,3ca8c24,0.0111,,0.0127,,0,14196,98118,"signoff run --release of tmc_top_141_boundary: SIGNOFF PASS, 31 checks, 5,008 s; record check equal to the run of commit 1177e64; the last of the five release runs of release 1.2"

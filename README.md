@@ -20,9 +20,9 @@ reorder with the four top SRAMs in the west block. The routed lane of the 1.36 G
 
 ## Status
 
-This commit corrects four design faults that the RTL of every revision had, and the record
-latency at a switch to tile 2 or 3, which was 13 cycles against the limit of 12 and which the
-testbench did not time (`runs/rtl_corrections.rst`):
+This commit is **release 1.2** of FLOATSTONE-TMC. It corrects four design faults that the RTL
+of every revision had, and the record latency at a switch to tile 2 or 3, which was 13 cycles
+against the limit of 12 and which the testbench did not time (`runs/rtl_corrections.rst`):
 
 - turning clock gating off (`LANE_CFG` bit 0) in a gap of the sample stream counted one step
   of the SAO statistics twice;
@@ -41,10 +41,12 @@ and hangs late leaves of port registers higher, because the second layout's port
 35.9 ps from their mean arrival, which passed sign-off at 1.36 GHz (bar 36.8 ps) and failed it
 at 1.41 GHz (35.5 ps), where the rounds may not touch the tree; they now lie within 19.1 ps.
 Releases 1.0 and 1.1 were signed off on the RTL before the corrections, so they carry the
-faults. This commit is not a release yet. Every configuration passes its whole sign-off on the
-present layouts (the lane of commit d473063, the top of commit 98bba6b), and four of the five
-have passed `signoff run --release` on them. The boundary revision's release run is still to
-come (`runs/release_1_2.rst`).
+faults. Every configuration passes its whole sign-off on the present layouts (the lane of
+commit d473063, the top of commit 98bba6b), and all five passed `signoff run --release` on
+them, on 27 and 28 December. Every input file that those runs hashed has the same sha256 at
+this commit (`runs/release_1_2.rst`). The hand-off views of these layouts, their check against
+the sign-off runs of the same layouts and the IR sums of both levels are in
+`runs/rtl_corrections.rst` (section Views and IR sums).
 
 | configuration | revision | `signoff run --record` | `signoff run --release` |
 |---|---|---|---|
@@ -52,14 +54,14 @@ come (`runs/release_1_2.rst`).
 | `tmc_lane_141` | 1.41 GHz | SIGNOFF PASS, 29 checks passed, 2,963 s, commit ef463a4, with a stale design description that left out two of the bench's tests | SIGNOFF PASS, 30 checks passed, 2,223 s, commit c071e0f |
 | `tmc_top` | 1.36 GHz | SIGNOFF PASS, 29 checks passed, 4,117 s, commit 350f504 | SIGNOFF PASS, 30 checks passed, 3,581 s, commit 671eee6 |
 | `tmc_top_141` | 1.41 GHz | SIGNOFF PASS, 30 checks passed, 5,621 s, commit 98bba6b | SIGNOFF PASS, 31 checks passed, 3,879 s, commit c071e0f |
-| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF PASS, 30 checks passed, 5,746 s, commit 1177e64 | not run yet |
+| `tmc_top_141_boundary` | 1.41 GHz with `TOP_CFG` | SIGNOFF PASS, 30 checks passed, 5,746 s, commit 1177e64 | SIGNOFF PASS, 31 checks passed, 5,008 s, commit 3ca8c24 |
 
 The lane's bench gained three tests after its record runs (`runs/lane_mutants.rst`), which its
 release runs hold: they catch three mutants that had survived since release 1.0, and the lane's
 mutants check now catches 29 of 30.
 
 The design is signed off at a revision once its configurations pass on the same layouts, and a
-release then needs `signoff run --release` of each.
+release needs `signoff run --release` of each, as release 1.2 had.
 
 ## Targets against every revision
 
@@ -100,10 +102,6 @@ from its release runs (`runs/release_1_2.rst`).
 
 ## Open
 
-- No release has been made from the corrected RTL yet, because `signoff run --release` of
-  `tmc_top_141_boundary` is still to run. The hand-off views of the present layouts, their
-  check against the sign-off runs of the same layouts and the IR sums of both levels stand as
-  `runs/rtl_corrections.rst` (section Views and IR sums) gives them.
 - The lane's mutants check leaves one survivor, the ALF unit's clock gate held open, which is
   argued to change no port but not proved (`runs/lane_mutants.rst`). The lane bench does not
   check that the input buffers take up to five sample beats on consecutive cycles, nor the
@@ -152,7 +150,7 @@ from its release runs (`runs/release_1_2.rst`).
 Release 1.1 (commit 9c64f03) added the boundary revision, and release 1.0 (commit e7eeb2c)
 delivered the 1.36 GHz and 1.41 GHz revisions. Every configuration of both ended in SIGNOFF PASS
 in its `--release` run (`runs/release_1_0.rst`, `runs/release_1_1.rst`), on the RTL before the
-corrections above. The scripts of their rounds are the same files that make runs now, and
+corrections above, so both carry the four faults that release 1.2 corrects. The scripts of their rounds are the same files that make runs now, and
 those commits rebuild their layouts.
 
 ## Using the repository
