@@ -150,8 +150,8 @@ from its release runs (`runs/release_1_2.rst`).
 Release 1.1 (commit 9c64f03) added the boundary revision, and release 1.0 (commit e7eeb2c)
 delivered the 1.36 GHz and 1.41 GHz revisions. Every configuration of both ended in SIGNOFF PASS
 in its `--release` run (`runs/release_1_0.rst`, `runs/release_1_1.rst`), on the RTL before the
-corrections above, so both carry the four faults that release 1.2 corrects. The scripts of their rounds are the same files that make runs now, and
-those commits rebuild their layouts.
+corrections above, so both carry the four faults that release 1.2 corrects. The scripts of
+their rounds are the same files that make runs now, and those commits rebuild their layouts.
 
 ## Using the repository
 
